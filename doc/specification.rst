@@ -1,0 +1,719 @@
+Coastline-NPU specification
+===========================
+
+Coastline-NPU is the sparse inference engine of our hearable audio SoC. It
+runs dilated temporal convolutions and gated recurrent cells on INT8
+activations with ternary or INT4 weights. It is one flat ASAP7 block, top
+module and sign-off level ``coastline_npu``, with about 50,000 standard cells
+and eight SRAM macros. The compute clock ``clk`` runs at 941 ps (1.0625 GHz)
+at SS, 0.63 V, 100 C. The engine wakes once per 8 ms audio frame, runs the
+enhancement and wake-word models layer by layer, and stops its clocks until
+the next frame.
+
+The ports, the streams and the register map are specified in
+``interface.rst``. This document covers the design behind them.
+
+Data flow
+---------
+
+The host loads the layer table through the register port, streams the weight
+image of each table entry into the weight buffers, sets the start bit and
+streams the features. For each time step the sequencer runs the table entries
+in order. An entry is computed in passes of eight output channels. A pass
+walks the entry's input group positions (16 input channels of one tap) and
+the lanes accumulate in place across all of them. The accumulator is cleared
+on the first group position of a pass and requantized after the last, so no
+partial sums are stored.
+
+We take two ideas from "SYNTzulu-Conv: Enabling Spiking 2D Convolutions for
+Sensor Data Analysis on Low-Power FPGAs", section 3.3.2 (Convolutional
+operation): the mask picker, which walks the set bits of an occupancy mask so
+that only nonzero weights are multiplied, and the in-place accumulation across
+input groups. We use neither its spiking neurons nor its instruction memory.
+The layer table takes the place of the latter.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``weight_decoder``
+     - Parses the 128-bit weight stream into mask rows and value rows,
+       expands ternary to INT4 and writes the free half of each buffer pair.
+   * - ``weight_store``
+     - Holds the two ping-pong pairs of 256x128 buffers (mask ``Wm0``,
+       ``Wm1`` and value ``Wv0``, ``Wv1``) and the full flag of each half.
+   * - ``mask_picker``
+     - Holds each lane's current 16-bit mask and hands the lane up to four
+       nonzero channel indices per cycle, clearing the picked bits.
+   * - ``ring_controller``
+     - Keeps each entry's dilated input history in four 256x64 banks, with
+       the write queue of two rows and the zero fill after reset.
+   * - ``window_buffer``
+     - Loads the 32-byte window, selects the 16-byte half of the current
+       group position and keeps one registered copy of it per lane pair.
+   * - ``lane`` (8 copies)
+     - Four INT8 x INT4 products per cycle into a 24-bit accumulator, then
+       a three-stage requantizer and optional ReLU.
+   * - ``recurrent_unit``
+     - The 64-entry hidden state, the piecewise-linear sigmoid and tanh
+       (two ``pwl_function`` copies) and the gate combine.
+   * - ``sequencer``
+     - Walks the layer table, counts steps, passes, taps and groups, hands
+       buffer halves between decoder and lanes and requests the unit clocks.
+   * - ``feature_input``, ``result_output``
+     - Connect the 64-bit valid/ready streams to the ring and to the results.
+   * - ``register_port``, ``register_file``
+     - The register port in the ``cfg_clk`` domain and the registers and
+       layer table in the ``clk`` domain.
+   * - ``clock_control``
+     - Reset synchronization and stretching, wake sampling and the 14 unit
+       clock gates.
+   * - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     - Wrappers. Kit cells and macros are instantiated only inside these.
+
+Number of lanes
+~~~~~~~~~~~~~~~
+
+``LANES`` is 8. A mask row holds one 16-bit mask per lane and a value row
+holds four 4-bit values per lane, so a row is 16 x ``LANES`` bits wide. The
+128-bit weight macros therefore allow 6, 7 or 8 lanes. The values 9 and 10,
+which the requirements also accept, would need rows of 144 and 160 bits that
+the fixed macros do not give. The weight stream format also carries eight lane
+groups per mask row. The first synthesis gives the cell count at 8 lanes. If
+it falls short of 50,000 cells, the planned size is corrected here and nothing
+is added to reach it.
+
+Number formats and arithmetic
+-----------------------------
+
+The model and the RTL agree bit for bit on the following.
+
+- Activations are INT8 two's complement. Weights are INT4 (-8 to 7) or
+  ternary (-1, 0, +1), and ternary is expanded to INT4 by the decoder.
+- Each lane forms four INT8 x INT4 products per cycle, sums them and adds the
+  sum into a 24-bit signed accumulator. The accumulator wraps and never
+  saturates.
+- The first pick cycle of a pass loads the accumulator with that cycle's sum.
+  The last pick cycle's sum is the last one added before requantization.
+- The requantizer forms the exact 40-bit product ``p = acc * scale`` with
+  ``acc`` signed 24-bit and ``scale`` unsigned 16-bit. If ``shift`` is greater
+  than zero it adds ``2^(shift-1)``. At a shift of 0 no rounding term is
+  added. It then shifts right arithmetically by ``shift`` and saturates to
+  [-128, 127]. For a CONV entry with ``relu`` set, negative results become 0.
+
+Layer table
+-----------
+
+The table has eight entries, of which ``LAYER_COUNT`` are used, run in order
+once per time step. The fields and their register bits are listed in
+``interface.rst``. Their meaning is as follows.
+
+- ``kind`` selects CONV or one of the four recurrent kinds (GATE_R, GATE_Z,
+  CAND_U, CAND_W). The recurrent kinds need 64 output channels.
+- An entry runs ceil(Cout / 8) passes. Pass p computes output channels 8p to
+  8p+7 on lanes 0 to 7. Lanes at or beyond Cout - 8p are idle in that pass
+  and their clocks stay stopped.
+- The group positions of a pass come in this order: for each tap k from 0 to
+  K-1, the ring groups 0 to ``ring_groups``-1, and then, if ``hidden_input``
+  is set, four hidden groups that read the INT8 hidden state. Group g covers
+  input channels 16g to 16g+15.
+- ``to_results`` sends the entry's result rows to the result stream and
+  ``to_ring`` writes them into the input region of entry ``dest``.
+- ``weight_half`` names the buffer half that holds the entry's weights, and
+  ``keep_weights`` keeps that half full after the entry has run (for a layer
+  whose weights stay resident across time steps).
+
+The host keeps these rules, which the hardware does not check: GATE_R and
+GATE_Z read the hidden groups, CAND_U has no ring groups and reads the hidden
+groups, CAND_W reads no hidden groups, the four recurrent entries run in the
+order GATE_R, GATE_Z, CAND_U, CAND_W within a step, every region depth is at
+least (K-1)d + 2, and regions of different writers do not overlap.
+
+Ring regions and slots
+----------------------
+
+The ring holds the input history of every entry in four 256x64 banks. A ring
+row address reads the same row of all four banks, which gives a 32-byte
+window. Bank b of window j holds channels 32j+8b to 32j+8b+7, with byte i of
+the 64-bit word holding channel 32j+8b+i. Group g reads window g/2 and its
+half g mod 2, where half 0 is banks 0 and 1 and half 1 is banks 2 and 3.
+
+Each entry owns a region of ring rows given by ``base`` and ``depth``. A slot
+holds one time step and takes W = ceil(``ring_groups`` / 2) rows, so a region
+takes depth x W rows. Window j of slot s is at row base + sW + j.
+
+- Each entry has a slot counter, cleared by reset, by ``CTRL.CLEAR`` and by a
+  write to the entry's ``ENTRY_RING`` word. At the start of every time step
+  all counters advance by one, modulo their depth.
+- During a step, tap k of entry e reads slot (cur - k x d) mod depth.
+- The feature input writes the next step's inputs into the slot after the
+  current one of entry 0 (the spare slot).
+- Result rows of an entry for the current step go to the current slot of
+  entry ``dest``. Pass p's row carries channels 8p to 8p+7 and goes to window
+  p/4, bank p mod 4.
+
+The depth must be at least (K-1)d + 2. The oldest tap of the current step
+reads slot cur - (K-1)d, and the spare slot is one further on, so the next
+step's features never land on a slot still being read. With K = 3 and d = 4
+a region needs 10 slots, and at Cin = 64 (W = 2) it takes 20 rows.
+
+Ring capacity is 256 rows, so the sum of depth x W over all regions must not
+exceed 256, and every region must end at or below row 255. Entries can share
+a region by giving the same ``base`` and ``depth``, and their counters then
+agree.
+
+A new step starts when a frame is running, every entry of the previous step
+has issued its last pass, and the spare slot is complete (2 x
+``ring_groups`` of entry 0 feature beats). The spare slot then becomes the
+current slot. ``feat_ready`` is low while the spare slot is complete and not
+yet taken.
+
+Write queue and ordering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks have no byte enables, so result bytes are gathered into whole
+64-bit rows before they are written. Rows wait in a write queue of two. The
+following rules keep reads and writes in order.
+
+- A window read whose row is still in the write queue waits, and the lanes
+  stall with it. An assertion checks that no window read ever matches a
+  queued row.
+- An entry whose region is the ``dest`` of an earlier entry in the same step
+  issues its first window read only after every row of that writer has
+  reached the banks.
+- When the queue is full, the sequencer holds the next window read and the
+  write takes that cycle. A window can serve only one group position at Cin
+  of 16, so a window read can fall in every cycle and free cycles are never
+  assumed.
+
+After ``rst_n`` is released, and after ``CTRL.CLEAR``, the ring controller
+writes zeros to all 256 rows of the four banks. This takes 256 cycles with
+``feat_ready`` low, so the first time steps read zero history rather than
+power-up contents. Every simulation uses an overwrite model of the macros
+with the kit's pin names, because the kit's behavioural model ORs each write
+into the old word.
+
+Weight buffers and ping-pong
+----------------------------
+
+Each half of the weight store is one mask macro and one value macro (half 0
+is ``Wm0`` and ``Wv0``, half 1 is ``Wm1`` and ``Wv1``). A full half belongs to
+the sequencer, which reads it. An empty half belongs to the decoder, which
+writes it. While the lanes compute from one half, the decoder fills the other
+with the next entry's weights.
+
+- Mask row r holds lane l's 16-bit mask at bits 16l+15 to 16l. There is one
+  mask row per group position of every pass, so a half holds at most 256
+  group positions. An entry with P passes of G positions needs P x G <= 256.
+- A value row is read once per lockstep cycle and holds four INT4 values per
+  lane. Position r takes V = max(1, ceil(nz / 4)) value rows, where nz is the
+  largest nonzero count among the lanes at that position. Lanes with fewer
+  nonzeros are padded with zero values.
+- The value rows of all positions must fit in 256 rows. A packet that needs
+  more is rejected with a stream error.
+
+As an example, a CONV entry with Cout = 64, K = 3 and Cin = 64 has 8 passes
+of 12 positions, so 96 mask rows. At 50% INT4 density every lane has 8
+nonzeros per group, so each position takes 2 value rows and the entry takes
+192 value rows. It fits one half.
+
+The sequencer waits for the entry's half to be full before its first pass and
+releases the half after the last pass has issued, unless ``keep_weights`` is
+set.
+
+Mask picker
+~~~~~~~~~~~
+
+The picker holds each lane's mask and picks the four lowest set bits per
+cycle. The four picks are made in parallel from prefix counts of the mask
+(pick n is the bit whose count of set bits below it equals n), not by four
+encoders in cascade, so no pick waits for the one before it. The values
+come in channel order from the value row, so value n of the row pairs with
+pick n. Unused picks carry a zero weight.
+
+Pipeline
+--------
+
+Edges are ``clk`` rising edges, counted from the issue. The table gives the
+operand path of one issue and the path of its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered at this edge
+   * - E0
+     - Sequencer issue: ring read address (when the position needs a new
+       window), value-row address and control.
+   * - E1
+     - Banks and value macro sample their addresses. Read data follows
+       about 240 ps later at SS, with the 10% derate on the typical-only
+       macro view.
+   * - E2
+     - Window register loads the four bank outputs with no logic between
+       macro and flop, or the INT8 hidden window for a hidden group.
+       Value-row register loads. Pick indices are formed from the mask.
+   * - E3
+     - Each pair copy loads the selected 16-byte half. Pick indices and the
+       lane's 16 weight bits are registered.
+   * - E4
+     - Lane operand registers load the selected bytes through a 16:1 byte
+       multiplexer per operand.
+   * - E5
+     - Sum of the four products.
+   * - E6
+     - Accumulator (R0).
+   * - E7 to E9
+     - Requantizer R1 (two partial products of acc x scale), R2 (combine and
+       rounding add), R3 (shift, saturate, ReLU). Result valid at E9.
+
+A ring read reaches the multiplier operand at E4, three edges after the banks
+sample the address at E1. The limit is four.
+
+The recurrent path starts at the last CAND_W accumulate of a step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - R0
+     - Accumulate (E6)
+   * - R1 to R3
+     - Requantize
+   * - R4
+     - Candidate sum w + r x u with saturation
+   * - R5, R6
+     - Piecewise-linear tanh
+   * - R7 to R9
+     - Gate combine
+   * - R10
+     - 16-bit hidden state written
+   * - R11
+     - INT8 hidden copy loaded
+   * - R12
+     - Window register loads the hidden window (E2 of an issue made at R10)
+   * - R13
+     - Pair copy
+   * - R14
+     - Operand register
+
+That is 14 edges against the limit of 15, so the recurrent unit has no spare
+stage and its stages are fixed. The accumulator is a single 24-bit add per
+cycle and is never split. Both latencies are checked by RTL assertions.
+
+Throughput
+----------
+
+All lanes take one value row per issue cycle. A held layer whose groups carry
+a multiple of four nonzeros in every lane keeps every multiplier busy. The
+sequencer issues back to back with no bubble between positions, passes or
+entries of such a layer, and with at most two idle issue cycles between time
+steps when the next step's features are already in.
+
+With N issue cycles per step and b idle cycles, the rate is 4N / (N + b)
+nonzero weights per lane per cycle. The goal of 3.8 (95% of four) with b = 2
+holds for N >= 38. The sustained workload run holds a CONV entry of INT4
+weights at 50% density (8 nonzeros in every group, 2 value rows per position)
+and runs it over many steps with the feature stream active during compute.
+It prints ``FIGURE weights_per_lane_cycle X``, the nonzero weights multiplied
+divided by lanes times cycles, from the layer's first value-row read to its
+last requantized result.
+
+Recurrent cell
+--------------
+
+A gated recurrent step over the 64 hidden entries runs on the lanes as four
+table entries. Each produces requantized INT8 pre-activations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Kind
+     - Result
+     - Inputs
+   * - GATE_R
+     - r_pre
+     - W_r x + U_r h8
+   * - GATE_Z
+     - z_pre
+     - W_z x + U_z h8
+   * - CAND_U
+     - u
+     - U_n h8
+   * - CAND_W
+     - w
+     - W_n x
+
+The candidate's input and recurrent parts come from separate passes, so that
+r can scale the recurrent part alone. The unit stores r_pre, z_pre and u for
+all 64 entries as INT8 and then, as each CAND_W pass delivers w, computes for
+every entry:
+
+- r = sig(r_pre), z = sig(z_pre) in Q1.14 (16384 stands for 1.0)
+- c = sat8(w + ((r x u + 8192) >>> 14))
+- n = tanh(c) in Q1.14
+- h16 = ((16384 - z) x n + z x h16 + 8192) >>> 14, which fits 16 bits
+
+After the step's last combine, the INT8 copy h8 = sat8((h16 + 64) >>> 7) is
+loaded from all 64 entries in one cycle. It is constant at every other time,
+because every pass of step t must read h(t). A hidden-group window read waits
+while an h8 load is pending. h16 and h8 are zero after reset and after
+``CTRL.CLEAR``, and persist across frames.
+
+Piecewise-linear functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sigmoid and tanh take an INT8 pre-activation a that stands for a/16, in 16
+segments over [-8, 8).
+
+- seg = (a + 128) >> 4 and off = (a + 128) & 15
+- x0 = (16 seg - 128) / 16
+- base[s] = floor(16384 f(x0) + 0.5) and end[s] = floor(16384 f(x0 + 1) + 0.5)
+- y = base[seg] + floor(((end[seg] - base[seg]) x off + 8) / 16)
+
+The 17 table points of each function are computed by the reference model and
+entered in the RTL as constants.
+
+Flop counts
+~~~~~~~~~~~
+
+The largest flop groups follow from the formats above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Group
+     - Flops
+     - Derivation
+   * - Hidden state h16
+     - 1,024
+     - 64 x 16
+   * - INT8 hidden copy h8
+     - 512
+     - 64 x 8
+   * - Stored r_pre, z_pre, u
+     - 1,536
+     - 3 x 64 x 8
+   * - Layer table
+     - 568
+     - 8 x (26 + 24 + 21)
+   * - Window register and four pair copies
+     - 768
+     - 256 + 4 x 128
+
+Clocks and gating
+-----------------
+
+``clk`` enters at the southwest corner. ``cfg_clk`` (10 ns, asynchronous to
+``clk``, always on) clocks only ``register_port``, placed at the west edge
+beside its pins.
+
+There are 14 unit clock gates, all driven directly by the root clock and
+placed near the pin.
+
+- Eight lane gates, one per lane.
+- Sequencer (sequencer and mask picker).
+- Ring (ring controller, window buffer and ring banks).
+- Decoder (weight decoder, weight store and the four weight macros).
+- Recurrent unit.
+- Register file.
+- Ports (feature input and result output).
+
+Each enable is the unit's request, taken from registered state, or the
+forced opening during reset. There is no engine-wide gate above them,
+because a third gate level in series does not fit the insertion cap.
+Synthesis infers enable gates at the leaves, so a register sees at most two
+gates. A lane pair's window copy is clocked only while one of its two lanes
+is busy, so idle lanes stop their copies too.
+
+Only the reset synchronizers and stretcher, the two wake flops that sample
+``feat_valid`` and ``wt_tvalid``, the request synchronizer and acknowledge
+flop of the register file, and the ``cfg_clk`` register port are ungated.
+These are about a hundred flops, mostly the register port's address, data
+and read-data holding flops, against several thousand gated flops, so the
+target of 90% of flops behind a gate holds with wide margin.
+
+Late-enable budget
+~~~~~~~~~~~~~~~~~~
+
+Every flop, the wake logic included, is an ordinary sink balanced with the
+leaves. The unit gates near the root therefore see their clock early and
+their enable late. The enable budget at SS is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Gate clock edge in the next cycle (941 + about 50 of root delay)
+     - 991
+   * - Enable launch (leaf arrival up to 350 plus clock-to-output)
+     - -460
+   * - Setup uncertainty
+     - -30
+   * - Gate enable setup at SS (kit Liberty, slow slews)
+     - about -100
+   * - 5% derate on the launching clock path
+     - about -20
+   * - Left for enable logic and the wire to the southwest corner
+     - about 380
+
+The sequencer, which drives most enables, is placed in the south-west for
+this reason.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The cap is 350 ps to every register and macro clock pin at SS, with skew at
+most 80 ps. A path of port driver, root gate, trunk, unit gate and leaf gate
+counts to about 353 ps at SS in RVT, and one more buffer level to about
+397 ps. We therefore keep two gate levels, use LVT clock buffers and set the
+clock wire estimate to M6. The trunk runs on M6 and M7 from the southwest
+corner to the north and east macros and fans out locally there. The port
+registers of each interface share one balanced branch, because sign-off holds
+them within 30 ps of the mean arrival.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low. Each passes a two-stage reset
+synchronizer in its own domain that asserts asynchronously and releases
+synchronously. These four flops have asynchronous resets and stay out of the
+scan chains. The rest of the logic resets synchronously, because the kit's
+scan flops have no asynchronous reset.
+
+The synchronized compute reset is stretched by a small ungated counter so
+that it stays active for at least two ``clk`` edges after release. While it
+is active it forces every unit gate open (unless ``scan_en`` is high), so
+every gated flop sees at least two edges in reset, and it clears
+``wt_tready``, ``feat_ready`` and ``res_valid`` directly. ``cfg_rst_n``
+clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
+reset alone does at the ports is specified in ``interface.rst``.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+A register request crosses from ``cfg_clk`` to ``clk`` as a four-phase level
+handshake. The request level and the acknowledge level each pass a two-flop
+synchronizer, while address, data and direction are held in ``cfg_clk``
+flops and the read data in ``clk`` flops. We use levels, not toggles, so that
+a reset of either domain returns both levels to zero and the other side
+finishes the handshake cleanly.
+
+Stopping and waking
+-------------------
+
+At the end of a frame the engine stops its unit clocks once the result FIFO
+is empty, the write queue is empty and the decoder is between packets.
+``wt_tready`` and ``feat_ready`` fall in the cycle before the gates close and
+rise only once the gates are open again, so a stopped port never holds a
+stale ready or valid.
+
+The wake logic runs on the ungated root clock.
+
+- A sampled ``feat_valid`` opens the ports and ring gates.
+- A sampled ``wt_tvalid`` opens the decoder gate.
+- The synchronized register request differing from the acknowledge level
+  opens the register-file gate, so both phases of every handshake are served
+  while the engine is stopped.
+- A pending start or clear in the register file opens the sequencer gate.
+
+Scan
+----
+
+The design has two modes. ``func`` times ``clk`` at 941 ps and ``cfg_clk`` at
+10 ns as asynchronous clocks. ``shift`` times both at 10 ns as one tester
+clock with ``scan_en`` held at 1, and every port gets 2.0 ns each way.
+
+- The scan ports stand in the RTL with ``scan_out`` tied low. Flops are
+  swapped to scan flops after the floorplan, and the chains are stitched
+  after the first global placement.
+- Eight chains of equal length, within one flop, ordered by location.
+- The ``cfg_clk`` flops form the head of one chain, followed by a lockup
+  latch before the ``clk`` flops.
+- The four reset-synchronizer flops stay out of the chains, and no chain
+  ends on a synchronizer's first stage.
+- Clock gates take ``scan_en`` on their test input, and the reset
+  stretcher's forced opening is held off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The outline is square at 54% starting utilization. Utilization is the
+standard-cell area of the synthesized netlist with scan flops plus the macro
+area, over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Size (um)
+     - Area (um2)
+   * - Four ``fakeram_256x128`` (weight buffers)
+     - 16.72 x 84.0
+     - 4 x 1,404.48 = 5,617.92
+   * - Four ``fakeram_256x64`` (ring banks)
+     - 16.72 x 42.0
+     - 4 x 702.24 = 2,808.96
+   * - Total
+     -
+     - 8,426.88
+
+The core side follows from the cell area A_cells as
+
+  side = sqrt((A_cells + 8,427 um2) / 0.54)
+
+The first synthesis fixes A_cells, and the outline is frozen from that
+measured value, which has not been taken yet. Until then we work from
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cell area (estimate)
+     - Core area (um2)
+     - Side (um)
+   * - 7,000 um2 (50,000 cells at 0.14 um2 a cell)
+     - 28,568
+     - 169
+   * - 6,250 um2 (50,000 cells at 0.125 um2 a cell)
+     - 27,179
+     - 165
+   * - First synthesis
+     - not measured yet
+     - not measured yet
+
+::
+
+   north +--------------------------------------------------------+
+         | weight   | Wm0 |ch| Wm1 | Wv0 |ch| Wv1 |                 |
+         | decoder  | MY  |  | R0  | MY  |  | R0  |   lanes 4 to 7  |
+         |          | mask pair   | value pair   |                 |
+   west  |          +-------------+--------------+  +-----------+  |
+   wt_*  | sequencer                  lanes 0 to 3  | B0 |ch| B1 |  |
+         | register file                            | MY |  | R0 |  | east
+   cfg_* | recurrent unit                           | B2 |  | B3 |  |
+         | clock gates, wake                        +-----------+  |
+         | logic, register port   feature in    result out        |
+   south +--------------------------------------------------------+
+         clk (corner)   scan_*   feat_*          res_*
+
+- The four weight buffers stand along the north edge, flush with it, as two
+  pairs. In each pair the left macro is mirrored (MY) and the right one is
+  not, so both pin edges face a shared channel of at least 12 um. The channel
+  holds the pair's read and write multiplexers and the hold buffers that the
+  macros' 50 ps hold time needs. A pair is at least 2 x 16.72 + 12 = 45.44 um
+  wide, both pairs 90.88 um, and they are 84.0 um tall, leaving 85 um of a
+  169 um core below them.
+- The four ring banks form a 2 x 2 block against the east edge, a little
+  north of the middle, 2 x 42.0 = 84.0 um tall. The inner column is mirrored
+  (MY), so all pin edges face the channel between the columns, which holds
+  the window register and the bank interface. A single column of four banks
+  would be 168 um tall and would not fit a 165 to 169 um core with any halo.
+- The lanes fill the area between the two macro groups, north and east of the
+  centre, in two rows of four, with each pair's window copy between its two
+  lanes. Placement regions guide them, and the density there is checked at
+  the first placement, because the lanes are the densest logic in the block.
+- The southwest corner holds the unit clock gates, the wake logic, the reset
+  synchronizers and the register port. The south band holds the feature
+  input, the result output and the sequencer.
+- The decoder sits between the weight buffers and the west pins.
+
+Pins are placed by edge: the weight stream on the west edge, north half, the
+register port on the west edge, south half, the features on the south edge
+west of centre, the results on the south edge east of centre, the scan ports
+on the south edge near the corner, and ``clk`` at the southwest corner.
+
+Power grid
+----------
+
+Standard-cell rails are on M1 and M2. Straps are on M8 and M9 only, joined to
+the rails and to each macro's M4 stripes by via stacks. Signals use M1 to M7.
+
+Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. This is
+the block's share, because the drop in the chip grid above it adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Count
+     - Power (mW)
+     - Current at 0.63 V (mA)
+   * - 256x64 ring bank
+     - 4
+     - 1.5
+     - 2.4
+   * - 256x128 weight buffer
+     - 4
+     - 2.5
+     - 4.0
+   * - All macros
+     - 8
+     - 16.0
+     - 25.4
+
+Two M9 straps over a 256x128 macro reach its 218 M4 stripes through via
+stacks, at an estimated 0.13% of drop. The standard-cell current comes from
+the workload run's activity and has not been measured yet.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - Target
+     - Checked by
+   * - Standard cells at ``LANES`` = 8
+     - about 50,000
+     - synthesis report
+   * - SLVT share of cells
+     - at most 28%
+     - ``slvt_share``
+   * - Flops behind clock gates
+     - at least 90%
+     - ``clock_gated_flops``
+   * - Standard-cell power between frames
+     - at most 15% of full load
+     - ``idle_power_ratio``
+   * - Standard-cell power with two of eight lanes busy
+     - at most 40% of full load
+     - ``narrow_power_ratio``
+   * - Nonzero weights per lane and cycle
+     - at least 3.8
+     - workload run
+   * - Insertion delay at SS
+     - at most 350 ps
+     - ``insertion_delay``
+   * - Skew at SS
+     - at most 80 ps
+     - ``clock_skew``
+   * - Utilization
+     - 54% at the start
+     - ``utilization``
+
+The three power figures come from the workload run's activity in three
+windows that the run marks with FIGURE lines. With two lanes busy, the six
+idle lanes, their window copies and their requantizers are stopped, so the
+shared units must carry at most about 20% of full load. The SRAM Liberty is
+typical-only, so every figure that includes the macros is an estimate. The
+scripts listed also include ``scan_chains``, ``reset_x_check`` and
+``floorplan_rules``.
