@@ -156,7 +156,8 @@ takes depth x W rows. Window j of slot s is at row base + sW + j.
   current one of entry 0 (the spare slot).
 - Result rows of an entry for the current step go to the current slot of
   entry ``dest``. Pass p's row carries channels 8p to 8p+7 and goes to window
-  p/4, bank p mod 4.
+  p/4, bank p mod 4. A CAND_W entry writes the eight rows of the INT8 hidden
+  state instead, row m to window m/4, bank m mod 4.
 
 The depth must be at least (K-1)d + 2. The oldest tap of the current step
 reads slot cur - (K-1)d, and the spare slot is one further on, so the next

@@ -1,0 +1,596 @@
+Coastline-NPU interface
+=======================
+
+This document specifies what is seen at the ports and registers of
+``coastline_npu``. The host configures the engine through the register port,
+sends the weight image of each layer-table entry on the weight stream, sets
+the start bit and sends features. Results leave on the result stream, and
+``cfg_irq`` rises when a frame is done. Everything here can be checked at the
+ports. How the engine works inside is described in ``specification.rst``.
+
+Ports
+-----
+
+Every output comes straight from a flop, and no input reaches an output
+without passing a flop. The streams follow the usual valid/ready rule: a
+beat is transferred at a rising ``clk`` edge where valid and ready are both
+high, and a sender keeps its data stable and its valid high until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 7 10 59
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Compute-domain reset, active low, asserted asynchronously
+   * - ``wt_tdata``
+     - in
+     - 128
+     - ``clk``
+     - Weight stream data
+   * - ``wt_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Weight stream valid
+   * - ``wt_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a weight packet
+   * - ``wt_tready``
+     - out
+     - 1
+     - ``clk``
+     - Weight stream ready
+   * - ``feat_data``
+     - in
+     - 64
+     - ``clk``
+     - Feature beat, eight INT8 channels
+   * - ``feat_valid``
+     - in
+     - 1
+     - ``clk``
+     - Feature valid
+   * - ``feat_ready``
+     - out
+     - 1
+     - ``clk``
+     - Feature ready
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - Result row, eight INT8 channels
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - Result ready
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 100 MHz, asynchronous to ``clk``, always on
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-port reset, active low, asserted asynchronously
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - Register request, held until acknowledged
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - Word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - One-cycle acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - Read data, valid while ``cfg_ack`` is high (0 after a write)
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - Level, follows ``STATUS.done``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs, 0 until the chains are stitched
+
+Normal operation
+----------------
+
+A frame is run as follows.
+
+1. The host writes the layer table, ``LAYER_COUNT`` and ``FRAME_STEPS``.
+2. It sends one weight packet per entry, in the order the entries use the
+   buffer halves.
+3. It writes ``CTRL.START``. ``STATUS.busy`` rises.
+4. It sends 2 x ``ring_groups`` (of entry 0) feature beats per time step.
+   A step starts once its features are complete. The features of one step
+   can be sent before ``START``.
+5. Result rows leave on the result stream during the frame.
+6. When the last step has finished and every result row has been taken,
+   ``STATUS.done`` is set, ``busy`` falls and ``cfg_irq`` rises. The host
+   clears ``done`` by writing 1 to it.
+
+Ring history and the hidden state persist from one frame to the next.
+``CTRL.CLEAR`` zeroes them.
+
+Weight stream
+-------------
+
+One packet, ending with the beat that has ``wt_tlast`` high, carries the
+weights of one table entry into one buffer half.
+
+Beat 0 is the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 0
+     - Half (0 or 1) that the packet fills
+   * - 1
+     - Format: 0 INT4, 1 ternary
+   * - 15:8
+     - Number of mask rows R, minus 1 (R is 1 to 256)
+   * - all others
+     - Reserved, sent as 0
+
+The following beats carry 16-bit words, word k of a beat at
+``wt_tdata[16k+15:16k]``, k = 0 to 7 in order. The words describe R mask
+rows. Mask rows come pass by pass, and within a pass position by position in
+the order of the specification (taps, then ring groups, then hidden groups).
+Each mask row has eight lane groups, lane 0 first. A lane group is:
+
+- one mask word, in which bit i set means input channel 16g+i of the
+  position's group g has a nonzero weight for this lane's output channel,
+- then the lane's nonzero values, in increasing channel order.
+
+Values are packed as follows, where nz is the number of set mask bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Format
+     - Words
+     - Packing
+   * - INT4
+     - ceil(nz / 4)
+     - Value n of the word at bits 4n+3:4n, two's complement
+   * - Ternary
+     - ceil(nz / 8)
+     - Code n of the word at bits 2n+1:2n: 01 is +1, 11 is -1, 00 and 10
+       are 0
+
+Unused value slots in a lane's last word are ignored. A lane with a zero
+mask has no value words. Idle lanes are sent with zero masks, so every mask
+row has all eight lane groups. The packet's last word is followed only by
+padding in the same beat, and that beat has ``wt_tlast`` high.
+
+Rules and errors:
+
+- The packet needs at most 256 value rows, where mask row r takes
+  max(1, ceil(nz_max / 4)) of them and nz_max is the largest nz among its
+  eight lanes.
+- A packet whose ``wt_tlast`` comes before its last word, or on a later beat
+  than the one holding it, or that needs more than 256 value rows, sets
+  ``STATUS.stream_error``. Its half is not marked full, and the beat after
+  the one with ``wt_tlast`` is taken as the next header.
+- The header's half must be empty. ``wt_tready`` stays low, at the latest
+  from the beat after the header, until that half is empty. The half is
+  marked full (``STATUS.half0_full`` or ``half1_full``) after the packet's
+  last row is written.
+- A full half is emptied when the entry that uses it has issued its last
+  pass, unless the entry has ``keep_weights`` set.
+
+``wt_tready`` is low during compute reset, while the decoder waits for a
+half, while the decoder's clock is stopped between frames, and for decoder
+stalls of a few cycles. The sender must not rely on a fixed beat rate.
+
+Feature stream
+--------------
+
+Beat m of a time step (m = 0 to 2 x ``ring_groups`` - 1 of entry 0) carries
+input channels 8m to 8m+7, with byte i (``feat_data[8i+7:8i]``) holding
+channel 8m+i as INT8. Beats run on from one step to the next and from one
+frame to the next, with no marker.
+
+``feat_ready`` is low:
+
+- during compute reset and the 256-cycle ring clear after it,
+- during the ring clear after ``CTRL.CLEAR``,
+- while the next step's features are complete and that step has not started,
+- while the feature port's clock is stopped between frames, until the wake
+  logic has opened it after ``feat_valid`` rises,
+- for single cycles while the ring takes a result row.
+
+Result stream
+-------------
+
+Each pass of an entry with ``to_results`` set gives one 64-bit row. Byte i
+(``res_data[8i+7:8i]``) holds output channel 8p+i of pass p as INT8, and the
+bytes of lanes that were idle in that pass are 0. A CAND_W entry with
+``to_results`` set gives, after the step's hidden state is updated, eight rows
+of the INT8 hidden state, row m holding entries 8m to 8m+7.
+
+Rows leave in entry order within a step, and within an entry in pass order.
+The rows of a CAND_W entry are only the eight hidden-state rows, which leave
+in that entry's place once the hidden state is loaded. ``res_valid`` stays high
+with ``res_data`` stable until ``res_ready`` is high. The engine holds up to
+four rows. When they are not taken, computing stalls, and no row is lost.
+
+Register port
+-------------
+
+A register access is a request held by the host and a one-cycle acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - ``cfg_clk`` cycle
+     - Host
+     - Engine
+   * - n
+     - Raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+       ``cfg_wdata`` set
+     - ``cfg_ack`` low
+   * - n+1 to a-1
+     - Holds all four unchanged
+     - ``cfg_ack`` low
+   * - a
+     - Holds all four unchanged
+     - ``cfg_ack`` high, ``cfg_rdata`` valid
+   * - a+1
+     - Drops ``cfg_req``
+     - ``cfg_ack`` low
+   * - a+2 or later
+     - May raise the next request
+     -
+
+The latency a - n is not fixed. The request and the acknowledge each cross a
+two-flop synchronizer, so it is several ``cfg_clk`` cycles while the compute
+domain runs, and longer while the compute domain is in reset. If
+``cfg_req`` is still high in cycle a+1, it is taken as a new request once the
+port is idle again. A write is performed in the compute domain before its
+acknowledge. ``cfg_rdata`` is 0 in the acknowledge cycle of a write.
+
+Register map
+------------
+
+Addresses are word addresses. Unimplemented bits read 0, and addresses not
+listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x434E5031
+     - Identification
+   * - 0x001
+     - CTRL
+     - WO, reads 0
+     - 0
+     - Bit 0 START, bit 1 CLEAR
+   * - 0x002
+     - STATUS
+     - RO and W1C
+     - 0
+     - See below
+   * - 0x003
+     - FRAME_STEPS
+     - RW
+     - 1
+     - Bits 15:0, steps per frame (0 acts as 1)
+   * - 0x004
+     - LAYER_COUNT
+     - RW
+     - 1
+     - Bits 3:0, entries used, 1 to 8
+   * - 0x005
+     - STEP_COUNT
+     - RO
+     - 0
+     - Bits 15:0, steps finished in the current or last frame
+   * - 0x100 + 4e
+     - ENTRY_CFG e
+     - RW
+     - 0
+     - Entry e = 0 to 7, see below
+   * - 0x101 + 4e
+     - ENTRY_RING e
+     - RW
+     - 0
+     - See below
+   * - 0x102 + 4e
+     - ENTRY_QUANT e
+     - RW
+     - 0
+     - See below
+   * - 0x103 + 4e
+     - reserved
+     - RO
+     - 0
+     -
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 20 15 55
+
+   * - Bit
+     - Name
+     - Access
+     - Set by
+   * - 0
+     - busy
+     - RO
+     - START taken, until the frame ends
+   * - 1
+     - done
+     - W1C
+     - Frame end
+   * - 2
+     - table_error
+     - W1C
+     - A dropped write to the table, ``FRAME_STEPS`` or ``LAYER_COUNT``
+   * - 3
+     - stream_error
+     - W1C
+     - A rejected weight packet
+   * - 4
+     - clearing
+     - RO
+     - Ring clear in progress, after reset or ``CLEAR``
+   * - 5
+     - half0_full
+     - RO
+     - Weight half 0 holds a complete packet
+   * - 6
+     - half1_full
+     - RO
+     - Weight half 1 holds a complete packet
+
+``CTRL.START`` starts a frame of ``FRAME_STEPS`` steps over entries 0 to
+``LAYER_COUNT`` - 1. ``CTRL.CLEAR`` zeroes the ring (256 cycles, with
+``clearing`` high and ``feat_ready`` low), the hidden state and every slot
+counter. Both are ignored while ``busy`` or ``clearing`` is high, and neither
+sets an error. A write of ``LAYER_COUNT`` with 0 or a value above 8 is
+dropped and sets ``table_error``.
+
+``cfg_irq`` follows ``STATUS.done`` through a synchronizer and an output
+flop.
+
+Layer table
+~~~~~~~~~~~
+
+.. list-table:: ENTRY_CFG
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - kind
+     - 0 CONV, 1 GATE_R, 2 GATE_Z, 3 CAND_U, 4 CAND_W. A write with 5 to 7
+       is dropped and sets ``table_error``.
+   * - 3
+     - relu
+     - Negative results become 0 (CONV only)
+   * - 4
+     - to_results
+     - Result rows go to the result stream (CONV, CAND_W)
+   * - 5
+     - to_ring
+     - Result rows go to the ring region of entry ``dest`` (CONV, CAND_W)
+   * - 6
+     - weight_half
+     - Buffer half holding this entry's weights
+   * - 7
+     - keep_weights
+     - The half stays full after the entry has run
+   * - 8
+     - hidden_input
+     - Four group positions reading the INT8 hidden state follow the ring
+       positions
+   * - 11:9
+     - taps_m1
+     - Taps K - 1 (K = 1 to 8)
+   * - 15:12
+     - ring_groups
+     - Input channels from the ring, Cin / 16 (0 only with
+       ``hidden_input``)
+   * - 22:16
+     - out_channels_m1
+     - Output channels Cout - 1 (Cout = 1 to 128, 64 for recurrent kinds)
+   * - 26:24
+     - dest
+     - Entry whose input region receives the rows
+
+.. list-table:: ENTRY_RING
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - base
+     - First ring row of this entry's input region
+   * - 15:8
+     - depth
+     - Region depth in time steps, at least (K-1)d + 2
+   * - 23:16
+     - dilation
+     - d, 1 to 255
+
+A write to ``ENTRY_RING`` also resets the entry's slot counter.
+
+.. list-table:: ENTRY_QUANT
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - scale
+     - Requantizer scale, unsigned
+   * - 20:16
+     - shift
+     - Requantizer shift
+
+The arithmetic, the ring layout and the rules the host keeps for the table
+are given in ``specification.rst``.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone:
+
+- ``wt_tready``, ``feat_ready`` and ``res_valid`` are low from the first
+  ``clk`` edge after ``rst_n`` falls, and stay low while it lasts.
+- Every register returns to its reset value. A running frame stops without
+  ``done``, both weight halves become empty, the hidden state and slot
+  counters become zero, and a partly received weight packet or feature step
+  is discarded. Result rows not yet taken are lost.
+- ``cfg_irq`` falls, because ``done`` is cleared.
+- A register request made during the reset waits and completes after the
+  compute domain leaves reset, against the reset values.
+- After release, ``wt_tready`` can rise at once. The ring is cleared for 256
+  cycles (``STATUS.clearing`` high), and ``feat_ready`` rises after that.
+  A register access in the first cycle after release is served normally.
+
+``cfg_rst_n`` alone:
+
+- ``cfg_ack`` and ``cfg_irq`` go low and ``cfg_req`` is ignored while it
+  lasts.
+- An access already performed in the compute domain stays performed, and its
+  acknowledge is not given. The host reads back a register if it needs to
+  know whether an interrupted write took effect.
+- The compute domain is not affected. The frame, the streams and the
+  registers carry on.
+- After release, ``cfg_irq`` follows ``STATUS.done`` again, and a request
+  made in the first cycle after release completes, later if the compute side
+  is still finishing the interrupted handshake.
+
+Stopping and waking
+-------------------
+
+Between frames the engine stops its clocks. This happens once the frame is
+done, the result stream is empty and the decoder is between packets. Seen at
+the ports:
+
+- ``wt_tready`` and ``feat_ready`` go low and ``res_valid`` is low.
+- A rising ``feat_valid`` wakes the feature port, and ``feat_ready`` rises a
+  few cycles later. A rising ``wt_tvalid`` wakes the decoder in the same
+  way.
+- Register accesses are served while the engine is stopped, with the usual
+  latency, and ``START`` wakes the sequencer.
+
+No beat is lost or repeated across a stop, and the sender needs to do nothing
+beyond holding its valid until ready.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A W1C write and a hardware set of the same ``STATUS`` bit in one
+       cycle
+     - The set wins and the bit stays 1.
+   * - ``START`` or ``CLEAR`` while ``busy`` or ``clearing``
+     - Ignored, no error.
+   * - A write to the table, ``FRAME_STEPS`` or ``LAYER_COUNT`` while
+       ``busy``
+     - Dropped, ``table_error`` set.
+   * - A register request while ``rst_n`` is asserted
+     - Completes after the compute domain leaves reset.
+   * - A feature beat while the next step's features are complete
+     - Held by ``feat_ready`` low until the step starts.
+   * - A weight packet for a full half
+     - Held by ``wt_tready`` low until the half is empty. Later packets wait
+       behind it, also those for the other half.
+   * - Two packets for the same half
+     - The second waits until the entry using the first has released the
+       half.
+   * - ``cfg_irq`` against the write that clears ``done``
+     - ``cfg_irq`` falls within two ``cfg_clk`` cycles after that write's
+       ``cfg_ack``.
+   * - A window read of a ring row still waiting to be written
+     - The read waits. Only the latency is visible at the ports.
+   * - Several entries sending rows to the result stream
+     - Entry order, then pass order. The eight hidden-state rows take the
+       place of the CAND_W entry, once the hidden state is loaded.
+   * - Frame end while result rows are still held
+     - ``done`` is set only after the last row has been taken.
+   * - Feature beats and result rows writing the ring in the same cycle
+     - The order is free. Only the latency is visible at the ports.
