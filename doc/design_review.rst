@@ -1,0 +1,182 @@
+Coastline-NPU design review
+===========================
+
+Before design work, the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults they could show. The table keeps each fault, the fix
+that is now in ``specification.rst`` and the test or run that covers it.
+Tests named ``+test=...`` are runs of the top-level testbench. The status
+column is updated as the runs are made.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A recurrent step takes at least 24 passes at 8 lanes, and updating
+       the INT8 hidden copy after each entry let later passes of the step
+       read h(t+1) instead of h(t).
+     - high
+     - The INT8 copy is constant for the whole step and is loaded from the
+       16-bit state in one cycle after the step's last combine.
+     - ``+test=recurrent`` against the model, and an RTL assertion that the
+       INT8 hidden copy is constant between loads
+     - not run yet
+   * - 2
+     - With W_n x = 0.5, U_n h = 1.0 and r = 0, one accumulator for both
+       parts gave tanh(1.5) = 0.91 instead of tanh(0.5) = 0.46.
+     - medium
+     - W_n x and U_n h come from separate entries (CAND_W, CAND_U), and a
+       stage forms w + r x u with saturation before the tanh.
+     - ``+test=recurrent`` with entries whose r is near 0 and near 1
+     - not run yet
+   * - 3
+     - A 64-output layer feeding a K = 1, Cin = 64 layer with no gap had its
+       last row reach bank 3 four edges after the second layer read that
+       window, so the second layer used step t-1.
+     - high
+     - A window read of a row still in the write queue waits and the lanes
+       stall. A reader of an earlier entry's output waits for all its rows.
+     - ``+test=chain``, and an RTL assertion that no window read hits a
+       queued row
+     - not run yet
+   * - 4
+     - With K = 3 and d = 1 the slot of step t+1 was the slot of t-2, which
+       step t still reads, so 56 of 64 outputs were wrong while features
+       streamed during compute.
+     - high
+     - Each region is (K-1)d + 2 slots deep, and the spare slot takes the
+       next step's features.
+     - ``+test=workload``, with the feature stream active during compute
+     - not run yet
+   * - 5
+     - With K = 3 and d = 4, steps 0 to 7 read rows that nothing wrote, so
+       results depended on power-up contents and on the kit model ORing
+       writes into old data.
+     - high
+     - The ring is zero-filled after reset, and every simulation uses an
+       overwrite model of the macros.
+     - ``+test=dilated`` from a cleared ring, and sign-off gate-level
+       simulation from random and all-ones starts
+     - not run yet
+   * - 6
+     - With the port registers behind stopped gates, ``feat_ready`` frozen
+       high dropped beats, frozen low deadlocked, and ``res_valid`` frozen
+       high repeated a beat.
+     - high
+     - Clocks stop only with the result stream empty and the decoder between
+       packets. Readies fall the cycle before the gates close, and ungated
+       flops sample the valids to wake the ports.
+     - ``+test=stopped``
+     - not run yet
+   * - 7
+     - After a register write between frames the acknowledge level stayed
+       high because nothing woke for the falling request, so the next write
+       waited forever.
+     - high
+     - The acknowledge-level flop is ungated, and the register-file gate
+       opens whenever the synchronized request differs from it.
+     - ``+test=stopped``, with two back-to-back writes and a write then a
+       read while stopped
+     - not run yet
+   * - 8
+     - With the gates closed between frames a synchronous reset reached no
+       gated flop, and the readies stayed high for three edges after reset
+       was asserted.
+     - high
+     - Reset synchronizers assert asynchronously. The synchronized reset
+       clears the readies and ``cfg_ack`` directly, forces every gate open
+       and lasts at least two edges.
+     - ``+test=reset_compute`` and ``+test=reset_config``, and gate-level
+       simulation from random starts
+     - not run yet
+   * - 9
+     - At Cin = 16 every position needs a new window, so window reads took
+       every cycle and pass 1's result row overwrote pass 0's in the single
+       gather row.
+     - medium
+     - A write queue of two rows, and the sequencer holds the next window
+       read while the queue is full.
+     - ``+test=cin16`` with sparse groups
+     - not run yet
+   * - 10
+     - Flops on the ungated root branch were clocked about 300 ps before the
+       leaves, against the 80 ps skew cap, and their paths into the leaves
+       needed about 200 ps of hold padding.
+     - high
+     - Every flop is a balanced sink. The late enables of the gates near the
+       root are budgeted at about 380 ps, with the sequencer in the
+       south-west.
+     - ``clock_skew`` script after the clock tree, and gating setup slack at
+       SS
+     - not run yet
+   * - 11
+     - Four 42 um ring banks in one column are 168 um tall against a 169 um
+       core.
+     - high
+     - A 2 x 2 block, 84 um tall, with the inner column mirrored and the pins
+       facing a channel that holds the window register.
+     - ``floorplan_rules`` script in CI
+     - not run yet
+   * - 12
+     - Port driver, root gate, trunk, unit gate and leaf gate add up to
+       about 353 ps at SS in RVT, and one more buffer level to 397 ps,
+       against the 350 ps cap.
+     - medium
+     - No engine-wide gate in series, unit gates near the root, LVT clock
+       buffers and the clock wire estimate on M6.
+     - ``insertion_delay`` script after the clock tree
+     - not run yet
+   * - 13
+     - Any two-stage requantizer leaves about 1,040 ps of RVT logic in one
+       stage against 941 ps.
+     - medium
+     - Three stages (multiply to carry-save, rounding and add, shift and
+       saturate).
+     - Placed timing at SS
+     - not run yet
+   * - 14
+     - Power straps on M5 took a signal layer, against signals on M1 to M7
+       and power on M8 and M9.
+     - medium
+     - Straps on M8 and M9 only. Two M9 straps over a 256x128 macro reach
+       its 218 M4 stripes through via stacks at about 0.13% of drop.
+     - Sign-off IR-drop and routing checks
+     - not run yet
+
+A further reading found findings 4, 8, 10 and 11 again. It added that
+``feat_ready`` must stay low while the spare slot is full, and that designs
+of this size synthesize to about 0.12 to 0.13 um2 a cell, so the core may be
+near 165 um. Both are in the specification.
+
+Items settled in the specification
+----------------------------------
+
+These were suspected but not shown. The specification settles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Settled by
+   * - Rounding term at a shift of 0
+     - No term is added at a shift of 0.
+   * - Depth of a picker built from cascaded encoders
+     - The four encoders work in parallel from prefix counts of the mask.
+   * - Gating of each pair's window copy
+     - A pair's copy is clocked only while one of its two lanes is busy.
+   * - When ``cfg_irq`` falls against the clearing ``cfg_ack``
+     - Within two ``cfg_clk`` cycles after that ``cfg_ack``.
+   * - Idle leakage if the SLVT share nears its 28% limit
+     - Measured by the ``slvt_share`` script and the idle power figure, both
+       not run yet.

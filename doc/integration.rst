@@ -1,0 +1,198 @@
+Coastline-NPU integration notes
+===============================
+
+``coastline_npu`` is one flat hard block with a square outline, signals on
+M1 to M7 and power on M8 and M9. These notes give the chip team what it needs
+to place, connect, time and test the block. The ports and the register map
+are specified in ``interface.rst``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 941 ps (1.0625 GHz) at SS
+     - Pin at the southwest corner, beside the audio PLL. Gated inside the
+       block between frames.
+   * - ``cfg_clk``
+     - 10 ns (100 MHz)
+     - Always-on clock, asynchronous to ``clk``. Pin on the west edge with
+       the register port.
+
+In the ``shift`` mode both clocks are driven by one 10 ns tester clock.
+
+The block's insertion delay is 350 ps at SS from the ``clk`` pin to every
+register and macro clock pin, with at most 80 ps of skew, so that the chip's
+tree can balance the block with the audio DSP, which has the same insertion
+delay. The insertion delay and skew after the block's clock tree have not
+been measured yet.
+
+Port budgets
+------------
+
+The budgets are the share of the cycle that the chip takes outside the block.
+They count from the mean clock arrival at the block's port registers, and
+hold in both directions of each stream, so a ready signal gets the same
+budget as its data. Minimum delays are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Interface
+     - Ports
+     - Mode
+     - Budget each way
+   * - Weight stream (driven from across the die)
+     - ``wt_*``
+     - ``func``
+     - 470 ps
+   * - Features
+     - ``feat_*``
+     - ``func``
+     - 375 ps
+   * - Results
+     - ``res_*``
+     - ``func``
+     - 420 ps
+   * - Register port
+     - ``cfg_*``
+     - ``func``
+     - 4.5 ns
+   * - Every port
+     - all
+     - ``shift``
+     - 2.0 ns
+
+Every port is registered at the boundary, and the port registers of each
+interface share one balanced clock branch, so their clock arrivals stay
+within 30 ps of the mean. Inputs are timed as driven by
+``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. A stronger load or a
+weaker driver at chip level must be buffered outside the block.
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and bounded inside the block by
+a maximum delay to their synchronizers. ``scan_en`` is a static signal in
+each mode.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pins
+     - Edge
+   * - ``clk``, ``rst_n``
+     - Southwest corner
+   * - ``wt_*``
+     - West edge, north half, toward the weight decoder
+   * - ``cfg_*`` (``cfg_clk`` and ``cfg_rst_n`` included)
+     - West edge, south half
+   * - ``feat_*``
+     - South edge, west of centre
+   * - ``res_*``
+     - South edge, east of centre
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - South edge, near the southwest corner
+
+The block's LEF gives the exact pin shapes and the layers they are on.
+
+Power grid
+----------
+
+The block's grid is standard-cell rails on M1 and M2 and straps on M8 and M9,
+joined to the rails and to the macros' M4 stripes by via stacks. The chip
+grid connects to the block's M9 straps. Signals inside the block use M1 to
+M7 only, so chip signals must not cross the block on those layers.
+
+The static IR-drop limit is 2% per rail at 0.63 V, which is 12.6 mV. This is
+the block's share. The drop in the chip grid up to the block's straps adds to
+it, so the chip team budgets its own share of the chip's total separately and
+must not count the block's 2% as free. The block's IR analysis takes the
+macros at fixed power, and the chip analysis should use the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Power (mW)
+     - Current at 0.63 V (mA)
+   * - ``fakeram_256x64`` (ring bank)
+     - 4
+     - 1.5
+     - 2.4
+   * - ``fakeram_256x128`` (weight buffer)
+     - 4
+     - 2.5
+     - 4.0
+
+The standard-cell power and the measured IR drop have not been measured yet.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed database into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the block with its macros merged
+   * - LEF
+     - Abstract with outline, pins and blockages
+   * - Liberty
+     - Timing model at SS (0.63 V, 100 C) and at FF
+   * - Netlist
+     - Routed gate-level Verilog
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes, one file each
+
+The SRAM Liberty of the kit is typical-only, so every timing or power figure
+that includes the macros is an estimate. No view has been built yet.
+
+Scan
+----
+
+- Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of equal length
+  within one flop. The chain length is fixed by stitching and has not been
+  measured yet.
+- ``scan_en`` high selects shift. The ``shift`` mode runs at 100 MHz with
+  ``clk`` and ``cfg_clk`` driven as one tester clock.
+- Chains are ordered by location after the first global placement.
+- The ``cfg_clk`` flops form the head of one chain, followed by a lockup
+  latch before the ``clk`` flops.
+- The four reset-synchronizer flops are not in the chains. Clock gates are
+  opened by ``scan_en`` on their test input.
+- ``scan_out`` is low in the RTL and until the chains are stitched.
+
+Reset sequencing
+----------------
+
+- Both resets are active low and can be asserted at any time, with or
+  without clocks. Each is released synchronously inside the block, so
+  ``clk`` must run for the compute reset to take effect and be released, and
+  ``cfg_clk`` likewise for the register-port reset.
+- The reset synchronizers assert asynchronously, and the compute reset is
+  stretched inside the block to at least two ``clk`` edges after release, so
+  no minimum pulse length is needed beyond the flops' reset pulse width.
+- The order of release is free. A register request made before the compute
+  domain leaves reset waits and completes after it.
+- After ``rst_n`` is released the ring is cleared for 256 ``clk`` cycles,
+  with ``feat_ready`` low and ``STATUS.clearing`` high. Weights can be sent
+  at once.
+- Each domain can be reset alone. The outcome is given in ``interface.rst``.
