@@ -12,9 +12,9 @@ Ports
 -----
 
 Every output comes straight from a flop, and no input reaches an output
-without passing a flop. The streams follow the usual valid/ready rule: a
-beat is transferred at a rising ``clk`` edge where valid and ready are both
-high, and a sender keeps its data stable and its valid high until then.
+without passing a flop. A stream beat is transferred at a rising ``clk``
+edge where valid and ready are both high, and a sender keeps its data stable
+and its valid high until then.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,8 @@ frame to the next, with no marker.
 - while the next step's features are complete and that step has not started,
 - while the feature port's clock is stopped between frames, until the wake
   logic has opened it after ``feat_valid`` rises,
-- for single cycles while the ring takes a result row.
+- while the ring is busy with window reads and result rows, which go
+  first.
 
 Result stream
 -------------
@@ -592,5 +593,7 @@ Requests that meet
        place of the CAND_W entry, once the hidden state is loaded.
    * - Frame end while result rows are still held
      - ``done`` is set only after the last row has been taken.
-   * - Feature beats and result rows writing the ring in the same cycle
-     - The order is free. Only the latency is visible at the ports.
+   * - Feature beats, result rows and window reads on the ring in the same
+       cycle
+     - Window reads and result rows go first and the feature beat waits.
+       Only the latency is visible at the ports.

@@ -119,10 +119,10 @@ once per time step. The fields and their register bits are listed in
 - An entry runs ceil(Cout / 8) passes. Pass p computes output channels 8p to
   8p+7 on lanes 0 to 7. Lanes at or beyond Cout - 8p are idle in that pass
   and their clocks stay stopped.
-- The group positions of a pass come in this order: for each tap k from 0 to
-  K-1, the ring groups 0 to ``ring_groups``-1, and then, if ``hidden_input``
-  is set, four hidden groups that read the INT8 hidden state. Group g covers
-  input channels 16g to 16g+15.
+- The group positions of a pass are taken tap by tap, k = 0 to K-1, with
+  ring groups 0 to ``ring_groups`` - 1 within each tap. If ``hidden_input``
+  is set, four hidden groups that read the INT8 hidden state follow. Group g
+  covers input channels 16g to 16g+15.
 - ``to_results`` sends the entry's result rows to the result stream and
   ``to_ring`` writes them into the input region of entry ``dest``.
 - ``weight_half`` names the buffer half that holds the entry's weights, and
@@ -251,8 +251,8 @@ operand path of one issue and the path of its result.
    * - Edge
      - Registered at this edge
    * - E0
-     - Sequencer issue: ring read address (when the position needs a new
-       window), value-row address and control.
+     - Sequencer issue with the value-row address, the control and, when
+       the position needs a new window, the ring read address.
    * - E1
      - Banks and value macro sample their addresses. Read data follows
        about 240 ps later at SS, with the 10% derate on the typical-only
@@ -409,9 +409,9 @@ The largest flop groups follow from the formats above.
    * - Layer table
      - 568
      - 8 x (26 + 24 + 21)
-   * - Window register and four pair copies
-     - 768
-     - 256 + 4 x 128
+   * - Ring window, hidden window and four pair copies
+     - 1,024
+     - 2 x 256 + 4 x 128
 
 Clocks and gating
 -----------------
@@ -634,10 +634,11 @@ estimates.
   input, the result output and the sequencer.
 - The decoder sits between the weight buffers and the west pins.
 
-Pins are placed by edge: the weight stream on the west edge, north half, the
-register port on the west edge, south half, the features on the south edge
-west of centre, the results on the south edge east of centre, the scan ports
-on the south edge near the corner, and ``clk`` at the southwest corner.
+The weight stream and the register port have their pins on the west edge,
+the weight stream in the north half and the register port in the south half.
+Features and results are on the south edge, west and east of the centre, and
+the scan ports are on the south edge near the southwest corner, where ``clk``
+enters.
 
 Power grid
 ----------
