@@ -1,0 +1,66 @@
+include = "signoff/coastline_npu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/coastline_npu.v"
+def = "build/final/coastline_npu.def"
+gds = "build/final/coastline_npu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement, and the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each taken only by the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers stay out of the chains and keep their asynchronous assertion"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.req_level*"]
+reason = "the register request level crosses from cfg_clk to clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.ack_level*", "u_register_file.done_level*"]
+reason = "the acknowledge level and the done level cross from clk to cfg_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.req_write*", "u_register_port.req_addr*", "u_register_port.req_wdata*"]
+reason = "held stable in cfg_clk flops from before the request level rises until the acknowledge level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.ack_rdata*"]
+reason = "held stable in clk flops from before the acknowledge level rises until the request level falls"
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
