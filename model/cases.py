@@ -1,0 +1,251 @@
+import random
+from dataclasses import dataclass, field
+
+from model.encoder import INT4, TERNARY, encode_packet, nonzero_count
+from model.entry import CAND_U, CAND_W, CONV, GATE_R, GATE_Z, Entry, setup_writes
+from model.reference import Network
+
+
+@dataclass
+class Case:
+    name: str
+    entries: list
+    weights: list
+    hidden_weights: list
+    formats: list
+    sources: list
+    features: list
+    frame_steps: int
+    frames: int = 1
+    calibration_channels: dict = field(default_factory=dict)
+
+    @property
+    def steps(self):
+        return self.frame_steps * self.frames
+
+    def setup(self):
+        return setup_writes(self.entries, self.frame_steps)
+
+    def packets(self):
+        packets = []
+        for step in range(self.steps):
+            for index, entry in enumerate(self.entries):
+                if step == 0 or not entry.keep_weights:
+                    packets.append(encode_packet(entry, self.weights[index], self.hidden_weights[index],
+                                                 self.formats[index]))
+        return packets
+
+    def feature_beats(self):
+        beats = []
+        for values in self.features:
+            for start in range(0, len(values), 8):
+                word = 0
+                for index, value in enumerate(values[start:start + 8]):
+                    word |= (value & 255) << (8 * index)
+                beats.append(word)
+        return beats
+
+    def nonzeros_per_step(self):
+        return sum(nonzero_count(entry, self.weights[index], self.hidden_weights[index])
+                   for index, entry in enumerate(self.entries))
+
+    def network(self):
+        return Network(self.entries, self.weights, self.hidden_weights, self.sources)
+
+    def reference_rows(self):
+        network = self.network()
+        rows = []
+        for values in self.features:
+            rows += network.step(values)
+        return rows, network
+
+
+# WEIGHT TENSORS
+
+def nonzero_value(rng, weight_format):
+    if weight_format == TERNARY:
+        return rng.choice((-1, 1))
+    return rng.choice([value for value in range(-8, 8) if value != 0])
+
+
+def sparse_group(rng, count, weight_format):
+    group = [0] * 16
+    for channel in rng.sample(range(16), count):
+        group[channel] = nonzero_value(rng, weight_format)
+    return group
+
+
+def sparse_tensor(rng, out_channels, taps, in_channels, weight_format, count):
+    """count(channel, tap, group) gives the nonzeros of one 16-channel group."""
+    tensor = []
+    for channel in range(out_channels):
+        rows = []
+        for tap in range(taps):
+            row = []
+            for group in range(in_channels // 16):
+                row += sparse_group(rng, count(channel, tap, group), weight_format)
+            rows.append(row)
+        tensor.append(rows)
+    return tensor
+
+
+def random_features(rng, steps, channels, low=-100, high=100):
+    return [[rng.randint(low, high) for _ in range(channels)] for _ in range(steps)]
+
+
+# SCALE CALIBRATION
+
+def choose_quantizer(accumulators, channels, target, wide):
+    """Scale and shift that map the 75th percentile of |acc| to target."""
+    magnitudes = sorted(abs(totals[channel]) for totals in accumulators for channel in channels)
+    reference = max(1, magnitudes[(3 * (len(magnitudes) - 1)) // 4])
+    ratio = target / reference
+    shift = 31
+    while shift > 1 and round(ratio * 2 ** shift) > 65535:
+        shift -= 1
+    if not wide and shift > 1:
+        shift -= 1
+    return max(1, min(65535, round(ratio * 2 ** shift))), shift
+
+
+def calibrate(case, target=64):
+    for _ in range(2):
+        for index, entry in enumerate(case.entries):
+            _, network = case.reference_rows()
+            channels = case.calibration_channels.get(index, range(entry.out_channels))
+            entry.scale, entry.shift = choose_quantizer(network.accumulators[index], channels, target,
+                                                        wide=index % 2 == 0)
+
+
+# CASES
+
+def sustained():
+    rng = random.Random(101)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=3, ring_groups=4, out_channels=64,
+                  base=0, depth=4, dilation=1)
+    weights = sparse_tensor(rng, 64, 3, 64, INT4, lambda channel, tap, group: 8)
+    return Case("sustained", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 48, 64), frame_steps=48)
+
+
+def narrow():
+    rng = random.Random(102)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=3, ring_groups=4, out_channels=2,
+                  base=0, depth=4, dilation=1)
+    weights = sparse_tensor(rng, 2, 3, 64, INT4, lambda channel, tap, group: 8)
+    return Case("narrow", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 48, 64), frame_steps=48)
+
+
+def dilated():
+    rng = random.Random(103)
+    entry = Entry(kind=CONV, relu=True, to_results=True, keep_weights=True, taps=3, ring_groups=2,
+                  out_channels=16, base=0, depth=10, dilation=4)
+    weights = sparse_tensor(rng, 16, 3, 32, TERNARY,
+                            lambda channel, tap, group: rng.choice((0, 2, 4, 6, 9, 13, 16)))
+    return Case("dilated", [entry], [weights], [None], [TERNARY], ["features"],
+                random_features(rng, 12, 32), frame_steps=12)
+
+
+def chain():
+    rng = random.Random(104)
+    first = Entry(kind=CONV, relu=True, to_ring=True, dest=1, weight_half=0, keep_weights=True, taps=2,
+                  ring_groups=2, out_channels=64, base=0, depth=3, dilation=1)
+    second = Entry(kind=CONV, to_results=True, weight_half=1, keep_weights=True, taps=1, ring_groups=4,
+                   out_channels=16, base=16, depth=2, dilation=1)
+    first_weights = sparse_tensor(rng, 64, 2, 32, INT4, lambda channel, tap, group: rng.randint(2, 12))
+    second_weights = sparse_tensor(rng, 16, 1, 64, INT4, lambda channel, tap, group: rng.randint(1, 10))
+    return Case("chain", [first, second], [first_weights, second_weights], [None, None], [INT4, INT4],
+                ["features", 0], random_features(rng, 10, 32), frame_steps=5, frames=2)
+
+
+def cin16():
+    rng = random.Random(105)
+    first = Entry(kind=CONV, to_results=True, to_ring=True, dest=1, weight_half=0, keep_weights=True,
+                  taps=2, ring_groups=1, out_channels=32, base=0, depth=4, dilation=2)
+    second = Entry(kind=CONV, to_results=True, weight_half=1, keep_weights=True, taps=1, ring_groups=2,
+                   out_channels=8, base=8, depth=2, dilation=1)
+
+    def first_count(channel, tap, group):
+        if channel % 8 == 5:
+            return 16
+        return rng.choice((0, 0, 1, 3, 4, 5, 8))
+
+    first_weights = sparse_tensor(rng, 32, 2, 16, INT4, first_count)
+    second_weights = sparse_tensor(rng, 8, 1, 32, INT4, lambda channel, tap, group: rng.choice((0, 2, 7, 16)))
+    return Case("cin16", [first, second], [first_weights, second_weights], [None, None], [INT4, INT4],
+                ["features", 0], random_features(rng, 8, 16), frame_steps=8)
+
+
+def recurrent():
+    rng = random.Random(106)
+    bias_channels = 4
+    shared = dict(base=0, depth=2, dilation=1, taps=1, out_channels=64)
+    entries = [
+        Entry(kind=GATE_R, hidden_input=True, ring_groups=2, weight_half=0, **shared),
+        Entry(kind=GATE_Z, hidden_input=True, ring_groups=2, weight_half=1, **shared),
+        Entry(kind=CAND_U, hidden_input=True, ring_groups=0, weight_half=0, **shared),
+        Entry(kind=CAND_W, to_results=True, ring_groups=2, weight_half=1, **shared),
+    ]
+    formats = [INT4, INT4, TERNARY, INT4]
+
+    def count(channel, tap, group):
+        return rng.randint(2, 6)
+
+    weights = [sparse_tensor(rng, 64, 1, 16 * entry.ring_groups, formats[index], count)
+               for index, entry in enumerate(entries)]
+    hidden_weights = [[rows[0] for rows in sparse_tensor(rng, 64, 1, 64, formats[index], count)]
+                      for index in range(3)] + [None]
+
+    # Features 0..3 are held at 127 and act as a bias. The reset gate is
+    # pushed to 0 on units 4n and to 1 on units 4n+1; the update gate on
+    # units 4n+2 and 4n+3.
+    for unit in range(64):
+        for gate, low, high in ((0, 0, 1), (1, 2, 3)):
+            row = weights[gate][unit][0]
+            if unit % 4 in (low, high):
+                for channel in range(bias_channels):
+                    row[channel] = -8 if unit % 4 == low else 7
+            else:
+                for channel in range(bias_channels):
+                    row[channel] = 0
+    features = random_features(rng, 6, 32)
+    for values in features:
+        values[0:bias_channels] = [127] * bias_channels
+    case = Case("recurrent", entries, weights, hidden_weights, formats, ["features"] * 4, features,
+                frame_steps=6)
+    case.calibration_channels = {0: [unit for unit in range(64) if unit % 4 in (2, 3)],
+                                 1: [unit for unit in range(64) if unit % 4 in (0, 1)]}
+    return case
+
+
+def reload():
+    rng = random.Random(107)
+    entries = [
+        Entry(kind=CONV, relu=True, to_ring=True, dest=1, weight_half=0, taps=2, ring_groups=2,
+              out_channels=32, base=0, depth=3, dilation=1),
+        Entry(kind=CONV, relu=True, to_ring=True, dest=2, weight_half=1, taps=2, ring_groups=2,
+              out_channels=32, base=8, depth=4, dilation=2),
+        Entry(kind=CONV, to_results=True, weight_half=0, taps=1, ring_groups=2, out_channels=16, base=16,
+              depth=2, dilation=1),
+    ]
+    formats = [INT4, TERNARY, INT4]
+    counts = [lambda channel, tap, group: rng.randint(3, 10),
+              lambda channel, tap, group: rng.randint(4, 12),
+              lambda channel, tap, group: rng.randint(0, 8)]
+    weights = [sparse_tensor(rng, entry.out_channels, entry.taps, entry.in_channels, formats[index], counts[index])
+               for index, entry in enumerate(entries)]
+    return Case("reload", entries, weights, [None] * 3, formats, ["features", 0, 1],
+                random_features(rng, 4, 32), frame_steps=4)
+
+
+BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload]
+
+
+def build_cases():
+    cases = []
+    for builder in BUILDERS:
+        case = builder()
+        calibrate(case)
+        cases.append(case)
+    return cases
