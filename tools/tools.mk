@@ -11,3 +11,22 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in
+# the real folder with its inputs one level below.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_TOOL_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+$(EQUIV_DIR)/in/reference.v: $(EQUIV_DIR)/reference.sha
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	python3 tools/equivalence.py --folder $(EQUIV_DIR) --top $(TOP) --netlist $(PLACED_NETLIST) \
+	  --hints $(SYNTH_DIR)/stages --libs $(LIB_SLOW) --clocks clk cfg_clk --remove scan_out \
+	  --hold scan_en=0 --threads $(THREADS)
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
+	grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out | tee $@
