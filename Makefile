@@ -65,3 +65,13 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(call update_hash,$@,$(RTL_FILES) $(SDC_FUNC) tools/synthesis.tcl,$(SYNTH_TOOL_VERSION) $(VT_LIST) $(DONT_USE) $(CLOCK_GATE_CELL) $(LIB_SLOW))
+
+# EQUIVALENCE
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/reference.sha: FORCE
+	@$(call update_hash,$@,$(RTL_FILES),$(EQUIV_TOOL_VERSION) $(LIB_SLOW))
+
+$(EQUIV_DIR)/inputs.sha: $(EQUIV_DIR)/in/reference.v $(PLACED_NETLIST) FORCE
+	@$(call update_hash,$@,$(EQUIV_DIR)/in/reference.v $(PLACED_NETLIST) $(SYNTH_DIR)/stages/ladder.txt tools/equivalence.py,$(EQUIV_TOOL_VERSION))
