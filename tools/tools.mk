@@ -30,3 +30,20 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	  --hold scan_en=0 --threads $(THREADS)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
 	grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out | tee $@
+
+# SIMULATION
+# The bench runs in Verilator's two states through the simulator's front end, and in
+# four states in the simulator itself. The build folder holds files of the tool's own.
+SIM_DIR := $(BUILD)/sim
+SIM_TOOL_VERSION := $(shell poppy --version 2>/dev/null)
+SIM_MODELS := $(wildcard tb/models/*.v)
+SIM_BIN := $(SIM_DIR)/verilated/$(BENCH_TOP)
+
+$(SIM_BIN): $(SIM_DIR)/inputs.sha
+	poppy verilate --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	  -Wno-fatal --Mdir $(SIM_DIR)/verilated -o $(BENCH_TOP) \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilate.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilate.log; exit 1; }
+
+# One four-state run of the test named by the first argument.
+SIM_FOUR_STATE = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
+  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=$(1) +period_ns=$(CLOCK_PERIOD_NS)
