@@ -75,8 +75,8 @@ def sparse_group(rng, count, weight_format):
     return group
 
 
+# count(channel, tap, group) gives the nonzeros of one 16-channel group
 def sparse_tensor(rng, out_channels, taps, in_channels, weight_format, count):
-    """count(channel, tap, group) gives the nonzeros of one 16-channel group."""
     tensor = []
     for channel in range(out_channels):
         rows = []
@@ -95,8 +95,8 @@ def random_features(rng, steps, channels, low=-100, high=100):
 
 # SCALE CALIBRATION
 
+# Map the 75th percentile of |acc| to the target, odd entries with a scale below 32768
 def choose_quantizer(accumulators, channels, target, wide):
-    """Scale and shift that map the 75th percentile of |acc| to target."""
     magnitudes = sorted(abs(totals[channel]) for totals in accumulators for channel in channels)
     reference = max(1, magnitudes[(3 * (len(magnitudes) - 1)) // 4])
     ratio = target / reference

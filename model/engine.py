@@ -92,7 +92,7 @@ class Engine:
                 if data & 7 > CAND_W:
                     self.table_error = True
                     return
-                self.table[index][0] = data & 0x07FFFFFF
+                self.table[index][0] = data & 0x077FFFFF
             elif word == 1:
                 self.table[index][1] = data & 0xFFFFFF
                 self.slot[index] = 0

@@ -36,8 +36,8 @@ def round_q14(value):
     return math.floor(Fraction(value, 16384) + Fraction(1, 2))
 
 
+# Dot products over time, without the engine's memories
 class Network:
-    """Math-level model: dot products over time, no memories."""
 
     def __init__(self, entries, weights, hidden_weights, sources):
         self.entries = entries

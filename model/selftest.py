@@ -1,5 +1,6 @@
 import os
 import random
+import re
 import sys
 import tempfile
 
@@ -69,6 +70,24 @@ def check_piecewise_linear():
     for activation in range(-128, 128):
         check("sigmoid", arithmetic.sigmoid(activation) == reference.sigmoid(activation), str(activation))
         check("tanh", arithmetic.tanh(activation) == reference.tanh(activation), str(activation))
+
+
+def rtl_table(text, name):
+    match = re.search(name + r"\s*\[17\]\s*=\s*'\{(.*?)\};", text, re.S)
+    if not match:
+        return None
+    return [int(number.replace("16'sd", "")) for number in re.findall(r"-?16'sd\d+", match.group(1))]
+
+
+def check_rtl_tables():
+    path = os.path.join(os.path.dirname(CASES_FOLDER), "..", "rtl", "pwl_function.sv")
+    if not os.path.exists(path):
+        check("RTL tables present", False, path)
+        return
+    with open(path) as handle:
+        text = handle.read()
+    check("RTL sigmoid table", rtl_table(text, "SIGMOID_POINT") == arithmetic.SIGMOID_TABLE)
+    check("RTL tanh table", rtl_table(text, "TANH_POINT") == arithmetic.TANH_TABLE)
 
 
 def check_combine():
@@ -141,6 +160,7 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else CASES_FOLDER
     check_requantizer()
     check_piecewise_linear()
+    check_rtl_tables()
     check_combine()
     cases = build_cases()
     for case in cases:
