@@ -41,6 +41,8 @@ export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp
 # CONSTRAINTS
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
+export SDC := $(SDC_FUNC)
+export LAYOUT_THREADS := $(THREADS)
 
 # STAGE FOLDERS
 export SYNTH_DIR := $(BUILD)/synth
@@ -108,3 +110,40 @@ sim-four-state:
 .PHONY: cases
 cases:
 	python3 -m model.gen_cases tests/cases
+
+# SIGN-OFF
+# Each run has its own output folder, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS := lock,design,bench
+
+.PHONY: signoff signoff-function signoff-early
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# The function checks run beside the flow. Each step is counted, and the last line
+# gives the counts.
+CI_DIR := $(BUILD)/ci
+CI_FLOW_STEPS := synth floorplan pdn place equiv signoff-early floorplan-rules
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.result
+	@step() { \
+	  if $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; \
+	  then echo pass > $(CI_DIR)/$$1.result; echo "PASS $$1"; \
+	  else echo fail > $(CI_DIR)/$$1.result; echo "FAIL $$1 ($(CI_DIR)/$$1.log)"; tail -n 15 $(CI_DIR)/$$1.log; fi; }; \
+	step signoff-function & \
+	for name in $(CI_FLOW_STEPS); do step $$name; done; \
+	wait; \
+	passed=$$(cat $(CI_DIR)/*.result | grep -c pass || true); \
+	failed=$$(cat $(CI_DIR)/*.result | grep -c fail || true); \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
+	[ $$failed -eq 0 ]

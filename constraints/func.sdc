@@ -4,8 +4,12 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shifting is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# SCAN ENABLE
+# The layout sets SCAN_EN_FREE, so that hold repair also sees the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # Scan shifting is off in functional mode.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
