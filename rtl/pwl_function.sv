@@ -23,17 +23,16 @@ module pwl_function #(
     return TANH ? TANH_POINT[index] : SIGMOID_POINT[index];
   endfunction
 
-  // SEGMENT LOOKUP AND SLOPE PRODUCT
+  // SEGMENT LOOKUP
 
   logic [3:0]         segment;
-  logic [3:0]         offset;
   logic signed [15:0] base;
   logic [13:0]        span;                 // end minus base, never negative
   logic signed [15:0] base_first;
-  logic [17:0]        slope_product_first;
+  logic [13:0]        span_first;
+  logic [3:0]         offset_first;
 
   assign segment = {~argument[7], argument[6:4]};
-  assign offset = argument[3:0];
 
   always_comb begin
     base = point(5'd0);
@@ -49,7 +48,8 @@ module pwl_function #(
   always_ff @(posedge clk) begin
     if (load_first) begin
       base_first <= base;
-      slope_product_first <= 18'(span) * 18'(offset);
+      span_first <= span;
+      offset_first <= argument[3:0];
     end
   end
 
@@ -57,7 +57,7 @@ module pwl_function #(
 
   always_ff @(posedge clk) begin
     if (load_second) begin
-      value <= base_first + 16'((slope_product_first + 18'd8) >> 4);
+      value <= base_first + 16'((18'(span_first) * 18'(offset_first) + 18'd8) >> 4);
     end
   end
 
