@@ -141,17 +141,22 @@ module lane (
 
   assign accumulator = accumulator_e6;
 
-  // PARTIAL PRODUCTS (E7)
+  // PARTIAL PRODUCTS AND ROUNDING (E7)
 
-  logic signed [31:0] partial_low_e7;
+  // The rounding term joins the low product's adder tree, which leaves E8 a two-input add.
+  // The low part needs 33 bits because 2^30 can carry a full-scale 32-bit product past the sign.
+  logic signed [32:0] rounding;
+  logic signed [32:0] partial_low_e7;
   logic signed [31:0] partial_high_e7;
   logic               valid_e7;
   logic [4:0]         shift_e7;
   logic               relu_e7;
 
+  assign rounding = (shift_e6 == 5'd0) ? 33'sd0 : (33'sd1 <<< (shift_e6 - 5'd1));
+
   always_ff @(posedge clk) begin
     if (requantize_e6) begin
-      partial_low_e7 <= 32'(accumulator_e6) * 32'($signed({1'b0, scale_e6[7:0]}));
+      partial_low_e7 <= 33'(accumulator_e6) * 33'($signed({1'b0, scale_e6[7:0]})) + rounding;
       partial_high_e7 <= 32'(accumulator_e6) * 32'($signed({1'b0, scale_e6[15:8]}));
       shift_e7 <= shift_e6;
       relu_e7 <= relu_e6;
@@ -166,20 +171,17 @@ module lane (
     end
   end
 
-  // COMBINE AND ROUND (E8)
+  // COMBINE (E8)
 
-  // The rounded product needs 41 bits because 2^30 can carry a full-scale 40-bit product past the sign.
-  logic signed [40:0] rounding;
+  // The sum needs 41 bits for the same reason as the low part.
   logic signed [40:0] rounded_e8;
   logic               valid_e8;
   logic [4:0]         shift_e8;
   logic               relu_e8;
 
-  assign rounding = (shift_e7 == 5'd0) ? 41'sd0 : (41'sd1 <<< (shift_e7 - 5'd1));
-
   always_ff @(posedge clk) begin
     if (valid_e7) begin
-      rounded_e8 <= 41'(partial_low_e7) + (41'(partial_high_e7) <<< 8) + rounding;
+      rounded_e8 <= 41'(partial_low_e7) + (41'(partial_high_e7) <<< 8);
       shift_e8 <= shift_e7;
       relu_e8 <= relu_e7;
     end

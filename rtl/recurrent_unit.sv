@@ -15,10 +15,10 @@ module recurrent_unit
   output logic         busy
 );
 
-  logic signed [7:0]  reset_gate_input [8][8];    // GATE_R results by pass and lane
-  logic signed [7:0]  update_gate_input [8][8];   // GATE_Z results
-  logic signed [7:0]  hidden_term [8][8];         // (sig(r) * u + 8192) >>> 14 from CAND_U
-  logic signed [15:0] state [8][8];               // h16
+  // Entry o = 8 * pass + lane
+  logic signed [7:0]  reset_term [8][8];          // r, then (sig(r) * u + 8192) >>> 14
+  logic signed [7:0]  update_input [8][8];        // z
+  logic signed [15:0] state [8][8];               // h16 + 64
   logic signed [7:0]  state_copy [64];            // h8
 
   // GATE INPUTS
@@ -32,11 +32,8 @@ module recurrent_unit
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid && result_kind == KIND_GATE_R) begin
-      reset_gate_input[result_pass] <= result_byte;
-    end
     if (result_valid && result_kind == KIND_GATE_Z) begin
-      update_gate_input[result_pass] <= result_byte;
+      update_input[result_pass] <= result_byte;
     end
   end
 
@@ -53,7 +50,7 @@ module recurrent_unit
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      candidate_sum[l] = 9'(result_byte[l]) + 9'(hidden_term[result_pass][l]);
+      candidate_sum[l] = 9'(result_byte[l]) + 9'(reset_term[result_pass][l]);
       if (candidate_sum[l] > 9'sd127) begin
         candidate[l] = 8'sd127;
       end else if (candidate_sum[l] < -9'sd128) begin
@@ -104,7 +101,7 @@ module recurrent_unit
   for (genvar l = 0; l < 8; l++) begin : g_function
     logic [7:0] gate_argument;
 
-    assign gate_argument = hidden_valid_r4 ? reset_gate_input[pass_r4][l] : update_gate_input[pass_r4][l];
+    assign gate_argument = hidden_valid_r4 ? reset_term[pass_r4][l] : update_input[pass_r4][l];
 
     pwl_function #(.TANH(1'b0)) u_sigmoid (
       .clk         (clk),
@@ -154,11 +151,10 @@ module recurrent_unit
     end
   end
 
-  // HIDDEN TERM STORE (R7)
+  // RESET TERM (R7)
 
-  // The gated hidden term is formed when the CAND_U pass arrives, so the candidate stage needs only an add.
-  // This relies on the step's GATE_R pass having arrived first.
-
+  // The gated hidden term replaces r when the CAND_U pass arrives, so the candidate stage needs only an add.
+  // This relies on the host's order GATE_R, GATE_Z, CAND_U, CAND_W within a step.
   logic signed [23:0] gated_product [8];
 
   always_comb begin
@@ -168,44 +164,40 @@ module recurrent_unit
   end
 
   always_ff @(posedge clk) begin
+    if (result_valid && result_kind == KIND_GATE_R) begin
+      reset_term[result_pass] <= result_byte;
+    end
     if (hidden_valid_r6) begin
       for (int l = 0; l < 8; l++) begin
-        hidden_term[pass_r6][l] <= 8'(gated_product[l] >>> 14);
+        reset_term[pass_r6][l] <= 8'(gated_product[l] >>> 14);
       end
     end
   end
 
-  // COMBINE (R7 TO R9)
+  // COMBINE (R7, R8)
 
-  // h16' = ((16384 - z) * n + z * h16 + 8192) >>> 14 is formed as n + ((z * (h16 - n) + 8192) >>> 14),
-  // which is equal because 16384 * n has no bits below 2^14. sig(z) stays below 2^14.
+  // h16' = ((16384 - z) * n + z * h16 + 8192) >>> 14 is formed as (z * (h16 - n) + 16384 * n + 8192) >>> 14,
+  // one product instead of two. The state is kept as h16 + 64, the rounding term of h8, so the product
+  // takes z * (state - n) - 64 * z and the sum gets 64 * 16384 more. sig(z) stays below 2^14.
   logic               valid_r7;
   logic               last_r7;
   logic [2:0]         pass_r7;
   logic signed [16:0] difference_r7 [8];
   logic signed [15:0] new_gate_r7 [8];
   logic [13:0]        update_r7 [8];
+  logic signed [31:0] next_state_sum [8];
   logic               valid_r8;
   logic               last_r8;
   logic [2:0]         pass_r8;
-  logic signed [23:0] product_low_r8 [8];
-  logic signed [23:0] product_high_r8 [8];
-  logic signed [15:0] new_gate_r8 [8];
-  logic               valid_r9;
-  logic               last_r9;
-  logic [2:0]         pass_r9;
-  logic signed [15:0] next_state_r9 [8];
-  logic signed [31:0] next_state_sum [8];
+  logic signed [15:0] next_state_r8 [8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_r7 <= 1'b0;
       valid_r8 <= 1'b0;
-      valid_r9 <= 1'b0;
     end else begin
       valid_r7 <= input_valid_r6;
       valid_r8 <= valid_r7;
-      valid_r9 <= valid_r8;
     end
   end
 
@@ -221,69 +213,64 @@ module recurrent_unit
     end
   end
 
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      next_state_sum[l] = 32'(difference_r7[l]) * 32'($signed({1'b0, update_r7[l]})) -
+                          32'($signed({1'b0, update_r7[l], 6'd0})) +
+                          $signed({{2{new_gate_r7[l][15]}}, new_gate_r7[l], 14'h2000}) + 32'sd1048576;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (valid_r7) begin
       pass_r8 <= pass_r7;
       last_r8 <= last_r7;
       for (int l = 0; l < 8; l++) begin
-        product_low_r8[l] <= 24'(difference_r7[l]) * 24'($signed({1'b0, update_r7[l][6:0]}));
-        product_high_r8[l] <= 24'(difference_r7[l]) * 24'($signed({1'b0, update_r7[l][13:7]}));
-        new_gate_r8[l] <= new_gate_r7[l];
+        next_state_r8[l] <= 16'(next_state_sum[l] >>> 14);
       end
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      next_state_sum[l] = 32'(product_low_r8[l]) + (32'(product_high_r8[l]) <<< 7) + $signed({{2{new_gate_r8[l][15]}}, new_gate_r8[l], 14'h2000});
-    end
-  end
+  // STATE WRITE (R9)
 
-  always_ff @(posedge clk) begin
-    if (valid_r8) begin
-      pass_r9 <= pass_r8;
-      last_r9 <= last_r8;
-      for (int l = 0; l < 8; l++) begin
-        next_state_r9[l] <= 16'(next_state_sum[l] >>> 14);
-      end
-    end
-  end
-
-  // STATE WRITE (R10)
-
+  // The state is written one edge early and the copy flag waits at R10, so that h8 still
+  // changes at R11. Nothing else reads the pass's entries in between.
+  logic load_copy_r9;
   logic load_copy_r10;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       for (int p = 0; p < 8; p++) begin
         for (int l = 0; l < 8; l++) begin
-          state[p][l] <= 16'sd0;
+          state[p][l] <= 16'sd64;
         end
       end
-    end else if (valid_r9) begin
-      state[pass_r9] <= next_state_r9;
+    end else if (valid_r8) begin
+      state[pass_r8] <= next_state_r8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      load_copy_r9 <= 1'b0;
       load_copy_r10 <= 1'b0;
     end else begin
-      load_copy_r10 <= valid_r9 && last_r9;
+      load_copy_r9 <= valid_r8 && last_r8;
+      load_copy_r10 <= load_copy_r9;
     end
   end
 
   // OPERAND COPY (R11)
 
+  // h16 stays within [-16384, 16384], so only +128 needs saturating.
   logic signed [8:0] rounded_state [64];
 
   always_comb begin
     for (int o = 0; o < 64; o++) begin
-      rounded_state[o] = 9'((17'(state[o/8][o%8]) + 17'sd64) >>> 7);
+      rounded_state[o] = 9'(state[o/8][o%8] >>> 7);
     end
   end
 
-  // h16 stays within [-16384, 16384], so only +128 needs saturating.
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       for (int o = 0; o < 64; o++) begin
@@ -312,6 +299,6 @@ module recurrent_unit
 
   // The clock runs until hidden_loaded has fallen again.
   assign busy = hidden_valid_r4 || input_valid_r4 || hidden_valid_r5 || input_valid_r5 || hidden_valid_r6 ||
-                input_valid_r6 || valid_r7 || valid_r8 || valid_r9 || load_copy_r10 || hidden_loaded;
+                input_valid_r6 || valid_r7 || valid_r8 || load_copy_r9 || load_copy_r10 || hidden_loaded;
 
 endmodule
