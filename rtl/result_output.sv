@@ -1,0 +1,81 @@
+// Result stream port with a four-row buffer whose head is the output register.
+module result_output (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic [2:0]  free_slots,
+  output logic [63:0] res_data,
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic        empty
+);
+
+  logic [2:0][63:0] buffer_data;
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_read;
+  logic [1:0] buffer_write;
+  logic       pop;
+  logic       head_free;
+  logic       buffer_pop;
+  logic       push_to_head;
+  logic       buffer_push;
+  logic       valid_next;
+  logic [1:0] count_next;
+
+  // MOVES
+  // Rows pass through the buffer only while the output register is occupied
+  assign pop = res_valid & res_ready;
+  assign head_free = ~res_valid | pop;
+  assign buffer_pop = head_free & (buffer_count != 2'd0);
+  assign push_to_head = head_free & (buffer_count == 2'd0) & push;
+  assign buffer_push = push & ~push_to_head;
+  assign valid_next = ~head_free | buffer_pop | push_to_head;
+  assign count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_valid <= 1'b0;
+      res_data <= '0;
+    end else begin
+      res_valid <= valid_next;
+      if (buffer_pop) begin
+        res_data <= buffer_data[buffer_read];
+      end else if (push_to_head) begin
+        res_data <= push_data;
+      end
+    end
+  end
+
+  // BUFFER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_count <= 2'd0;
+      buffer_read <= 2'd0;
+      buffer_write <= 2'd0;
+      free_slots <= 3'd4;
+    end else begin
+      buffer_count <= count_next;
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+      end
+      if (buffer_push) begin
+        buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+      end
+      free_slots <= 3'd4 - {2'd0, valid_next} - {1'b0, count_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer_data[buffer_write] <= push_data;
+    end
+  end
+
+  assign empty = ~res_valid;
+
+  // USAGE CHECK
+  push_within_space: assert property (@(posedge clk) disable iff (reset) !push || (free_slots != 3'd0) || pop);
+
+endmodule
