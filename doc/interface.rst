@@ -14,7 +14,10 @@ Ports
 Every output comes straight from a flop, and no input reaches an output
 without passing a flop. A stream beat is transferred at a rising ``clk``
 edge where valid and ready are both high, and a sender keeps its data stable
-and its valid high until then.
+and its valid high until then. ``wt_tready`` and ``feat_ready`` are
+registered from the sampled valid, so each rises at the earliest one cycle
+after its valid and is low while no beat is offered. A sender must therefore
+raise valid without waiting for ready, as AXI4-Stream requires anyway.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +190,7 @@ Beat 0 is the header.
    * - 15:8
      - Number of mask rows R, minus 1 (R is 1 to 256)
    * - all others
-     - Reserved, sent as 0
+     - Reserved, sent as 0 and ignored
 
 The following beats carry 16-bit words, word k of a beat at
 ``wt_tdata[16k+15:16k]``, k = 0 to 7 in order. The words describe R mask
@@ -226,20 +229,25 @@ Rules and errors:
 - The packet needs at most 256 value rows, where mask row r takes
   max(1, ceil(nz_max / 4)) of them and nz_max is the largest nz among its
   eight lanes.
-- A packet whose ``wt_tlast`` comes before its last word, or on a later beat
-  than the one holding it, or that needs more than 256 value rows, sets
-  ``STATUS.stream_error``. Its half is not marked full, and the beat after
-  the one with ``wt_tlast`` is taken as the next header.
+- A packet whose ``wt_tlast`` comes with the header, before its last word,
+  or on a later beat than the one holding it, or that needs more than 256
+  value rows, sets ``STATUS.stream_error``. Its half is not marked full, the
+  decoder drops the beats up to the one with ``wt_tlast``, and the beat after
+  that is taken as the next header.
 - The header's half must be empty. ``wt_tready`` stays low, at the latest
   from the beat after the header, until that half is empty. The half is
   marked full (``STATUS.half0_full`` or ``half1_full``) after the packet's
   last row is written.
 - A full half is emptied when the entry that uses it has issued its last
-  pass, unless the entry has ``keep_weights`` set.
+  pass in a time step, unless the entry has ``keep_weights`` set. An entry
+  without ``keep_weights`` therefore needs a new packet for every step. A
+  half filled for an entry with ``keep_weights`` stays full until the next
+  compute reset.
 
-``wt_tready`` is low during compute reset, while the decoder waits for a
-half, while the decoder's clock is stopped between frames, and for decoder
-stalls of a few cycles. The sender must not rely on a fixed beat rate.
+The decoder takes at most one beat every two cycles and parses one lane group
+per cycle, so ``wt_tready`` is also low while it works through a beat. It is
+low during compute reset and while the decoder waits for a half. The sender
+must not rely on a fixed beat rate.
 
 Feature stream
 --------------
@@ -247,15 +255,18 @@ Feature stream
 Beat m of a time step (m = 0 to 2 x ``ring_groups`` - 1 of entry 0) carries
 input channels 8m to 8m+7, with byte i (``feat_data[8i+7:8i]``) holding
 channel 8m+i as INT8. Beats run on from one step to the next and from one
-frame to the next, with no marker.
+frame to the next, with no marker. ``CTRL.CLEAR`` and a write to ``ENTRY_RING`` 0 discard a
+partly received step, so the host writes the table before it sends
+features.
 
 ``feat_ready`` is low:
 
+- while ``ENTRY_CFG`` 0 has no ring groups,
 - during compute reset and the 256-cycle ring clear after it,
 - during the ring clear after ``CTRL.CLEAR``,
-- while the next step's features are complete and that step has not started,
-- while the feature port's clock is stopped between frames, until the wake
-  logic has opened it after ``feat_valid`` rises,
+- while the next step's features are complete and that step has not
+  started, and after a step start until the older steps' reads have been
+  issued,
 - while the ring is busy with window reads and result rows, which go
   first.
 
@@ -293,7 +304,7 @@ A register access is a request held by the host and a one-cycle acknowledge.
    * - n+1 to a-1
      - Holds all four unchanged
      - ``cfg_ack`` low
-   * - a
+   * - a = n+4
      - Holds all four unchanged
      - ``cfg_ack`` high, ``cfg_rdata`` valid
    * - a+1
@@ -303,12 +314,14 @@ A register access is a request held by the host and a one-cycle acknowledge.
      - May raise the next request
      -
 
-The latency a - n is not fixed. The request and the acknowledge each cross a
-two-flop synchronizer, so it is several ``cfg_clk`` cycles while the compute
-domain runs, and longer while the compute domain is in reset. If
-``cfg_req`` is still high in cycle a+1, it is taken as a new request once the
-port is idle again. A write is performed in the compute domain before its
-acknowledge. ``cfg_rdata`` is 0 in the acknowledge cycle of a write.
+The request is sampled at the end of cycle n, crosses to the compute domain
+and is answered there within about 3 ns, whether or not the engine is
+stopped. The answer crosses back through two ``cfg_clk`` flops and sets
+``cfg_ack`` in cycle n+4. While the compute domain is in reset the request
+waits, and ``cfg_ack`` comes later. If ``cfg_req`` is still high in cycle
+a+1, it is taken as a new request once the port is idle again. A write is
+performed in the compute domain before its acknowledge. ``cfg_rdata`` is 0
+outside the acknowledge cycle and in the acknowledge cycle of a write.
 
 Register map
 ------------
@@ -349,12 +362,13 @@ listed read 0 and ignore writes.
      - LAYER_COUNT
      - RW
      - 1
-     - Bits 3:0, entries used, 1 to 8
+     - Bits 3:0, entries used, 1 to 8 (other bits ignored)
    * - 0x005
      - STEP_COUNT
      - RO
      - 0
-     - Bits 15:0, steps finished in the current or last frame
+     - Bits 15:0, steps of the current or last frame whose issue is
+       complete
    * - 0x100 + 4e
      - ENTRY_CFG e
      - RW
@@ -387,7 +401,7 @@ listed read 0 and ignore writes.
    * - 0
      - busy
      - RO
-     - START taken, until the frame ends
+     - A START write, until the frame ends
    * - 1
      - done
      - W1C
@@ -414,11 +428,14 @@ listed read 0 and ignore writes.
      - Weight half 1 holds a complete packet
 
 ``CTRL.START`` starts a frame of ``FRAME_STEPS`` steps over entries 0 to
-``LAYER_COUNT`` - 1. ``CTRL.CLEAR`` zeroes the ring (256 cycles, with
-``clearing`` high and ``feat_ready`` low), the hidden state and every slot
-counter. Both are ignored while ``busy`` or ``clearing`` is high, and neither
-sets an error. A write of ``LAYER_COUNT`` with 0 or a value above 8 is
-dropped and sets ``table_error``.
+``LAYER_COUNT`` - 1. ``busy`` reads 1 from the acknowledge of the START write.
+``CTRL.CLEAR`` zeroes the ring (256 cycles, with ``clearing`` high and
+``feat_ready`` low), the hidden state and every slot counter, and discards a
+partly received feature step. Both are ignored while ``busy`` or ``clearing``
+is high, and neither sets an error. A write with both bits set runs only the
+clear. A write of ``LAYER_COUNT`` with 0 or a value above 8 is dropped and
+sets ``table_error``. ``FRAME_STEPS`` reads back as written, and 0 runs one
+step.
 
 ``cfg_irq`` follows ``STATUS.done`` through a synchronizer and an output
 flop.
@@ -514,25 +531,28 @@ No port accepts a transfer while the logic behind it is in reset.
 ``rst_n`` alone:
 
 - ``wt_tready``, ``feat_ready`` and ``res_valid`` are low from the first
-  ``clk`` edge after ``rst_n`` falls, and stay low while it lasts.
+  ``clk`` edge after ``rst_n`` falls. The compute reset ends about five
+  ``clk`` edges after ``rst_n`` rises (two synchronizer edges and three of
+  stretch).
 - Every register returns to its reset value. A running frame stops without
   ``done``, both weight halves become empty, the hidden state and slot
   counters become zero, and a partly received weight packet or feature step
   is discarded. Result rows not yet taken are lost.
 - ``cfg_irq`` falls, because ``done`` is cleared.
 - A register request made during the reset waits and completes after the
-  compute domain leaves reset, against the reset values.
+  compute domain leaves reset, against the reset values. A write whose
+  acknowledge has not been given when ``rst_n`` falls is performed again
+  after the reset.
 - After release, ``wt_tready`` can rise at once. The ring is cleared for 256
   cycles (``STATUS.clearing`` high), and ``feat_ready`` rises after that.
   A register access in the first cycle after release is served normally.
 
 ``cfg_rst_n`` alone:
 
-- ``cfg_ack`` and ``cfg_irq`` go low and ``cfg_req`` is ignored while it
-  lasts.
-- An access already performed in the compute domain stays performed, and its
-  acknowledge is not given. The host reads back a register if it needs to
-  know whether an interrupted write took effect.
+- ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` go low and ``cfg_req`` is
+  ignored while it lasts.
+- A request taken by the port before ``cfg_rst_n`` falls is performed in the
+  compute domain, but its acknowledge is not given.
 - The compute domain is not affected. The frame, the streams and the
   registers carry on.
 - After release, ``cfg_irq`` follows ``STATUS.done`` again, and a request
@@ -582,7 +602,10 @@ Requests that meet
        behind it, also those for the other half.
    * - Two packets for the same half
      - The second waits until the entry using the first has released the
-       half.
+       half. If that entry has ``keep_weights`` set, the second waits until
+       the next compute reset.
+   * - ``START`` and ``CLEAR`` in one write
+     - Only the clear runs.
    * - ``cfg_irq`` against the write that clears ``done``
      - ``cfg_irq`` falls within two ``cfg_clk`` cycles after that write's
        ``cfg_ack``.

@@ -272,8 +272,9 @@ operand path of one issue and the path of its result.
    * - E6
      - Accumulator (R0).
    * - E7 to E9
-     - Requantizer R1 (two partial products of acc x scale), R2 (combine and
-       rounding add), R3 (shift, saturate, ReLU). Result valid at E9.
+     - Requantizer R1 (two partial products of acc x scale, the rounding
+       term joining the low one), R2 (combine), R3 (shift, saturate, ReLU).
+       Result valid at E9.
 
 A ring read reaches the multiplier operand at E4, three edges after the banks
 sample the address at E1. The limit is four.
@@ -294,10 +295,12 @@ The recurrent path starts at the last CAND_W accumulate of a step.
      - Candidate sum w + r x u with saturation
    * - R5, R6
      - Piecewise-linear tanh
-   * - R7 to R9
+   * - R7, R8
      - Gate combine
-   * - R10
+   * - R9
      - 16-bit hidden state written
+   * - R10
+     - Load of the INT8 copy flagged
    * - R11
      - INT8 hidden copy loaded
    * - R12
@@ -356,14 +359,20 @@ table entries. Each produces requantized INT8 pre-activations.
      - W_n x
 
 The candidate's input and recurrent parts come from separate passes, so that
-r can scale the recurrent part alone. The unit stores r_pre, z_pre and u for
-all 64 entries as INT8 and then, as each CAND_W pass delivers w, computes for
-every entry:
+r can scale the recurrent part alone. The unit computes the following for
+every entry, with r and z in Q1.14 (16384 stands for 1.0).
 
-- r = sig(r_pre), z = sig(z_pre) in Q1.14 (16384 stands for 1.0)
+- r = sig(r_pre) and z = sig(z_pre)
 - c = sat8(w + ((r x u + 8192) >>> 14))
 - n = tanh(c) in Q1.14
 - h16 = ((16384 - z) x n + z x h16 + 8192) >>> 14, which fits 16 bits
+
+The unit keeps r_pre and z_pre for all 64 entries as INT8. When the CAND_U
+pass arrives, it forms the gated term (r x u + 8192) >>> 14, which fits INT8,
+and keeps it in place of r_pre. Each CAND_W pass then needs only the add, the
+tanh and the combine. This relies on the host's entry order within a step.
+The combine is computed as (z x (h16 - n) + 16384 x n + 8192) >>> 14, which
+is the same value with one product instead of two.
 
 After the step's last combine, the INT8 copy h8 = sat8((h16 + 64) >>> 7) is
 loaded from all 64 entries in one cycle. It is constant at every other time,
@@ -403,9 +412,9 @@ The largest flop groups follow from the formats above.
    * - INT8 hidden copy h8
      - 512
      - 64 x 8
-   * - Stored r_pre, z_pre, u
-     - 1,536
-     - 3 x 64 x 8
+   * - Stored r_pre (then the gated term) and z_pre
+     - 1,024
+     - 2 x 64 x 8
    * - Layer table
      - 568
      - 8 x (26 + 24 + 21)
