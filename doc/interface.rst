@@ -156,7 +156,8 @@ A frame is run as follows.
 
 1. The host writes the layer table, ``LAYER_COUNT`` and ``FRAME_STEPS``.
 2. It sends one weight packet per entry, in the order the entries use the
-   buffer halves.
+   buffer halves. An entry without ``keep_weights`` needs its packet again
+   in every time step.
 3. It writes ``CTRL.START``. ``STATUS.busy`` rises.
 4. It sends 2 x ``ring_groups`` (of entry 0) feature beats per time step.
    A step starts once its features are complete. The features of one step
@@ -567,9 +568,9 @@ done, the result stream is empty and the decoder is between packets. Seen at
 the ports:
 
 - ``wt_tready`` and ``feat_ready`` go low and ``res_valid`` is low.
-- A rising ``feat_valid`` wakes the feature port, and ``feat_ready`` rises a
-  few cycles later. A rising ``wt_tvalid`` wakes the decoder in the same
-  way.
+- A rising ``feat_valid`` wakes the feature port, and ``feat_ready`` rises
+  one ``clk`` edge later than it would while the port runs. A rising ``wt_tvalid`` wakes the
+  decoder in the same way.
 - Register accesses are served while the engine is stopped, with the usual
   latency, and ``START`` wakes the sequencer.
 
