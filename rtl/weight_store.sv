@@ -11,7 +11,8 @@ module weight_store (
   input  logic [127:0] value_data,
   input  logic         fill_done,
   output logic [1:0]   half_full,
-  input  logic         read_half,
+  input  logic         mask_read_half,
+  input  logic         value_read_half,
   input  logic         mask_read,
   input  logic [7:0]   mask_read_row,
   input  logic         value_read,
@@ -52,9 +53,9 @@ module weight_store (
 
   // MACRO PORT SELECTION
   for (genvar h = 0; h < 2; h++) begin : port_select
-    assign mask_enable[h] = half_full[h] ? (mask_read & (read_half == h[0])) : (mask_write & (write_half == h[0]));
+    assign mask_enable[h] = half_full[h] ? (mask_read & (mask_read_half == h[0])) : (mask_write & (write_half == h[0]));
     assign mask_address[h] = half_full[h] ? mask_read_row : mask_row;
-    assign value_enable[h] = half_full[h] ? (value_read & (read_half == h[0])) : (value_write & (write_half == h[0]));
+    assign value_enable[h] = half_full[h] ? (value_read & (value_read_half == h[0])) : (value_write & (write_half == h[0]));
     assign value_address[h] = half_full[h] ? value_read_row : value_row;
   end
 
@@ -96,17 +97,17 @@ module weight_store (
   );
 
   // READ DATA
-  // The half is registered with the read, because the data arrives one cycle later
+  // Each half is registered with its read, because the data arrives one cycle later
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_data_half <= 1'b0;
       value_data_half <= 1'b0;
     end else begin
       if (mask_read) begin
-        mask_data_half <= read_half;
+        mask_data_half <= mask_read_half;
       end
       if (value_read) begin
-        value_data_half <= read_half;
+        value_data_half <= value_read_half;
       end
     end
   end
@@ -115,8 +116,8 @@ module weight_store (
   assign value_read_data = value_data_half ? value1_data : value0_data;
 
   // USAGE CHECKS
-  mask_read_of_full_half: assert property (@(posedge clk) disable iff (reset) !mask_read || half_full[read_half]);
-  value_read_of_full_half: assert property (@(posedge clk) disable iff (reset) !value_read || half_full[read_half]);
+  mask_read_of_full_half: assert property (@(posedge clk) disable iff (reset) !mask_read || half_full[mask_read_half]);
+  value_read_of_full_half: assert property (@(posedge clk) disable iff (reset) !value_read || half_full[value_read_half]);
   mask_write_of_empty_half: assert property (@(posedge clk) disable iff (reset) !mask_write || !half_full[write_half]);
   value_write_of_empty_half: assert property (@(posedge clk) disable iff (reset) !value_write || !half_full[write_half]);
   fill_of_empty_half: assert property (@(posedge clk) disable iff (reset) !fill_done || !half_full[write_half]);
