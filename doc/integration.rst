@@ -65,6 +65,10 @@ budget as its data. Minimum delays are zero.
      - ``cfg_*``
      - ``func``
      - 4.5 ns
+   * - Scan ports
+     - ``scan_*``
+     - ``func``
+     - 375 ps in, 420 ps out
    * - Every port
      - all
      - ``shift``
@@ -76,9 +80,9 @@ within 30 ps of the mean. Inputs are timed as driven by
 ``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. A stronger load or a
 weaker driver at chip level must be buffered outside the block.
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and bounded inside the block by
-a maximum delay to their synchronizers. ``scan_en`` is a static signal in
-each mode.
+``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block their paths
+to the reset synchronizers are bounded to 941 ps, and they have no hold
+requirement. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 
 Pins
 ----
@@ -90,27 +94,29 @@ Pins
    * - Pins
      - Edge
    * - ``clk``, ``rst_n``
-     - Southwest corner
-   * - ``wt_*``
-     - West edge, north half, toward the weight decoder
-   * - ``cfg_*`` (``cfg_clk`` and ``cfg_rst_n`` included)
-     - West edge, south half
-   * - ``feat_*``
-     - South edge, west of centre
-   * - ``res_*``
-     - South edge, east of centre
+     - South edge, within 2 um of the southwest corner, on M5
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - South edge, near the southwest corner
+     - South edge, 3 to 12 um from the southwest corner, on M5
+   * - ``feat_*``
+     - South edge, from 14 um to the centre, on M5
+   * - ``res_*``
+     - South edge, from the centre to 14 um short of the southeast corner,
+       on M5
+   * - ``wt_*``
+     - West edge, north half, on M4
+   * - ``cfg_*`` (``cfg_clk`` and ``cfg_rst_n`` included)
+     - West edge, south half, on M4
 
-The block's LEF gives the exact pin shapes and the layers they are on.
+The block's LEF gives the exact pin shapes.
 
 Power grid
 ----------
 
-The block's grid is standard-cell rails on M1 and M2 and straps on M8 and M9,
-joined to the rails and to the macros' M4 stripes by via stacks. The chip
-grid connects to the block's M9 straps. Signals inside the block use M1 to
-M7 only, so chip signals must not cross the block on those layers.
+The block's supply pins are its M9 straps, 1.6 um wide at a pitch of
+10.8 um across the whole core, and the chip grid connects to them. Inside
+the block the straps reach the M1 and M2 rails and the macros' M4 stripes by
+via stacks, and M8 straps run only over the macros. Signals inside the block
+use M1 to M7, so chip signals must not cross the block on those layers.
 
 The static IR-drop limit is 2% per rail at 0.63 V, which is 12.6 mV. This is
 the block's share. The drop in the chip grid up to the block's straps adds to
@@ -173,9 +179,15 @@ Scan
   measured yet.
 - ``scan_en`` high selects shift. The ``shift`` mode runs at 100 MHz with
   ``clk`` and ``cfg_clk`` driven as one tester clock.
-- Chains are ordered by location after the first global placement.
-- The ``cfg_clk`` flops form the head of one chain, followed by a lockup
-  latch before the ``clk`` flops.
+- Flops are swapped to scan flops after the floorplan, and the chains are
+  stitched by location after the first global placement. The ``clk`` flops
+  are dealt out from west to east, and each chain runs up its west half and
+  down its east half, so it starts and ends near the south edge.
+- Chain 0 begins with the ``cfg_clk`` flops beside the register port. A
+  lockup latch (``DLLx1_ASAP7_75t_R``, open while ``cfg_clk`` is low) follows
+  them, so the last ``cfg_clk`` bit waits half a cycle for the first ``clk``
+  flop whatever the skew between the two trees.
+- No chain ends on the first stage of a synchronizer.
 - The four reset-synchronizer flops are not in the chains. Clock gates are
   opened by ``scan_en`` on their test input.
 - ``scan_out`` is low in the RTL and until the chains are stitched.

@@ -609,51 +609,71 @@ estimates.
 
 ::
 
-   north +--------------------------------------------------------+
-         | weight   | Wm0 |ch| Wm1 | Wv0 |ch| Wv1 |                 |
-         | decoder  | MY  |  | R0  | MY  |  | R0  |   lanes 4 to 7  |
-         |          | mask pair   | value pair   |                 |
-   west  |          +-------------+--------------+  +-----------+  |
-   wt_*  | sequencer                  lanes 0 to 3  | B0 |ch| B1 |  |
-         | register file                            | MY |  | R0 |  | east
-   cfg_* | recurrent unit                           | B2 |  | B3 |  |
-         | clock gates, wake                        +-----------+  |
-         | logic, register port   feature in    result out        |
-   south +--------------------------------------------------------+
-         clk (corner)   scan_*   feat_*          res_*
+     north +---------------------------------------------------------------+
+           |         | Wm0 |    | Wm1 | Wv0 |    | Wv1 |  lanes 4 to 7     |
+           | decoder | MY  | ch | R0  | MY  | ch | R0  |                   |
+           |         |     |    |     |     |    |     |  +--------------+ |
+     west  |         |     |    |     |     |    |     |  | B0 | ch | B1 | |
+     wt_*  |         +-----+----+-----+-----+----+-----+  | MY |    | R0 | |
+           |                                   |       |  |    |    |    | |
+           |                                   | lanes |  | B2 |    | B3 | | east
+     cfg_* |    lanes 0 to 3                   | 4 to 7|  | MY |    | R0 | |
+           |                                   |       |  +--------------+ |
+           +-------------+                                                 |
+           |  control    |      feature in | result out                    |
+     south +-------------+-------------------------------------------------+
+            clk  scan_*     feat_*             res_*
 
 - The four weight buffers stand along the north edge, flush with it, as two
-  pairs. In each pair the left macro is mirrored (MY) and the right one is
-  not, so both pin edges face a shared channel of at least 12 um. The channel
-  holds the pair's read and write multiplexers and the hold buffers that the
-  macros' 50 ps hold time needs. A pair is at least 2 x 16.72 + 12 = 45.44 um
-  wide, both pairs 90.88 um, and they are 84.0 um tall, leaving 85 um of a
-  169 um core below them.
-- The four ring banks form a 2 x 2 block against the east edge, a little
-  north of the middle, 2 x 42.0 = 84.0 um tall. The inner column is mirrored
-  (MY), so all pin edges face the channel between the columns, which holds
-  the window register and the bank interface. A single column of four banks
-  would be 168 um tall and would not fit a 165 to 169 um core with any halo.
-- The lanes fill the area between the two macro groups, north and east of the
-  centre, in two rows of four, with each pair's window copy between its two
-  lanes. Placement regions guide them, and the density there is checked at
-  the first placement, because the lanes are the densest logic in the block.
-- The southwest corner holds the unit clock gates, the wake logic, the reset
-  synchronizers and the register port. The south band holds the feature
-  input, the result output and the sequencer.
-- The decoder sits between the weight buffers and the west pins.
+  pairs placed back to back east of the decoder strip. In each pair the left
+  macro is mirrored (MY) and the right one is not, so both pin edges face a
+  shared channel. The channel is 16.2 um wide, 14.04 um of rows between two
+  1.08 um halos, because row pieces under 14 um beside a macro get no tap
+  cell. It holds the weight store's multiplexers and the hold buffers that
+  the macros' 50 ps hold time needs. A pair is 2 x 16.72 + 16.2 = 49.64 um
+  wide, so the row of both pairs is 99.28 um wide and 84.0 um tall.
+- The four ring banks form a 2 x 2 block against the east edge, 49.64 um wide
+  and 2 x 42.0 = 84.0 um tall, with its centre 5% of the core side north of
+  the core's centre. The inner column is mirrored (MY), so all pin edges face
+  the channel between the columns, which holds the window register and the
+  bank interface. A single column of four banks would be 168 um tall and
+  would not fit a 165 to 169 um core with any halo.
+- The ring block reaches higher than the bottom of the weight buffers, so the
+  two groups must clear each other sideways. With the decoder strip at its
+  minimum of 10.8 um, 169 - 10.8 - 99.28 - 49.64 = 9.28 um remain between
+  them in a 169 um core, and 5.28 um in a 165 um core, against 2.16 um for
+  the two halos. A wider decoder strip uses up this margin, and the
+  floorplan script stops with an error if the groups meet.
+- Lanes 4 to 7 fill the north-east corner above the ring block and, if that
+  corner is too small, a strip west of the block. Lanes 0 to 3 lie west of
+  them, under the weight buffers. Each pair's window copy is placed with its
+  lanes. Placement regions hold them at 60% density, because the lanes are
+  the densest logic in the block, and the density is checked at the first
+  placement.
+- A square region at the southwest corner holds the sequencer, the clock
+  gates, the wake logic, the reset synchronizers and the register port. The
+  feature input and result output have 10.8 um tall regions on the south
+  edge, west and east of the centre.
+- The die adds a 2.16 um margin on every side of the core, and the core side
+  is rounded to a pair of rows (0.54 um).
 
-The weight stream and the register port have their pins on the west edge,
-the weight stream in the north half and the register port in the south half.
-Features and results are on the south edge, west and east of the centre, and
-the scan ports are on the south edge near the southwest corner, where ``clk``
-enters.
+The weight stream and the register port have their pins on M4 on the west
+edge, the weight stream in the north half and the register port in the south
+half. The other pins are on M5 on the south edge. ``clk`` and ``rst_n`` are
+within 2 um of the southwest corner, the scan ports follow from 3 to 12 um,
+the features run from 14 um to the centre, and the results from the centre
+to 14 um short of the southeast corner.
 
 Power grid
 ----------
 
-Standard-cell rails are on M1 and M2. Straps are on M8 and M9 only, joined to
-the rails and to each macro's M4 stripes by via stacks. Signals use M1 to M7.
+Standard-cell rails are on M1 and M2 under every row. Straps 1.6 um wide run
+on M9 at a pitch of 10.8 um across the core, and these straps are the
+block's supply pins. Each crossing of an M9 strap and an M2 rail is a via
+stack through M3 to M8. M8 straps run only over the macros, because over the
+rows they would lie across the rails of the other net and cut off their via
+stacks. The macros' M4 stripes reach the M9 straps by via stacks. No straps
+stand on M3 to M7, which carry signals with M1 and M2.
 
 Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. This is
 the block's share, because the drop in the chip grid above it adds to it.
