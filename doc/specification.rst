@@ -504,10 +504,11 @@ synchronously. These four flops have asynchronous resets and stay out of the
 scan chains. The rest of the logic resets synchronously, because the kit's
 scan flops have no asynchronous reset.
 
-The synchronized compute reset is stretched by a small ungated counter so
-that it stays active for at least two ``clk`` edges after release. While it
-is active it forces every unit gate open (unless ``scan_en`` is high), so
-every gated flop sees at least two edges in reset, and it clears
+The synchronized compute reset is stretched by a two-bit ungated counter, so
+that it stays active for three more ``clk`` edges after the synchronizer
+releases it. While it is active it forces every unit gate open (unless
+``scan_en`` is high), so every gated flop sees at least two edges in reset,
+and it clears
 ``wt_tready``, ``feat_ready`` and ``res_valid`` directly. ``cfg_rst_n``
 clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
 reset alone does at the ports is specified in ``interface.rst``.
@@ -520,16 +521,33 @@ handshake. The request level and the acknowledge level each pass a two-flop
 synchronizer, while address, data and direction are held in ``cfg_clk``
 flops and the read data in ``clk`` flops. We use levels, not toggles, so that
 a reset of either domain returns both levels to zero and the other side
-finishes the handshake cleanly.
+finishes the handshake cleanly. The acknowledge level simply follows the
+synchronized request, and the access is made in the one cycle where they
+differ. The held request and read-data flops have no reset, so a reset of
+one side never changes them while the other side may be sampling them.
 
 Stopping and waking
 -------------------
 
-At the end of a frame the engine stops its unit clocks once the result FIFO
-is empty, the write queue is empty and the decoder is between packets.
-``wt_tready`` and ``feat_ready`` fall in the cycle before the gates close and
-rise only once the gates are open again, so a stopped port never holds a
-stale ready or valid.
+Each unit requests its clock only while it has work, so after a frame the
+gates close one by one and, with no traffic, all 14 are closed.
+
+- The sequencer runs while a frame is busy or a start or clear is pending.
+- A lane runs for seven cycles after its last issue, which covers its
+  pipeline to the requantized result.
+- The ring runs while a frame is busy, during a clear, and while a result
+  row or feature beat waits to be written.
+- The decoder runs while a packet is in progress, while beats are offered
+  and while a frame is busy (the sequencer reads the weight macros).
+- The recurrent unit runs while its pipeline holds a pass.
+- The register file runs while a request or a status event is pending.
+- The ports run while a frame is busy, while a feature beat is held and
+  while the result FIFO holds a row.
+
+A frame is done only once the result FIFO and the write queue are empty.
+``wt_tready`` and ``feat_ready`` are registered from the sampled valids, so
+they are already low when a port's gate closes and rise only after it has
+opened again. A stopped port therefore never holds a stale ready or valid.
 
 The wake logic runs on the ungated root clock.
 
