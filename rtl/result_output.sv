@@ -22,6 +22,7 @@ module result_output (
   logic       buffer_push;
   logic       valid_next;
   logic [1:0] count_next;
+  logic [63:0] buffer_head;
 
   // MOVES
   // Rows pass through the buffer only while the output register is occupied
@@ -33,6 +34,15 @@ module result_output (
   assign valid_next = ~head_free | buffer_pop | push_to_head;
   assign count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
 
+  // The buffer has three rows, so its read pointer never reaches 3
+  always_comb begin
+    case (buffer_read)
+      2'd1: buffer_head = buffer_data[1];
+      2'd2: buffer_head = buffer_data[2];
+      default: buffer_head = buffer_data[0];
+    endcase
+  end
+
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -41,7 +51,7 @@ module result_output (
     end else begin
       res_valid <= valid_next;
       if (buffer_pop) begin
-        res_data <= buffer_data[buffer_read];
+        res_data <= buffer_head;
       end else if (push_to_head) begin
         res_data <= push_data;
       end
