@@ -235,8 +235,10 @@ Rules and errors:
   value rows, sets ``STATUS.stream_error``. Its half is not marked full, the
   decoder drops the beats up to the one with ``wt_tlast``, and the beat after
   that is taken as the next header.
-- The header's half must be empty. ``wt_tready`` stays low, at the latest
-  from the beat after the header, until that half is empty. The half is
+- R must equal the entry's number of passes times its positions per pass.
+  The decoder does not check this.
+- If the header's half is full, ``wt_tready`` stays low, at the latest from
+  the beat after the header, until that half is empty. The half is
   marked full (``STATUS.half0_full`` or ``half1_full``) after the packet's
   last row is written.
 - A full half is emptied when the entry that uses it has issued its last
@@ -256,9 +258,9 @@ Feature stream
 Beat m of a time step (m = 0 to 2 x ``ring_groups`` - 1 of entry 0) carries
 input channels 8m to 8m+7, with byte i (``feat_data[8i+7:8i]``) holding
 channel 8m+i as INT8. Beats run on from one step to the next and from one
-frame to the next, with no marker. ``CTRL.CLEAR`` and a write to ``ENTRY_RING`` 0 discard a
-partly received step, so the host writes the table before it sends
-features.
+frame to the next, with no marker. ``CTRL.CLEAR`` and a write to
+``ENTRY_RING`` 0 discard a partly received step, so the host writes the
+table before it sends features.
 
 ``feat_ready`` is low:
 
@@ -282,9 +284,10 @@ of the INT8 hidden state, row m holding entries 8m to 8m+7.
 
 Rows leave in entry order within a step, and within an entry in pass order.
 The rows of a CAND_W entry are only the eight hidden-state rows, which leave
-in that entry's place once the hidden state is loaded. ``res_valid`` stays high
-with ``res_data`` stable until ``res_ready`` is high. The engine holds up to
-four rows. When they are not taken, computing stalls, and no row is lost.
+in that entry's place once the hidden state is loaded. ``res_valid`` stays
+high with ``res_data`` stable until ``res_ready`` is high. The engine holds
+up to four rows. When they are not taken, computing stalls, and no row is
+lost.
 
 Register port
 -------------
@@ -569,8 +572,8 @@ the ports:
 
 - ``wt_tready`` and ``feat_ready`` go low and ``res_valid`` is low.
 - A rising ``feat_valid`` wakes the feature port, and ``feat_ready`` rises
-  one ``clk`` edge later than it would while the port runs. A rising ``wt_tvalid`` wakes the
-  decoder in the same way.
+  one ``clk`` edge later than it would while the port runs. A rising
+  ``wt_tvalid`` wakes the decoder in the same way.
 - Register accesses are served while the engine is stopped, with the usual
   latency, and ``START`` wakes the sequencer.
 
