@@ -173,7 +173,9 @@ A new step starts when a frame is running, every entry of the previous step
 has issued its last pass, and the spare slot is complete (2 x
 ``ring_groups`` of entry 0 feature beats). The spare slot then becomes the
 current slot. ``feat_ready`` is low while the spare slot is complete and not
-yet taken.
+yet taken. At the minimum depth the new spare slot is the slot that the
+oldest tap of the previous step read, so it is opened to the feature input
+only once every read of the older steps has been issued.
 
 Write queue and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,9 +226,13 @@ of 12 positions, so 96 mask rows. At 50% INT4 density every lane has 8
 nonzeros per group, so each position takes 2 value rows and the entry takes
 192 value rows. It fits one half.
 
-The sequencer waits for the entry's half to be full before its first pass and
-releases the half after the last pass has issued, unless ``keep_weights`` is
-set.
+The sequencer waits for the entry's half to be full, with a packet written
+since the half was last released, before its first pass. It releases the
+half after the entry's last pass in the step has issued, unless
+``keep_weights`` is set, in which case the half stays full until the next
+compute reset. Mask and value reads select their halves separately, so the
+mask rows of the next entry can be read ahead while the value rows of the
+current entry are still being read.
 
 Mask picker
 ~~~~~~~~~~~
