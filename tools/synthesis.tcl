@@ -57,11 +57,25 @@ foreach {name count} $counts {
     }
 }
 set cells [expr {$total - $macros}]
+
+# Flops whose clock comes straight from a clock gate.
+set gated 0
+foreach cell [get_cells *] {
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [get_property $cell ref_name]]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] && [string match ICG* [get_property [$driver instance] ref_name]]} {
+        incr gated
+    }
+}
 set report [open $out/cell_count.txt w]
 puts $report "cells $cells"
 puts $report "macros $macros"
 puts $report "flops $flops"
 puts $report "clock_gates $gates"
+puts $report [format "gated_flops %d %.1f%%" $gated [expr {100.0 * $gated / max($flops, 1)}]]
 foreach tag {L R SL} {
     puts $report [format "vt_%s %d %.1f%%" $tag [dict get $vt $tag] [expr {100.0 * [dict get $vt $tag] / max($cells, 1)}]]
 }
