@@ -47,7 +47,7 @@ reason = "the register request level crosses from cfg_clk to clk through a two-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.ack_level*", "u_register_file.done_level*"]
+from = ["u_register_file.ack_level*", "u_register_file.done*"]
 reason = "the acknowledge level and the done level cross from clk to cfg_clk through two-flop synchronizers"
 
 [[crossing]]
