@@ -34,11 +34,12 @@ module feature_input (
 
   // BEAT COUNTS
   // A step start empties the spare slot. In normal use every beat is written by
-  // then, and after a clear the beats still held belong to no slot and are dropped.
+  // then. After a clear the beats still held belong to no slot and are dropped,
+  // but a beat taken on that same edge becomes the first beat of the new slot.
   always_comb begin
     if (spare_taken) begin
-      occupancy_next = 2'd0;
-      accepted_next = 5'd0;
+      occupancy_next = {1'b0, transfer};
+      accepted_next = {4'd0, transfer};
     end else begin
       occupancy_next = occupancy + {1'b0, transfer} - {1'b0, write_done};
       accepted_next = accepted_beats + {4'd0, transfer};
@@ -58,13 +59,12 @@ module feature_input (
       feat_ready <= feat_valid & accept & (occupancy_next != 2'd2) & (accepted_next < beats_per_step);
       occupancy <= occupancy_next;
       accepted_beats <= accepted_next;
+      write_pointer <= write_pointer ^ transfer;
       if (spare_taken) begin
         written_beats <= 5'd0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        read_pointer <= write_pointer;
       end else begin
         written_beats <= written_beats + {4'd0, write_done};
-        write_pointer <= write_pointer ^ transfer;
         read_pointer <= read_pointer ^ write_done;
       end
     end
