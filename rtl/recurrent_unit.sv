@@ -16,7 +16,7 @@ module recurrent_unit
 );
 
   // Entry o = 8 * pass + lane
-  logic signed [7:0]  reset_term [8][8];          // r, then (sig(r) * u + 8192) >>> 14
+  logic signed [7:0]  reset_gate_term [8][8];     // r, then (sig(r) * u + 8192) >>> 14
   logic signed [7:0]  update_input [8][8];        // z
   logic signed [15:0] state [8][8];               // h16 + 64
   logic signed [7:0]  state_copy [64];            // h8
@@ -50,7 +50,7 @@ module recurrent_unit
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      candidate_sum[l] = 9'(result_byte[l]) + 9'(reset_term[result_pass][l]);
+      candidate_sum[l] = 9'(result_byte[l]) + 9'(reset_gate_term[result_pass][l]);
       if (candidate_sum[l] > 9'sd127) begin
         candidate[l] = 8'sd127;
       end else if (candidate_sum[l] < -9'sd128) begin
@@ -101,7 +101,7 @@ module recurrent_unit
   for (genvar l = 0; l < 8; l++) begin : g_function
     logic [7:0] gate_argument;
 
-    assign gate_argument = hidden_valid_r4 ? reset_term[pass_r4][l] : update_input[pass_r4][l];
+    assign gate_argument = hidden_valid_r4 ? reset_gate_term[pass_r4][l] : update_input[pass_r4][l];
 
     pwl_function #(.TANH(1'b0)) u_sigmoid (
       .clk         (clk),
@@ -151,7 +151,7 @@ module recurrent_unit
     end
   end
 
-  // RESET TERM (R7)
+  // GATED HIDDEN TERM (R7)
 
   // The gated hidden term replaces r when the CAND_U pass arrives, so the candidate stage needs only an add.
   // This relies on the host's order GATE_R, GATE_Z, CAND_U, CAND_W within a step.
@@ -165,20 +165,20 @@ module recurrent_unit
 
   always_ff @(posedge clk) begin
     if (result_valid && result_kind == KIND_GATE_R) begin
-      reset_term[result_pass] <= result_byte;
+      reset_gate_term[result_pass] <= result_byte;
     end
     if (hidden_valid_r6) begin
       for (int l = 0; l < 8; l++) begin
-        reset_term[pass_r6][l] <= 8'(gated_product[l] >>> 14);
+        reset_gate_term[pass_r6][l] <= 8'(gated_product[l] >>> 14);
       end
     end
   end
 
   // COMBINE (R7, R8)
 
-  // h16' = ((16384 - z) * n + z * h16 + 8192) >>> 14 is formed as (z * (h16 - n) + 16384 * n + 8192) >>> 14,
-  // one product instead of two. The state is kept as h16 + 64, the rounding term of h8, so the product
-  // takes z * (state - n) - 64 * z and the sum gets 64 * 16384 more. sig(z) stays below 2^14.
+  // h16' = ((16384 - z) * n + z * h16 + 8192) >>> 14 is formed with one product as
+  // (z * (h16 - n) + 16384 * n + 8192) >>> 14. The state holds h16 + 64, the rounding term of h8,
+  // so the sum takes away 64 * z and adds 64 * 16384. sig(z) stays below 2^14.
   logic               valid_r7;
   logic               last_r7;
   logic [2:0]         pass_r7;
