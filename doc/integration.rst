@@ -146,7 +146,7 @@ The standard-cell power and the measured IR drop have not been measured yet.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database into
+``make handoff`` builds the hand-off views from the routed database into
 ``build/handoff/``.
 
 .. list-table::
