@@ -200,8 +200,9 @@ Reset sequencing
   ``clk`` must run for the compute reset to take effect and be released, and
   ``cfg_clk`` likewise for the register-port reset.
 - The reset synchronizers assert asynchronously, and the compute reset is
-  stretched inside the block to at least two ``clk`` edges after release, so
-  no minimum pulse length is needed beyond the flops' reset pulse width.
+  held inside the block for three more ``clk`` edges after its synchronizer
+  releases, so no minimum pulse length is needed beyond the flops' reset
+  pulse width.
 - The order of release is free. A register request made before the compute
   domain leaves reset waits and completes after it.
 - After ``rst_n`` is released the ring is cleared for 256 ``clk`` cycles,
