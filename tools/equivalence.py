@@ -40,6 +40,12 @@ shutil.rmtree(hints, ignore_errors=True)
 shutil.copytree(args.hints, hints)
 
 # JOB
+# The first lines of the hints name the keys that the job needs, such as clock_gates.
+needed = []
+for line in open(os.path.join(args.hints, "hints.lec")):
+    found = re.match(r"# the job needs (\w+): (\S+)", line)
+    if found:
+        needed.append(f"{found[1]}: {found[2]}")
 quoted = lambda names: ", ".join(f"'{name}'" for name in names)
 held = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.hold))
 lines = [
@@ -59,6 +65,7 @@ lines = [
     f"threads: {args.threads}",
     f"budget_wall_s: {args.wall}",
     "report_json: 'report.json'",
+    *needed,
     "log_file: 'eqcheck.log'",
 ]
 open(os.path.join(args.folder, "job.yaml"), "w").write("\n".join(lines) + "\n")
