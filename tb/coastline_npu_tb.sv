@@ -168,6 +168,7 @@ module coastline_npu_tb;
 
   // FRAME TIMES
   real start_ack_time = 0.0;
+  real start_raise_time = 0.0;
   longint start_ack_cycle = 0;
 
   // CLOCKS
@@ -714,6 +715,7 @@ module coastline_npu_tb;
     logic [31:0] data;
     @(negedge cfg_clk);
     cfg_raise(1'b1, ADDR_CTRL, CTRL_START);
+    start_raise_time = $realtime;
     cfg_wait_ack(data);
     start_ack_time = $realtime;
     start_ack_cycle = cycle;
@@ -724,11 +726,7 @@ module coastline_npu_tb;
     cfg_drop();
   endtask
 
-  // Waits for done through cfg_irq, checks the frame's results and STATUS,
-  // then clears done and checks that cfg_irq falls in time.
-  task automatic finish_frame(input int frame, input logic [31:0] expected_errors);
-    logic [31:0] status;
-    logic [31:0] data;
+  task automatic wait_frame_irq(input int frame);
     int waited;
     int frame_end;
     frame_end = (frame + 1) * results_per_frame;
@@ -746,6 +744,11 @@ module coastline_npu_tb;
       fail($sformatf("frame %0d of case %s: cfg_irq rose with %0d results taken, expected %0d", frame, case_name,
                      result_got, frame_end));
     end
+  endtask
+
+  // Checks STATUS and STEP_COUNT at the end of a frame, then clears done.
+  task automatic complete_frame(input int frame, input logic [31:0] expected_errors);
+    logic [31:0] status;
     read_status(status);
     if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b1 || status[CLEARING] !== 1'b0 ||
         status[STREAM_ERROR:TABLE_ERROR] !== expected_errors[STREAM_ERROR:TABLE_ERROR]) begin
@@ -758,6 +761,11 @@ module coastline_npu_tb;
     if (status[DONE] !== 1'b0 || status[BUSY] !== 1'b0) begin
       fail($sformatf("frame %0d: STATUS %h after clearing done", frame, status));
     end
+  endtask
+
+  task automatic finish_frame(input int frame, input logic [31:0] expected_errors);
+    wait_frame_irq(frame);
+    complete_frame(frame, expected_errors);
   endtask
 
   // W1C of done; cfg_irq must be low by the second cfg_clk cycle after the ack.
@@ -775,10 +783,33 @@ module coastline_npu_tb;
     end
   endtask
 
+  // The halves of the packets sent ahead of START must be reported full.
+  task automatic wait_leading_halves();
+    logic [31:0] status;
+    logic [1:0] expected;
+    int polls;
+    expected = '0;
+    expected[packet_half[0]] = 1'b1;
+    if (leading_end != packet_end[0]) begin
+      expected[packet_half[1]] = 1'b1;
+    end
+    polls = 0;
+    status = '0;
+    while ((status[HALF1_FULL:HALF0_FULL] & expected) != expected) begin
+      read_status(status);
+      polls = polls + 1;
+      if (polls > 10) begin
+        fail($sformatf("STATUS %h after the leading packets, expected half bits %b", status, expected));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_frames(input int first, input int last);
     for (int frame = first; frame <= last; frame++) begin
       if (frame == 0) begin
         wait_preload();
+        wait_leading_halves();
       end
       start_frame();
       finish_frame(frame, 32'h0);
@@ -869,6 +900,7 @@ module coastline_npu_tb;
     real narrow_end;
     real lane_cycles;
     real weights_per_lane_cycle;
+    real start_raise;
     logic [31:0] status;
     int kept_half;
     junk_inputs = 1'b0;
@@ -879,10 +911,13 @@ module coastline_npu_tb;
     wait_preload();
     start_frame();
     full_load_start = start_ack_time;
+    start_raise = start_raise_time;
     finish_frame(0, 32'h0);
     full_load_end = result_last_time;
     lane_cycles = LANES * (full_load_end - full_load_start) / period_ns;
     weights_per_lane_cycle = real'(counts[5]) * real'(frame_steps) / lane_cycles;
+    $display("weights per lane cycle from the START request instead of its ack: %0.3f",
+             real'(counts[5]) * real'(frame_steps) * period_ns / (LANES * (full_load_end - start_raise)));
     if (frame_count > 1) begin
       run_frames(1, frame_count - 1);
     end
@@ -901,12 +936,7 @@ module coastline_npu_tb;
     idle_end = $realtime;
 
     // narrow layers after CLEAR
-    reg_write(ADDR_CTRL, CTRL_CLEAR);
-    read_status(status);
-    if (status[CLEARING] !== 1'b1) begin
-      fail($sformatf("STATUS %h just after CLEAR, expected clearing", status));
-    end
-    wait_clearing_done();
+    clear_engine();
     load_case("narrow");
     move_to_half(kept_half, 1 - kept_half);
     apply_setup();
@@ -954,6 +984,17 @@ module coastline_npu_tb;
     end
   endtask
 
+  // Each case starts from zero ring history and hidden state.
+  task automatic clear_engine();
+    logic [31:0] status;
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    read_status(status);
+    if (status[CLEARING] !== 1'b1) begin
+      fail($sformatf("STATUS %h just after CLEAR, expected clearing", status));
+    end
+    wait_clearing_done();
+  endtask
+
   task automatic wait_clearing_done();
     logic [31:0] status;
     int polls;
@@ -995,9 +1036,10 @@ module coastline_npu_tb;
     $display("compute reset in mid-traffic at result %0d, feature %0d, weight beat %0d", result_got, feature_sent,
              weight_sent);
     compute_reset(12, ADDR_FRAME_STEPS, 32'd1);
-    replay_after_reset();
+    replay_after_reset(1'b0);
 
     // stopped between the two frames of the chain case
+    clear_engine();
     load_case("chain");
     apply_setup();
     streams_load(features_per_frame);
@@ -1005,11 +1047,60 @@ module coastline_npu_tb;
     clk_cycles(300);
     $display("compute reset with the engine stopped between frames");
     compute_reset(12, ADDR_LAYER_COUNT, 32'd1);
-    replay_after_reset();
+    replay_after_reset(1'b1);
+
+    // done left set, then a compute reset with a read raised inside it
+    reset_with_done_pending();
   endtask
 
-  // After compute_reset: reset values, then the case from the start.
-  task automatic replay_after_reset();
+  task automatic reset_with_done_pending();
+    logic [31:0] data;
+    logic [31:0] status;
+    int waited;
+    start_frame();
+    waited = 0;
+    while (cfg_irq !== 1'b1) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+      if (waited > FRAME_TIMEOUT / 10) begin
+        fail($sformatf("last frame of case %s: no cfg_irq", case_name));
+        finish_run();
+      end
+    end
+    if (result_got != result_total) begin
+      fail($sformatf("case %s: cfg_irq rose with %0d of %0d results", case_name, result_got, result_total));
+    end
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    @(negedge cfg_clk);
+    cfg_raise(1'b0, ADDR_FRAME_STEPS, 32'h0);
+    repeat (8) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b1) begin
+        fail("cfg_ack for a read raised while rst_n is low");
+      end
+    end
+    if (cfg_irq !== 1'b0) begin
+      fail("cfg_irq still high eight cfg_clk cycles into a compute reset");
+    end
+    shadow_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_finish(1'b0, ADDR_FRAME_STEPS, data);
+    if (data !== 32'd1) begin
+      fail($sformatf("read raised during compute reset: FRAME_STEPS expected reset value 1, seen %h", data));
+    end
+    wait_clearing_done();
+    read_status(status);
+    if (status[4:0] !== 5'b0) begin
+      fail($sformatf("STATUS %h after a compute reset with done pending", status));
+    end
+  endtask
+
+  // After compute_reset: reset values, then the case from the start, all
+  // frames or all but the last.
+  task automatic replay_after_reset(input bit hold_last);
     logic [31:0] status;
     apply_setup_entry0();
     reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after compute reset");
@@ -1019,8 +1110,12 @@ module coastline_npu_tb;
       fail($sformatf("STATUS %h after compute reset, expected not busy, not done, no errors", status));
     end
     apply_setup_rest();
-    run_frames(0, frame_count - 1);
-    check_case_end();
+    if (hold_last) begin
+      run_frames(0, frame_count - 2);
+    end else begin
+      run_frames(0, frame_count - 1);
+      check_case_end();
+    end
   endtask
 
   // RESET OF THE REGISTER DOMAIN
@@ -1077,7 +1172,24 @@ module coastline_npu_tb;
     end
     $display("register reset in mid-traffic at result %0d", result_got);
     cfg_reset_during_access(1'b0, ADDR_STATUS, 32'h0, 2, ADDR_FRAME_STEPS);
-    finish_frame(0, 32'h0);
+    wait_frame_irq(0);
+
+    // cfg_irq drops in the reset and follows done again after it
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_cycles(5);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    waited = 0;
+    while (cfg_irq !== 1'b1) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+      if (waited > 8) begin
+        fail("cfg_irq not back high eight cfg_clk cycles after cfg_rst_n rose with STATUS.done set");
+        break;
+      end
+    end
+    complete_frame(0, 32'h0);
     if (frame_count > 1) begin
       run_frames(1, frame_count - 1);
     end
@@ -1208,6 +1320,19 @@ module coastline_npu_tb;
     read_status(status);
     if (status[3:0] !== 4'b0) begin
       fail($sformatf("STATUS %h after writes to unmapped addresses", status));
+    end
+
+    // START while clearing is ignored
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    reg_write(ADDR_CTRL, CTRL_START);
+    read_status(status);
+    if (status[CLEARING] !== 1'b1 || status[BUSY] !== 1'b0) begin
+      fail($sformatf("STATUS %h after START written while clearing, expected clearing and not busy", status));
+    end
+    wait_clearing_done();
+    read_status(status);
+    if (status[4:0] !== 5'b0) begin
+      fail($sformatf("STATUS %h after the clear, a START written while clearing must be ignored", status));
     end
 
     // reserved kind and LAYER_COUNT out of range
