@@ -163,6 +163,8 @@ module coastline_npu_tb;
   bit  cfg_armed = 1'b0;
   bit  power_on = 1'b1;
   logic previous_cfg_ack = 1'b0;
+  longint feature_blocked_until = 0;          // ring clear after CLEAR
+  bit  idle_window = 1'b0;
   logic result_held = 1'b0;
   logic [63:0] result_held_data = '0;
 
@@ -349,6 +351,17 @@ module coastline_npu_tb;
     if (rst_n && compute_release_edges < 256) begin
       assert (feat_ready === 1'b0)
         else fail($sformatf("feat_ready high %0d edges after rst_n rose, inside the 256-cycle ring clear", compute_release_edges + 1));
+    end
+
+    if (rst_n && cycle < feature_blocked_until) begin
+      assert (feat_ready === 1'b0) else fail("feat_ready high during the ring clear after CLEAR");
+    end
+
+    // stopped engine between frames
+    if (idle_window) begin
+      assert (wt_tready === 1'b0 && feat_ready === 1'b0 && res_valid === 1'b0)
+        else fail($sformatf("engine not stopped between frames: wt_tready %b feat_ready %b res_valid %b", wt_tready,
+                            feat_ready, res_valid));
     end
 
     // result stream stability
@@ -932,7 +945,9 @@ module coastline_npu_tb;
     // idle window, engine stopped
     clk_cycles(100);
     idle_start = $realtime;
+    idle_window = 1'b1;
     clk_cycles(2000);
+    idle_window = 1'b0;
     idle_end = $realtime;
 
     // narrow layers after CLEAR
@@ -985,9 +1000,12 @@ module coastline_npu_tb;
   endtask
 
   // Each case starts from zero ring history and hidden state.
+  // The fill takes 256 cycles from the write, which comes before its ack,
+  // so feat_ready must stay low for at least 200 cycles after the ack.
   task automatic clear_engine();
     logic [31:0] status;
     reg_write(ADDR_CTRL, CTRL_CLEAR);
+    feature_blocked_until = cycle + 200;
     read_status(status);
     if (status[CLEARING] !== 1'b1) begin
       fail($sformatf("STATUS %h just after CLEAR, expected clearing", status));
@@ -1481,6 +1499,33 @@ module coastline_npu_tb;
     feature_gap = 35;
     result_gap = 50;
     run_case(name);
+    fresh_engine();
+    run_case("cin16");
+    fresh_engine();
+    run_case("reload");
+  endtask
+
+  // Halves held with keep_weights are emptied only by a compute reset, so
+  // the next case starts after one of those; otherwise CLEAR is enough.
+  task automatic fresh_engine();
+    logic [31:0] status;
+    read_status(status);
+    if (status[HALF1_FULL:HALF0_FULL] == 2'b00) begin
+      clear_engine();
+    end else begin
+      @(posedge clk);
+      #0.3;
+      rst_n = 1'b0;
+      clk_cycles(10);
+      shadow_reset();
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_clearing_done();
+      read_status(status);
+      if (status !== 32'h0) begin
+        fail($sformatf("STATUS %h after a compute reset between cases, expected 0", status));
+      end
+    end
   endtask
 
   // MAIN
