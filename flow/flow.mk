@@ -1,0 +1,55 @@
+# LAYOUT
+# Each stage reads the previous stage's database and writes its own database and DEF. A stage
+# is redone when the content of its inputs or settings changes.
+LAYOUT_SETUP := flow/setup.tcl $(LEF_FILES) $(LIB_SLOW)
+
+# Hold repair sees the scan shift paths only with scan_en free.
+export SCAN_EN_FREE := 1
+
+# Runs one stage's script, keeping its log beside its results.
+layout_stage = mkdir -p $(1) && $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tail -n 20 $(1)/$(3).log; exit 1; }
+
+.PHONY: floorplan pdn place floorplan-rules layout-image
+
+# FLOORPLAN
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE
+	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	$(call layout_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,floorplan)
+	grep -E '^(FLOORPLAN|REGION|SCAN)' $(FLOORPLAN_DIR)/floorplan.log
+
+# POWER GRID
+pdn: $(PDN_DIR)/$(TOP).odb
+
+$(PDN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_SETUP) flow/power_grid.tcl,$(LAYOUT_TOOL_VERSION))
+
+$(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha
+	$(call layout_stage,$(PDN_DIR),flow/power_grid.tcl,power_grid)
+
+# PLACEMENT
+place: $(PLACE_DIR)/$(TOP).odb
+
+$(PLACE_DIR)/inputs.sha: $(PDN_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(PDN_DIR)/$(TOP).odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+
+$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
+	$(call layout_stage,$(PLACE_DIR),flow/place.tcl,place)
+	grep -E '^(SCAN|DENSITY|worst slack|tns)' $(PLACE_DIR)/place.log
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb
+
+# FLOORPLAN RULES
+# The placed design and the flow's settings against the floorplan and scan targets
+floorplan-rules: $(PLACE_DIR)/$(TOP).odb
+	CHECK_DEF=$(PLACED_DEF) FLOW_SCRIPTS=flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(PLACE_DIR)/floorplan_rules.log
+
+# LAYOUT PICTURE
+# The picture in the README is generated from the placed DEF and committed.
+layout-image: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=doc/layout.png IMAGE_WIDTH=600 \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }

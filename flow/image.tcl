@@ -1,0 +1,5 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

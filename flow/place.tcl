@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(PDN_DIR)/$::env(TOP).odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.6
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Every endpoint must be timed once the chains are stitched.
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+if {$unconstrained ne ""} {
+  error "unconstrained endpoints after scan stitching: $unconstrained"
+}
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# SUPPLIES
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format summary
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $::env(PLACE_DIR)/timing.rpt
+report_design_area
+report_cell_usage
+
+# Placed density of each region's boxes, counting every cell that lies in them
+foreach region [$block getRegions] {
+  set box_area 0.0
+  set cell_area 0.0
+  foreach box [$region getBoundaries] {
+    set box_area [expr {$box_area + [$box getDX] * double([$box getDY])}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+      }
+    }
+  }
+  puts [format "DENSITY %-14s %.0f%%" [$region getName] [expr {100 * $cell_area / $box_area}]]
+}
+
+write_db $::env(PLACE_DIR)/$::env(TOP).odb
+write_def $::env(PLACED_DEF)
+write_verilog -remove_cells {TAPCELL*} $::env(PLACED_NETLIST)
