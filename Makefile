@@ -115,10 +115,10 @@ cases:
 # SIGN-OFF
 # Each run has its own output folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: signoff signoff-function signoff-early
-signoff: final
+signoff: final sim-four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 signoff-function:
