@@ -146,7 +146,8 @@ module coastline_npu_tb;
   int result_total = 0;
   int result_got = 0;
   int result_stop_at = NEVER;
-  int result_gap = 0;
+  int result_gap = 0;                          // percent of cycles in a hold, in bursts
+  bit result_hold = 1'b0;
   bit result_ready_level = 1'b1;
   int result_restart_request = 0;
   int result_restart_seen = 0;
@@ -310,7 +311,13 @@ module coastline_npu_tb;
     if (next >= result_stop_at) begin
       res_ready <= 1'b0;
     end else if (result_gap > 0) begin
-      res_ready <= (state % 100) >= result_gap;
+      // holds and releases last about ten cycles each, so rows pile up
+      if ((state % 1000) < (result_hold ? 10 * (100 - result_gap) / 5 : 10 * result_gap / 5)) begin
+        result_hold <= !result_hold;
+        res_ready <= result_hold;
+      end else begin
+        res_ready <= !result_hold;
+      end
     end else begin
       res_ready <= result_ready_level;
     end
