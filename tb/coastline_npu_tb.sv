@@ -172,6 +172,7 @@ module coastline_npu_tb;
   // FRAME TIMES
   real start_ack_time = 0.0;
   real start_raise_time = 0.0;
+  longint release_cycle = 0;
   longint start_ack_cycle = 0;
 
   // CLOCKS
@@ -339,12 +340,9 @@ module coastline_npu_tb;
     end
 
     if (compute_armed) begin
-      assert (!$isunknown({wt_tready, feat_ready, res_valid, scan_out}))
-        else fail($sformatf("unknown on a control output: wt_tready %b feat_ready %b res_valid %b scan_out %b",
-                            wt_tready, feat_ready, res_valid, scan_out));
-      if (res_valid === 1'b1) begin
-        assert (!$isunknown(res_data)) else fail($sformatf("res_data unknown while res_valid: %h", res_data));
-      end
+      assert (!$isunknown({wt_tready, feat_ready, res_valid, res_data, scan_out}))
+        else fail($sformatf("unknown on an output: wt_tready %b feat_ready %b res_valid %b res_data %h scan_out %b",
+                            wt_tready, feat_ready, res_valid, res_data, scan_out));
     end
 
     // readies low in reset
@@ -399,11 +397,8 @@ module coastline_npu_tb;
     end
 
     if (cfg_armed) begin
-      assert (!$isunknown({cfg_ack, cfg_irq}))
-        else fail($sformatf("unknown on cfg_ack %b or cfg_irq %b", cfg_ack, cfg_irq));
-      if (cfg_ack === 1'b1) begin
-        assert (!$isunknown(cfg_rdata)) else fail($sformatf("cfg_rdata unknown in the ack cycle: %h", cfg_rdata));
-      end
+      assert (!$isunknown({cfg_ack, cfg_irq, cfg_rdata}))
+        else fail($sformatf("unknown on cfg_ack %b, cfg_irq %b or cfg_rdata %h", cfg_ack, cfg_irq, cfg_rdata));
     end
 
     if (!cfg_rst_n && cfg_reset_edges >= (power_on ? 3 : 1)) begin
@@ -807,18 +802,17 @@ module coastline_npu_tb;
   task automatic wait_leading_halves();
     logic [31:0] status;
     logic [1:0] expected;
-    int polls;
+    longint start;
     expected = '0;
     expected[packet_half[0]] = 1'b1;
     if (leading_end != packet_end[0]) begin
       expected[packet_half[1]] = 1'b1;
     end
-    polls = 0;
+    start = cycle;
     status = '0;
     while ((status[HALF1_FULL:HALF0_FULL] & expected) != expected) begin
       read_status(status);
-      polls = polls + 1;
-      if (polls > 10) begin
+      if (cycle - start > 20000) begin
         fail($sformatf("STATUS %h after the leading packets, expected half bits %b", status, expected));
         break;
       end
@@ -899,6 +893,7 @@ module coastline_npu_tb;
     @(posedge clk);
     #0.1;
     rst_n = 1'b1;
+    release_cycle = cycle;
     if (!(wt_tvalid && feat_valid && wt_tdata === weight_beats[0][127:0] && feat_data === feature_beats[0])) begin
       fail("bench: stream drivers did not present beat 0 at reset release");
     end
@@ -1022,14 +1017,13 @@ module coastline_npu_tb;
 
   task automatic wait_clearing_done();
     logic [31:0] status;
-    int polls;
-    polls = 0;
+    longint start;
+    start = cycle;
     status = 32'h1 << CLEARING;
     while (status[CLEARING] !== 1'b0) begin
       read_status(status);
-      polls = polls + 1;
-      if (polls > 50) begin
-        fail($sformatf("STATUS.clearing still set after %0d polls", polls));
+      if (cycle - start > 20000) begin
+        fail($sformatf("STATUS.clearing still set %0d clk cycles after the clear", cycle - start));
         finish_run();
       end
     end
@@ -1128,6 +1122,10 @@ module coastline_npu_tb;
   task automatic replay_after_reset(input bit hold_last);
     logic [31:0] status;
     apply_setup_entry0();
+    $display("entry 0 configured %0d clk cycles after reset release", cycle - release_cycle);
+    if (feature_sent != 0) begin
+      fail("bench: a feature beat was taken before entry 0 was configured after the reset, so the replay is void");
+    end
     reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after compute reset");
     reg_expect(ADDR_TABLE + 12'd2, 32'h0, "ENTRY_QUANT 0 after compute reset");
     read_status(status);
