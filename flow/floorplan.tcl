@@ -211,6 +211,9 @@ set value_channel [list [expr {$value_x + $weight_width + $halo}] [expr {$weight
   [expr {$value_x + $weight_width + $channel - $halo}] $y1]
 make_region weight_store {u_weight_store.*} [list $mask_channel $value_channel]
 
+# The decoder fills the strip between the west pins and the mask pair.
+make_region decoder {u_weight_decoder.*} [list [list $x0 [expr {$weight_y - 4 * $halo}] [expr {$mask_x - $halo}] $y1]]
+
 # The ring channel holds the bank interface and the window register.
 set ring_channel [list [expr {$bank_inner_x + $bank_width + $halo}] [expr {$ring_y - 4 * $halo}] \
   [expr {$bank_outer_x - $halo}] [expr {$ring_top + 4 * $halo}]]

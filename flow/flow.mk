@@ -49,7 +49,9 @@ floorplan-rules: $(PLACE_DIR)/$(TOP).odb
 	  | tee $(PLACE_DIR)/floorplan_rules.log
 
 # LAYOUT PICTURE
-# The picture in the README is generated from the placed DEF and committed.
+# The picture in the README is generated from the placed DEF and committed. Cells of a row's
+# height are drawn only in a large picture, which is then scaled down.
 layout-image: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=doc/layout.png IMAGE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/layout_full.png IMAGE_WIDTH=1800 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }
+	convert $(PLACE_DIR)/layout_full.png -resize 600x600 -strip doc/layout.png

@@ -334,6 +334,7 @@ proc check_all {} {
   rule scan_enable [expr {[llength $missing_enable] == 0}] \
     "[llength $missing_enable] scan flops or clock gates without scan_en on SE [lrange $missing_enable 0 4]"
 
+  set instance_count [llength [$block getInsts]]
   set lengths {}
   set chained 0
   set cfg_heads 0
@@ -364,7 +365,7 @@ proc check_all {} {
           set next $inst
         }
       }
-      if {$next eq "" || [llength $members] > [llength [$block getInsts]]} {
+      if {$next eq "" || [llength $members] > $instance_count} {
         break
       }
       lappend members $next
