@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 set logic_ratio [expr {$cell_area / $register_area}]
 set region_density 0.6
 
-proc group_area {patterns} {
-  return [expr {[cell_area [matching_instances $patterns]] * $::logic_ratio / $::region_density}]
+proc group_area {instances} {
+  return [expr {[cell_area $instances] * $::logic_ratio / $::region_density}]
 }
 
 set utilization 0.54
@@ -103,22 +103,38 @@ proc find_macro {master_name pattern} {
 
 set weight_width [microns [[[find_macro fakeram_256x128 *u_mask0*] getMaster] getWidth]]
 set weight_height [microns [[[find_macro fakeram_256x128 *u_mask0*] getMaster] getHeight]]
-set bank_width [microns [[[find_macro fakeram_256x64 *u_bank0*] getMaster] getWidth]]
-set bank_height [microns [[[find_macro fakeram_256x64 *u_bank0*] getMaster] getHeight]]
+# The ring banks in the order of their names, bank 0 first
+set named_banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match *bank* [plain_name $inst]]} {
+    lappend named_banks [list [plain_name $inst] $inst]
+  }
+}
+set banks {}
+foreach entry [lsort -dictionary -index 0 $named_banks] {
+  lappend banks [lindex $entry 1]
+}
+if {[llength $banks] != 4} {
+  error "found [llength $banks] ring banks, not 4"
+}
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set halo 1.08
 set channel [expr {14.04 + 2 * $halo}]
 
 # The decoder sits between the west pins and the mask pair.
-set decoder_width [expr {max(10.8, [group_area {u_weight_decoder.*}] / $weight_height)}]
+set decoder_width [expr {max(10.8, [group_area [matching_instances {u_weight_decoder.*}]] / $weight_height)}]
 
 # Weight buffers along the north edge. The left macro of each pair is mirrored, so both pin
-# edges face the pair's channel. The pairs meet back to back.
+# edges face the pair's channel, and the pairs meet back to back. The value pair stands next to
+# the decoder, since its write data leaves the decoder through logic, where the mask pair's
+# comes from registers.
 # place_macro rounds a macro up to the M4 pitch, so the row is rounded down to stay in the core.
 set macro_pitch 0.048
 set weight_y [expr {$macro_pitch * floor(($y1 - $weight_height) / $macro_pitch)}]
-set mask_x [expr {$x0 + $decoder_width}]
-set value_x [expr {$mask_x + 2 * $weight_width + $channel}]
-set weight_east [expr {$value_x + 2 * $weight_width + $channel}]
+set value_x [expr {$x0 + $decoder_width}]
+set mask_x [expr {$value_x + 2 * $weight_width + $channel}]
+set weight_east [expr {$mask_x + 2 * $weight_width + $channel}]
 place_macro -macro_name [[find_macro fakeram_256x128 *u_mask0*] getName] -orientation MY \
   -location [list $mask_x $weight_y]
 place_macro -macro_name [[find_macro fakeram_256x128 *u_mask1*] getName] -orientation R0 \
@@ -137,13 +153,13 @@ set ring_top [expr {$ring_y + 2 * $bank_height}]
 if {$bank_inner_x - $halo < $weight_east + $halo && $ring_top + $halo > $weight_y - $halo} {
   error [format "ring block at x %.2f meets the weight buffers, which end at x %.2f" $bank_inner_x $weight_east]
 }
-place_macro -macro_name [[find_macro fakeram_256x64 *u_bank0*] getName] -orientation MY \
+place_macro -macro_name [[lindex $banks 0] getName] -orientation MY \
   -location [list $bank_inner_x [expr {$ring_y + $bank_height}]]
-place_macro -macro_name [[find_macro fakeram_256x64 *u_bank1*] getName] -orientation R0 \
+place_macro -macro_name [[lindex $banks 1] getName] -orientation R0 \
   -location [list $bank_outer_x [expr {$ring_y + $bank_height}]]
-place_macro -macro_name [[find_macro fakeram_256x64 *u_bank2*] getName] -orientation MY \
+place_macro -macro_name [[lindex $banks 2] getName] -orientation MY \
   -location [list $bank_inner_x $ring_y]
-place_macro -macro_name [[find_macro fakeram_256x64 *u_bank3*] getName] -orientation R0 \
+place_macro -macro_name [[lindex $banks 3] getName] -orientation R0 \
   -location [list $bank_outer_x $ring_y]
 
 # Every macro inside the core and clear of the others
@@ -182,8 +198,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # CHANNELS AND REGIONS
-# The placer keeps other cells out of a region, so the macro channels hold only their interface.
-proc make_region {name patterns boxes} {
+# The placer keeps other cells out of a region. An instance joins the first region that claims it.
+proc make_region {name members boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -196,59 +212,103 @@ proc make_region {name patterns boxes} {
     set box_area [expr {$box_area + ($bx1 - $bx0) * ($by1 - $by0)}]
   }
   set group [odb::dbGroup_create $region $name]
-  set members [matching_instances $patterns]
   foreach inst $members {
     $group addInst $inst
   }
   puts [format "REGION %-14s %5d cells of %7.1f um2, with their logic %7.1f um2 at %.0f%%, in %7.1f um2" \
-    $name [llength $members] [cell_area $members] [group_area $patterns] [expr {100 * $::region_density}] $box_area]
+    $name [llength $members] [cell_area $members] [group_area $members] [expr {100 * $::region_density}] $box_area]
 }
 
-# The pair channels hold the weight store's multiplexers and the macros' hold buffers.
+proc unclaimed {instances} {
+  set found {}
+  foreach inst $instances {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Cells on the macros' signal nets: their read and write registers, multiplexers and buffers.
+# Wide nets such as the clock are left out.
+proc interface_cells {macros} {
+  set found [dict create]
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![[[$other getInst] getMaster] isBlock]} {
+          dict set found [$other getInst] 1
+        }
+      }
+    }
+  }
+  return [unclaimed [dict keys $found]]
+}
+
+# The pair channels hold the weight buffers' interface and, later, the hold buffers on their pins.
 set mask_channel [list [expr {$mask_x + $weight_width + $halo}] [expr {$weight_y - 4 * $halo}] \
   [expr {$mask_x + $weight_width + $channel - $halo}] $y1]
 set value_channel [list [expr {$value_x + $weight_width + $halo}] [expr {$weight_y - 4 * $halo}] \
   [expr {$value_x + $weight_width + $channel - $halo}] $y1]
-make_region weight_store {u_weight_store.*} [list $mask_channel $value_channel]
+make_region mask_channel [interface_cells [list [find_macro fakeram_256x128 *mask0*] \
+  [find_macro fakeram_256x128 *mask1*]]] [list $mask_channel]
+make_region value_channel [interface_cells [list [find_macro fakeram_256x128 *value0*] \
+  [find_macro fakeram_256x128 *value1*]]] [list $value_channel]
 
-# The decoder fills the strip between the west pins and the mask pair.
-make_region decoder {u_weight_decoder.*} [list [list $x0 [expr {$weight_y - 4 * $halo}] [expr {$mask_x - $halo}] $y1]]
-
-# The ring channel holds the bank interface and the window register.
+# The ring channel holds the banks' interface, the window register among it.
 set ring_channel [list [expr {$bank_inner_x + $bank_width + $halo}] [expr {$ring_y - 4 * $halo}] \
   [expr {$bank_outer_x - $halo}] [expr {$ring_top + 4 * $halo}]]
-make_region ring {u_ring.* u_window_buffer.*} [list $ring_channel]
+make_region ring_channel [interface_cells $banks] [list $ring_channel]
 
-# Lanes between the macro groups: 4 to 7 above the ring block and beside it, 0 to 3 west of them
-# under the weight buffers
-set field_east [expr {$bank_inner_x - $halo}]
+# The rest of the window buffer, its pair copies among it, beside the ring block
+set window_cells [unclaimed [matching_instances {u_window_buffer.*}]]
+set window_width [expr {[group_area $window_cells] / (2 * $bank_height)}]
+set window_east [expr {$bank_inner_x - $halo}]
+make_region window_buffer $window_cells \
+  [list [list [expr {$window_east - $window_width}] $ring_y $window_east $ring_top]]
+
+# The decoder fills the strip between the west pins and the mask pair.
+make_region decoder [unclaimed [matching_instances {u_weight_decoder.*}]] \
+  [list [list $x0 [expr {$weight_y - 4 * $halo}] [expr {$value_x - $halo}] $y1]]
+
+# Lanes between the macro groups: 4 to 7 above the ring block, by the value pair, and if they
+# need more room beside the window buffer; 0 to 3 west of them under the weight buffers
+set high_lanes [unclaimed [matching_instances {*lane*?[4-7]?.u_lane.*}]]
+set low_lanes [unclaimed [matching_instances {*lane*?[0-3]?.u_lane.*}]]
+set field_east [expr {$window_east - $window_width}]
 set field_north [expr {$weight_y - $halo}]
 set field_height [expr {$field_north - $ring_y}]
-set northeast [list [expr {$weight_east + $halo}] [expr {$ring_top + $halo}] $x1 $y1]
-set northeast_area [expr {([lindex $northeast 2] - [lindex $northeast 0]) * ([lindex $northeast 3] - [lindex $northeast 1])}]
-set high_width [expr {max(0.0, [group_area {lanes?[4-7]?.u_lane.*}] - $northeast_area) / $field_height}]
-set low_width [expr {[group_area {lanes?[0-3]?.u_lane.*}] / $field_height}]
-set high_boxes [list $northeast]
+set northeast_x [expr {$weight_east + $halo}]
+set northeast_y [expr {$ring_top + $halo}]
+set northeast_width [expr {min($x1 - $northeast_x, [group_area $high_lanes] / ($y1 - $northeast_y))}]
+set northeast_area [expr {$northeast_width * ($y1 - $northeast_y)}]
+set high_width [expr {max(0.0, [group_area $high_lanes] - $northeast_area) / $field_height}]
+set low_width [expr {[group_area $low_lanes] / $field_height}]
+set high_boxes [list [list $northeast_x $northeast_y [expr {$northeast_x + $northeast_width}] $y1]]
 if {$high_width > 0} {
   lappend high_boxes [list [expr {$field_east - $high_width}] $ring_y $field_east $field_north]
 }
-make_region lanes_high {lanes?[4-7]?.u_lane.*} $high_boxes
-make_region lanes_low {lanes?[0-3]?.u_lane.*} [list [list [expr {$field_east - $high_width - $low_width}] \
+make_region lanes_high $high_lanes $high_boxes
+make_region lanes_low $low_lanes [list [list [expr {$field_east - $high_width - $low_width}] \
   $ring_y [expr {$field_east - $high_width}] $field_north]]
 
 # Sequencer, clock gates, wake logic, synchronizers and register port by the clock pin
-set control_side [expr {sqrt([group_area {u_sequencer.* u_clock_control.* u_register_port.*}])}]
-make_region control {u_sequencer.* u_clock_control.* u_register_port.*} \
-  [list [list $x0 $y0 [expr {$x0 + $control_side}] [expr {$y0 + $control_side}]]]
+set control_cells [unclaimed [matching_instances {u_sequencer.* u_clock_control.* u_register_port.*}]]
+set control_side [expr {sqrt([group_area $control_cells])}]
+make_region control $control_cells [list [list $x0 $y0 [expr {$x0 + $control_side}] [expr {$y0 + $control_side}]]]
 
 # Stream ports along the south edge, beside their pins
 set port_height 10.8
-set feature_width [expr {[group_area {u_feature_input.*}] / $port_height}]
-set result_width [expr {[group_area {u_result_output.*}] / $port_height}]
-make_region feature_input {u_feature_input.*} \
-  [list [list [expr {$xc - $feature_width}] $y0 $xc [expr {$y0 + $port_height}]]]
-make_region result_output {u_result_output.*} \
-  [list [list $xc $y0 [expr {$xc + $result_width}] [expr {$y0 + $port_height}]]]
+set feature_cells [unclaimed [matching_instances {u_feature_input.*}]]
+set result_cells [unclaimed [matching_instances {u_result_output.*}]]
+set feature_width [expr {[group_area $feature_cells] / $port_height}]
+set result_width [expr {[group_area $result_cells] / $port_height}]
+make_region feature_input $feature_cells [list [list [expr {$xc - $feature_width}] $y0 $xc [expr {$y0 + $port_height}]]]
+make_region result_output $result_cells [list [list $xc $y0 [expr {$xc + $result_width}] [expr {$y0 + $port_height}]]]
 
 # PINS
 proc ports {prefixes} {

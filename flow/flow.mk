@@ -3,9 +3,6 @@
 # is redone when the content of its inputs or settings changes.
 LAYOUT_SETUP := flow/setup.tcl $(LEF_FILES) $(LIB_SLOW)
 
-# Hold repair sees the scan shift paths only with scan_en free.
-export SCAN_EN_FREE := 1
-
 # Runs one stage's script, keeping its log beside its results.
 layout_stage = mkdir -p $(1) && $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tail -n 20 $(1)/$(3).log; exit 1; }
 

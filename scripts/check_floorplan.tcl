@@ -154,8 +154,13 @@ proc check_all {} {
   # RING BANKS
   # A 2 x 2 block against the east edge, a little north of the middle, inner column mirrored
   set banks {}
-  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
-    lappend banks [find_macro fakeram_256x64 *$name*]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      lappend banks $inst
+    }
+  }
+  if {[llength $banks] != 4} {
+    error "[llength $banks] ring banks"
   }
   set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
   set inner [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [lrange $banks 0 1]]
