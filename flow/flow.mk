@@ -11,7 +11,7 @@ layout_stage = mkdir -p $(1) && $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tai
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
-$(FLOORPLAN_DIR)/inputs.sha: FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
