@@ -334,3 +334,4 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 0.192
 
 write_db $::env(FLOORPLAN_DIR)/$::env(TOP).odb
 write_def $::env(FLOORPLAN_DIR)/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL*} $::env(FLOORPLAN_DIR)/$::env(TOP).v

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(PDN_DIR)/$::env(TOP).odb
 read_constraints $::env(SDC)
+set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

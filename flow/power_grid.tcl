@@ -35,3 +35,4 @@ check_supplies
 
 write_db $::env(PDN_DIR)/$::env(TOP).odb
 write_def $::env(PDN_DIR)/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL*} $::env(PDN_DIR)/$::env(TOP).v
