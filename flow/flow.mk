@@ -51,4 +51,4 @@ floorplan-rules: $(PLACE_DIR)/$(TOP).odb
 layout-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/layout_full.png IMAGE_WIDTH=1800 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }
-	convert $(PLACE_DIR)/layout_full.png -resize 600x600 -strip doc/layout.png
+	convert $(PLACE_DIR)/layout_full.png -resize 600x600 -strip -colors 32 PNG8:doc/layout.png
