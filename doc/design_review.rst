@@ -6,7 +6,9 @@ reviewers who had no part in it. They worked concrete cases through it and
 reported only faults they could show. The table keeps each fault, the fix
 that is now in ``specification.rst`` and the test or run that covers it.
 Tests named ``+test=...`` are runs of the top-level testbench. The status
-column is updated as the runs are made.
+column is updated as the runs are made. The RTL runs were made in two-state
+simulation and in four-state simulation, which also checks the RTL
+assertions.
 
 Findings
 --------
@@ -30,7 +32,7 @@ Findings
        16-bit state in one cycle after the step's last combine.
      - ``+test=recurrent`` against the model, and an RTL assertion that the
        INT8 hidden copy is constant between loads
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 2
      - With W_n x = 0.5, U_n h = 1.0 and r = 0, one accumulator for both
        parts gave tanh(1.5) = 0.91 instead of tanh(0.5) = 0.46.
@@ -38,7 +40,7 @@ Findings
      - W_n x and U_n h come from separate entries (CAND_W, CAND_U), and a
        stage forms w + r x u with saturation before the tanh.
      - ``+test=recurrent`` with entries whose r is near 0 and near 1
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 3
      - A 64-output layer feeding a K = 1, Cin = 64 layer with no gap had its
        last row reach bank 3 four edges after the second layer read that
@@ -48,7 +50,7 @@ Findings
        stall. A reader of an earlier entry's output waits for all its rows.
      - ``+test=chain``, and an RTL assertion that no window read hits a
        queued row
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 4
      - With K = 3 and d = 1 the slot of step t+1 was the slot of t-2, which
        step t still reads, so 56 of 64 outputs were wrong while features
@@ -57,7 +59,7 @@ Findings
      - Each region is (K-1)d + 2 slots deep, and the spare slot takes the
        next step's features.
      - ``+test=workload``, with the feature stream active during compute
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 5
      - With K = 3 and d = 4, steps 0 to 7 read rows that nothing wrote, so
        results depended on power-up contents and on the kit model ORing
@@ -67,7 +69,7 @@ Findings
        overwrite model of the macros.
      - ``+test=dilated`` from a cleared ring, and sign-off gate-level
        simulation from random and all-ones starts
-     - not run yet
+     - RTL run passes in two and four states. Gate-level simulation not run yet
    * - 6
      - With the port registers behind stopped gates, ``feat_ready`` frozen
        high dropped beats, frozen low deadlocked, and ``res_valid`` frozen
@@ -77,7 +79,7 @@ Findings
        packets. Readies fall the cycle before the gates close, and ungated
        flops sample the valids to wake the ports.
      - ``+test=stopped``
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 7
      - After a register write between frames the acknowledge level stayed
        high because nothing woke for the falling request, so the next write
@@ -87,7 +89,7 @@ Findings
        opens whenever the synchronized request differs from it.
      - ``+test=stopped``, with two back-to-back writes and a write then a
        read while stopped
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 8
      - With the gates closed between frames a synchronous reset reached no
        gated flop, and the readies stayed high for three edges after reset
@@ -98,7 +100,7 @@ Findings
        and lasts at least two edges.
      - ``+test=reset_compute`` and ``+test=reset_config``, and gate-level
        simulation from random starts
-     - not run yet
+     - RTL runs pass in two and four states. Gate-level simulation not run yet
    * - 9
      - At Cin = 16 every position needs a new window, so window reads took
        every cycle and pass 1's result row overwrote pass 0's in the single
@@ -107,7 +109,7 @@ Findings
      - A write queue of two rows, and the sequencer holds the next window
        read while the queue is full.
      - ``+test=cin16`` with sparse groups
-     - not run yet
+     - Passes on the RTL in two and four states
    * - 10
      - Flops on the ungated root branch were clocked about 300 ps before the
        leaves, against the 80 ps skew cap, and their paths into the leaves
