@@ -120,15 +120,17 @@ if {[llength $banks] != 4} {
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set halo 1.08
-set channel [expr {14.04 + 2 * $halo}]
 
-# The decoder sits between the west pins and the mask pair.
-set decoder_width [expr {max(10.8, [group_area [matching_instances {u_weight_decoder.*}]] / $weight_height)}]
+# Rows under 14 um beside a macro get no tap, so no gap between macros is narrower.
+set row_least 14.04
+set channel [expr {$row_least + 2 * $halo}]
+
+# The decoder sits between the west pins and the weight buffers.
+set decoder_width [expr {max($row_least + $halo, [group_area [matching_instances {u_weight_decoder.*}]] / $weight_height)}]
 
 # Weight buffers along the north edge. The left macro of each pair is mirrored, so both pin
 # edges face the pair's channel, and the pairs meet back to back. The value pair stands next to
-# the decoder, since its write data leaves the decoder through logic, where the mask pair's
-# comes from registers.
+# the decoder, because its write data comes later than the mask data.
 # place_macro rounds a macro up to the M4 pitch, so the row is rounded down to stay in the core.
 set macro_pitch 0.048
 set weight_y [expr {$macro_pitch * floor(($y1 - $weight_height) / $macro_pitch)}]
@@ -144,14 +146,15 @@ place_macro -macro_name [[find_macro fakeram_256x128 *u_value0*] getName] -orien
 place_macro -macro_name [[find_macro fakeram_256x128 *u_value1*] getName] -orientation R0 \
   -location [list [expr {$value_x + $weight_width + $channel}] $weight_y]
 
-# Ring banks as a 2 x 2 block against the east edge, its middle a row band north of the core's.
+# Ring banks as a 2 x 2 block against the east edge, its middle 5% of the side north of the core's.
 # The inner column is mirrored, so every pin edge faces the channel between the columns.
 set bank_outer_x [expr {$x1 - $bank_width}]
 set bank_inner_x [expr {$bank_outer_x - $channel - $bank_width}]
 set ring_y [expr {$macro_pitch * floor(($yc - $bank_height + 0.05 * $core_side) / $macro_pitch)}]
 set ring_top [expr {$ring_y + 2 * $bank_height}]
-if {$bank_inner_x - $halo < $weight_east + $halo && $ring_top + $halo > $weight_y - $halo} {
-  error [format "ring block at x %.2f meets the weight buffers, which end at x %.2f" $bank_inner_x $weight_east]
+if {$bank_inner_x - $weight_east < $channel && $ring_top + $halo > $weight_y - $halo} {
+  error [format "ring block at x %.2f comes closer than %.2f um to the weight buffers, which end at x %.2f" \
+    $bank_inner_x $channel $weight_east]
 }
 place_macro -macro_name [[lindex $banks 0] getName] -orientation MY \
   -location [list $bank_inner_x [expr {$ring_y + $bank_height}]]
@@ -190,7 +193,6 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS AND TAPS
-# Row pieces under 14 um beside a macro would get no tap, so the channels are sized to avoid them.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
