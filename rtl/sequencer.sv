@@ -558,27 +558,24 @@ module sequencer
   end
 
   // ISSUE COUNT
-  // A position takes as many value rows as its busiest lane needs.
+  // A position takes as many value rows as its busiest lane needs. Each lane
+  // flags the row counts it exceeds, so no comparison chain runs across lanes.
   logic [4:0] lane_population [LANES];
-  logic [4:0] most_population;
+  logic [2:0] exceeds;                   // some lane holds more than 4, 8, 12
   logic [1:0] m2_count_m1;
 
   always_comb begin
-    most_population = 5'd0;
+    exceeds = 3'd0;
     for (int l = 0; l < LANES; l++) begin
       lane_population[l] = 5'd0;
       for (int i = 0; i < 16; i++) begin
         lane_population[l] = lane_population[l] + 5'(m2_mask[16*l + i]);
       end
-      if (lane_population[l] > most_population) begin
-        most_population = lane_population[l];
-      end
+      exceeds[0] = exceeds[0] || lane_population[l] > 5'd4;
+      exceeds[1] = exceeds[1] || lane_population[l] > 5'd8;
+      exceeds[2] = exceeds[2] || lane_population[l] > 5'd12;
     end
-    if (most_population == 5'd0) begin
-      m2_count_m1 = 2'd0;
-    end else begin
-      m2_count_m1 = 2'((most_population - 5'd1) >> 2);
-    end
+    m2_count_m1 = 2'(exceeds[0]) + 2'(exceeds[1]) + 2'(exceeds[2]);
   end
 
   // POSITION QUEUE
