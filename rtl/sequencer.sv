@@ -776,7 +776,6 @@ module sequencer
   logic             first_e2;
   logic             last_e2;
   logic [2:0]       entry_e2;
-  logic             hidden_e3;
   logic             issue_e3;
 
   always_ff @(posedge clk) begin
@@ -844,7 +843,6 @@ module sequencer
     if (issue_e2) begin
       pick_first_e3 <= first_e2;
       pick_last_e3 <= last_e2;
-      hidden_e3 <= hidden_source_e2;
       scale_e3 <= entry_scale[entry_e2];
       shift_e3 <= entry_shift[entry_e2];
       relu_e3 <= entry_relu[entry_e2] && entry_kind[entry_e2] == KIND_CONV;
@@ -1058,30 +1056,14 @@ module sequencer
   assign decoder_share = busy;
 
   // ASSERTIONS
-  // A hidden read held for the h8 update is issued at R10, so its operand
-  // loads at R14 (the last CAND_W accumulate is R0 = E6).
+  // The hold ends in the cycle before R10, so that a waiting hidden read is
+  // issued at R10 and loads its operand at R14 (the last CAND_W accumulate is
+  // R0 = E6), and h8 is loaded at R11.
   logic hidden_waiting;
 
   assign hidden_waiting = head_valid && need_hidden && h8_update_pending && ring_ok && drain_ok && result_ok && recurrent_ok;
 
-  logic       hidden_watch;
-  logic [3:0] hidden_watch_edges;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hidden_watch <= 1'b0;
-      hidden_watch_edges <= 4'd0;
-    end else if (pass_valid[6] && pass_last_cand[6] && hidden_waiting) begin
-      hidden_watch <= 1'b1;
-      hidden_watch_edges <= 4'd1;
-    end else if (issue_e3 && hidden_e3) begin
-      hidden_watch <= 1'b0;
-    end else if (hidden_watch) begin
-      hidden_watch_edges <= hidden_watch_edges + 4'd1;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (reset) hidden_watch |-> hidden_watch_edges <= 4'd13);
+  assert property (@(posedge clk) disable iff (reset) h8_timing && h8_timer == 3'd0 && hidden_waiting |-> issue);
   assert property (@(posedge clk) disable iff (reset) $past(h8_timing && h8_timer == 3'd1, 3) |-> hidden_loaded);
   assert property (@(posedge clk) disable iff (reset) !(result_push && results_reserved == 4'd0));
   assert property (@(posedge clk) disable iff (reset) lane_result_valid == (pass_valid[DELAY-1] ? pass_active[DELAY-1] : '0));
