@@ -239,7 +239,31 @@ def reload():
                 random_features(rng, 4, 32), frame_steps=4)
 
 
-BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload]
+# Sixteen one-cycle passes, so the rows of the first passes reach the ring in
+# every cycle while the later passes still want a window read in every cycle.
+def queue():
+    rng = random.Random(108)
+    first = Entry(kind=CONV, to_ring=True, dest=1, weight_half=0, keep_weights=True, taps=1, ring_groups=1,
+                  out_channels=128, base=0, depth=2, dilation=1)
+    second = Entry(kind=CONV, to_results=True, weight_half=1, keep_weights=True, taps=1, ring_groups=8,
+                   out_channels=8, base=8, depth=2, dilation=1)
+    first_weights = sparse_tensor(rng, 128, 1, 16, INT4, lambda channel, tap, group: rng.randint(1, 4))
+    second_weights = sparse_tensor(rng, 8, 1, 128, INT4, lambda channel, tap, group: rng.randint(0, 8))
+    return Case("queue", [first, second], [first_weights, second_weights], [None, None], [INT4, INT4],
+                ["features", 0], random_features(rng, 6, 16), frame_steps=6)
+
+
+# One frame of more steps than 13 bits count, with one short pass per step.
+def long():
+    rng = random.Random(109)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=1, ring_groups=1, out_channels=8,
+                  base=0, depth=2, dilation=1)
+    weights = sparse_tensor(rng, 8, 1, 16, INT4, lambda channel, tap, group: rng.randint(1, 4))
+    return Case("long", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 8195, 16), frame_steps=8195)
+
+
+BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long]
 
 
 def build_cases():
