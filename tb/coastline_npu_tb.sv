@@ -92,6 +92,7 @@ module coastline_npu_tb;
   // RUN STATE
   string test_name = "";
   string case_name = "";
+  string override = "";                      // case named by +case
   int    error_count = 0;
   int    seed = 1;
   int    watchdog_cycles = 600000;
@@ -170,10 +171,9 @@ module coastline_npu_tb;
   logic [63:0] result_held_data = '0;
 
   // FRAME TIMES
-  real start_ack_time = 0.0;
   real start_raise_time = 0.0;
+  longint start_raise_cycle = 0;
   longint release_cycle = 0;
-  longint start_ack_cycle = 0;
 
   // CLOCKS
   initial begin : compute_clock
@@ -294,7 +294,7 @@ module coastline_npu_tb;
     if (result_restart_seen != result_restart_request) begin
       next = 0;
       result_restart_seen <= result_restart_request;
-    end else if (res_valid === 1'b1 && res_ready) begin
+    end else if (compute_armed && res_valid === 1'b1 && res_ready) begin
       if (next >= result_total) begin
         fail($sformatf("result beat %0d of case %s is one too many (%0d expected), seen %h", next, case_name, result_total, res_data));
       end else if (res_data !== result_beats[next]) begin
@@ -731,9 +731,8 @@ module coastline_npu_tb;
     @(negedge cfg_clk);
     cfg_raise(1'b1, ADDR_CTRL, CTRL_START);
     start_raise_time = $realtime;
+    start_raise_cycle = cycle;
     cfg_wait_ack(data);
-    start_ack_time = $realtime;
-    start_ack_cycle = cycle;
     if (data !== 32'h0) begin
       fail($sformatf("cfg_rdata %h in the ack of the START write", data));
     end
@@ -913,9 +912,8 @@ module coastline_npu_tb;
     real idle_end;
     real narrow_start;
     real narrow_end;
-    real lane_cycles;
+    longint load_cycles;
     real weights_per_lane_cycle;
-    real start_raise;
     logic [31:0] status;
     int kept_half;
     junk_inputs = 1'b0;
@@ -924,15 +922,15 @@ module coastline_npu_tb;
     apply_setup();
     streams_load(NEVER);
     wait_preload();
+    // The window opens in the clk cycle that raises the START request, about
+    // 25 cycles before its ack, so the figure counts the whole handshake.
     start_frame();
-    full_load_start = start_ack_time;
-    start_raise = start_raise_time;
+    full_load_start = start_raise_time;
     finish_frame(0, 32'h0);
     full_load_end = result_last_time;
-    lane_cycles = LANES * (full_load_end - full_load_start) / period_ns;
-    weights_per_lane_cycle = real'(counts[5]) * real'(frame_steps) / lane_cycles;
-    $display("weights per lane cycle from the START request instead of its ack: %0.3f",
-             real'(counts[5]) * real'(frame_steps) * period_ns / (LANES * (full_load_end - start_raise)));
+    load_cycles = result_last_cycle - start_raise_cycle + 1;
+    weights_per_lane_cycle = real'(counts[5]) * real'(frame_steps) / (real'(LANES) * real'(load_cycles));
+    $display("sustained frame: %0d clk cycles from the START request to the last result beat", load_cycles);
     if (frame_count > 1) begin
       run_frames(1, frame_count - 1);
     end
@@ -960,7 +958,7 @@ module coastline_npu_tb;
     streams_load(NEVER);
     wait_preload();
     start_frame();
-    narrow_start = start_ack_time;
+    narrow_start = start_raise_time;
     finish_frame(0, 32'h0);
     narrow_end = result_last_time;
     if (frame_count > 1) begin
@@ -1070,6 +1068,25 @@ module coastline_npu_tb;
 
     // done left set, then a compute reset with a read raised inside it
     reset_with_done_pending();
+    check_spare_after_reset();
+  endtask
+
+  // With ENTRY_CFG 0 written and ENTRY_RING 0 left at its reset value, the
+  // feature port takes exactly one step of beats after a compute reset.
+  task automatic check_spare_after_reset();
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_words[i][43:32] == ADDR_TABLE) begin
+        reg_set(ADDR_TABLE, setup_words[i][31:0]);
+      end
+    end
+    @(negedge clk);
+    feature_limit = 3 * beats_per_step;
+    feature_restart_request = feature_restart_request + 1;
+    clk_cycles(1000);
+    if (feature_sent != beats_per_step || feat_ready !== 1'b0) begin
+      fail($sformatf("after a compute reset: %0d feature beats taken with feat_ready %b, expected one step of %0d",
+                     feature_sent, feat_ready, beats_per_step));
+    end
   endtask
 
   task automatic reset_with_done_pending();
@@ -1518,24 +1535,78 @@ module coastline_npu_tb;
     if (status[HALF1_FULL:HALF0_FULL] == 2'b00) begin
       clear_engine();
     end else begin
-      @(posedge clk);
-      #0.3;
-      rst_n = 1'b0;
-      clk_cycles(10);
-      shadow_reset();
-      @(negedge clk);
-      rst_n = 1'b1;
-      wait_clearing_done();
-      read_status(status);
-      if (status !== 32'h0) begin
-        fail($sformatf("STATUS %h after a compute reset between cases, expected 0", status));
-      end
+      reset_between_cases();
     end
   endtask
 
+  task automatic reset_between_cases();
+    logic [31:0] status;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    clk_cycles(10);
+    shadow_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clearing_done();
+    read_status(status);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS %h after a compute reset between cases, expected 0", status));
+    end
+  endtask
+
+  // SINGLE CASES
+  // The long case runs more than 8192 steps in one frame, so every bit of
+  // the step count takes part in ending the frame.
+  task automatic test_dilated();
+    run_case(override_case("dilated"));
+    fresh_engine();
+    run_case_early_beats("long");
+  endtask
+
+  // The first step of a following frame is offered while the frame ends. Its
+  // beats must wait in the spare slot and start no step of this frame.
+  task automatic run_case_early_beats(input string name);
+    load_case(name);
+    if (counts[2] + beats_per_step > FEATURE_WORDS) begin
+      fail($sformatf("case %s: no room for one more step of feature beats", name));
+      finish_run();
+    end
+    for (int i = 0; i < beats_per_step; i++) begin
+      feature_beats[counts[2] + i] = feature_beats[i];
+    end
+    apply_setup();
+    streams_load(NEVER);
+    @(negedge clk);
+    feature_total = counts[2] + beats_per_step;
+    run_frames(0, frame_count - 1);
+    check_case_end();
+  endtask
+
+  // The queue case writes a ring row in every cycle while window reads are
+  // wanted in every cycle, so the write queue fills and must win the ring.
+  task automatic test_cin16();
+    run_case(override_case("cin16"));
+    fresh_engine();
+    run_case("queue");
+  endtask
+
+  // A compute reset with the engine stopped must zero the hidden state, so
+  // the case run again from the start gives the same results.
+  task automatic test_recurrent();
+    run_case(override_case("recurrent"));
+    clk_cycles(300);
+    $display("compute reset with the engine stopped after the recurrent case");
+    reset_between_cases();
+    run_case(override_case("recurrent"));
+  endtask
+
+  function automatic string override_case(input string name);
+    return override != "" ? override : name;
+  endfunction
+
   // MAIN
   initial begin : control
-    string override;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1543,17 +1614,19 @@ module coastline_npu_tb;
       $display("seed %0d", seed);
     end
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
-    override = "";
     void'($value$plusargs("case=%s", override));
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "dilated", "chain", "cin16", "recurrent", "reload": run_case(override != "" ? override : test_name);
+      "chain", "reload": run_case(override_case(test_name));
+      "dilated": test_dilated();
+      "cin16": test_cin16();
+      "recurrent": test_recurrent();
       "reset_compute": test_reset_compute();
       "reset_config": test_reset_config();
-      "stopped": test_stopped(override != "" ? override : "chain");
+      "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
-      "backpressure": test_backpressure(override != "" ? override : "chain");
+      "backpressure": test_backpressure(override_case("chain"));
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
