@@ -634,45 +634,52 @@ estimates.
 ::
 
      north +---------------------------------------------------------------+
-           |         | Wm0 |    | Wm1 | Wv0 |    | Wv1 |  lanes 4 to 7     |
+           |         | Wv0 |    | Wv1 | Wm0 |    | Wm1 |  lanes 4 to 7     |
            | decoder | MY  | ch | R0  | MY  | ch | R0  |                   |
            |         |     |    |     |     |    |     |  +--------------+ |
      west  |         |     |    |     |     |    |     |  | B0 | ch | B1 | |
      wt_*  |         +-----+----+-----+-----+----+-----+  | MY |    | R0 | |
-           |                                   |       |  |    |    |    | |
-           |                                   | lanes |  | B2 |    | B3 | | east
-     cfg_* |    lanes 0 to 3                   | 4 to 7|  | MY |    | R0 | |
-           |                                   |       |  +--------------+ |
+           |                          |         | window ||    |    |    | |
+           |                          |  lanes  | buffer || B2 |    | B3 | | east
+     cfg_* |    lanes 0 to 3          |  4 to 7 | copies || MY |    | R0 | |
+           |                          |         |        |+--------------+ |
            +-------------+                                                 |
            |  control    |      feature in | result out                    |
      south +-------------+-------------------------------------------------+
             clk  scan_*     feat_*             res_*
 
 - The four weight buffers stand along the north edge, flush with it, as two
-  pairs placed back to back east of the decoder strip. In each pair the left
-  macro is mirrored (MY) and the right one is not, so both pin edges face a
-  shared channel. The channel is 16.2 um wide, 14.04 um of rows between two
-  1.08 um halos, because row pieces under 14 um beside a macro get no tap
-  cell. It holds the weight store's multiplexers and the hold buffers that
-  the macros' 50 ps hold time needs. A pair is 2 x 16.72 + 16.2 = 49.64 um
-  wide, so the row of both pairs is 99.28 um wide and 84.0 um tall.
+  pairs placed back to back east of the decoder strip. The value pair comes
+  first, because its write data leaves the decoder later than the mask data.
+  In each pair the left macro is mirrored (MY) and the right one is not, so
+  both pin edges face a shared channel. The channel is 16.2 um wide, 14.04 um
+  of rows between two 1.08 um halos, because row pieces under 14 um beside a
+  macro get no tap cell. It holds the macros' interface cells and the hold
+  buffers that the macros' 50 ps hold time needs. A pair is 2 x 16.72 + 16.2
+  = 49.64 um wide, so the row of both pairs is 99.28 um wide and 84.0 um
+  tall.
+- The decoder fills the strip between the west edge and the value pair. The
+  strip is sized from the decoder's area over the 84.0 um height, and is at
+  least 14.04 + 1.08 = 15.12 um wide for the same tap rule.
 - The four ring banks form a 2 x 2 block against the east edge, 49.64 um wide
   and 2 x 42.0 = 84.0 um tall, with its centre 5% of the core side north of
   the core's centre. The inner column is mirrored (MY), so all pin edges face
-  the channel between the columns, which holds the window register and the
-  bank interface. A single column of four banks would be 168 um tall and
-  would not fit a 165 to 169 um core with any halo.
+  the channel between the columns, which holds the banks' interface cells
+  and the window register. A single column of four banks would be 168 um
+  tall and would not fit a 165 to 169 um core with any halo.
 - The ring block reaches higher than the bottom of the weight buffers, so the
-  two groups must clear each other sideways. With the decoder strip at its
-  minimum of 10.8 um, 169 - 10.8 - 99.28 - 49.64 = 9.28 um remain between
-  them in a 169 um core, and 5.28 um in a 165 um core, against 2.16 um for
-  the two halos. A wider decoder strip uses up this margin, and the
-  floorplan script stops with an error if the groups meet.
-- Lanes 4 to 7 fill the north-east corner above the ring block and, if that
-  corner is too small, a strip west of the block. Lanes 0 to 3 lie west of
-  them, under the weight buffers. Each pair's window copy is placed with its
-  lanes. Placement regions hold them at 60% density, because the lanes are
-  the densest logic in the block, and the density is checked at the first
+  two groups must stand apart sideways by at least one 16.2 um channel. With
+  a decoder strip of width w, this needs a core side of at least
+  w + 99.28 + 16.2 + 49.64 = w + 165.12 um, and at least 180.24 um with the
+  narrowest strip. The estimated sides of 165 to 169 um are too small for
+  this arrangement, so the measured cell area decides whether it fits. The
+  floorplan script stops with an error when it does not.
+- The rest of the window buffer, with the four pair copies, stands in a strip
+  west of the ring block. Lanes 4 to 7 fill the north-east corner above the
+  ring block and, if that corner is too small, a strip west of the window
+  buffer. Lanes 0 to 3 lie west of them, under the weight buffers. Placement
+  regions hold these groups at 60% density, because the lanes are the
+  densest logic in the block, and the density is checked at the first
   placement.
 - A square region at the southwest corner holds the sequencer, the clock
   gates, the wake logic, the reset synchronizers and the register port. The
