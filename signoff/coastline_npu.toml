@@ -28,6 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement, and the RTL ties the scan outputs low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch after the cfg_clk flops at the head of one scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register of the map has a bit above 26, so the top five write data bits are ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
