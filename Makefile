@@ -16,7 +16,7 @@ export RTL_FILES
 
 # KIT
 # RVT first: the flops, clock gates and ties come from it. LVT and SLVT serve late paths,
-# and SLVT stays near 9% of cells against the 28% cap.
+# and SLVT stays near 8% of cells against the 28% cap.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export VT_LIST ?= RVT LVT SLVT
 export PRIMARY_VT_TAG := $(patsubst %VT,%,$(firstword $(VT_LIST)))
