@@ -8,8 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
 # A target under the cells' own density, which the placer raises where it must, left 30 to 60 ps
-# more slack than 0.6 or 0.7.
-global_placement -timing_driven -density 0.5
+# more slack than 0.6 or 0.7 in most tries, but the result varies by tens of picoseconds with it.
+global_placement -timing_driven -density 0.45
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
