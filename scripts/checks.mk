@@ -1,0 +1,27 @@
+# PROJECT CHECKS
+# Each check prints its figure against its limit, writes its report to build/checks/ and
+# fails on a miss or on an input it can't read. The final netlist is measured once the flow
+# writes it, the placed one until then.
+CHECK_DIR := $(BUILD)/checks
+FINAL_DIR ?= $(BUILD)/final
+CHECK_INPUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).v) $(PLACED_NETLIST))
+export CHECK_DIR
+
+# Runs one check script in openroad, with its log beside the reports.
+check_run = mkdir -p $(CHECK_DIR) && $(1) openroad -exit -no_init -no_splash $(2) > $(CHECK_DIR)/$(3).log 2>&1 \
+  || { tail -n 5 $(CHECK_DIR)/$(3).log; exit 1; }; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/$(3).log
+
+.PHONY: checks slvt-share clock-gated-flops utilization
+
+checks: slvt-share clock-gated-flops utilization
+
+slvt-share:
+	@$(call check_run,CHECK_INPUT=$(CHECK_INPUT),scripts/slvt_share.tcl,slvt_share)
+
+clock-gated-flops:
+	@$(call check_run,CHECK_INPUT=$(CHECK_INPUT),scripts/clock_gated_flops.tcl,clock_gated_flops)
+
+# Standard-cell area of the synthesized netlist with scan flops, plus macros, over the
+# floorplan's core
+utilization:
+	@$(call check_run,CHECK_NETLIST=$(NETLIST) CHECK_DEF=$(FLOORPLAN_DIR)/$(TOP).def,scripts/utilization.tcl,utilization)
