@@ -25,3 +25,20 @@ clock-gated-flops:
 # floorplan's core
 utilization:
 	@$(call check_run,CHECK_NETLIST=$(NETLIST) CHECK_DEF=$(FLOORPLAN_DIR)/$(TOP).def,scripts/utilization.tcl,utilization)
+
+# GATE-LEVEL SIMULATION
+# The kit's models of its combinational cells, with own models of the sequential cells that
+# the two-state simulator can't read from the kit.
+GATE_MODELS = $(filter-out %SEQ_RVT_TT_220101.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(SIM_MODELS) tests/cells/sequential_cells.v
+
+# SCAN CHAINS
+# The chains are traced in the stitched netlist, then a shift simulation with both clocks
+# as one tester clock checks that every bit arrives after its chain's length.
+.PHONY: scan-chains
+checks: scan-chains
+
+scan-chains:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_chains.py --netlist $(CHECK_INPUT) --work $(CHECK_DIR)/scan --report $(CHECK_DIR)/scan_chains.rpt \
+	  --verilate "$(SIM_VERILATE)" --threads $(THREADS) --bench tests/scan/scan_shift_tb.sv --models $(GATE_MODELS)
