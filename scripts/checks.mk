@@ -42,3 +42,18 @@ scan-chains:
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/scan_chains.py --netlist $(CHECK_INPUT) --work $(CHECK_DIR)/scan --report $(CHECK_DIR)/scan_chains.rpt \
 	  --verilate "$(SIM_VERILATE)" --threads $(THREADS) --bench tests/scan/scan_shift_tb.sv --models $(GATE_MODELS)
+
+# UNKNOWN OUTPUTS AFTER RESET
+# Four-state runs of the bench, which checks every output for unknowns from the third edge
+# of each reset on. The runs reset each domain alone in mid-traffic.
+RESET_X_RUNS := +test=reset_compute +test=reset_config
+
+.PHONY: reset-x-check
+checks: reset-x-check
+
+reset-x-check:
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@runs=""; for args in $(RESET_X_RUNS); do \
+	  log=$(CHECK_DIR)/reset_x/$${args#+test=}.log; status=0; \
+	  $(call SIM_FOUR_STATE,$$args) > $$log 2>&1 || status=$$?; runs="$$runs $$log:$$status"; done; \
+	python3 scripts/reset_x_check.py --report $(CHECK_DIR)/reset_x_check.rpt $$runs
