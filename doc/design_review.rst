@@ -145,7 +145,8 @@ Findings
      - Three stages (multiply to carry-save, rounding and add, shift and
        saturate).
      - Placed timing at SS
-     - not run yet
+     - Placement run at SS: worst slack -9 ps and total -84 ps over the
+       block, not closed yet
    * - 14
      - Power straps on M5 took a signal layer, against signals on M1 to M7
        and power on M8 and M9.
@@ -180,5 +181,6 @@ These were suspected but not shown. The specification settles each.
    * - When ``cfg_irq`` falls against the clearing ``cfg_ack``
      - Within two ``cfg_clk`` cycles after that ``cfg_ack``.
    * - Idle leakage if the SLVT share nears its 28% limit
-     - Measured by the ``slvt_share`` script and the idle power figure, both
-       not run yet.
+     - Measured by the ``slvt_share`` script, which gives 8.0% SLVT cells on
+       the synthesized netlist, and by the idle power figure, which is not
+       measured yet.

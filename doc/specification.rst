@@ -458,7 +458,9 @@ Only the reset synchronizers and stretcher, the two wake flops that sample
 flop of the register file, and the ``cfg_clk`` register port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
-target of 90% of flops behind a gate holds with wide margin.
+target of 90% of flops behind a gate holds with wide margin. The synthesized
+netlist has 99.3% of its flops behind a gate. The final netlist has not been
+measured yet.
 
 Late-enable budget
 ~~~~~~~~~~~~~~~~~~
