@@ -57,3 +57,16 @@ reset-x-check:
 	  log=$(CHECK_DIR)/reset_x/$${args#+test=}.log; status=0; \
 	  $(call SIM_FOUR_STATE,$$args) > $$log 2>&1 || status=$$?; runs="$$runs $$log:$$status"; done; \
 	python3 scripts/reset_x_check.py --report $(CHECK_DIR)/reset_x_check.rpt $$runs
+
+# CLOCK TREE
+# Skew and insertion delay at the slow corner, on the final layout with its parasitics once
+# they exist, else on the clock tree stage's layout with parasitics from its placement
+CTS_DIR ?= $(BUILD)/cts
+CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(CTS_DIR)/$(TOP).def)
+CHECK_SPEF ?= $(if $(findstring $(FINAL_DIR),$(CHECK_LAYOUT)),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+
+.PHONY: clock-tree
+checks: clock-tree
+
+clock-tree:
+	@$(call check_run,CHECK_DEF=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF),scripts/clock_tree.tcl,clock_tree)
