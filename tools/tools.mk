@@ -38,9 +38,10 @@ SIM_DIR := $(BUILD)/sim
 SIM_TOOL_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_MODELS := $(wildcard tb/models/*.v)
 SIM_BIN := $(SIM_DIR)/verilated/$(BENCH_TOP)
+SIM_VERILATE := poppy verilate
 
 $(SIM_BIN): $(SIM_DIR)/inputs.sha
-	poppy verilate --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	$(SIM_VERILATE) --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	  -Wno-fatal --Mdir $(SIM_DIR)/verilated -o $(BENCH_TOP) \
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilate.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilate.log; exit 1; }
 
