@@ -65,6 +65,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # SYNTHESIS
 .PHONY: synth
