@@ -119,8 +119,12 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: signoff signoff-function signoff-early
-signoff: final sim-four-state
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The project's own checks run after the command, whatever its verdict.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
