@@ -70,3 +70,22 @@ checks: clock-tree
 
 clock-tree:
 	@$(call check_run,CHECK_DEF=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF),scripts/clock_tree.tcl,clock_tree)
+
+# POWER RATIOS
+# Standard-cell power at the typical corner, the one that sign-off's power check uses, from
+# the gate-level workload's activity in its idle and narrow windows against its full-load window
+POWER_LIBS = $(strip $(call cell_libs,TT) $(MACRO_LIBS))
+POWER_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
+POWER_SPEF ?= $(if $(findstring $(FINAL_DIR),$(POWER_LAYOUT)),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+POWER_THREADS := 3
+export POWER_LIBS
+
+.PHONY: power-ratios
+checks: power-ratios
+
+power-ratios:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/power_ratios.py --netlist $(CHECK_INPUT) --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" \
+	  --work $(CHECK_DIR)/power --reports $(CHECK_DIR) --verilate "$(SIM_VERILATE)" --threads $(POWER_THREADS) \
+	  --models $(GATE_MODELS) --bench $(BENCH_FILES) tests/power/power_harness.sv \
+	  --workload "+test=workload" --period-ns $(CLOCK_PERIOD_NS)
