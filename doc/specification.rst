@@ -774,8 +774,8 @@ Budgets
      - 54% at the start
      - ``utilization``
 
-The three power figures come from the workload run's activity in three
-windows that the run marks with FIGURE lines. With two lanes busy, the six
+The three power figures come from the activity of the workload run on the
+gate-level netlist, in three windows that the run marks with FIGURE lines. With two lanes busy, the six
 idle lanes, their window copies and their requantizers are stopped, so the
 shared units must carry at most about 20% of full load. The SRAM Liberty is
 typical-only, so every figure that includes the macros is an estimate. The
