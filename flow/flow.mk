@@ -52,3 +52,59 @@ layout-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/layout_full.png IMAGE_WIDTH=1800 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }
 	convert $(PLACE_DIR)/layout_full.png -resize 600x600 -strip -colors 32 PNG8:doc/layout.png
+
+# STAGES AFTER PLACEMENT
+# These time setup at SS and hold at FF. Hold repair also sees the scan shift paths, since
+# scan_en is left free.
+export CTS_DIR := $(BUILD)/cts
+export ROUTE_DIR := $(BUILD)/route
+export FINAL_DIR := $(BUILD)/final
+LATE_SETUP := flow/corners.tcl $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST)
+
+.PHONY: cts route eco final
+
+# CLOCK TREE
+cts: $(CTS_DIR)/$(TOP).odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(PLACE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/cts.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+
+$(CTS_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	$(call layout_stage,$(CTS_DIR),flow/cts.tcl,cts)
+	grep -E '^(CLOCK|worst slack|tns)' $(CTS_DIR)/cts.log
+
+# ROUTING
+route: $(ROUTE_DIR)/$(TOP).odb
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(CTS_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/route.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+
+$(ROUTE_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
+	$(call layout_stage,$(ROUTE_DIR),flow/route.tcl,route)
+	grep -E '^(CLOCK|worst slack|tns)' $(ROUTE_DIR)/route.log
+
+# ECO AND FINAL DATABASE
+# The ECO stage repairs what is left after routing, and only then changes the layout. It writes
+# the final database, DEF, netlist, constraints and parasitics either way.
+eco: $(FINAL_DIR)/$(TOP).odb
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+
+$(FINAL_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
+	$(call layout_stage,$(FINAL_DIR),flow/eco.tcl,eco)
+	grep -E '^(ECO|CLOCK|worst slack|tns)' $(FINAL_DIR)/eco.log
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+
+# GDS
+PYTHON_EXE ?= python3
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	grep '^GDS' $(FINAL_DIR)/gds.log
+
+final: $(FINAL_DIR)/$(TOP).gds

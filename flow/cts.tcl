@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(PLACE_DIR)/$::env(TOP).odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# REGIONS
+# The placement regions keep out every cell that is not a member. Leaf clock gates, tree
+# buffers and repair buffers belong to none, so they stood up to 90 um from their registers.
+# The regions are removed, and the cells stay where the placement put them.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# UNIT CLOCK GATES
+# The 14 unit gates stand in two rows beside the clock pin, so that the tree behind each starts
+# at the corner.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set gate_x [expr {[$pin_box xMax] + round(1.0 * $dbu)}]
+set gate_y [[$block getCoreArea] yMin]
+set gate_pitch [expr {round(1.5 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_control.*gate*.u_cell [string map {\\ ""} [$inst getName]]]} {
+    lappend unit_gates $inst
+  }
+}
+if {[llength $unit_gates] != 14} {
+  error "found [llength $unit_gates] unit clock gates, not 14"
+}
+set index 0
+foreach gate $unit_gates {
+  $gate setLocation [expr {$gate_x + ($index % 7) * $gate_pitch}] [expr {$gate_y + ($index / 7) * $row_height}]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+
+# LEAF CLOCK GATES
+# Each gate that synthesis inferred goes to the middle of its registers, which keeps its
+# gated net short.
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $unit_gates} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# CLOCK TREE
+# LVT buffers, and clock wires estimated on M6, where the trunk runs. The macro clock pins stay
+# on the nets of their unit gates and are balanced with the registers.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 50 -max_sink_slew 75
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_figures "after the tree"
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Setup at SS and hold at FF, with margins for routing and extraction.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_figures "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(CTS_DIR)/timing.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} >> $::env(CTS_DIR)/timing.rpt
+report_design_area
+
+write_db $::env(CTS_DIR)/$::env(TOP).odb
+write_def $::env(CTS_DIR)/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL*} $::env(CTS_DIR)/$::env(TOP).v

@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(ROUTE_DIR)/$::env(TOP).odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+set block [ord::get_db_block]
+read_spef -corner slow $::env(ROUTE_DIR)/$::env(TOP).spef
+read_spef -corner fast $::env(ROUTE_DIR)/$::env(TOP).spef
+
+# Setup at SS, hold at FF, and the limits on slew, capacitance and fanout.
+proc violations {} {
+  set found {}
+  if {[worst_slack -max -corner slow] < 0} {
+    lappend found "setup [worst_slack -max -corner slow] ps"
+  }
+  if {[worst_slack -min -corner fast] < 0} {
+    lappend found "hold [worst_slack -min -corner fast] ps"
+  }
+  foreach limit {slew capacitance fanout} {
+    set count [sta::max_${limit}_violation_count]
+    if {$count > 0} {
+      lappend found "$count $limit"
+    }
+  }
+  return $found
+}
+
+# The pins of every signal net and the place and cell of every instance, to find what the
+# repair changed.
+proc netlist_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set before [violations]
+puts "ECO violations after routing: [expr {[llength $before] ? [join $before {, }] : {none}}]"
+
+# ECO ROUND
+# Only a routed database with violations is changed. The repair works on the extracted
+# wires, and nets whose pins changed or moved lose their wires and are routed again.
+if {[llength $before]} {
+  remove_fillers
+  set old [netlist_state]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 10
+
+  # Hold repair can leave a few endpoints, which get a delay cell in front of the pin.
+  set index 0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+  puts "ECO hold delay cells: $index"
+  detailed_placement
+
+  set new [netlist_state]
+  set moved {}
+  dict for {name place} [dict get $new inst] {
+    if {![dict exists $old inst $name] || [dict get $old inst $name] ne $place} {
+      lappend moved [$block findInst $name]
+    }
+  }
+  set touched [dict create]
+  dict for {name pins} [dict get $new net] {
+    if {![dict exists $old net $name] || [dict get $old net $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO [llength $moved] instances new or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FINAL_DIR)/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+  check_placement -verbose
+  global_connect
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# FINAL FILES
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $::env(FINAL_DIR)/$::env(TOP).odb
+write_def $::env(FINAL_DIR)/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(FINAL_DIR)/$::env(TOP).v
+write_sdc $::env(FINAL_DIR)/$::env(TOP).sdc
+
+if {[llength $before]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(FINAL_DIR)/$::env(TOP).spef
+  read_spef -corner slow $::env(FINAL_DIR)/$::env(TOP).spef
+  read_spef -corner fast $::env(FINAL_DIR)/$::env(TOP).spef
+} else {
+  file copy -force $::env(ROUTE_DIR)/$::env(TOP).spef $::env(FINAL_DIR)/$::env(TOP).spef
+}
+
+# REPORTS
+set after [violations]
+puts "ECO violations in the final database: [expr {[llength $after] ? [join $after {, }] : {none}}]"
+report_clock_figures "final"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(FINAL_DIR)/timing.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} >> $::env(FINAL_DIR)/timing.rpt
+report_design_area
