@@ -120,7 +120,9 @@ Findings
        south-west.
      - ``clock_skew`` script after the clock tree, and gating setup slack at
        SS
-     - not run yet
+     - 22 ps skew at SS in the flow's report after the tree, and routed
+       setup slack of +22 ps at SS with the gate enables included.
+       ``clock_skew`` not run yet
    * - 11
      - Four 42 um ring banks in one column are 168 um tall against a 169 um
        core.
@@ -137,7 +139,8 @@ Findings
      - No engine-wide gate in series, unit gates near the root, LVT clock
        buffers and the clock wire estimate on M6.
      - ``insertion_delay`` script after the clock tree
-     - not run yet
+     - 315 ps at SS in the flow's report after the tree.
+       ``insertion_delay`` not run yet
    * - 13
      - Any two-stage requantizer leaves about 1,040 ps of RVT logic in one
        stage against 941 ps.
@@ -145,8 +148,7 @@ Findings
      - Three stages (multiply to carry-save, rounding and add, shift and
        saturate).
      - Placed timing at SS
-     - Placement run at SS: worst slack -9 ps and total -84 ps over the
-       block, not closed yet
+     - Routed setup slack +22 ps at SS, before sign-off extraction
    * - 14
      - Power straps on M5 took a signal layer, against signals on M1 to M7
        and power on M8 and M9.

@@ -27,11 +27,14 @@ Clocks
 
 In the ``shift`` mode both clocks are driven by one 10 ns tester clock.
 
-The block's insertion delay is 350 ps at SS from the ``clk`` pin to every
-register and macro clock pin, with at most 80 ps of skew, so that the chip's
-tree can balance the block with the audio DSP, which has the same insertion
-delay. The insertion delay and skew after the block's clock tree have not
-been measured yet.
+The block's insertion delay is at most 350 ps at SS from the ``clk`` pin to
+every register and macro clock pin, with at most 80 ps of skew, so that the
+chip's tree can balance the block with the audio DSP, which has 350 ps. The
+chip tree balances against the block's measured figure and adds the
+difference ahead of the pin. After the first clock tree the flow reports
+315 ps of insertion delay and 22 ps of skew at SS, before extraction. The
+project's insertion-delay and skew scripts have not measured the final
+layout yet, so the figure can still change.
 
 Port budgets
 ------------

@@ -501,7 +501,10 @@ counts to about 353 ps at SS in RVT, and one more buffer level to about
 clock wire estimate to M6. The trunk runs on M6 and M7 from the southwest
 corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
-them within 30 ps of the mean arrival.
+them within 30 ps of the mean arrival. The 14 unit gates stand in two rows
+beside the clock pin, and each leaf gate that synthesis inferred is placed in
+the middle of its registers. The first clock tree gives 315 ps of insertion
+delay and 22 ps of skew at SS in the flow's report, before extraction.
 
 Resets
 ------
