@@ -1,7 +1,5 @@
-# PROJECT CHECKS
-# Each check prints its figure against its limit, writes its report to build/checks/ and
-# fails on a miss or on an input it can't read. The final netlist is measured once the flow
-# writes it, the placed one until then.
+# INPUTS
+# The final netlist is measured once the flow writes it, the placed one until then.
 CHECK_DIR := $(BUILD)/checks
 FINAL_DIR ?= $(BUILD)/final
 CHECK_INPUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).v) $(PLACED_NETLIST))
@@ -60,9 +58,10 @@ reset-x-check:
 
 # CLOCK TREE
 # Skew and insertion delay at the slow corner, on the final layout with its parasitics once
-# they exist, else on the clock tree stage's layout with parasitics from its placement
+# they exist, else on the latest layout with a clock tree, with parasitics from its placement
 CTS_DIR ?= $(BUILD)/cts
-CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(CTS_DIR)/$(TOP).def)
+ROUTE_DIR ?= $(BUILD)/route
+CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).def) $(CTS_DIR)/$(TOP).def)
 CHECK_SPEF ?= $(if $(findstring $(FINAL_DIR),$(CHECK_LAYOUT)),$(wildcard $(FINAL_DIR)/$(TOP).spef))
 
 .PHONY: clock-tree

@@ -78,7 +78,11 @@ def main():
     try:
         if not args.verilate.strip():
             raise CheckError("no simulator command")
-        for path in [args.netlist, args.layout] + args.models + args.bench + ([args.spef] if args.spef else []):
+        libraries = os.environ.get("POWER_LIBS", "").split()
+        if not libraries:
+            raise CheckError("POWER_LIBS names no Liberty files")
+        lines.append(f"{len(libraries)} Liberty files, such as {Path(libraries[0]).name}")
+        for path in libraries + [args.netlist, args.layout] + args.models + args.bench + ([args.spef] if args.spef else []):
             if not Path(path).is_file() or Path(path).stat().st_size == 0:
                 raise CheckError(f"{path} is missing or empty")
 

@@ -71,6 +71,33 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   report_line $key [format "%-14s %10.4f mW" $group [expr {1e3 * $total}]]
 }
 set cells [expr {1e3 * ($watts(Total) - $watts(Macro))}]
+
+# STANDARD CELLS BY UNIT
+# Cells are given to a unit by the start of their name. Most combinational cells of synthesis
+# and the buffers of the layout carry no unit in their name and are counted together.
+array set scene_keys {}
+set scene [sta::parse_scene scene_keys]
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set units [dict create]
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] in $macro_masters} {
+    continue
+  }
+  if {![regexp {^([^.]+)\.} [get_full_name $cell] -> unit]} {
+    set unit "no unit in the name"
+  }
+  set previous [expr {[dict exists $units $unit] ? [dict get $units $unit] : 0.0}]
+  dict set units $unit [expr {$previous + [lindex [sta::instance_power $cell $scene] 3]}]
+}
+report_line $key "STANDARD CELLS BY UNIT"
+foreach {unit watts_of_unit} [lsort -stride 2 -index 1 -real -decreasing $units] {
+  report_line $key [format "  %-24s %10.4f mW" $unit [expr {1e3 * $watts_of_unit}]]
+}
 puts [format "WINDOW %s standard_cells_mw %.6f total_mw %.6f macro_mw %.6f annotated_pct %.1f" \
   $::env(POWER_WINDOW) $cells [expr {1e3 * $watts(Total)}] [expr {1e3 * $watts(Macro)}] $annotated]
 report_line $key [format "standard cells %.4f mW" $cells]
