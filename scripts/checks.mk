@@ -57,12 +57,12 @@ reset-x-check:
 	python3 scripts/reset_x_check.py --report $(CHECK_DIR)/reset_x_check.rpt $$runs
 
 # CLOCK TREE
-# Skew and insertion delay at the slow corner, on the final layout with its parasitics once
-# they exist, else on the latest layout with a clock tree, with parasitics from its placement
+# Skew and insertion delay at the slow corner, on the latest layout with a clock tree, with the
+# parasitics extracted beside it, else with parasitics estimated from its placement
 CTS_DIR ?= $(BUILD)/cts
 ROUTE_DIR ?= $(BUILD)/route
 CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).def) $(CTS_DIR)/$(TOP).def)
-CHECK_SPEF ?= $(if $(findstring $(FINAL_DIR),$(CHECK_LAYOUT)),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_LAYOUT)).spef)
 
 .PHONY: clock-tree
 checks: clock-tree
@@ -75,7 +75,7 @@ clock-tree:
 # the gate-level workload's activity in its idle and narrow windows against its full-load window
 POWER_LIBS = $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 POWER_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
-POWER_SPEF ?= $(if $(findstring $(FINAL_DIR),$(POWER_LAYOUT)),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+POWER_SPEF ?= $(wildcard $(basename $(POWER_LAYOUT)).spef)
 POWER_THREADS := 3
 export POWER_LIBS
 
