@@ -34,7 +34,10 @@ def window_activity(saif, start_ns, end_ns):
             raise CheckError(f"{saif}: a net is high for {high}, longer than the window of {duration}")
         return f"(T0 {duration - high}) (T1 {high})"
 
-    saif.write_text(re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)", state_times, text))
+    text, nets = re.subn(r"\(T0 (\d+)\) \(T1 (\d+)\)", state_times, text)
+    if nets == 0:
+        raise CheckError(f"{saif} has no T0 and T1 times")
+    saif.write_text(text)
 
 
 def main():
