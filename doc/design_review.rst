@@ -120,9 +120,10 @@ Findings
        south-west.
      - ``clock_skew`` script after the clock tree, and gating setup slack at
        SS
-     - 22 ps skew at SS in the flow's report after the tree, and routed
-       setup slack of +22 ps at SS with the gate enables included.
-       ``clock_skew`` not run yet
+     - ``clock_skew`` gives 26.0 ps at SS on the first tree, with
+       parasitics estimated from placement. Routed setup slack +22 ps at
+       SS with the gate enables included. Not measured on extracted
+       parasitics yet
    * - 11
      - Four 42 um ring banks in one column are 168 um tall against a 169 um
        core.
@@ -139,8 +140,9 @@ Findings
      - No engine-wide gate in series, unit gates near the root, LVT clock
        buffers and the clock wire estimate on M6.
      - ``insertion_delay`` script after the clock tree
-     - 315 ps at SS in the flow's report after the tree.
-       ``insertion_delay`` not run yet
+     - ``insertion_delay`` gives 348.2 ps at SS with the derate on the
+       first tree, parasitics estimated from placement. Not measured on
+       extracted parasitics yet
    * - 13
      - Any two-stage requantizer leaves about 1,040 ps of RVT logic in one
        stage against 941 ps.
@@ -183,6 +185,6 @@ These were suspected but not shown. The specification settles each.
    * - When ``cfg_irq`` falls against the clearing ``cfg_ack``
      - Within two ``cfg_clk`` cycles after that ``cfg_ack``.
    * - Idle leakage if the SLVT share nears its 28% limit
-     - Measured by the ``slvt_share`` script, which gives 8.0% SLVT cells on
-       the synthesized netlist, and by the idle power figure, which is not
-       measured yet.
+     - Measured by the ``slvt_share`` script and the idle power figure. On
+       the placed netlist they give 4.72% SLVT cells and 0.54% of full load
+       between frames at TT. The final netlist is not measured yet.

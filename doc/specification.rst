@@ -458,9 +458,9 @@ Only the reset synchronizers and stretcher, the two wake flops that sample
 flop of the register file, and the ``cfg_clk`` register port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
-target of 90% of flops behind a gate holds with wide margin. The synthesized
-netlist has 99.3% of its flops behind a gate. The final netlist has not been
-measured yet.
+target of 90% of flops behind a gate holds with wide margin. The placed
+netlist has 99.28% of its 12,430 flops behind a gate. The final netlist has
+not been measured yet.
 
 Late-enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -503,8 +503,10 @@ corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
 them within 30 ps of the mean arrival. The 14 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
-the middle of its registers. The first clock tree gives 315 ps of insertion
-delay and 22 ps of skew at SS in the flow's report, before extraction.
+the middle of its registers. On the first clock tree, with parasitics
+estimated from placement, we measure 348.2 ps of insertion delay at SS with
+the 5% derate and 26.0 ps of skew, so the insertion cap has under 2 ps of
+margin. Extracted figures are not measured yet.
 
 Resets
 ------
@@ -778,9 +780,18 @@ Budgets
      - ``utilization``
 
 The three power figures come from the activity of the workload run on the
-gate-level netlist, in three windows that the run marks with FIGURE lines. With two lanes busy, the six
-idle lanes, their window copies and their requantizers are stopped, so the
+gate-level netlist, in three windows that the run marks with FIGURE lines.
+With two lanes busy, the six idle lanes, their window copies and their requantizers are stopped, so the
 shared units must carry at most about 20% of full load. The SRAM Liberty is
-typical-only, so every figure that includes the macros is an estimate. The
-scripts listed also include ``scan_chains``, ``reset_x_check`` and
+typical-only, so every figure that includes the macros is an estimate.
+
+The scripts listed also include ``scan_chains``, ``reset_x_check`` and
 ``floorplan_rules``.
+
+The first power figures were measured on the placed netlist at TT, with
+parasitics estimated from placement and no clock tree. Power between frames
+is 0.54% of full load. With two lanes busy it is 45.4%, which misses the 40%
+target. In that window clock power stays at 58% and sequential power at 52%
+of their full-load values. The placed netlist has 66,153 cells, of which 4.72%
+are SLVT. None of these figures has been measured on the final netlist
+yet.
