@@ -781,8 +781,9 @@ Budgets
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist, in three windows that the run marks with FIGURE lines.
-With two lanes busy, the six idle lanes, their window copies and their requantizers are stopped, so the
-shared units must carry at most about 20% of full load. The SRAM Liberty is
+With two lanes busy, the six idle lanes, their window copies and their
+requantizers are stopped, so the shared units must carry at most about 20%
+of full load. The SRAM Liberty is
 typical-only, so every figure that includes the macros is an estimate.
 
 The scripts listed also include ``scan_chains``, ``reset_x_check`` and
