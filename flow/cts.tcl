@@ -79,6 +79,36 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# REGISTER PORT CLOCK
+# In the shift mode the tester drives clk and cfg_clk as one clock. The register port's own
+# tree is short, so its registers would launch over 200 ps ahead of the compute registers that
+# they feed, and hold would fail on every path between them. Buffers at the root of its tree
+# bring its registers to the mean arrival of the compute tree.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set cfg_pin [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set delay_location [list [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0}] \
+  [expr {double([$cfg_pin yMin]) / $dbu}]]
+set delay_buffers 0
+while {[mean_arrival cfg_clk] < [mean_arrival clk] - 10.0} {
+  insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location $delay_location -buffer_name cfg_clk_delay_$delay_buffers -net_name cfg_clk_delay_$delay_buffers
+  incr delay_buffers
+  if {$delay_buffers > 30} {
+    error "cfg_clk stays early behind 30 buffers"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "CLOCK cfg_clk behind %d buffers: mean arrival %.1f ps, clk %.1f ps" $delay_buffers \
+  [mean_arrival cfg_clk] [mean_arrival clk]]
 report_clock_figures "after the tree"
 
 # CONSTRAINTS AFTER THE TREE

@@ -45,14 +45,6 @@ floorplan-rules: $(PLACE_DIR)/$(TOP).odb
 	CHECK_DEF=$(PLACED_DEF) FLOW_SCRIPTS=flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PLACE_DIR)/floorplan_rules.log
 
-# LAYOUT PICTURE
-# The picture in the README is generated from the placed DEF and committed. Cells of a row's
-# height are drawn only in a large picture, which is then scaled down.
-layout-image: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/layout_full.png IMAGE_WIDTH=1800 \
-	  openroad -exit -no_init -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }
-	convert $(PLACE_DIR)/layout_full.png -resize 600x600 -strip -colors 32 PNG8:doc/layout.png
-
 # STAGES AFTER PLACEMENT
 # These time setup at SS and hold at FF. Hold repair also sees the scan shift paths, since
 # scan_en is left free.
@@ -103,8 +95,16 @@ $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
 # GDS
 PYTHON_EXE ?= python3
 
-$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/$(TOP).def $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	grep '^GDS' $(FINAL_DIR)/gds.log
 
 final: $(FINAL_DIR)/$(TOP).gds
+
+# LAYOUT PICTURE
+# The picture in the README is generated from the final routed DEF and committed. Cells of a
+# row's height are drawn only in a large picture, which is then scaled down.
+layout-image: $(FINAL_DIR)/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(FINAL_DIR))/layout_full.png IMAGE_WIDTH=1800 \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
+	convert $(FINAL_DIR)/layout_full.png -resize 600x600 -strip -colors 32 PNG8:doc/layout.png

@@ -14,6 +14,35 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer or an inverter of its own. Hold repair buffers
+# most input ports, and the ports that still meet logic, the register port's among them, get
+# a buffer each. Repair after global routing takes up their delay.
+proc drives_signal {cell} {
+  return [regexp {^(BUF|INV)} [$cell getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk cfg_clk} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      set buffered [expr {$buffered && [drives_signal [[$iterm getInst] getMaster]]}]
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "PORT BUFFERS $port_buffers"
+
+detailed_placement
+
 # GLOBAL ROUTE
 # The stage stops on overflow, before any detailed routing.
 global_route -guide_file $::env(ROUTE_DIR)/route.guide \
