@@ -36,7 +36,7 @@ if {[regexp {WARNING|ERROR} $messages]} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted ones once the final layout has them, else estimated from the placement.
+# Extracted ones where the layout has them, else estimated from its placement.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set spef [input_file clock_skew CHECK_SPEF]
   read_spef $spef
