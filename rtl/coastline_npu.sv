@@ -82,7 +82,7 @@ module coastline_npu
     .ring_request      (ring_share || feature_write_valid),
     .decoder_request   (decoder_own_request || decoder_share),
     .recurrent_request (recurrent_busy || recurrent_share),
-    .regfile_request   (regfile_own_request || sequencer_request || stream_error),
+    .regfile_request   (regfile_own_request || stream_error),
     .ports_request     (ports_share || ports_busy || !result_empty),
     .reset             (reset),
     .feat_wake         (feat_wake_unused),
