@@ -65,6 +65,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # SYNTHESIS
