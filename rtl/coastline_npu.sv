@@ -338,6 +338,8 @@ module coastline_npu
   logic [16*LANES-1:0]  pick_index_e3;
   logic                 issue_e1;
   logic                 issue_e2;
+  logic [LANES-1:0]     active_e1;
+  logic [LANES-1:0]     active_e2;
   logic [LANES-1:0]     pick_valid_e3;
   logic                 pick_first_e3;
   logic                 pick_last_e3;
@@ -399,6 +401,8 @@ module coastline_npu
     .half_e2             (half_e2),
     .issue_e1            (issue_e1),
     .issue_e2            (issue_e2),
+    .active_e1           (active_e1),
+    .active_e2           (active_e2),
     .pick_valid_e3       (pick_valid_e3),
     .pick_first_e3       (pick_first_e3),
     .pick_last_e3        (pick_last_e3),
@@ -436,20 +440,25 @@ module coastline_npu
     .reset           (reset),
     .issue_e1        (picker_issue_e1),
     .new_position_e1 (picker_new_e1),
+    .active_e1       (active_e1),
+    .active_e2       (active_e2),
     .mask_e1         (picker_mask_e1),
     .pick_index_e3   (pick_index_e3)
   );
 
   // VALUE ROW (E2) AND WEIGHTS (E3)
+  // Only the slices of busy lanes load.
   logic [127:0] value_e2;
   logic [127:0] weight_e3;
 
   always_ff @(posedge sequencer_clk) begin
-    if (issue_e1) begin
-      value_e2 <= value_read_data;
-    end
-    if (issue_e2) begin
-      weight_e3 <= value_e2;
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_e1 && active_e1[l]) begin
+        value_e2[16*l +: 16] <= value_read_data[16*l +: 16];
+      end
+      if (issue_e2 && active_e2[l]) begin
+        weight_e3[16*l +: 16] <= value_e2[16*l +: 16];
+      end
     end
   end
 

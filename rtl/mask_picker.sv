@@ -6,6 +6,8 @@ module mask_picker
   input  logic                 reset,
   input  logic                 issue_e1,          // an issue reaches E2 at the next edge
   input  logic                 new_position_e1,   // first issue of a group position
+  input  logic [LANES-1:0]     active_e1,         // busy lanes of the issue at E1
+  input  logic [LANES-1:0]     active_e2,
   input  logic [16*LANES-1:0]  mask_e1,           // the position's masks, lane l at 16l+15:16l
   output logic [16*LANES-1:0]  pick_index_e3      // lane l at 16l+15:16l, pick n at 4n+3:4n
 );
@@ -69,9 +71,10 @@ module mask_picker
   end
 
   // MASK STATE (E2)
+  // Idle lanes hold their state, since their picks are never used.
   always_ff @(posedge clk) begin
-    if (issue_e1) begin
-      for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_e1 && active_e1[l]) begin
         if (new_position_e1) begin
           remaining_e2[l] <= mask_e1[16*l +: 16];
         end else begin
@@ -83,8 +86,8 @@ module mask_picker
 
   // PICK INDICES (E3)
   always_ff @(posedge clk) begin
-    if (issue_e2) begin
-      for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_e2 && active_e2[l]) begin
         pick_index_e3[16*l +: 16] <= pick_index[l];
       end
     end

@@ -58,6 +58,8 @@ module sequencer
   // Value row and lanes
   output logic                issue_e1,
   output logic                issue_e2,
+  output logic [LANES-1:0]    active_e1,
+  output logic [LANES-1:0]    active_e2,
   output logic [LANES-1:0]    pick_valid_e3,
   output logic                pick_first_e3,
   output logic                pick_last_e3,
@@ -553,7 +555,15 @@ module sequencer
       m2_dest_row <= entry_base[entry_dest[m1_entry]] + m1_dest_offset;
       m2_share <= m1_share;
       m2_active <= m1_active;
-      m2_mask <= mask_read_data;
+    end
+  end
+
+  // Idle lanes keep their old mask, so the issue count below ignores them.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (m1_valid && m1_active[l]) begin
+        m2_mask[16*l +: 16] <= mask_read_data[16*l +: 16];
+      end
     end
   end
 
@@ -569,7 +579,7 @@ module sequencer
     for (int l = 0; l < LANES; l++) begin
       lane_population[l] = 5'd0;
       for (int i = 0; i < 16; i++) begin
-        lane_population[l] = lane_population[l] + 5'(m2_mask[16*l + i]);
+        lane_population[l] = lane_population[l] + 5'(m2_mask[16*l + i] && m2_active[l]);
       end
       exceeds[0] = exceeds[0] || lane_population[l] > 5'd4;
       exceeds[1] = exceeds[1] || lane_population[l] > 5'd8;
@@ -623,8 +633,12 @@ module sequencer
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < DEPTH; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (push && write_slot == 2'(s) && m2_active[l]) begin
+          queue_mask[s][16*l +: 16] <= m2_mask[16*l +: 16];
+        end
+      end
       if (push && write_slot == 2'(s)) begin
-        queue_mask[s] <= m2_mask;
         queue_count_m1[s] <= m2_count_m1;
         queue_entry[s] <= m2_entry;
         queue_pass[s] <= m2_pass;
@@ -768,11 +782,9 @@ module sequencer
   logic [2:0]       entry_e0;
   logic             half_e1;
   logic             hidden_e1;
-  logic [LANES-1:0] active_e1;
   logic             first_e1;
   logic             last_e1;
   logic [2:0]       entry_e1;
-  logic [LANES-1:0] active_e2;
   logic             first_e2;
   logic             last_e2;
   logic [2:0]       entry_e2;
@@ -829,8 +841,10 @@ module sequencer
       last_e1 <= last_e0;
       entry_e1 <= entry_e0;
     end
-    if (issue_e0 && new_e0) begin
-      picker_mask_e1 <= queue_mask[slot_e0];
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_e0 && new_e0 && active_e0[l]) begin
+        picker_mask_e1[16*l +: 16] <= queue_mask[slot_e0][16*l +: 16];
+      end
     end
     if (issue_e1) begin
       half_e2 <= half_e1;
