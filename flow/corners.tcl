@@ -18,9 +18,13 @@ set_dont_use $::env(DONT_USE)
 # A constraint that names an object the design lacks stops the stage. The make rules leave
 # scan_en free, so that the shift paths into the scan inputs are timed and get hold repair. Its
 # own paths are false here, because it is held at 0 in the functional mode and at 1 in shift.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   sta::redirect_string_begin
-  read_sdc $sdc
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   # The FF library's XOR and XNOR cells lack an arc of the SS ones (STA-1122), which the timer

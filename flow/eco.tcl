@@ -2,22 +2,40 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(ROUTE_DIR)/$::env(TOP).odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
-read_spef -corner slow $::env(ROUTE_DIR)/$::env(TOP).spef
-read_spef -corner fast $::env(ROUTE_DIR)/$::env(TOP).spef
 
-# Setup at SS, hold at FF, and the limits on slew, capacitance and fanout.
+# MODES
+# Sign-off times the shift mode too, where clk and cfg_clk are one tester clock, so paths
+# between the two domains and the scan input into the register port's chain register are
+# timed for hold there alone. The ECO times both modes, each at SS and FF, on the extracted
+# wires.
+read_constraints $::env(SDC) func
+set_propagated_clock [all_clocks]
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(LIB_SLOW)
+define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
+set scenes {slow fast shift_slow shift_fast}
+foreach scene $scenes {
+  read_spef -corner $scene $::env(ROUTE_DIR)/$::env(TOP).spef
+}
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Setup at SS, hold in both modes, and the limits on slew, capacitance and fanout. Sign-off's
+# own extraction read the FF hold slack 2.5 ps lower than this one, so hold under 5 ps counts.
+set hold_margin 5.0
 proc violations {} {
   set found {}
   if {[worst_slack -max -corner slow] < 0} {
     lappend found "setup [worst_slack -max -corner slow] ps"
   }
-  if {[worst_slack -min -corner fast] < 0} {
-    lappend found "hold [worst_slack -min -corner fast] ps"
+  foreach scene {fast shift_slow shift_fast} {
+    if {[worst_slack -min -corner $scene] < $::hold_margin} {
+      lappend found "hold [worst_slack -min -corner $scene] ps at $scene"
+    }
   }
   foreach limit {slew capacitance fanout} {
     set count [sta::max_${limit}_violation_count]
@@ -62,15 +80,29 @@ if {[llength $before]} {
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 10
 
-  # Hold repair can leave a few endpoints, which get a delay cell in front of the pin.
-  set index 0
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
+  # Hold repair leaves the endpoints that only the shift mode times, and sometimes a few
+  # others. Each gets buffers in front of its pin, one a round.
+  set delay_buffers 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach scene {fast shift_slow shift_fast} {
+      foreach path [find_timing_paths -path_delay min -corner $scene -slack_max $hold_margin \
+          -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[string first / [get_full_name $pin]] < 0} {
+          puts "ECO hold at port [get_full_name $pin] is left: [get_property $path slack] ps"
+        } else {
+          dict set pins [get_full_name $pin] 1
+        }
+      }
+    }
+    foreach pin [dict keys $pins] {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $pin]] \
+        -buffer_name eco_hold_$delay_buffers -net_name eco_hold_net_$delay_buffers
+      incr delay_buffers
+    }
   }
-  puts "ECO hold delay cells: $index"
+  puts "ECO hold buffers before single pins: $delay_buffers"
   detailed_placement
 
   set new [netlist_state]
@@ -119,8 +151,9 @@ write_sdc $::env(FINAL_DIR)/$::env(TOP).sdc
 if {[llength $before]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(FINAL_DIR)/$::env(TOP).spef
-  read_spef -corner slow $::env(FINAL_DIR)/$::env(TOP).spef
-  read_spef -corner fast $::env(FINAL_DIR)/$::env(TOP).spef
+  foreach scene $scenes {
+    read_spef -corner $scene $::env(FINAL_DIR)/$::env(TOP).spef
+  }
 } else {
   file copy -force $::env(ROUTE_DIR)/$::env(TOP).spef $::env(FINAL_DIR)/$::env(TOP).spef
 }
@@ -129,12 +162,17 @@ if {[llength $before]} {
 set after [violations]
 puts "ECO violations in the final database: [expr {[llength $after] ? [join $after {, }] : {none}}]"
 report_clock_figures "final"
+foreach scene $scenes {
+  puts [format "ECO %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $scene \
+    [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay min -corner shift_fast -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(FINAL_DIR)/timing.rpt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} >> $::env(FINAL_DIR)/timing.rpt
 report_design_area

@@ -83,7 +83,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 eco: $(FINAL_DIR)/$(TOP).odb
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
 
 $(FINAL_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
