@@ -84,7 +84,9 @@ estimate_parasitics -placement
 # In the shift mode the tester drives clk and cfg_clk as one clock. The register port's own
 # tree is short, so its registers would launch over 200 ps ahead of the compute registers that
 # they feed, and hold would fail on every path between them. Buffers at the root of its tree
-# bring its registers to the mean arrival of the compute tree.
+# bring its registers to the mean arrival of the compute tree. They are BUFx6f, whose rising
+# and falling delays differ least among the LVT buffers (2.3 ps a stage at SS, against 5 ps for
+# BUFx4), because the lockup latch after the register port takes the falling edge.
 proc mean_arrival {clock} {
   set sum 0.0
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
@@ -98,7 +100,7 @@ set delay_location [list [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0
   [expr {double([$cfg_pin yMin]) / $dbu}]]
 set delay_buffers 0
 while {[mean_arrival cfg_clk] < [mean_arrival clk] - 10.0} {
-  insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell BUFx6f_ASAP7_75t_L \
     -location $delay_location -buffer_name cfg_clk_delay_$delay_buffers -net_name cfg_clk_delay_$delay_buffers
   incr delay_buffers
   if {$delay_buffers > 30} {
