@@ -1,0 +1,92 @@
+Runs
+====
+
+Runs of the layout flow from the placed database on, at 8 threads. Setup is at SS and hold at
+FF, in ps, from the flow's own timing on the database named in each record. Area is the
+design area with the eight macros (8,640 um2 of it). Overflow is global routing's, over the
+capacity left after a quarter of each layer is held back for detailed routing. DRC counts the
+router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - placement, for reference
+     - placement
+     - -9
+     - -84
+     - not timed
+     - 
+     - 
+     - 19,092
+   * - `01 <01_first_tree.rst>`_ first tree
+     - clock tree, trial
+     - -117.5
+     - -12,944
+     - -327.2
+     - 
+     - 
+     - not kept
+   * - `02 <02_fenced_leaf_gates.rst>`_ fenced leaf gates
+     - clock tree, trial
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `03 <03_leaf_gates_at_registers.rst>`_ leaf gates at registers
+     - clock tree, trial
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `04 <04_macro_clock_pins.rst>`_ macro pins after the tree
+     - clock tree, stopped in repair
+     - -901.4
+     - 
+     - -63.9
+     - 
+     - 
+     - 
+   * - `05 <05_scan_enable_paths.rst>`_ scan enable paths
+     - clock tree with repair
+     - +15.2
+     - 0
+     - +15.0
+     - 
+     - 
+     - 19,489
+   * - `06 <06_first_route.rst>`_ first route
+     - routed, GDS
+     - +21.8
+     - 0
+     - +2.5
+     - 2,375
+     - 2
+     - 19,527
+   * - `07 <07_shift_hold_and_port_buffers.rst>`_ shift hold, port buffers
+     - sign-off of run 06
+     - +31.1
+     - 0
+     - -0.05, shift -123
+     - 
+     - 2
+     - 19,527
+   * - `08 <08_final.rst>`_ final, new RTL
+     - ECO, GDS
+     - +16.1
+     - 0
+     - +14.4
+     - 2,409
+     - 2
+     - 19,837
