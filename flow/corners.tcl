@@ -15,10 +15,13 @@ foreach lef $::env(LEF_FILES) {
 }
 set_dont_use $::env(DONT_USE)
 
-# A constraint that names an object the design lacks stops the stage. The make rules leave
-# scan_en free, so that the shift paths into the scan inputs are timed and get hold repair. Its
-# own paths are false here, because it is held at 0 in the functional mode and at 1 in shift.
+# A constraint that names an object the design lacks stops the stage. The timer links the
+# FF libraries at its first update and warns there about arcs that they lack, so that update
+# comes first. The make rules leave scan_en free, so that the shift paths into the scan inputs
+# are timed and get hold repair. Its own paths are false here, because it is held at 0 in the
+# functional mode and at 1 in shift.
 proc read_constraints {sdc {mode ""}} {
+  worst_slack -max
   sta::redirect_string_begin
   if {$mode eq ""} {
     read_sdc $sdc
@@ -27,12 +30,8 @@ proc read_constraints {sdc {mode ""}} {
   }
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
-  # The FF library's XOR and XNOR cells lack an arc of the SS ones (STA-1122), which the timer
-  # reports when it first links the corners.
-  foreach line [split $messages "\n"] {
-    if {[regexp {WARNING|ERROR} $line] && ![string match *STA-1122* $line]} {
-      error "$sdc does not match the design: $line"
-    }
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "$sdc does not match the design"
   }
   set_false_path -from [get_ports scan_en]
 }
