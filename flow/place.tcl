@@ -23,8 +23,11 @@ if {$unconstrained ne ""} {
 }
 
 # REPAIR AND LEGALIZE
+# Setup is repaired here as well, so that the placed slack reflects the design and not the
+# placer's run-to-run spread of several tens of picoseconds.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 
