@@ -117,7 +117,7 @@ cases:
 # SIGN-OFF
 # Each run has its own output folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-function signoff-early
 # The project's own checks run after the command, whatever its verdict.
