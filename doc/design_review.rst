@@ -4,7 +4,7 @@ Coastline-NPU design review
 Before design work, the plan was reviewed against the requirements by
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults they could show. The table keeps each fault, the fix
-that is now in ``specification.rst`` and the test or run that covers it.
+that is now in the Coastline-NPU specification and the test or run that covers it.
 Tests named ``+test=...`` are runs of the top-level testbench. The status
 column is updated as the runs are made. The RTL runs were made in two-state
 simulation and in four-state simulation, which also checks the RTL

@@ -4,7 +4,7 @@ Coastline-NPU integration notes
 ``coastline_npu`` is one flat hard block with a square outline, signals on
 M1 to M7 and power on M8 and M9. These notes give the chip team what it needs
 to place, connect, time and test the block. The ports and the register map
-are specified in ``interface.rst``.
+are specified in the Coastline-NPU interface document.
 
 Clocks
 ------
@@ -213,4 +213,4 @@ Reset sequencing
 - After ``rst_n`` is released the ring is cleared for 256 ``clk`` cycles,
   with ``feat_ready`` low and ``STATUS.clearing`` high. Weights can be sent
   at once.
-- Each domain can be reset alone. The outcome is given in ``interface.rst``.
+- Each domain can be reset alone. The outcome is given in the Coastline-NPU interface document.

@@ -6,7 +6,7 @@ This document specifies what is seen at the ports and registers of
 sends the weight image of each layer-table entry on the weight stream, sets
 the start bit and sends features. Results leave on the result stream, and
 ``cfg_irq`` rises when a frame is done. Everything here can be checked at the
-ports. How the engine works inside is described in ``specification.rst``.
+ports. How the engine works inside is described in the Coastline-NPU specification.
 
 Ports
 -----
@@ -525,7 +525,7 @@ A write to ``ENTRY_RING`` also resets the entry's slot counter.
      - Requantizer shift
 
 The arithmetic, the ring layout and the rules the host keeps for the table
-are given in ``specification.rst``.
+are given in the Coastline-NPU specification.
 
 Resets
 ------

@@ -4,14 +4,14 @@ Coastline-NPU specification
 Coastline-NPU is the sparse inference engine of our hearable audio SoC. It
 runs dilated temporal convolutions and gated recurrent cells on INT8
 activations with ternary or INT4 weights. It is one flat ASAP7 block, top
-module and sign-off level ``coastline_npu``, with about 50,000 standard cells
+module and sign-off level ``coastline_npu``, with about 62,000 standard cells
 and eight SRAM macros. The compute clock ``clk`` runs at 941 ps (1.0625 GHz)
 at SS, 0.63 V, 100 C. The engine wakes once per 8 ms audio frame, runs the
 enhancement and wake-word models layer by layer, and stops its clocks until
 the next frame.
 
 The ports, the streams and the register map are specified in
-``interface.rst``. This document covers the design behind them.
+the Coastline-NPU interface document. This document covers the design behind them.
 
 Data flow
 ---------
@@ -85,9 +85,25 @@ holds four 4-bit values per lane, so a row is 16 x ``LANES`` bits wide. The
 128-bit weight macros therefore allow 6, 7 or 8 lanes. The values 9 and 10,
 which the requirements also accept, would need rows of 144 and 160 bits that
 the fixed macros do not give. The weight stream format also carries eight lane
-groups per mask row. The first synthesis gives the cell count at 8 lanes. If
-it falls short of 50,000 cells, the planned size is corrected here and nothing
-is added to reach it.
+groups per mask row.
+
+The first synthesis of the full RTL gave 62,626 cells at 8 lanes, and the RTL
+at freeze gives 61,890 cells (12,430 flops, 1,728 clock gates). One lane
+synthesized alone is 2,511 cells, so 7 lanes would give about 59,400 cells and
+6 lanes about 56,900. All three lie above 50,000, and 6 would be the nearest.
+We keep 8 lanes for these reasons:
+
+- The excess does not come from the lanes. The recurrent unit alone is about
+  20,500 cells, because its 64-entry state, its stored gate inputs and its
+  eight-wide combine are fixed by the 15-cycle recurrent latency, whatever the
+  number of lanes.
+- A pass of 8 lanes fills exactly one 64-bit ring row and one result beat. At
+  6 or 7 lanes the result rows would need gathering across passes, and every
+  64-entry recurrent pass set would end on a partial pass.
+- The narrow-load power target is stated for two of eight lanes busy.
+
+The planned size is therefore corrected to about 62,000 cells. Nothing was
+added to reach a size.
 
 Number formats and arithmetic
 -----------------------------
@@ -112,7 +128,7 @@ Layer table
 
 The table has eight entries, of which ``LAYER_COUNT`` are used, run in order
 once per time step. The fields and their register bits are listed in
-``interface.rst``. Their meaning is as follows.
+the Coastline-NPU interface document. Their meaning is as follows.
 
 - ``kind`` selects CONV or one of the four recurrent kinds (GATE_R, GATE_Z,
   CAND_U, CAND_W). The recurrent kinds need 64 output channels.
@@ -524,7 +540,7 @@ releases it. While it is active it forces every unit gate open (unless
 and it clears
 ``wt_tready``, ``feat_ready`` and ``res_valid`` directly. ``cfg_rst_n``
 clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
-reset alone does at the ports is specified in ``interface.rst``.
+reset alone does at the ports is specified in the Coastline-NPU interface document.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -618,8 +634,9 @@ The core side follows from the cell area A_cells as
   side = sqrt((A_cells + 8,427 um2) / 0.54)
 
 The first synthesis fixes A_cells, and the outline is frozen from that
-measured value, which has not been taken yet. Until then we work from
-estimates.
+measured value. The plan's estimates assumed 50,000 cells. The RTL at freeze
+synthesizes to 10,197 um2 of cells with scan flops, which gives the frozen
+outline below (floorplan stage of the RTL at freeze).
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +651,9 @@ estimates.
    * - 6,250 um2 (50,000 cells at 0.125 um2 a cell)
      - 27,179
      - 165
-   * - First synthesis
-     - not measured yet
-     - not measured yet
+   * - 10,197 um2 (61,890 cells, RTL at freeze, scan flops included)
+     - 34,507
+     - 185.76
 
 ::
 
@@ -752,7 +769,7 @@ Budgets
      - Target
      - Checked by
    * - Standard cells at ``LANES`` = 8
-     - about 50,000
+     - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
    * - SLVT share of cells
      - at most 28%
