@@ -69,6 +69,49 @@ routing 2.4, ECO 1.5 and GDS 2.4.
   6 slew buffers and 789 hold buffers, moved or added 933 instances, routed 1,842 nets again and
   left the same two markers.
 
+Sign-off
+--------
+
+The sign-off command checked ``build/final`` with ``--only slack, clocks, electrical, routing,
+drc, lvs, placement, antenna, grid, macros``, extracting the layout afresh and timing each mode
+and corner in a session of its own. A second ``make final`` from the placed database at commit
+913763d gave a DEF and netlist identical to these, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - the flow
+   * - worst setup slack, functional, SS
+     - +15.4 ps
+     - +16.1 ps
+   * - worst hold slack, functional and shift, FF
+     - +14.1 ps
+     - +14.4 ps
+   * - worst hold slack, functional and shift, SS
+     - +36.4 ps
+     - +37.7 ps
+   * - clk arrival at the registers, SS (midway between early and late)
+     - 276.1 to 318.5 ps
+     - 289.8 to 332.0 ps, late
+   * - skew at SS, clk / tester clock with the lockup latch
+     - 42.4 / 43.5 ps
+     - 42.2 ps
+   * - clock-pin slew at TT
+     - passed (limit 60 ps)
+     - 34.9 ps at SS
+   * - port registers off their clock's mean
+     - passed (limit 30 ps)
+     - 
+   * - router markers
+     - 2
+     - 2
+
+Placement, macros, grid, LVS (metal traced to the cells' pins, the SRAMs as black boxes),
+electrical, slack and clocks passed. The kit has no antenna rules. The only failing items of
+these checks are the two markers below and the pending rows that no longer fail.
+
 Open
 ----
 

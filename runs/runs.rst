@@ -90,3 +90,11 @@ router's markers.
      - 2,409
      - 2
      - 19,837
+   * - `08 <08_final.rst>`_ sign-off of run 08
+     - sign-off
+     - +15.4
+     - 0
+     - +14.1
+     - 
+     - 2
+     - 19,837
