@@ -82,7 +82,8 @@ def trace(instances, loads, ports, root):
                 if current in visited:
                     continue
                 visited.add(current)
-                for port in ports.get(current, []):
+                # A cell can drive the port net itself, without an assign.
+                for port in ports.get(current, []) + [current]:
                     if port.startswith("scan_out["):
                         found.append(("port", port, parity))
                 for name, pin in loads.get(current, []):
