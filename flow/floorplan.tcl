@@ -151,15 +151,21 @@ place_macro -macro_name [[find_macro fakeram_256x128 *u_value1*] getName] -orien
 set bank_outer_x [expr {$x1 - $bank_width}]
 set bank_inner_x [expr {$bank_outer_x - $channel - $bank_width}]
 set ring_y [expr {$macro_pitch * floor(($yc - $bank_height + 0.05 * $core_side) / $macro_pitch)}]
-set ring_top [expr {$ring_y + 2 * $bank_height}]
+
+# The lowest pin of a bank lies close to its bottom edge. With the banks abutting, the router's
+# wire to that pin broke M4 spacing against the bank below, so the upper banks stand ten M4
+# pitches higher.
+set bank_gap [expr {10 * $macro_pitch}]
+set upper_y [expr {$ring_y + $bank_height + $bank_gap}]
+set ring_top [expr {$upper_y + $bank_height}]
 if {$bank_inner_x - $weight_east < $channel && $ring_top + $halo > $weight_y - $halo} {
   error [format "ring block at x %.2f comes closer than %.2f um to the weight buffers, which end at x %.2f" \
     $bank_inner_x $channel $weight_east]
 }
 place_macro -macro_name [[lindex $banks 0] getName] -orientation MY \
-  -location [list $bank_inner_x [expr {$ring_y + $bank_height}]]
+  -location [list $bank_inner_x $upper_y]
 place_macro -macro_name [[lindex $banks 1] getName] -orientation R0 \
-  -location [list $bank_outer_x [expr {$ring_y + $bank_height}]]
+  -location [list $bank_outer_x $upper_y]
 place_macro -macro_name [[lindex $banks 2] getName] -orientation MY \
   -location [list $bank_inner_x $ring_y]
 place_macro -macro_name [[lindex $banks 3] getName] -orientation R0 \

@@ -174,7 +174,8 @@ proc check_all {} {
   set stacked 1
   foreach column [list $inner $outer] {
     set gap [microns [expr {[[[lindex $column 1] getBBox] yMin] - [[[lindex $column 0] getBBox] yMax]}]]
-    if {$gap < 0 || $gap > $tolerance} {
+    # The upper bank stands a routing gap of under 1 um above the lower one.
+    if {$gap < 0 || $gap > 1.0} {
       set stacked 0
     }
   }
