@@ -117,13 +117,14 @@ cases:
 # SIGN-OFF
 # Each run has its own output folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_ARGS ?=
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-function signoff-early
 # The project's own checks run after the command, whatever its verdict.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
