@@ -69,7 +69,9 @@ Findings
        overwrite model of the macros.
      - ``+test=dilated`` from a cleared ring, and sign-off gate-level
        simulation from random and all-ones starts
-     - RTL run passes in two and four states. Gate-level simulation not run yet
+     - RTL run passes in two and four states. Sign-off gate-level
+       simulation passes on the synthesized and final netlists (whole
+       sign-off run of commit b2224cf)
    * - 6
      - With the port registers behind stopped gates, ``feat_ready`` frozen
        high dropped beats, frozen low deadlocked, and ``res_valid`` frozen
@@ -100,7 +102,9 @@ Findings
        and lasts at least two edges.
      - ``+test=reset_compute`` and ``+test=reset_config``, and gate-level
        simulation from random starts
-     - RTL runs pass in two and four states. Gate-level simulation not run yet
+     - RTL runs pass in two and four states. Sign-off gate-level
+       simulation passes on the synthesized and final netlists (whole
+       sign-off run of commit b2224cf)
    * - 9
      - At Cin = 16 every position needs a new window, so window reads took
        every cycle and pass 1's result row overwrote pass 0's in the single
@@ -120,10 +124,9 @@ Findings
        south-west.
      - ``clock_skew`` script after the clock tree, and gating setup slack at
        SS
-     - ``clock_skew`` gives 26.0 ps at SS on the first tree, with
-       parasitics estimated from placement. Routed setup slack +22 ps at
-       SS with the gate enables included. Not measured on extracted
-       parasitics yet
+     - ``clock_skew`` gives 38.2 ps at SS on the final layout with
+       extracted parasitics, and sign-off's setup slack, gating checks
+       included, is +27.9 ps at SS (commit b2224cf)
    * - 11
      - Four 42 um ring banks in one column are 168 um tall against a 169 um
        core.
@@ -131,7 +134,7 @@ Findings
      - A 2 x 2 block, 84 um tall, with the inner column mirrored and the pins
        facing a channel that holds the window register.
      - ``floorplan_rules`` script in CI
-     - not run yet
+     - Passes in CI on the placed design
    * - 12
      - Port driver, root gate, trunk, unit gate and leaf gate add up to
        about 353 ps at SS in RVT, and one more buffer level to 397 ps,
@@ -140,9 +143,8 @@ Findings
      - No engine-wide gate in series, unit gates near the root, LVT clock
        buffers and the clock wire estimate on M6.
      - ``insertion_delay`` script after the clock tree
-     - ``insertion_delay`` gives 348.2 ps at SS with the derate on the
-       first tree, parasitics estimated from placement. Not measured on
-       extracted parasitics yet
+     - ``insertion_delay`` gives 317.7 ps at SS with the derate, on the
+       final layout with extracted parasitics (commit b2224cf)
    * - 13
      - Any two-stage requantizer leaves about 1,040 ps of RVT logic in one
        stage against 941 ps.
@@ -150,7 +152,8 @@ Findings
      - Three stages (multiply to carry-save, rounding and add, shift and
        saturate).
      - Placed timing at SS
-     - Routed setup slack +22 ps at SS, before sign-off extraction
+     - Placed worst slack -11.0 ps at SS, and +27.9 ps at SS in
+       sign-off on the final layout (commit b2224cf)
    * - 14
      - Power straps on M5 took a signal layer, against signals on M1 to M7
        and power on M8 and M9.
@@ -158,7 +161,8 @@ Findings
      - Straps on M8 and M9 only. Two M9 straps over a 256x128 macro reach
        its 218 M4 stripes through via stacks at about 0.13% of drop.
      - Sign-off IR-drop and routing checks
-     - not run yet
+     - IR drop 1.43% against 2%, signals on M2 to M7 only (commit
+       b2224cf)
 
 A further reading found findings 4, 8, 10 and 11 again. It added that
 ``feat_ready`` must stay low while the spare slot is full, and that designs

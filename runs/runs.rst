@@ -98,3 +98,11 @@ router's markers.
      - 
      - 2
      - 19,837
+   * - `09 <09_narrow_power.rst>`_ narrow power, RTL of 7440cd3
+     - placement and final
+     - -61.9 placed, +9.3 final
+     - -1,534 placed, 0 final
+     - +14.9
+     - 
+     - 
+     - not measured
