@@ -1,0 +1,83 @@
+# Coastline-NPU
+
+Coastline-NPU is the sparse INT8 neural inference engine of a hearable audio SoC. It runs
+dilated temporal convolutions and gated recurrent cells on INT8 activations with ternary
+or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
+cycle. It is one flat ASAP7 block, `coastline_npu`, with about 62,000 standard cells and
+eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
+register port on its own clock.
+
+<img src="doc/layout.png" width="300" alt="Routed layout: weight buffers along the north edge, ring banks against the east edge">
+
+## Targets and results
+
+Measured on the routed design by the whole sign-off run of commit b2224cf (`make signoff`),
+except where a row names another source. Power is taken at TT from the testbench's workload
+run on the final netlist. SRAM figures rest on the kit's typical-only SRAM model and are
+estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +27.9 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +14.6 ps at FF | sign-off `slack` |
+| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met; port registers within 12.2 ps of the mean | sign-off `sdc`, `clocks` |
+| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean; setup +843.9 ps | `scan_chains` (trace of commit 8d5dba8 on the same netlist), sign-off `slack` |
+| skew | 80 ps | 38.2 ps | `clock_skew` |
+| insertion delay | 350 ps | 317.7 ps | `insertion_delay` |
+| square outline at 54% starting utilization | 54% | core 185.76 um, die 190.08 um; 53.97% | `utilization` |
+| pin edges, macro placement | plan | all rules pass | `floorplan_rules` (CI, placed design) |
+| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M8-M9 | sign-off `routing` |
+| static IR drop per rail | 2% | 1.43% (10.0 mV) | sign-off `ir` |
+| SLVT share | 28% of cells | 9.55% | `slvt_share` |
+| flops behind clock gates | 90% | 99.28% | `clock_gated_flops` |
+| standard-cell power between frames | 15% of full load | 1.89% | `idle_power_ratio`, run 09 (RTL of 7440cd3) |
+| standard-cell power, two of eight lanes busy | 40% of full load | **43.5%, missed** | `narrow_power_ratio`, run 09 (RTL of 7440cd3) |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.988 | bench, `+test=workload` |
+| size | about 50,000 cells | 61,890 cells at 8 lanes | synthesis; see the specification, Number of lanes |
+| DRC, LVS | kit decks | 0 violations beyond stock markers; LVS clean | sign-off `drc`, `lvs` |
+| router markers | none | 2 M4 spacing markers at the stacked ring banks | sign-off `routing`; the floorplan fix of commit ceece3f removes them in a trial |
+
+## Status
+
+The block is **not signed off**. The RTL is frozen at commit 7440cd3, with a die of
+190.08 um and a core of 185.76 um square at a starting utilization of 53.97%. The sign-off
+run of commit b2224cf passed every check but two: `routing`, for the two router markers
+beside the ring banks, which the floorplan change of commit ceece3f addresses, and `record`,
+which needs a recorded run. One target of the project's own checks stands in
+`signoff/pending`: the narrow-load power ratio, which misses its 40% limit after two
+reductions (run 09). The cell count lies above the planned 50,000, for the reasons that the
+specification gives under Number of lanes.
+
+## Using the repository
+
+The test command, run by CI, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant checks beside the
+flow through placement, the equivalence check of the placed netlist against the RTL, the
+sign-off command's early checks on the placed design and the floorplan rules script, and
+ends with a line `N passed, M failed`. `make signoff` rebuilds every stage from synthesis to
+GDS, runs the whole sign-off and then the project's own checks (`make checks`).
+`make handoff` writes the views for chip integration to `build/handoff/`.
+
+The project needs the installed sign-off command `signoff` (configured in `signoff/`; only
+its SIGNOFF PASS signs the block off), the synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD, KLayout,
+Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`build/` may be a link to a larger disk; the flow writes every stage's database there.
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench and simulation models of the macros |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tests/` | generated cases, the scan shift and power harnesses, cell models for gate-level runs |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | table of layout runs and a record of each run that decided something |
+| `tools/` | everything specific to the four tools of the flow |
