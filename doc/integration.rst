@@ -31,11 +31,28 @@ The block's insertion delay is at most 350 ps at SS from the ``clk`` pin to
 every register and macro clock pin, with at most 80 ps of skew, so that the
 chip's tree can balance the block with the audio DSP, which has 350 ps. The
 chip tree balances against the block's measured figure and adds the
-difference ahead of the pin. On the first clock tree, with parasitics
-estimated from placement, our scripts measure 348.2 ps of insertion delay at
-SS with the 5% derate (331.6 ps without it) and 26.0 ps of skew. That leaves
-under 2 ps against the cap. The figures have not been measured with
-extracted parasitics yet, so they can still change.
+difference ahead of the pin. The whole sign-off run of commit b2224cf gives
+the following figures on the final layout with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Insertion delay at SS with the 5% derate
+     - 350 ps
+     - 317.7 ps
+   * - Skew at SS (arrivals of 279.5 to 317.7 ps at 12,357 sinks)
+     - 80 ps
+     - 38.2 ps
+   * - Clock slew at TT
+     - 60 ps
+     - 25.0 ps
+
+The sign-off command, by its own measure, reports 286 ps of clock latency
+and 51.4 ps of skew in the same run.
 
 Port budgets
 ------------
@@ -80,7 +97,8 @@ budget as its data. Minimum delays are zero.
 
 Every port is registered at the boundary, and the port registers of each
 interface share one balanced clock branch, so their clock arrivals stay
-within 30 ps of the mean. Inputs are timed as driven by
+within 30 ps of the mean. The whole sign-off run of commit b2224cf measures
+12.2 ps of port skew. Inputs are timed as driven by
 ``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. A stronger load or a
 weaker driver at chip level must be buffered outside the block.
 
@@ -145,7 +163,27 @@ macros at fixed power, and the chip analysis should use the same figures.
      - 2.5
      - 4.0
 
-The standard-cell power and the measured IR drop have not been measured yet.
+The whole sign-off run of commit b2224cf measures a static IR drop of 1.43%
+(10.0 mV). Its power figures at TT, in the full-load window of the workload
+run on the final netlist, are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - Standard cells
+     - 21.2
+   * - Macros (estimate)
+     - 40.06
+   * - Total, leakage included
+     - 61.28
+   * - Leakage
+     - 1.13
+
+The macro figure rests on the kit's typical-only SRAM model, and it is well
+above the 16.0 mW that the IR analysis takes for the eight macros.
 
 Hand-off views
 --------------
@@ -173,15 +211,21 @@ Hand-off views
      - Constraints for the ``func`` and ``shift`` modes, one file each
 
 The SRAM Liberty of the kit is typical-only, so every timing or power figure
-that includes the macros is an estimate. No view has been built yet.
+that includes the macros is an estimate.
+
+``make handoff`` has written every view above from the final database of an
+earlier routing run, whose LEF outline was 189.54 um square, and the check
+of the views passed. The views have not been rebuilt yet on the final
+database of commit b2224cf, whose die is 190.08 um square.
 
 Scan
 ----
 
 - Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of equal length
-  within one flop. In the placed netlist they hold 1,553 or 1,554 flops
-  each, and every bit shifts through in a gate-level simulation. The final
-  netlist has not been checked yet.
+  within one flop. In the final netlist of the whole sign-off run of commit
+  b2224cf they hold 1,553 or 1,554 flops each, and every bit shifts through
+  in a gate-level simulation (with the chain trace of commit 8d5dba8). The
+  ``shift`` mode has 843.9 ps of setup slack at SS.
 - ``scan_en`` high selects shift. The ``shift`` mode runs at 100 MHz with
   ``clk`` and ``cfg_clk`` driven as one tester clock.
 - Flops are swapped to scan flops after the floorplan, and the chains are

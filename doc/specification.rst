@@ -474,9 +474,9 @@ Only the reset synchronizers and stretcher, the two wake flops that sample
 flop of the register file, and the ``cfg_clk`` register port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
-target of 90% of flops behind a gate holds with wide margin. The placed
-netlist has 99.28% of its 12,430 flops behind a gate. The final netlist has
-not been measured yet.
+target of 90% of flops behind a gate holds with wide margin. In the whole
+sign-off run of commit b2224cf, 99.28% of the final netlist's 12,430 flops
+are behind a gate.
 
 Late-enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -519,10 +519,10 @@ corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
 them within 30 ps of the mean arrival. The 14 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
-the middle of its registers. On the first clock tree, with parasitics
-estimated from placement, we measure 348.2 ps of insertion delay at SS with
-the 5% derate and 26.0 ps of skew, so the insertion cap has under 2 ps of
-margin. Extracted figures are not measured yet.
+the middle of its registers. In the whole sign-off run of commit b2224cf,
+on the final layout with extracted parasitics, we measure 317.7 ps of
+insertion delay at SS with the 5% derate and 38.2 ps of skew, so the
+insertion cap has 32.3 ps of margin.
 
 Resets
 ------
@@ -756,60 +756,87 @@ the block's share, because the drop in the chip grid above it adds to it.
 
 Two M9 straps over a 256x128 macro reach its 218 M4 stripes through via
 stacks, at an estimated 0.13% of drop. The standard-cell current comes from
-the workload run's activity and has not been measured yet.
+the workload run's activity. The whole sign-off run of commit b2224cf
+measures a static drop of 1.43% (10.0 mV).
 
 Budgets
 -------
 
+The measured figures are those of the whole sign-off run of commit b2224cf,
+except the two power ratios, which have not been measured yet on that
+commit's final netlist and are given for the last final netlist measured.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 34 22 18 26
 
    * - Budget
      - Target
      - Checked by
+     - Measured
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
+     - 61,890
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
+     - 9.55% of 72,230
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
+     - 99.28% of 12,430
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
+     - 1.89% (RTL of commit 7440cd3)
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
+     - 43.5%, missed (RTL of commit 7440cd3)
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
+     - 3.988
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
+     - 317.7 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
+     - 38.2 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
+     - 53.97%
 
 The three power figures come from the activity of the workload run on the
-gate-level netlist, in three windows that the run marks with FIGURE lines.
+gate-level netlist at TT, in three windows that the run marks with FIGURE
+lines. The SRAM Liberty is typical-only, so every figure that includes the
+macros is an estimate. In the full-load window of the whole sign-off run of
+commit b2224cf the block draws 61.28 mW, of which 21.2 mW are standard
+cells and 40.06 mW macros (estimate). Leakage is 1.13 mW.
+
+The two ratios have not been measured yet on the final netlist of commit
+b2224cf. The last final netlist measured, of the RTL of commit 7440cd3 in the
+run recorded as Narrow-window power, gave 1.89% between frames and 43.5%
+with two lanes busy, with extracted parasitics. The narrow figure misses the 40% target, although
+the placed netlist of the same RTL gives 35.8%. It is listed as open in
+``signoff/pending``.
+
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%
-of full load. The SRAM Liberty is
-typical-only, so every figure that includes the macros is an estimate.
+of full load. They carry more, because the clock trees behind the sequencer,
+ring and decoder gates run through the whole frame in both windows, while
+the narrow window's steps are eight times as frequent. On the final layout
+of the RTL before commit 7440cd3 these trees drew 1.04, 0.69 and 0.58 mW in
+the narrow window, as much as at full load. The clock tree stage adds buffers
+under the three gates, which puts the final ratio 7.7 points above the
+placed one.
 
 The scripts listed also include ``scan_chains``, ``reset_x_check`` and
-``floorplan_rules``.
-
-The first power figures were measured on the placed netlist at TT, with
-parasitics estimated from placement and no clock tree. Power between frames
-is 0.54% of full load. With two lanes busy it is 45.4%, which misses the 40%
-target. In that window clock power stays at 58% and sequential power at 52%
-of their full-load values. The placed netlist has 66,153 cells, of which 4.72%
-are SLVT. None of these figures has been measured on the final netlist
-yet.
+``floorplan_rules``. In the whole sign-off run of commit b2224cf,
+``scan_chains`` finds eight chains of 1,553 or 1,554 flops on the final
+netlist that all shift clean, and ``reset_x_check`` finds no unknown output
+after either reset in a four-state simulation.
