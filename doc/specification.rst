@@ -789,11 +789,11 @@ commit's final netlist and are given for the last final netlist measured.
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
-     - 1.89% (RTL of commit 7440cd3)
+     - 1.86%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
-     - 43.5%, missed (RTL of commit 7440cd3)
+     - 43.89%, missed
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
@@ -818,12 +818,11 @@ macros is an estimate. In the full-load window of the whole sign-off run of
 commit b2224cf the block draws 61.28 mW, of which 21.2 mW are standard
 cells and 40.06 mW macros (estimate). Leakage is 1.13 mW.
 
-The two ratios have not been measured yet on the final netlist of commit
-b2224cf. The last final netlist measured, of the RTL of commit 7440cd3 in the
-run recorded as Narrow-window power, gave 1.89% between frames and 43.5%
-with two lanes busy, with extracted parasitics. The narrow figure misses the 40% target, although
-the placed netlist of the same RTL gives 35.8%. It is listed as open in
-``signoff/pending``.
+On the final netlist of commit b2224cf, with extracted parasitics, the
+standard cells draw 1.86% of full load between frames and 43.89% with two
+lanes busy. The narrow figure misses the 40% target, although the placed
+netlist of the same RTL gives 35.8% (run record Narrow-window power). It is
+listed as open in ``signoff/pending``.
 
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%

@@ -31,8 +31,8 @@ estimates.
 | static IR drop per rail | 2% | 1.43% (10.0 mV) | sign-off `ir` |
 | SLVT share | 28% of cells | 9.55% | `slvt_share` |
 | flops behind clock gates | 90% | 99.28% | `clock_gated_flops` |
-| standard-cell power between frames | 15% of full load | 1.89% | `idle_power_ratio`, run 09 (RTL of 7440cd3) |
-| standard-cell power, two of eight lanes busy | 40% of full load | **43.5%, missed** | `narrow_power_ratio`, run 09 (RTL of 7440cd3) |
+| standard-cell power between frames | 15% of full load | 1.86% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | **43.89%, missed** | `narrow_power_ratio` |
 | throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.988 | bench, `+test=workload` |
 | size | about 50,000 cells | 61,890 cells at 8 lanes | synthesis; see the specification, Number of lanes |
 | DRC, LVS | kit decks | 0 violations beyond stock markers; LVS clean | sign-off `drc`, `lvs` |
