@@ -26,7 +26,7 @@ router's markers.
      - 
      - 
      - 19,092
-   * - `01 <01_first_tree.rst>`_ first tree
+   * - `01 <01_first_tree.rst>`__ first tree
      - clock tree, trial
      - -117.5
      - -12,944
@@ -34,7 +34,7 @@ router's markers.
      - 
      - 
      - not kept
-   * - `02 <02_fenced_leaf_gates.rst>`_ fenced leaf gates
+   * - `02 <02_fenced_leaf_gates.rst>`__ fenced leaf gates
      - clock tree, trial
      - not timed
      - 
@@ -42,7 +42,7 @@ router's markers.
      - 
      - 
      - 
-   * - `03 <03_leaf_gates_at_registers.rst>`_ leaf gates at registers
+   * - `03 <03_leaf_gates_at_registers.rst>`__ leaf gates at registers
      - clock tree, trial
      - not timed
      - 
@@ -50,7 +50,7 @@ router's markers.
      - 
      - 
      - 
-   * - `04 <04_macro_clock_pins.rst>`_ macro pins after the tree
+   * - `04 <04_macro_clock_pins.rst>`__ macro pins after the tree
      - clock tree, stopped in repair
      - -901.4
      - 
@@ -58,7 +58,7 @@ router's markers.
      - 
      - 
      - 
-   * - `05 <05_scan_enable_paths.rst>`_ scan enable paths
+   * - `05 <05_scan_enable_paths.rst>`__ scan enable paths
      - clock tree with repair
      - +15.2
      - 0
@@ -66,7 +66,7 @@ router's markers.
      - 
      - 
      - 19,489
-   * - `06 <06_first_route.rst>`_ first route
+   * - `06 <06_first_route.rst>`__ first route
      - routed, GDS
      - +21.8
      - 0
@@ -74,7 +74,7 @@ router's markers.
      - 2,375
      - 2
      - 19,527
-   * - `07 <07_shift_hold_and_port_buffers.rst>`_ shift hold, port buffers
+   * - `07 <07_shift_hold_and_port_buffers.rst>`__ shift hold, port buffers
      - sign-off of run 06
      - +31.1
      - 0
@@ -82,7 +82,7 @@ router's markers.
      - 
      - 2
      - 19,527
-   * - `08 <08_final.rst>`_ final, new RTL
+   * - `08 <08_final.rst>`__ final, new RTL
      - ECO, GDS
      - +16.1
      - 0
@@ -90,7 +90,7 @@ router's markers.
      - 2,409
      - 2
      - 19,837
-   * - `08 <08_final.rst>`_ sign-off of run 08
+   * - `08 <08_final.rst>`__ sign-off of run 08
      - sign-off
      - +15.4
      - 0
@@ -98,7 +98,7 @@ router's markers.
      - 
      - 2
      - 19,837
-   * - `09 <09_narrow_power.rst>`_ narrow power, RTL of 7440cd3
+   * - `09 <09_narrow_power.rst>`__ narrow power, RTL of 7440cd3
      - placement and final
      - -61.9 placed, +9.3 final
      - -1,534 placed, 0 final
@@ -106,3 +106,11 @@ router's markers.
      - 
      - 
      - not measured
+   * - `09 <09_rebuild_at_head.rst>`__ rebuild after the placement change
+     - ECO, GDS, sign-off of timing
+     - +32.5
+     - 0
+     - +14.9
+     - 2,335
+     - 2
+     - 19,712
