@@ -106,7 +106,7 @@ router's markers.
      - 
      - 
      - not measured
-   * - `09 <09_rebuild_at_head.rst>`__ rebuild after the placement change
+   * - `10 <10_rebuild_at_head.rst>`__ rebuild after the placement change
      - ECO, GDS, sign-off of timing
      - +32.5
      - 0
