@@ -161,8 +161,9 @@ Findings
      - Straps on M8 and M9 only. Two M9 straps over a 256x128 macro reach
        its 218 M4 stripes through via stacks at about 0.13% of drop.
      - Sign-off IR-drop and routing checks
-     - IR drop 1.43% against 2%, signals on M2 to M7 only (commit
-       b2224cf)
+     - Signals on M2 to M7 only. IR drop 1.43% against 2% in the run of
+       commit b2224cf, but 2.055% on VDD in the run of commit e93a7e7,
+       which is open
 
 A further reading found findings 4, 8, 10 and 11 again. It added that
 ``feat_ready`` must stay low while the spare slot is full, and that designs

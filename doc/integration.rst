@@ -164,7 +164,9 @@ macros at fixed power, and the chip analysis should use the same figures.
      - 4.0
 
 The whole sign-off run of commit b2224cf measures a static IR drop of 1.43%
-(10.0 mV). Its power figures at TT, in the full-load window of the workload
+(10.0 mV). The run of commit e93a7e7, after the ring banks moved, reads 2.055%
+(14.4 mV) on VDD, over the 2% limit, at a lane register between the weight
+buffers and the ring block. That miss is open. The b2224cf run's power figures at TT, in the full-load window of the workload
 run on the final netlist, are as follows.
 
 .. list-table::

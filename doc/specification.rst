@@ -757,7 +757,8 @@ the block's share, because the drop in the chip grid above it adds to it.
 Two M9 straps over a 256x128 macro reach its 218 M4 stripes through via
 stacks, at an estimated 0.13% of drop. The standard-cell current comes from
 the workload run's activity. The whole sign-off run of commit b2224cf
-measures a static drop of 1.43% (10.0 mV).
+measures a static drop of 1.43% (10.0 mV), and the run of commit e93a7e7
+2.055% (14.4 mV) on VDD, which misses the limit and is open.
 
 Budgets
 -------

@@ -114,3 +114,11 @@ router's markers.
      - 2,335
      - 2
      - 19,712
+   * - `11 <11_release_signoff.rst>`__ whole sign-off from a clean checkout
+     - whole sign-off
+     - +14.9 (sign-off +18.0)
+     - 0
+     - +14.95 (sign-off +14.3)
+     - 2,366
+     - 0
+     - 19,721

@@ -11,43 +11,44 @@ register port on its own clock.
 
 ## Targets and results
 
-Measured on the routed design by the whole sign-off run of commit b2224cf (`make signoff`),
-except where a row names another source. Power is taken at TT from the testbench's workload
-run on the final netlist. SRAM figures rest on the kit's typical-only SRAM model and are
+Measured on the routed design by the whole sign-off run of commit e93a7e7 (`make signoff`
+from a clean checkout, which also runs the project's own checks), except where a row names
+another source. Power is taken at TT from the testbench's workload run on the final netlist
+with extracted parasitics. SRAM figures rest on the kit's typical-only SRAM model and are
 estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +27.9 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +14.6 ps at FF | sign-off `slack` |
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +18.0 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +14.3 ps at FF | sign-off `slack` |
 | register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met; port registers within 12.2 ps of the mean | sign-off `sdc`, `clocks` |
-| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean; setup +843.9 ps | `scan_chains` (trace of commit 8d5dba8 on the same netlist), sign-off `slack` |
-| skew | 80 ps | 38.2 ps | `clock_skew` |
-| insertion delay | 350 ps | 317.7 ps | `insertion_delay` |
-| square outline at 54% starting utilization | 54% | core 185.76 um, die 190.08 um; 53.97% | `utilization` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | sign-off `sdc`, `clocks` |
+| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | `scan_chains`, sign-off `slack` |
+| skew | 80 ps | 34.9 ps | `clock_skew` |
+| insertion delay | 350 ps | 298.1 ps | `insertion_delay` |
+| square outline at 54% starting utilization | 54% | core 185.76 um, die 190.08 um; 53.91% | `utilization` |
 | pin edges, macro placement | plan | all rules pass | `floorplan_rules` (CI, placed design) |
 | signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M8-M9 | sign-off `routing` |
-| static IR drop per rail | 2% | 1.43% (10.0 mV) | sign-off `ir` |
-| SLVT share | 28% of cells | 9.55% | `slvt_share` |
+| static IR drop per rail | 2% | **2.055% on VDD, missed** | sign-off `ir` |
+| SLVT share | 28% of cells | 11.44% | `slvt_share` |
 | flops behind clock gates | 90% | 99.28% | `clock_gated_flops` |
-| standard-cell power between frames | 15% of full load | 1.86% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | **43.89%, missed** | `narrow_power_ratio` |
+| standard-cell power between frames | 15% of full load | 1.94% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | **43.80%, missed** | `narrow_power_ratio` |
 | throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.988 | bench, `+test=workload` |
-| size | about 50,000 cells | 61,890 cells at 8 lanes | synthesis; see the specification, Number of lanes |
+| size | about 50,000 cells | 61,696 cells at 8 lanes | synthesis; see the specification, Number of lanes |
 | DRC, LVS | kit decks | 0 violations beyond stock markers; LVS clean | sign-off `drc`, `lvs` |
-| router markers | none | 2 M4 spacing markers at the stacked ring banks | sign-off `routing`; the floorplan fix of commit ceece3f removes them in a trial |
+| routing | no marker | 0 router markers | sign-off `routing` |
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 7440cd3, with a die of
-190.08 um and a core of 185.76 um square at a starting utilization of 53.97%. The sign-off
-run of commit b2224cf passed every check but two: `routing`, for the two router markers
-beside the ring banks, which the floorplan change of commit ceece3f addresses, and `record`,
-which needs a recorded run. One target of the project's own checks stands in
-`signoff/pending`: the narrow-load power ratio, which misses its 40% limit after two
-reductions (run 09). The cell count lies above the planned 50,000, for the reasons that the
-specification gives under Number of lanes.
+190.08 um and a core of 185.76 um square at a starting utilization of 53.91%. The whole
+sign-off run of commit e93a7e7 passed 27 checks and failed one, the static drop on VDD
+(2.055% against 2%), which stands in `signoff/pending`. Of the project's own checks, the
+narrow-load power ratio misses its 40% limit after two reductions (run 09) and stands there
+too. The cell count lies above the planned 50,000, for the reasons that the specification
+gives under Number of lanes. Two syntheses of the same commit gave 61,890 and 61,696 cells,
+so a rebuild does not yet repeat the netlist exactly.
 
 ## Using the repository
 
