@@ -534,10 +534,13 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone:
 
-- ``wt_tready``, ``feat_ready`` and ``res_valid`` are low from the first
-  ``clk`` edge after ``rst_n`` falls. The compute reset ends about five
-  ``clk`` edges after ``rst_n`` rises (two synchronizer edges and three of
-  stretch).
+- The compute reset takes effect at the third ``clk`` edge after ``rst_n``
+  falls, because the assertion passes two synchronizer flops after the
+  asynchronous reset synchronizer. ``wt_tready``, ``feat_ready`` and
+  ``res_valid`` are low from that edge on. A transfer at either of the two
+  edges before it is taken by logic not yet in reset, and is then lost in the
+  reset like any other. The compute reset ends about seven ``clk`` edges after
+  ``rst_n`` rises (four synchronizer edges and three of stretch).
 - Every register returns to its reset value. A running frame stops without
   ``done``, both weight halves become empty, the hidden state and slot
   counters become zero, and a partly received weight packet or feature step
@@ -553,8 +556,11 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``cfg_rst_n`` alone:
 
-- ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` go low and ``cfg_req`` is
-  ignored while it lasts.
+- The port reset takes effect at the third ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls, for the same reason. From that edge ``cfg_ack``,
+  ``cfg_rdata`` and ``cfg_irq`` are low and ``cfg_req`` is ignored while the
+  reset lasts. It ends about four ``cfg_clk`` edges after ``cfg_rst_n``
+  rises.
 - A request taken by the port before ``cfg_rst_n`` falls is performed in the
   compute domain, but its acknowledge is not given.
 - The compute domain is not affected. The frame, the streams and the

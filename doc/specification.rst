@@ -533,13 +533,22 @@ synchronously. These four flops have asynchronous resets and stay out of the
 scan chains. The rest of the logic resets synchronously, because the kit's
 scan flops have no asynchronous reset.
 
+The reset synchronizer's output changes in the middle of a cycle when the
+reset asserts, so it would break setup at a port flop that a running
+neighbour samples. Its output therefore feeds only a plain two-flop
+synchronizer, and everything else, gate enables included, uses that second
+output, on which assertion and release both fall on clock edges. The reset
+then takes effect at the third edge after the pin falls. The
+``reset_assertion`` script checks in the netlist that each reset
+synchronizer drives nothing but that first flop.
+
 The synchronized compute reset is stretched by a two-bit ungated counter, so
 that it stays active for three more ``clk`` edges after the synchronizer
 releases it. While it is active it forces every unit gate open (unless
 ``scan_en`` is high), so every gated flop sees at least two edges in reset,
 and it clears
-``wt_tready``, ``feat_ready`` and ``res_valid`` directly. ``cfg_rst_n``
-clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
+``wt_tready``, ``feat_ready`` and ``res_valid`` directly. The synchronized
+``cfg_rst_n`` clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
 reset alone does at the ports is specified in the Coastline-NPU interface document.
 
 Register handshake

@@ -25,7 +25,8 @@ module clock_control (
   output logic       ports_clk
 );
 
-  logic       reset_n;
+  logic       reset_n;        // asserts asynchronously
+  logic       reset_n_synced; // asserts and releases on clk edges
   logic [1:0] stretch_count;
   logic       force_open;
 
@@ -36,19 +37,25 @@ module clock_control (
     .reset_n       (reset_n)
   );
 
+  // Assertion also passes two plain flops, so that the port flops, the gate enables and every
+  // synchronous clear see it change on a clk edge and never in the middle of a cycle.
+  synchronizer u_reset_assert_synchronizer (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_n_synced)
+  );
+
   // The counter holds the reset for three more edges after the synchronizer
   // releases it, so every gated flop sees at least two edges in reset.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n_synced) begin
       stretch_count <= 2'd0;
     end else if (stretch_count != 2'd3) begin
       stretch_count <= stretch_count + 2'd1;
     end
   end
 
-  // The synchronizer output asserts the reset at once, so the port flops clear
-  // at the first edge after rst_n falls. Release is always synchronous.
-  assign reset = ~reset_n | (stretch_count != 2'd3);
+  assign reset = ~reset_n_synced | (stretch_count != 2'd3);
   assign force_open = reset & ~scan_en;
 
   // WAKE SAMPLING

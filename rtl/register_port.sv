@@ -18,7 +18,8 @@ module register_port (
   input  logic        done_level
 );
 
-  logic reset_n;
+  logic reset_n;        // asserts asynchronously
+  logic reset_n_synced; // asserts and releases on cfg_clk edges
   logic ack_synced;
   logic done_synced;
   logic accept;
@@ -29,6 +30,14 @@ module register_port (
     .clk           (cfg_clk),
     .async_reset_n (cfg_rst_n),
     .reset_n       (reset_n)
+  );
+
+  // Assertion also passes two plain flops, so that cfg_ack and cfg_irq change only on cfg_clk
+  // edges, where the host samples them.
+  synchronizer u_reset_assert_synchronizer (
+    .clk      (cfg_clk),
+    .data_in  (reset_n),
+    .data_out (reset_n_synced)
   );
 
   synchronizer u_ack_synchronizer (
@@ -46,11 +55,11 @@ module register_port (
   // HANDSHAKE
   // A new request also waits for the acknowledge of the previous one to fall,
   // which matters after a port reset in mid-handshake.
-  assign accept = reset_n & cfg_req & ~req_level & ~ack_synced;
+  assign accept = reset_n_synced & cfg_req & ~req_level & ~ack_synced;
   assign complete = req_level & ack_synced;
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (!reset_n_synced) begin
       req_level <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;

@@ -88,3 +88,11 @@ power-ratios:
 	  --work $(CHECK_DIR)/power --reports $(CHECK_DIR) --verilate "$(SIM_VERILATE)" --threads $(POWER_THREADS) \
 	  --models $(GATE_MODELS) --bench $(BENCH_FILES) tests/power/power_harness.sv \
 	  --workload "+test=workload" --period-ns $(CLOCK_PERIOD_NS)
+
+# RESET ASSERTION
+# Each asynchronous reset synchronizer feeds only a plain two-flop synchronizer.
+.PHONY: reset-assertion
+checks: reset-assertion
+
+reset-assertion:
+	@$(call check_run,CHECK_INPUT=$(CHECK_INPUT),scripts/reset_assertion.tcl,reset_assertion)
