@@ -38,7 +38,7 @@ module coastline_npu_tb;
 
   // DUT PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [127:0] wt_tdata = '0;
   logic         wt_tvalid = 1'b0;
   logic         wt_tlast = 1'b0;
@@ -50,7 +50,7 @@ module coastline_npu_tb;
   logic         res_valid;
   logic         res_ready = 1'b0;
   logic         cfg_clk = 1'b0;
-  logic         cfg_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b1;
   logic         cfg_req = 1'b0;
   logic         cfg_write = 1'b0;
   logic [11:0]  cfg_addr = '0;
@@ -163,7 +163,7 @@ module coastline_npu_tb;
   bit  compute_armed = 1'b0;
   int  cfg_reset_edges = 0;
   bit  cfg_armed = 1'b0;
-  bit  power_on = 1'b1;
+  int  held_through_reset = 0;                // result rows held across the edges before a compute reset
   logic previous_cfg_ack = 1'b0;
   longint feature_blocked_until = 0;          // ring clear after CLEAR
   bit  idle_window = 1'b0;
@@ -326,10 +326,12 @@ module coastline_npu_tb;
 
   // COMPUTE DOMAIN CHECKS
   always @(posedge clk) begin : compute_checks
+    // A reset takes effect at the third edge after its pin falls, and an
+    // output sampled here shows its value after the previous edge.
     if (!rst_n) begin
       compute_reset_edges <= compute_reset_edges + 1;
       compute_release_edges <= 0;
-      if (compute_reset_edges >= 3) begin
+      if (compute_reset_edges >= 2) begin
         compute_armed <= 1'b1;
       end
     end else begin
@@ -345,8 +347,8 @@ module coastline_npu_tb;
                             wt_tready, feat_ready, res_valid, res_data, scan_out));
     end
 
-    // readies low in reset
-    if (!rst_n && compute_reset_edges >= (power_on ? 3 : 1)) begin
+    // readies low from the third edge of a reset
+    if (!rst_n && compute_reset_edges >= 3) begin
       assert (wt_tready === 1'b0 && feat_ready === 1'b0 && res_valid === 1'b0)
         else fail($sformatf("rst_n low for %0d edges: wt_tready %b feat_ready %b res_valid %b",
                             compute_reset_edges, wt_tready, feat_ready, res_valid));
@@ -369,13 +371,16 @@ module coastline_npu_tb;
                             feat_ready, res_valid));
     end
 
-    // result stream stability
-    if (rst_n && result_held) begin
+    // result stream stability, also over the two edges before a reset takes effect
+    if (result_held) begin
       assert (res_valid === 1'b1 && res_data === result_held_data)
-        else fail($sformatf("result beat changed before res_ready: held %h, now res_valid %b res_data %h",
-                            result_held_data, res_valid, res_data));
+        else fail($sformatf("result beat changed before res_ready: held %h, now res_valid %b res_data %h, rst_n low for %0d edges",
+                            result_held_data, res_valid, res_data, rst_n ? 0 : compute_reset_edges));
+      if (!rst_n) begin
+        held_through_reset <= held_through_reset + 1;
+      end
     end
-    result_held <= rst_n && res_valid === 1'b1 && !res_ready;
+    result_held <= (rst_n || compute_reset_edges < 2) && res_valid === 1'b1 && !res_ready;
     result_held_data <= res_data;
 
     // watchdog
@@ -389,7 +394,7 @@ module coastline_npu_tb;
   always @(posedge cfg_clk) begin : register_checks
     if (!cfg_rst_n) begin
       cfg_reset_edges <= cfg_reset_edges + 1;
-      if (cfg_reset_edges >= 3) begin
+      if (cfg_reset_edges >= 2) begin
         cfg_armed <= 1'b1;
       end
     end else begin
@@ -401,7 +406,7 @@ module coastline_npu_tb;
         else fail($sformatf("unknown on cfg_ack %b, cfg_irq %b or cfg_rdata %h", cfg_ack, cfg_irq, cfg_rdata));
     end
 
-    if (!cfg_rst_n && cfg_reset_edges >= (power_on ? 3 : 1)) begin
+    if (!cfg_rst_n && cfg_reset_edges >= 3) begin
       assert (cfg_ack === 1'b0 && cfg_irq === 1'b0)
         else fail($sformatf("cfg_rst_n low for %0d edges: cfg_ack %b cfg_irq %b", cfg_reset_edges, cfg_ack, cfg_irq));
     end
@@ -857,18 +862,24 @@ module coastline_npu_tb;
   endtask
 
   // RESETS
+  // Both pins fall before the first clock edges, so the reset synchronizers
+  // see a falling edge even in four states. The design's own assertions are
+  // off until the compute reset has taken effect at the third edge, because
+  // their reset input is unknown before it in four states.
   task automatic power_on_reset();
-    power_on = 1'b1;
+    $assertoff(0, dut);
+    #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     shadow_reset();
+    clk_cycles(3);
+    $asserton(0, dut);
     cfg_cycles(3);
     clk_cycles(8);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    power_on = 1'b0;
   endtask
 
   // Compute reset in mid-run. Streams keep offering beats while it lasts.
@@ -1050,9 +1061,17 @@ module coastline_npu_tb;
         finish_run();
       end
     end
+    hold_result_row();
+    if (cycle - weight_last_cycle >= 64 || cycle - feature_last_cycle >= 64) begin
+      fail("reset_compute: weights or features stopped while a result row was held for the reset");
+    end
     $display("compute reset in mid-traffic at result %0d, feature %0d, weight beat %0d", result_got, feature_sent,
              weight_sent);
     compute_reset(12, ADDR_FRAME_STEPS, 32'd1);
+    if (held_through_reset < 2) begin
+      fail($sformatf("bench: the held result row was checked at %0d of the two edges before the reset took effect",
+                     held_through_reset));
+    end
     replay_after_reset(1'b0);
 
     // stopped between the two frames of the chain case
@@ -1069,6 +1088,99 @@ module coastline_npu_tb;
     // done left set, then a compute reset with a read raised inside it
     reset_with_done_pending();
     check_spare_after_reset();
+    check_readies_before_reset();
+  endtask
+
+  // The sink stops taking rows until a row waits on the result stream.
+  task automatic hold_result_row();
+    int waited;
+    @(negedge clk);
+    result_stop_at = result_got;
+    waited = 0;
+    while (!(res_valid === 1'b1 && res_ready === 1'b0)) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > FRAME_TIMEOUT) begin
+        fail("reset_compute: no result row waited with res_ready low");
+        finish_run();
+      end
+    end
+  endtask
+
+  // READIES BEFORE A COMPUTE RESET
+  // The reset takes effect at the third clk edge after rst_n falls, so at the
+  // two edges before it the readies still follow the traffic. The same burst
+  // of beats is offered from the same stopped state, once without a reset to
+  // record the readies and then with rst_n falling after a different edge.
+  localparam int BURST_EDGES = 16;
+  localparam int RESET_EDGES = 4;
+  logic [1:0] reference_readies [0:BURST_EDGES-1];
+  logic [1:0] burst_readies [0:BURST_EDGES-1];
+
+  task automatic streams_stop();
+    @(negedge clk);
+    weight_limit = 0;
+    feature_limit = 0;
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+    @(posedge clk);
+  endtask
+
+  // Edge k of the burst is the k+1th rising edge after the drivers restart,
+  // and burst_readies[k] holds {wt_tready, feat_ready} after it.
+  task automatic ready_burst(input int reset_edge);
+    streams_stop();
+    reset_between_cases();
+    apply_setup_entry0();
+    clk_cycles(100);
+    @(negedge clk);
+    weight_limit = weight_total;
+    feature_limit = feature_total;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    for (int k = 0; k < BURST_EDGES; k++) begin
+      @(posedge clk);
+      if (k == reset_edge) begin
+        #0.3;
+        rst_n = 1'b0;
+      end
+      @(negedge clk);
+      burst_readies[k] = {wt_tready, feat_ready};
+    end
+    if (reset_edge >= 0) begin
+      shadow_reset();
+      rst_n = 1'b1;
+      wait_clearing_done();
+    end
+  endtask
+
+  task automatic check_readies_before_reset();
+    bit [1:0] seen_high;
+    load_case("sustained");
+    ready_burst(-1);
+    for (int k = 0; k < BURST_EDGES; k++) begin
+      reference_readies[k] = burst_readies[k];
+    end
+    seen_high = '0;
+    for (int fall = 1; fall <= RESET_EDGES; fall++) begin
+      ready_burst(fall);
+      for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+        if (burst_readies[fall + edge_index] !== reference_readies[fall + edge_index]) begin
+          fail($sformatf("edge %0d after rst_n fell: {wt_tready, feat_ready} %b, %b in the same burst without reset",
+                         edge_index, burst_readies[fall + edge_index], reference_readies[fall + edge_index]));
+        end
+        seen_high = seen_high | reference_readies[fall + edge_index];
+      end
+      if (burst_readies[fall + 3] !== 2'b00) begin
+        fail($sformatf("third edge after rst_n fell: {wt_tready, feat_ready} %b", burst_readies[fall + 3]));
+      end
+    end
+    if (seen_high != 2'b11) begin
+      fail($sformatf("bench: the bursts never had both readies high before a reset took effect (%b)", seen_high));
+    end
+    streams_stop();
   endtask
 
   // With ENTRY_CFG 0 written and ENTRY_RING 0 left at its reset value, the
@@ -1214,10 +1326,18 @@ module coastline_npu_tb;
     cfg_reset_during_access(1'b0, ADDR_STATUS, 32'h0, 2, ADDR_FRAME_STEPS);
     wait_frame_irq(0);
 
-    // cfg_irq drops in the reset and follows done again after it
+    // cfg_irq holds over the two edges before the reset takes effect, drops,
+    // and follows done again after the reset
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
-    cfg_cycles(5);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(posedge cfg_clk);
+      #0.1;
+      if (cfg_irq !== 1'b1) begin
+        fail($sformatf("cfg_irq low after edge %0d of a register reset with STATUS.done set", edge_index));
+      end
+    end
+    cfg_cycles(3);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     waited = 0;
