@@ -50,7 +50,10 @@
       "+test=reset_config",
       "+test=stopped",
       "+test=errors",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=empty",
+      "+test=pointwise",
+      "+test=gated"
     ]
   },
   "spec": "doc/specification.rst",

@@ -263,7 +263,101 @@ def long():
                 random_features(rng, 8195, 16), frame_steps=8195)
 
 
-BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long]
+# Positions whose masks are zero in every lane still take one value row that
+# carries the pass's first and last marks. In the heavy passes the even lanes
+# take positive features with equal weights, which leaves accumulators far
+# beyond the light passes, so a lost clear saturates the pass after them.
+EMPTY_POSITIONS = {0: (0,), 2: (0, 2, 5), 4: (0, 1, 2, 3, 4, 5), 6: (5,)}
+HEAVY_PASSES = (1, 3, 5, 7)
+
+
+def heavy_tensor(rng, out_channels, taps, in_channels):
+    tensor = []
+    for channel in range(out_channels):
+        weight = rng.choice((7, -8))
+        tensor.append([[weight] * in_channels for _ in range(taps)])
+    return tensor
+
+
+def empty():
+    rng = random.Random(110)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=3, ring_groups=2, out_channels=64,
+                  base=0, depth=4, dilation=1)
+
+    def count(channel, tap, group):
+        pass_index = channel // 8
+        if 2 * tap + group in EMPTY_POSITIONS.get(pass_index, ()):
+            return 0
+        return rng.randint(2, 9)
+
+    weights = sparse_tensor(rng, 64, 3, 32, INT4, count)
+    heavy = heavy_tensor(rng, 64, 3, 32)
+    for channel in range(64):
+        if channel // 8 in HEAVY_PASSES and channel % 2 == 0:
+            weights[channel] = heavy[channel]
+    case = Case("empty", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 4, 32, low=20, high=100), frame_steps=4)
+    case.calibration_channels = {0: [channel for channel in range(64)
+                                     if channel // 8 not in HEAVY_PASSES + (4,) or channel % 2 == 1]}
+    return case
+
+
+# Two lanes: the heavy entry leaves its accumulators to the light one, whose
+# first, middle and last positions are empty.
+def empty_narrow():
+    rng = random.Random(111)
+    shared = dict(kind=CONV, to_results=True, keep_weights=True, taps=3, ring_groups=2, out_channels=2, base=0,
+                  depth=4, dilation=1)
+    entries = [Entry(weight_half=0, **shared), Entry(weight_half=1, **shared)]
+
+    def count(channel, tap, group):
+        if 2 * tap + group in (0, 2, 5):
+            return 0
+        return rng.randint(2, 9)
+
+    weights = [heavy_tensor(rng, 2, 3, 32), sparse_tensor(rng, 2, 3, 32, INT4, count)]
+    return Case("empty_narrow", entries, weights, [None, None], [INT4, INT4], ["features", "features"],
+                random_features(rng, 6, 32, low=20, high=100), frame_steps=6)
+
+
+# The pointwise entry's window is the row that the last pass of the entry
+# before it writes, so its first read must wait for that row to reach the banks.
+def pointwise():
+    rng = random.Random(112)
+    first = Entry(kind=CONV, to_ring=True, dest=1, weight_half=0, keep_weights=True, taps=3, ring_groups=1,
+                  out_channels=16, base=0, depth=4, dilation=1)
+    second = Entry(kind=CONV, to_results=True, weight_half=1, keep_weights=True, taps=1, ring_groups=1,
+                   out_channels=8, base=8, depth=2, dilation=1)
+    first_weights = sparse_tensor(rng, 16, 3, 16, INT4, lambda channel, tap, group: rng.randint(1, 6))
+    second_weights = sparse_tensor(rng, 8, 1, 16, INT4, lambda channel, tap, group: rng.randint(4, 12))
+    for channel in range(8):
+        second_weights[channel][0][8:16] = [rng.choice((-8, -5, 5, 7)) for _ in range(8)]
+    return Case("pointwise", [first, second], [first_weights, second_weights], [None, None], [INT4, INT4],
+                ["features", 0], random_features(rng, 6, 16), frame_steps=6)
+
+
+# Full density with 64 inputs: each gate entry takes 8 passes of 8 positions
+# of 4 value rows, which is exactly one buffer half.
+def gated():
+    rng = random.Random(113)
+    shared = dict(base=0, depth=2, dilation=1, taps=1, out_channels=64)
+    entries = [
+        Entry(kind=GATE_R, hidden_input=True, ring_groups=4, weight_half=0, **shared),
+        Entry(kind=GATE_Z, hidden_input=True, ring_groups=4, weight_half=1, **shared),
+        Entry(kind=CAND_U, hidden_input=True, ring_groups=0, weight_half=0, **shared),
+        Entry(kind=CAND_W, to_results=True, ring_groups=4, weight_half=1, **shared),
+    ]
+    formats = [INT4] * 4
+    weights = [sparse_tensor(rng, 64, 1, 16 * entry.ring_groups, INT4, lambda channel, tap, group: 16)
+               for entry in entries]
+    hidden_weights = [[rows[0] for rows in sparse_tensor(rng, 64, 1, 64, INT4, lambda channel, tap, group: 16)]
+                      for _ in range(3)] + [None]
+    return Case("gated", entries, weights, hidden_weights, formats, ["features"] * 4,
+                random_features(rng, 3, 64), frame_steps=3)
+
+
+BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
+            gated]
 
 
 def build_cases():

@@ -1721,6 +1721,13 @@ module coastline_npu_tb;
     run_case(override_case("recurrent"));
   endtask
 
+  // Group positions with zero masks in every lane, at eight lanes and at two.
+  task automatic test_empty();
+    run_case(override_case("empty"));
+    fresh_engine();
+    run_case("empty_narrow");
+  endtask
+
   function automatic string override_case(input string name);
     return override != "" ? override : name;
   endfunction
@@ -1738,7 +1745,8 @@ module coastline_npu_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "chain", "reload": run_case(override_case(test_name));
+      "chain", "reload", "pointwise", "gated": run_case(override_case(test_name));
+      "empty": test_empty();
       "dilated": test_dilated();
       "cin16": test_cin16();
       "recurrent": test_recurrent();
