@@ -53,7 +53,8 @@
       "+test=backpressure +seed=3",
       "+test=empty",
       "+test=pointwise",
-      "+test=gated"
+      "+test=gated",
+      "+test=waiting"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,6 +154,7 @@ module coastline_npu_tb;
   int result_restart_seen = 0;
   int result_mismatches = 0;
   longint result_last_cycle = 0;
+  longint result_cycles [0:RESULT_WORDS-1];    // clk cycle at which each result beat was taken
   real result_last_time = 0.0;
   logic [31:0] result_random = 32'h2468_ace1;
 
@@ -301,6 +302,9 @@ module coastline_npu_tb;
         result_mismatches = result_mismatches + 1;
         fail($sformatf("case %s result beat %0d (frame %0d): expected %h, seen %h", case_name, next,
                        results_per_frame > 0 ? next / results_per_frame : 0, result_beats[next], res_data));
+      end
+      if (next < RESULT_WORDS) begin
+        result_cycles[next] <= cycle;
       end
       next = next + 1;
       result_last_cycle <= cycle;
@@ -1728,6 +1732,147 @@ module coastline_npu_tb;
     run_case("empty_narrow");
   endtask
 
+  // WAITING STEPS
+  // Every step's features are complete while the step before it computes, and
+  // then no input moves until that step's results are out, so the step has to
+  // start with nothing but the engine's own clock requests. The next frame's
+  // first step waits in the ring while the engine is stopped, and START alone
+  // must run it. Step ends and frame starts may come at most WAIT_SLACK cycles
+  // later than in a run whose feature stream is offered all the time.
+  localparam int WAIT_SLACK = 2;
+  localparam int FRAMES_MAX = 8;
+  longint frame_start_cycles [0:FRAMES_MAX-1];
+  longint reference_step_cycles;
+  longint reference_start_cycles;
+
+  function automatic longint longest_step();
+    int results_per_step;
+    int last_index;
+    longint longest;
+    results_per_step = results_per_frame / frame_steps;
+    longest = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      for (int step = 1; step < frame_steps; step++) begin
+        last_index = frame * results_per_frame + (step + 1) * results_per_step - 1;
+        if (result_cycles[last_index] - result_cycles[last_index - results_per_step] > longest) begin
+          longest = result_cycles[last_index] - result_cycles[last_index - results_per_step];
+        end
+      end
+    end
+    return longest;
+  endfunction
+
+  function automatic longint longest_start();
+    longint longest;
+    longest = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (result_cycles[frame * results_per_frame] - frame_start_cycles[frame] > longest) begin
+        longest = result_cycles[frame * results_per_frame] - frame_start_cycles[frame];
+      end
+    end
+    return longest;
+  endfunction
+
+  task automatic wait_results(input int count);
+    int waited;
+    waited = 0;
+    while (result_got < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > FRAME_TIMEOUT) begin
+        fail($sformatf("case %s: %0d of %0d result beats, %0d of %0d feature beats taken", case_name, result_got,
+                       count, feature_sent, feature_total));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic release_features(input int count);
+    @(negedge clk);
+    feature_limit = count;
+  endtask
+
+  task automatic test_waiting(input string name);
+    int results_per_step;
+    int first_beat;
+    load_case(name);
+    if (frame_count < 2 || frame_count > FRAMES_MAX || frame_steps < 3 || results_per_frame % frame_steps != 0 ||
+        results_per_frame == 0) begin
+      fail($sformatf("waiting: case %s needs 2 to %0d frames of 3 or more steps with results in every step", name,
+                     FRAMES_MAX));
+      finish_run();
+    end
+    results_per_step = results_per_frame / frame_steps;
+
+    // reference with the feature stream always offered, one step beyond the case
+    if (counts[2] + beats_per_step > FEATURE_WORDS) begin
+      fail($sformatf("case %s: no room for one more step of feature beats", name));
+      finish_run();
+    end
+    for (int i = 0; i < beats_per_step; i++) begin
+      feature_beats[counts[2] + i] = feature_beats[i];
+    end
+    apply_setup();
+    streams_load(NEVER);
+    @(negedge clk);
+    feature_total = counts[2] + beats_per_step;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame == 0) begin
+        wait_preload();
+        wait_leading_halves();
+      end
+      start_frame();
+      frame_start_cycles[frame] = start_raise_cycle;
+      finish_frame(frame, 32'h0);
+    end
+    check_case_end();
+    reference_step_cycles = longest_step();
+    reference_start_cycles = longest_start();
+
+    // features one step ahead, then quiet
+    fresh_engine();
+    load_case(name);
+    apply_setup();
+    streams_load(beats_per_step);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      first_beat = frame * features_per_frame;
+      if (frame == 0) begin
+        wait_preload();
+        wait_leading_halves();
+      end else begin
+        release_features(first_beat + beats_per_step);
+        while (feature_sent < first_beat + beats_per_step) begin
+          @(posedge clk);
+        end
+        clk_cycles(100);
+        idle_window = 1'b1;
+        clk_cycles(200);
+        idle_window = 1'b0;
+      end
+      start_frame();
+      frame_start_cycles[frame] = start_raise_cycle;
+      release_features(first_beat + 2 * beats_per_step);
+      for (int step = 1; step < frame_steps; step++) begin
+        wait_results(frame * results_per_frame + step * results_per_step);
+        if (step + 1 < frame_steps) begin
+          release_features(first_beat + (step + 2) * beats_per_step);
+        end
+      end
+      finish_frame(frame, 32'h0);
+    end
+    check_case_end();
+    $display("waiting: longest step %0d cycles (%0d with the stream offered), first result %0d cycles after START (%0d)",
+             longest_step(), reference_step_cycles, longest_start(), reference_start_cycles);
+    if (longest_step() > reference_step_cycles + WAIT_SLACK) begin
+      fail($sformatf("a step whose features waited complete ended %0d cycles after the step before it, %0d with the stream offered",
+                     longest_step(), reference_step_cycles));
+    end
+    if (longest_start() > reference_start_cycles + WAIT_SLACK) begin
+      fail($sformatf("the first result of a frame whose first step waited complete came %0d cycles after the START request, %0d with the stream offered",
+                     longest_start(), reference_start_cycles));
+    end
+  endtask
+
   function automatic string override_case(input string name);
     return override != "" ? override : name;
   endfunction
@@ -1747,6 +1892,7 @@ module coastline_npu_tb;
       "workload": test_workload();
       "chain", "reload", "pointwise", "gated": run_case(override_case(test_name));
       "empty": test_empty();
+      "waiting": test_waiting(override_case("chain"));
       "dilated": test_dilated();
       "cin16": test_cin16();
       "recurrent": test_recurrent();
