@@ -164,6 +164,62 @@ Findings
      - Signals on M2 to M7 only. IR drop 1.43% against 2% in the run of
        commit b2224cf, but 2.055% on VDD in the run of commit e93a7e7,
        which is open
+   * - 15
+     - A group position with a zero mask in every lane took no value row,
+       so the clear or requantize marked on it was lost, and the next pass
+       added to the last one's total.
+     - high
+     - Every position takes max(1, ceil(nz / 4)) value rows, so an empty
+       position has one all-zero row that carries its first and last marks.
+     - ``+test=empty``, with empty first, middle and last positions after
+       heavy passes, on eight and on two lanes
+     - Passes on the RTL in two and four states
+   * - 16
+     - A K = 1, Cin = 16 entry could read the row that the entry before it
+       was still computing, before that row reached the write queue, and so
+       read the previous contents.
+     - high
+     - An entry that reads the region of an earlier entry in the same step
+       waits until every row of that writer is in the banks (finding 3).
+     - ``+test=pointwise``, whose first window is the row written last
+     - Passes on the RTL in two and four states
+   * - 17
+     - With layers as the outer loop, layer 1's step t+2 overwrote the slot
+       of step t-2, which layer 2 still needed.
+     - high
+     - The time step is the outer loop. All entries run in order in every
+       step, and an entry without ``keep_weights`` is sent again each step.
+     - ``+test=reload``, three entries over four steps with a dilated
+       consumer at the least depth
+     - Passes on the RTL in two and four states
+   * - 18
+     - The clocks could stop with a complete time step in the ring and
+       nothing left to wake them.
+     - medium
+     - The sequencer's clock runs for the whole frame, and a step starts
+       from the stored spare slot without a feature beat. Between frames a
+       stored step waits for ``START`` by design.
+     - ``+test=waiting``, with no input moving after each step's features,
+       and the next frame's first step stored while the engine is stopped
+     - Passes on the RTL in two and four states
+   * - 19
+     - The reset synchronizer's asynchronous output cleared port flops that
+       a running neighbour samples, so ``wt_tready`` could change in the
+       middle of a cycle.
+     - high
+     - The synchronizer output passes two more plain flops, and only their
+       output reaches port flops, gate enables and synchronous clears.
+     - ``reset_assertion`` script on the netlist, and
+       ``+test=reset_compute`` and ``+test=reset_config`` for the edge at
+       which each reset takes effect
+     - Script fails on the netlist before the change (32 loads) and passes
+       after it. Runs pass in two and four states
+
+Findings 15 to 19 come from a second reading of the plan. One more case of
+that reading, a gated recurrent layer of 64 inputs too large for one buffer
+half, does not hold: every gate is an entry with its own packet, and a
+64-input gate entry at full density takes exactly the 256 value rows of a
+half (``+test=gated`` passes in two and four states).
 
 A further reading found findings 4, 8, 10 and 11 again. It added that
 ``feat_ready`` must stay low while the spare slot is full, and that designs

@@ -561,8 +561,9 @@ No port accepts a transfer while the logic behind it is in reset.
   ``cfg_rdata`` and ``cfg_irq`` are low and ``cfg_req`` is ignored while the
   reset lasts. It ends about four ``cfg_clk`` edges after ``cfg_rst_n``
   rises.
-- A request taken by the port before ``cfg_rst_n`` falls is performed in the
-  compute domain, but its acknowledge is not given.
+- A request taken by the port before the port reset takes effect is
+  performed in the compute domain. Its ``cfg_ack`` is given only if it falls
+  on one of the two ``cfg_clk`` edges before the reset takes effect.
 - The compute domain is not affected. The frame, the streams and the
   registers carry on.
 - After release, ``cfg_irq`` follows ``STATUS.done`` again, and a request
