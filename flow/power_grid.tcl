@@ -12,22 +12,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 under every row and straps on M9, which are the block's supply pins. Each
 # crossing of an M9 strap and an M2 rail is a via stack through M3 to M8, and no straps stand
 # on M5 to M7.
+# The straps alternate between VDD and VSS every 2.7 um, so that no rail runs more than 5.4 um
+# to a stack of its own net. Where a row starts under a strap beside a macro, that strap's
+# stacks fail, and at a 10.8 um pitch the row then hung 10 um from the next one.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The macros' M4 supply stripes reach the M9 straps by via stacks. M8 straps run only over the
-# macros: over the rows they would lie across the rails of the other net and cut off their stacks.
-# The M8 to M9 cuts go at a pitch of 0.114 um, since tighter arrays break the kit's rules.
+# The macros' M4 supply stripes reach the M9 straps by via stacks, and M8 carries no strap.
+# Straps on M8 over the macros ran out to the M9 straps beside the macro edges, where their
+# V8 cuts clashed with the core grid's stacks.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M8 -width 0.48 -spacing 4.92 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen -failed_via_report $::env(PDN_DIR)/failed_vias.rpt
 
