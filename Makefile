@@ -6,6 +6,11 @@ SHELL := /bin/bash
 # DESIGN
 export TOP := coastline_npu
 export THREADS ?= 8
+
+# Synthesis and layout repeat exactly only at one thread count (61,119 cells at four
+# threads, 59,576 at eight, from one RTL), so they run at eight whatever THREADS says.
+export SYNTH_THREADS := 8
+export LAYOUT_THREADS := 8
 export BUILD := build
 DESIGN_QUERY := python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[key] for key in sys.argv[1:]]; print("\n".join(v) if isinstance(v, list) else v)'
 RTL_FILES ?= $(shell $(DESIGN_QUERY) files 2>/dev/null)
@@ -43,7 +48,6 @@ export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
 export SDC := $(SDC_FUNC)
-export LAYOUT_THREADS := $(THREADS)
 
 # STAGE FOLDERS
 export SYNTH_DIR := $(BUILD)/synth
@@ -73,7 +77,7 @@ include tools/tools.mk
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call update_hash,$@,$(RTL_FILES) $(SDC_FUNC) tools/synthesis.tcl,$(SYNTH_TOOL_VERSION) $(VT_LIST) $(DONT_USE) $(CLOCK_GATE_CELL) $(LIB_SLOW))
+	@$(call update_hash,$@,$(RTL_FILES) $(SDC_FUNC) tools/synthesis.tcl,$(SYNTH_TOOL_VERSION) $(SYNTH_THREADS) $(VT_LIST) $(DONT_USE) $(CLOCK_GATE_CELL) $(LIB_SLOW))
 
 # EQUIVALENCE
 .PHONY: equiv

@@ -12,7 +12,7 @@ layout_stage = mkdir -p $(1) && $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tai
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call layout_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,floorplan)
@@ -22,7 +22,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 pdn: $(PDN_DIR)/$(TOP).odb
 
 $(PDN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_SETUP) flow/power_grid.tcl,$(LAYOUT_TOOL_VERSION))
+	@$(call update_hash,$@,$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_SETUP) flow/power_grid.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS))
 
 $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha
 	$(call layout_stage,$(PDN_DIR),flow/power_grid.tcl,power_grid)
@@ -31,7 +31,7 @@ $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha
 place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha: $(PDN_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(PDN_DIR)/$(TOP).odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(PDN_DIR)/$(TOP).odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	$(call layout_stage,$(PLACE_DIR),flow/place.tcl,place)
@@ -59,7 +59,7 @@ LATE_SETUP := flow/corners.tcl $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST)
 cts: $(CTS_DIR)/$(TOP).odb
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(PLACE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/cts.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(PLACE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/cts.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(CTS_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
@@ -70,7 +70,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
 route: $(ROUTE_DIR)/$(TOP).odb
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(CTS_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/route.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(CTS_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/route.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(ROUTE_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
@@ -83,7 +83,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 eco: $(FINAL_DIR)/$(TOP).odb
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(DONT_USE))
+	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(FINAL_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha

@@ -24,7 +24,7 @@ handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF_WORK)/inputs.sha: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds FORCE
 	@$(call update_hash,$@,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(HANDOFF_SPEF_ss) $(HANDOFF_SPEF_ff) \
-	  $(SDC_FUNC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) flow/handoff.tcl,$(LAYOUT_TOOL_VERSION))
+	  $(SDC_FUNC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) flow/handoff.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS))
 
 # The models are written from the functional constraints without the input driver, whose
 # delay would otherwise be counted into every arc from an input.
