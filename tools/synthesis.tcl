@@ -1,6 +1,6 @@
 set top $::env(TOP)
 set out $::env(SYNTH_DIR)
-set_thread_count $::env(THREADS)
+set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # The first library sets the time unit and its Vt gives the flops; the SRAM views come last.

@@ -9,7 +9,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	head -n 10 $(SYNTH_DIR)/cell_count.txt
 
 # LAYOUT
-LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # EQUIVALENCE
@@ -27,7 +27,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
 	python3 tools/equivalence.py --folder $(EQUIV_DIR) --top $(TOP) --netlist $(PLACED_NETLIST) \
 	  --hints $(SYNTH_DIR)/stages --libs $(LIB_SLOW) --clocks clk cfg_clk --remove scan_out \
-	  --hold scan_en=0 --threads $(THREADS)
+	  --hold scan_en=0 --threads $(LAYOUT_THREADS)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
 	grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out | tee $@
 
