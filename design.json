@@ -42,19 +42,16 @@
     "plusargs": [
       "+test=workload",
       "+test=dilated",
-      "+test=chain",
+      "+test=chain,pointwise",
       "+test=cin16",
       "+test=recurrent",
-      "+test=reload",
+      "+test=reload,gated",
       "+test=reset_compute",
       "+test=reset_config",
-      "+test=stopped",
+      "+test=stopped,waiting",
       "+test=errors",
       "+test=backpressure +seed=3",
-      "+test=empty",
-      "+test=pointwise",
-      "+test=gated",
-      "+test=waiting"
+      "+test=empty"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1878,19 +1878,12 @@ module coastline_npu_tb;
   endfunction
 
   // MAIN
-  initial begin : control
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      $display("seed %0d", seed);
-    end
-    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
-    void'($value$plusargs("case=%s", override));
-    power_on_reset();
-    case (test_name)
+  // A run may name several tests, separated by commas. Each one starts from a
+  // power-on reset of both domains.
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
-      "chain", "reload", "pointwise", "gated": run_case(override_case(test_name));
+      "chain", "reload", "pointwise", "gated": run_case(override_case(name));
       "empty": test_empty();
       "waiting": test_waiting(override_case("chain"));
       "dilated": test_dilated();
@@ -1901,8 +1894,33 @@ module coastline_npu_tb;
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "backpressure": test_backpressure(override_case("chain"));
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : control
+    string tests [$];
+    int    first;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      $display("seed %0d", seed);
+    end
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    void'($value$plusargs("case=%s", override));
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      $display("test %s", tests[i]);
+      power_on_reset();
+      run_test(tests[i]);
+    end
     finish_run();
   end
 
