@@ -215,6 +215,23 @@ Findings
      - Script fails on the netlist before the change (32 loads) and passes
        after it. Runs pass in two and four states
 
+   * - 20
+     - With two of eight lanes busy, standard-cell power was 42.36% of full
+       load against 40%. The trees behind the sequencer, ring and decoder
+       gates ran through the whole frame in both windows, and reached the
+       leaf gates of the idle lanes' issue registers, the idle pairs' window
+       copies and the whole weight decoder.
+     - medium
+     - Four pair gates clock each lane pair's issue registers and window
+       copy, and open only in the cycles in which one of them loads. The
+       weight store has a gate of its own, so the decoder's gate opens only
+       for the decoder's work.
+     - ``narrow_power_ratio`` on the final layout, every bench run, and an
+       RTL assertion that every access of the weight store comes with its
+       clock
+     - Bench passes in two and four states. 38.08% on the final layout of
+       the change (run 12)
+
 Findings 15 to 19 come from a second reading of the plan. One more case of
 that reading, a gated recurrent layer of 64 inputs too large for one buffer
 half, does not hold: every gate is an entry with its own packet, and a

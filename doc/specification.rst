@@ -71,7 +71,7 @@ Units
      - The register port in the ``cfg_clk`` domain and the registers and
        layer table in the ``clk`` domain.
    * - ``clock_control``
-     - Reset synchronization and stretching, wake sampling and the 14 unit
+     - Reset synchronization and stretching, wake sampling and the 19 unit
        clock gates.
    * - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``synchronizer``,
        ``reset_synchronizer``
@@ -451,13 +451,20 @@ Clocks and gating
 ``clk``, always on) clocks only ``register_port``, placed at the west edge
 beside its pins.
 
-There are 14 unit clock gates, all driven directly by the root clock and
+There are 19 unit clock gates, all driven directly by the root clock and
 placed near the pin.
 
 - Eight lane gates, one per lane.
-- Sequencer (sequencer and mask picker).
-- Ring (ring controller, window buffer and ring banks).
-- Decoder (weight decoder, weight store and the four weight macros).
+- Four pair gates, one per lane pair. They clock the pair's share of the
+  issue registers (the M2 mask, the position queue's masks, the picker's
+  masks, remaining masks and picks, the E2 value row and the E3 weights) and
+  the pair's window copy.
+- Sequencer (sequencer and mask picker, except the pairs' registers).
+- Ring (ring controller, window buffer and ring banks, except the pairs'
+  copies).
+- Weight store (the four weight macros and their ownership and read-select
+  flops).
+- Decoder (weight decoder).
 - Recurrent unit.
 - Register file.
 - Ports (feature input and result output).
@@ -466,8 +473,18 @@ Each enable is the unit's request, taken from registered state, or the
 forced opening during reset. There is no engine-wide gate above them,
 because a third gate level in series does not fit the insertion cap.
 Synthesis infers enable gates at the leaves, so a register sees at most two
-gates. A lane pair's window copy is clocked only while one of its two lanes
-is busy, so idle lanes stop their copies too.
+gates.
+
+A pair gate opens in exactly the cycles in which one of the pair's registers
+loads, which are those in which one of its two lanes is active at M1, M2, E0
+(a new position), E1 or E2. With two lanes busy, the other three pairs'
+registers and the trees that lead to their leaf gates are therefore
+stopped. The weight store's gate opens while the decoder asks for its own
+clock, through the whole frame for the sequencer's reads, and in the cycle
+of a release. The decoder's own gate opens only while it has work, so its
+tree, which reaches about 230 leaf gates, no longer runs through the frame.
+A header that waits for a full half asks for no clock. The release clears
+the half's full bit, and the decoder's request rises in the same cycle.
 
 Only the reset synchronizers and stretcher, the two wake flops that sample
 ``feat_valid`` and ``wt_tvalid``, the request synchronizer and acknowledge
@@ -517,7 +534,7 @@ counts to about 353 ps at SS in RVT, and one more buffer level to about
 clock wire estimate to M6. The trunk runs on M6 and M7 from the southwest
 corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
-them within 30 ps of the mean arrival. The 14 unit gates stand in two rows
+them within 30 ps of the mean arrival. The 19 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
 the middle of its registers. In the whole sign-off run of commit b2224cf,
 on the final layout with extracted parasitics, we measure 317.7 ps of
@@ -732,12 +749,18 @@ Power grid
 ----------
 
 Standard-cell rails are on M1 and M2 under every row. Straps 1.6 um wide run
-on M9 at a pitch of 10.8 um across the core, and these straps are the
-block's supply pins. Each crossing of an M9 strap and an M2 rail is a via
-stack through M3 to M8. M8 straps run only over the macros, because over the
-rows they would lie across the rails of the other net and cut off their via
-stacks. The macros' M4 stripes reach the M9 straps by via stacks. No straps
-stand on M3 to M7, which carry signals with M1 and M2.
+north to south on M9, VDD and VSS in turn every 2.7 um, and these straps are
+the block's supply pins. Each crossing of an M9 strap and an M2 rail of its
+own net is a via stack through M3 to M8, so no rail runs more than 5.4 um to a
+stack of its net. The macros' M4 stripes reach the M9 straps by via stacks as
+well. No straps stand on M3 to M8, and M3 to M7 carry signals with M1 and M2.
+
+Where a row starts under a strap beside a macro, that strap's stacks cannot
+be placed. With the straps first planned at a pitch of 10.8 um, such rows east
+of a weight buffer ran 10 um to their next stack, which gave the 2.055% on VDD
+of the run of commit e93a7e7. M8 straps over the macros were given up at the
+finer pitch, because they reached the M9 straps beside the macro edges, where
+their V8 cuts clashed with the stacks of the core grid.
 
 Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. This is
 the block's share, because the drop in the chip grid above it adds to it.

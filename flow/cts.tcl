@@ -22,7 +22,7 @@ foreach region [$block getRegions] {
 }
 
 # UNIT CLOCK GATES
-# The 14 unit gates stand in two rows beside the clock pin, so that the tree behind each starts
+# The 19 unit gates stand in two rows beside the clock pin, so that the tree behind each starts
 # at the corner.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set gate_x [expr {[$pin_box xMax] + round(1.0 * $dbu)}]
@@ -35,12 +35,12 @@ foreach inst [$block getInsts] {
     lappend unit_gates $inst
   }
 }
-if {[llength $unit_gates] != 14} {
-  error "found [llength $unit_gates] unit clock gates, not 14"
+if {[llength $unit_gates] != 19} {
+  error "found [llength $unit_gates] unit clock gates, not 19"
 }
 set index 0
 foreach gate $unit_gates {
-  $gate setLocation [expr {$gate_x + ($index % 7) * $gate_pitch}] [expr {$gate_y + ($index / 7) * $row_height}]
+  $gate setLocation [expr {$gate_x + ($index % 10) * $gate_pitch}] [expr {$gate_y + ($index / 10) * $row_height}]
   $gate setPlacementStatus PLACED
   incr index
 }

@@ -7,9 +7,11 @@ module clock_control (
   input  logic       wt_tvalid,
   input  logic       cfg_pending,
   input  logic [7:0] lane_request,
+  input  logic [3:0] pair_request,
   input  logic       sequencer_request,
   input  logic       ring_request,
   input  logic       decoder_request,
+  input  logic       store_request,
   input  logic       recurrent_request,
   input  logic       regfile_request,
   input  logic       ports_request,
@@ -17,9 +19,11 @@ module clock_control (
   output logic       feat_wake,
   output logic       wt_wake,
   output logic [7:0] lane_clk,
+  output logic [3:0] pair_clk,
   output logic       sequencer_clk,
   output logic       ring_clk,
   output logic       decoder_clk,
+  output logic       store_clk,
   output logic       recurrent_clk,
   output logic       regfile_clk,
   output logic       ports_clk
@@ -79,6 +83,15 @@ module clock_control (
     );
   end
 
+  for (genvar p = 0; p < 4; p++) begin : pair_gates
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_request[p] | force_open),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[p])
+    );
+  end
+
   clock_gate u_sequencer_gate (
     .clk         (clk),
     .enable      (sequencer_request | force_open),
@@ -98,6 +111,13 @@ module clock_control (
     .enable      (decoder_request | wt_wake | force_open),
     .test_enable (scan_en),
     .gated_clk   (decoder_clk)
+  );
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_request | force_open),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
   );
 
   clock_gate u_recurrent_gate (

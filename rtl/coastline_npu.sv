@@ -43,18 +43,23 @@ module coastline_npu
   logic             feat_wake_unused;
   logic             wt_wake_unused;
   logic [LANES-1:0] lane_clk;
+  logic [LANES/2-1:0] pair_clk;
   logic             sequencer_clk;
   logic             ring_clk;
   logic             decoder_clk;
+  logic             store_clk;
   logic             recurrent_clk;
   logic             regfile_clk;
   logic             ports_clk;
   logic [LANES-1:0] lane_request;
+  logic [LANES/2-1:0] pair_request;
   logic             sequencer_request;
   logic             ring_share;
   logic             recurrent_share;
   logic             ports_share;
   logic             decoder_share;
+  logic             store_request;
+  logic             release_half_valid;
   logic             cfg_pending;
   logic             regfile_own_request;
   logic             decoder_own_request;
@@ -70,6 +75,10 @@ module coastline_npu
   assign scan_in_unused = scan_in;
   assign scan_out = 8'd0;
 
+  // The weight store's clock runs while the decoder writes, through the frame
+  // for the sequencer's reads, and for a release.
+  assign store_request = decoder_own_request || decoder_share || release_half_valid;
+
   clock_control u_clock_control (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -80,7 +89,9 @@ module coastline_npu
     .lane_request      (lane_request),
     .sequencer_request (sequencer_request),
     .ring_request      (ring_share || feature_write_valid),
-    .decoder_request   (decoder_own_request || decoder_share),
+    .pair_request      (pair_request),
+    .decoder_request   (decoder_own_request),
+    .store_request     (store_request),
     .recurrent_request (recurrent_busy || recurrent_share),
     .regfile_request   (regfile_own_request || stream_error),
     .ports_request     (ports_share || ports_busy || !result_empty),
@@ -88,9 +99,11 @@ module coastline_npu
     .feat_wake         (feat_wake_unused),
     .wt_wake           (wt_wake_unused),
     .lane_clk          (lane_clk),
+    .pair_clk          (pair_clk),
     .sequencer_clk     (sequencer_clk),
     .ring_clk          (ring_clk),
     .decoder_clk       (decoder_clk),
+    .store_clk         (store_clk),
     .recurrent_clk     (recurrent_clk),
     .regfile_clk       (regfile_clk),
     .ports_clk         (ports_clk)
@@ -183,7 +196,6 @@ module coastline_npu
   logic [7:0]   value_read_row;
   logic         value_read_half;
   logic [127:0] value_read_data;
-  logic         release_half_valid;
   logic         release_half;
 
   weight_decoder u_weight_decoder (
@@ -207,7 +219,7 @@ module coastline_npu
   );
 
   weight_store u_weight_store (
-    .clk                (decoder_clk),
+    .clk                (store_clk),
     .reset              (reset),
     .write_half         (write_half),
     .mask_write         (mask_write),
@@ -320,6 +332,7 @@ module coastline_npu
 
   window_buffer u_window_buffer (
     .clk              (ring_clk),
+    .pair_clk         (pair_clk),
     .bank_data        (bank_data),
     .ring_load_e1     (read_e1),
     .hidden           (hidden),
@@ -358,6 +371,7 @@ module coastline_npu
 
   sequencer u_sequencer (
     .clk                 (sequencer_clk),
+    .pair_clk            (pair_clk),
     .reset               (reset),
     .layer_table         (layer_table),
     .frame_steps         (frame_steps),
@@ -428,6 +442,7 @@ module coastline_npu
     .spare_full          (spare_full),
     .spare_taken         (spare_taken),
     .lane_request        (lane_request),
+    .pair_request        (pair_request),
     .sequencer_request   (sequencer_request),
     .ring_share          (ring_share),
     .recurrent_share     (recurrent_share),
@@ -437,6 +452,7 @@ module coastline_npu
 
   mask_picker u_mask_picker (
     .clk             (sequencer_clk),
+    .pair_clk        (pair_clk),
     .reset           (reset),
     .issue_e1        (picker_issue_e1),
     .new_position_e1 (picker_new_e1),
@@ -451,8 +467,8 @@ module coastline_npu
   logic [127:0] value_e2;
   logic [127:0] weight_e3;
 
-  always_ff @(posedge sequencer_clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_weights
+    always_ff @(posedge pair_clk[l/2]) begin
       if (issue_e1 && active_e1[l]) begin
         value_e2[16*l +: 16] <= value_read_data[16*l +: 16];
       end
@@ -503,6 +519,9 @@ module coastline_npu
   // A window read sampled by the banks at E1 loads its operands at E4.
   assert property (@(posedge clk) disable iff (reset) read_e1 |=> pair_load_e2 != '0);
   assert property (@(posedge clk) disable iff (reset) $past(read_e1, 2) |-> pick_valid_e3 != '0);
+
+  // Every access of the weight store comes with its clock.
+  assert property (@(posedge clk) disable iff (reset) (mask_read || value_read || mask_write || value_write || fill_done) |-> store_request);
 
   // The h8 operand copy changes only when it is loaded or cleared.
   assert property (@(posedge clk) disable iff (reset) $changed(hidden) |-> hidden_loaded || $past(recurrent_clear));

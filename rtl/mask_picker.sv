@@ -3,6 +3,7 @@ module mask_picker
   import coastline_npu_pkg::LANES;
 (
   input  logic                 clk,
+  input  logic [LANES/2-1:0]   pair_clk,          // lane pair p, for the state and picks of lanes 2p and 2p+1
   input  logic                 reset,
   input  logic                 issue_e1,          // an issue reaches E2 at the next edge
   input  logic                 new_position_e1,   // first issue of a group position
@@ -72,8 +73,8 @@ module mask_picker
 
   // MASK STATE (E2)
   // Idle lanes hold their state, since their picks are never used.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_state
+    always_ff @(posedge pair_clk[l/2]) begin
       if (issue_e1 && active_e1[l]) begin
         if (new_position_e1) begin
           remaining_e2[l] <= mask_e1[16*l +: 16];
@@ -82,11 +83,9 @@ module mask_picker
         end
       end
     end
-  end
 
-  // PICK INDICES (E3)
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+    // PICK INDICES (E3)
+    always_ff @(posedge pair_clk[l/2]) begin
       if (issue_e2 && active_e2[l]) begin
         pick_index_e3[16*l +: 16] <= pick_index[l];
       end

@@ -3,6 +3,7 @@ module sequencer
   import coastline_npu_pkg::*;
 (
   input  logic                clk,
+  input  logic [LANES/2-1:0]  pair_clk,         // lane pair p, for the masks of lanes 2p and 2p+1
   input  logic                reset,
 
   // Register file
@@ -93,6 +94,7 @@ module sequencer
 
   // Clock requests
   output logic [LANES-1:0]    lane_request,
+  output logic [LANES/2-1:0]  pair_request,
   output logic                sequencer_request,
   output logic                ring_share,
   output logic                recurrent_share,
@@ -559,8 +561,8 @@ module sequencer
   end
 
   // Idle lanes keep their old mask, so the issue count below ignores them.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_m2_mask
+    always_ff @(posedge pair_clk[l/2]) begin
       if (m1_valid && m1_active[l]) begin
         m2_mask[16*l +: 16] <= mask_read_data[16*l +: 16];
       end
@@ -631,13 +633,18 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < DEPTH; s++) begin
-      for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_queue_mask
+    always_ff @(posedge pair_clk[l/2]) begin
+      for (int s = 0; s < DEPTH; s++) begin
         if (push && write_slot == 2'(s) && m2_active[l]) begin
           queue_mask[s][16*l +: 16] <= m2_mask[16*l +: 16];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < DEPTH; s++) begin
       if (push && write_slot == 2'(s)) begin
         queue_count_m1[s] <= m2_count_m1;
         queue_entry[s] <= m2_entry;
@@ -841,11 +848,6 @@ module sequencer
       last_e1 <= last_e0;
       entry_e1 <= entry_e0;
     end
-    for (int l = 0; l < LANES; l++) begin
-      if (issue_e0 && new_e0 && active_e0[l]) begin
-        picker_mask_e1[16*l +: 16] <= queue_mask[slot_e0][16*l +: 16];
-      end
-    end
     if (issue_e1) begin
       half_e2 <= half_e1;
       hidden_source_e2 <= hidden_e1;
@@ -860,6 +862,14 @@ module sequencer
       scale_e3 <= entry_scale[entry_e2];
       shift_e3 <= entry_shift[entry_e2];
       relu_e3 <= entry_relu[entry_e2] && entry_kind[entry_e2] == KIND_CONV;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_picker_mask
+    always_ff @(posedge pair_clk[l/2]) begin
+      if (issue_e0 && new_e0 && active_e0[l]) begin
+        picker_mask_e1[16*l +: 16] <= queue_mask[slot_e0][16*l +: 16];
+      end
     end
   end
 
@@ -1060,6 +1070,20 @@ module sequencer
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_request[l] = lane_timer[l] != 3'd0;
+    end
+  end
+
+  // A pair's clock runs in every cycle in which one of its lanes' mask, pick,
+  // value or window registers loads, and in no other.
+  logic [LANES-1:0] lane_loads;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_loads[l] = (m1_valid && m1_active[l]) || (m2_valid && m2_active[l]) || (issue_e0 && new_e0 && active_e0[l]) ||
+                      (issue_e1 && active_e1[l]) || (issue_e2 && active_e2[l]);
+    end
+    for (int p = 0; p < LANES / 2; p++) begin
+      pair_request[p] = lane_loads[2*p] || lane_loads[2*p+1] || pair_load_e2[p];
     end
   end
 

@@ -381,8 +381,8 @@ module weight_decoder (
   end
 
   // CLOCK REQUEST
-  // A header waiting for its half asks for no clock, because only a release,
-  // which brings its own clock, can end the wait.
+  // A header waiting for its half asks for no clock. The release clears the
+  // half's full bit in the weight store, and the request then rises.
   assign decoder_request = (beat_valid & ~header_wait) | wt_tready | (state != STATE_HEADER) | fill_done | stream_error;
 
 endmodule

@@ -3,6 +3,7 @@ module window_buffer
   import coastline_npu_pkg::LANES;
 (
   input  logic                      clk,
+  input  logic [LANES/2-1:0]        pair_clk,           // lane pair p, for its copy
   input  logic [255:0]              bank_data,          // bank b at 64b+63:64b
   input  logic                      ring_load_e1,       // banks read at E1
   input  logic [511:0]              hidden,             // h8, entry o at 8o+7:8o
@@ -49,7 +50,7 @@ module window_buffer
 
   // PAIR COPIES (E3)
   for (genvar p = 0; p < LANES / 2; p++) begin : g_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk[p]) begin
       if (pair_load_e2[p]) begin
         pair_window_e3[128*p +: 128] <= selected_half;
       end
