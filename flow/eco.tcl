@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $::env(ROUTE_DIR)/$::env(TOP).odb
+read_db $::env(ECO_INPUT_DIR)/$::env(TOP).odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -18,7 +18,7 @@ define_scene shift_slow -mode shift -liberty $::env(LIB_SLOW)
 define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
 set scenes {slow fast shift_slow shift_fast}
 foreach scene $scenes {
-  read_spef -corner $scene $::env(ROUTE_DIR)/$::env(TOP).spef
+  read_spef -corner $scene $::env(ECO_INPUT_DIR)/$::env(TOP).spef
 }
 read_sdc -mode shift $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
@@ -133,7 +133,7 @@ if {[llength $before]} {
   }
   puts "ECO [llength $moved] instances new or moved, [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(FINAL_DIR)/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $::env(ECO_OUTPUT_DIR)/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   check_placement -verbose
   global_connect
@@ -143,19 +143,19 @@ if {[llength $before]} {
 
 # FINAL FILES
 # The database and DEF are written before extraction, which drops the router's patches.
-write_db $::env(FINAL_DIR)/$::env(TOP).odb
-write_def $::env(FINAL_DIR)/$::env(TOP).def
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(FINAL_DIR)/$::env(TOP).v
-write_sdc $::env(FINAL_DIR)/$::env(TOP).sdc
+write_db $::env(ECO_OUTPUT_DIR)/$::env(TOP).odb
+write_def $::env(ECO_OUTPUT_DIR)/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(ECO_OUTPUT_DIR)/$::env(TOP).v
+write_sdc $::env(ECO_OUTPUT_DIR)/$::env(TOP).sdc
 
 if {[llength $before]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(FINAL_DIR)/$::env(TOP).spef
+  write_spef $::env(ECO_OUTPUT_DIR)/$::env(TOP).spef
   foreach scene $scenes {
-    read_spef -corner $scene $::env(FINAL_DIR)/$::env(TOP).spef
+    read_spef -corner $scene $::env(ECO_OUTPUT_DIR)/$::env(TOP).spef
   }
 } else {
-  file copy -force $::env(ROUTE_DIR)/$::env(TOP).spef $::env(FINAL_DIR)/$::env(TOP).spef
+  file copy -force $::env(ECO_INPUT_DIR)/$::env(TOP).spef $::env(ECO_OUTPUT_DIR)/$::env(TOP).spef
 }
 
 # REPORTS
@@ -173,6 +173,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 report_checks -path_delay min -corner shift_fast -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(FINAL_DIR)/timing.rpt
-report_checks -path_delay min -corner fast -fields {slew cap fanout} >> $::env(FINAL_DIR)/timing.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} > $::env(ECO_OUTPUT_DIR)/timing.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} >> $::env(ECO_OUTPUT_DIR)/timing.rpt
 report_design_area

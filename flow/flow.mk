@@ -50,6 +50,7 @@ floorplan-rules: $(PLACE_DIR)/$(TOP).odb
 # scan_en is left free.
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
+export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
 LATE_SETUP := flow/corners.tcl $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST)
 
@@ -78,14 +79,28 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	grep -E '^(CLOCK|worst slack|tns)' $(ROUTE_DIR)/route.log
 
 # ECO AND FINAL DATABASE
-# The ECO stage repairs what is left after routing, and only then changes the layout. It writes
-# the final database, DEF, netlist, constraints and parasitics either way.
+# The ECO repairs what is left after routing, and only then changes the layout. Its rerouted
+# nets can come out longer than the repair assumed, so it runs twice, the second time on the
+# first one's database and extraction. Each pass writes a database, DEF, netlist, constraints
+# and parasitics, the second one the final files.
 eco: $(FINAL_DIR)/$(TOP).odb
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
+$(ECO_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
+$(ECO_DIR)/$(TOP).odb: export ECO_INPUT_DIR := $(ROUTE_DIR)
+$(ECO_DIR)/$(TOP).odb: export ECO_OUTPUT_DIR := $(ECO_DIR)
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	$(call layout_stage,$(ECO_DIR),flow/eco.tcl,eco)
+	grep -E '^(ECO|worst slack|tns)' $(ECO_DIR)/eco.log
+
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(ECO_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
+
 $(FINAL_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
+$(FINAL_DIR)/$(TOP).odb: export ECO_INPUT_DIR := $(ECO_DIR)
+$(FINAL_DIR)/$(TOP).odb: export ECO_OUTPUT_DIR := $(FINAL_DIR)
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
 	$(call layout_stage,$(FINAL_DIR),flow/eco.tcl,eco)
 	grep -E '^(ECO|CLOCK|worst slack|tns)' $(FINAL_DIR)/eco.log
