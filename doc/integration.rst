@@ -210,7 +210,10 @@ Hand-off views
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, one file each
+     - Constraints for the ``func`` and ``shift`` modes, one file each,
+       written from the final database with each port budget set against
+       a clock pin of the block's own tree (``-reference_pin``), so they read
+       no other file
 
 The SRAM Liberty of the kit is typical-only, so every timing or power figure
 that includes the macros is an estimate.

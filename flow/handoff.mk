@@ -49,8 +49,14 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_%.lib ;
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sha
 	cp $(FINAL_DIR)/$(TOP).gds $@
 
+# Each mode's constraints are written from the final database at SS, with the port budgets
+# resolved against its tree.
+handoff_sdc_session = HANDOFF_CORNER=sdc_$(1) HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_FINAL_SPEF="$(HANDOFF_SPEF_ss)" \
+  HANDOFF_SDC=$(2) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
+
 $(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_WORK)/inputs.sha
-	cp $(SDC_FUNC) $@
+	$(call handoff_sdc_session,func,$(SDC_FUNC))
 
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_WORK)/inputs.sha
-	cp $(SDC_SHIFT) $@
+	$(call handoff_sdc_session,shift,$(SDC_SHIFT))

@@ -12,6 +12,18 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(FINAL_DIR)/$top.odb
 
+# CONSTRAINTS FOR INTEGRATION
+# Each mode's constraints are written out after the port budgets have been set against the
+# final tree's mean arrival, so the shipped files read nothing but the design.
+if {[string match sdc_* $corner]} {
+  read_spef $::env(HANDOFF_FINAL_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/${top}_[string range $corner 4 end].sdc
+  exit
+}
+
 # ABSTRACT AND NETLIST
 # The abstract gives the M9 supply pins and blocks every layer that the block uses over the
 # whole outline, so chip wiring never crosses it. The netlist leaves out the power pins and the

@@ -123,6 +123,14 @@ if failures:
     print("HANDOFF CHECK FAIL")
     sys.exit(1)
 
+# CONSTRAINTS
+# The shipped constraints must stand alone, with no file of the project or of a tool.
+for key in ("sdc_func", "sdc_shift"):
+    sourced = [line.strip() for line in views[key].read_text().splitlines() if re.match(r"\s*source\b", line)]
+    print(f"{'FAIL' if sourced else 'PASS'} {views[key].name} sources no file")
+    if sourced:
+        failures.append(f"{views[key].name} sources {sourced[:3]}")
+
 # PINS
 width, height, lef_pins, supplies = lef_view(views["lef"], top)
 ports = netlist_ports(views["netlist"], top)
