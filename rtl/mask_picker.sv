@@ -18,7 +18,7 @@ module mask_picker
   // Convolutions for Sensor Data Analysis on Low-Power FPGAs", section 3.3.2.
 
   logic                issue_e2;
-  logic [15:0]         remaining_e2 [LANES];
+  logic [LANES-1:0][15:0] remaining_e2;
   logic [2:0]          below [LANES][16];     // set bits below bit i, saturated at 4
   logic [15:0]         cleared [LANES];
   logic [15:0]         pick_index [LANES];

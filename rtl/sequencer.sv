@@ -591,7 +591,7 @@ module sequencer
   end
 
   // POSITION QUEUE
-  logic [127:0]     queue_mask [DEPTH];
+  logic [DEPTH-1:0][127:0] queue_mask;
   logic [1:0]       queue_count_m1 [DEPTH];
   logic [2:0]       queue_entry [DEPTH];
   logic [3:0]       queue_pass [DEPTH];
