@@ -51,7 +51,7 @@
       "+test=stopped,waiting",
       "+test=errors",
       "+test=backpressure +seed=3",
-      "+test=empty"
+      "+test=empty,odd"
     ]
   },
   "spec": "doc/specification.rst",

@@ -356,8 +356,27 @@ def gated():
                 random_features(rng, 3, 64), frame_steps=3)
 
 
+# A chain of seven single-pass entries with 1 to 7 outputs. Each entry with an
+# odd count uses lane 2p of a pair p that the entry before it left idle, so
+# the masks of its first position load while nothing else of the pair does.
+def odd():
+    rng = random.Random(114)
+    entries = []
+    for index in range(7):
+        last = index == 6
+        entries.append(Entry(kind=CONV, to_ring=not last, to_results=last, dest=0 if last else index + 1,
+                             weight_half=index % 2, taps=2 if index == 0 else 1, ring_groups=1,
+                             out_channels=index + 1, base=8 * index, depth=3 if index == 0 else 2, dilation=1))
+    formats = [INT4, TERNARY] * 3 + [INT4]
+    weights = [sparse_tensor(rng, entry.out_channels, entry.taps, entry.in_channels, formats[index],
+                             lambda channel, tap, group: rng.randint(3, 12))
+               for index, entry in enumerate(entries)]
+    return Case("odd", entries, weights, [None] * 7, formats, ["features", 0, 1, 2, 3, 4, 5],
+                random_features(rng, 4, 16), frame_steps=4)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated]
+            gated, odd]
 
 
 def build_cases():
