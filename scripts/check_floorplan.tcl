@@ -36,8 +36,12 @@ proc sinks {net {inversions 0}} {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master_name -> kind]} {
-      set parity [expr {$kind eq "BUF" ? $inversions : 1 - $inversions}]
+    # A clock gate passes its clock input on, so that the registers behind a leaf gate count
+    # as sinks of the clock.
+    set gated_clock [expr {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"}]
+    set kind ""
+    if {[regexp {^(BUF|INV|CKINV)} $master_name -> kind] || $gated_clock} {
+      set parity [expr {$kind eq "INV" || $kind eq "CKINV" ? 1 - $inversions : $inversions}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [sinks [$output getNet] $parity]]
