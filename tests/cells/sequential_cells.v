@@ -59,6 +59,25 @@ module SDFHx3_ASAP7_75t_R (
 
 endmodule
 
+module SDFHx4_ASAP7_75t_R (
+  QN,
+  D,
+  SE,
+  SI,
+  CLK
+);
+  output reg QN;
+  input      D;
+  input      SE;
+  input      SI;
+  input      CLK;
+
+  always @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+
+endmodule
+
 // LOCKUP LATCHES
 // Open while the clock is low
 module DLLx1_ASAP7_75t_R (
@@ -99,9 +118,53 @@ module DLLx2_ASAP7_75t_R (
 
 endmodule
 
+module DLLx3_ASAP7_75t_R (
+  Q,
+  D,
+  CLK
+);
+  output reg Q;
+  input      D;
+  input      CLK;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or D) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+endmodule
+
 // CLOCK GATES
 // The enable is latched while the clock is low. The size x1 is modelled with the RTL's cells.
 module ICGx2_ASAP7_75t_R (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (
   GCLK,
   ENA,
   SE,
@@ -152,6 +215,31 @@ module ICGx3_ASAP7_75t_R (
 endmodule
 
 module ICGx4_ASAP7_75t_R (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (
   GCLK,
   ENA,
   SE,
