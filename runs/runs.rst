@@ -122,3 +122,19 @@ router's markers.
      - 2,366
      - 0
      - 19,721
+   * - `12 <12_strap_pitch.rst>`__ strap pitch 5.4 um, whole sign-off of 41172d6
+     - whole sign-off
+     - +22.6 (sign-off +29.0)
+     - 0
+     - +15.9 (sign-off +15.3)
+     - 
+     - 0
+     - 19,712
+   * - `13 <13_pair_gates_signoff.rst>`__ pair gates, whole sign-off of 509690a
+     - whole sign-off, SIGNOFF PASS
+     - +22.0 (sign-off +23.4)
+     - 0
+     - +15.0 (sign-off +14.2)
+     - 
+     - 0
+     - 19,614

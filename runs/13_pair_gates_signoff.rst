@@ -1,0 +1,109 @@
+Pair gates and the whole sign-off
+=================================
+
+Database: ``build/final`` of one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 509690a, built from synthesis at eight threads. The sign-off passed. The project's own
+checks were run again with ``make checks`` in the same clone at commit 6ddac93, which added
+gate-level models of two clock gate sizes that the final netlist uses, so that the scan and
+power simulations compile. No later commit changes a flow input.
+
+Narrow power
+------------
+
+The whole run of commit 41172d6 (run 12) read 42.36%. We split its power by the unit gate
+above each cell, following every clock net from the gate's output through the tree, the leaf
+gates and the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - narrow window, mW
+     - tree
+     - leaf gates
+     - registers
+   * - sequencer gate (59 buffers, 421 leaf gates, 105 flops)
+     - 0.99
+     - 0.47
+     - 0.94
+   * - ring gate (38 buffers, 215 leaf gates, 4 macros)
+     - 0.67
+     - 0.22
+     - 0.46
+   * - decoder gate (73 buffers, 231 leaf gates, 4 macros)
+     - 0.73
+     - 0.11
+     - 0.07
+
+The three trees drew the same in the full-load window, because each gate is open through the
+whole frame. Under the sequencer and ring gates they reach the leaf gates of every lane's
+issue registers and every pair's window copy, and the decoder's tree reaches all of the
+weight decoder, because the weight macros, which the sequencer reads all frame, hung on it.
+
+Commit f361951 moved each lane pair's issue registers and window copy to a pair gate that
+opens only in the cycles in which one of them loads, and the weight macros to a gate of their
+own. Commit 10cb024 then kept two of those registers in packed arrays, because the sign-off
+prover could not model the memories that the unpacked ones became.
+
+Result
+------
+
+::
+
+    SIGNOFF PASS coastline_npu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  ir     drop/VDD 0.49857 % (at most 2); drop/VSS 0.89429 % (at most 2), 6.26 mV
+    PASS  slack  setup/func/SS 0.023419 ns; hold/func/FF 0.01417 ns
+    PASS  mutants  all 30 of 30 caught (3 others proved equivalent);
+                   control 17 of 20 caught (3 others proved equivalent)
+    PASS narrow_power_ratio: 37.19% of full-load standard-cell power, limit 40%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12 (commit 41172d6)
+     - this run
+   * - cells after synthesis
+     - 59,576
+     - 59,244
+   * - core side, die side
+     - 185.22 um, 189.54 um
+     - 184.68 um, 189.00 um
+   * - setup slack at SS, sign-off
+     - +29.0 ps
+     - +23.4 ps
+   * - hold slack at FF, sign-off
+     - +15.3 ps
+     - +14.2 ps
+   * - static drop, worst rail
+     - 0.75% (VDD)
+     - 0.89% (VSS, 6.26 mV)
+   * - standard cells, full load / idle / narrow
+     - 21.57 / 0.47 / 9.14 mW
+     - 20.70 / 0.51 / 7.70 mW
+   * - clock power in the narrow window
+     - 4.06 mW
+     - 2.80 mW
+   * - narrow power ratio
+     - 42.36%
+     - 37.19%
+   * - idle power ratio
+     - 2.16%
+     - 2.47%
+   * - slew violations in the final database
+     - 17
+     - 0
+
+The own checks passed: ``slvt_share`` 12.38% of 70,873 cells, ``clock_gated_flops`` 99.57% of
+12,434, ``utilization`` 54.11%, ``scan_chains`` 8 chains of 1,553 to 1,554 flops that all shift
+clean, ``reset_x_check``, ``clock_skew`` 32.9 ps, ``insertion_delay`` 327.1 ps,
+``reset_assertion``. ``make handoff`` wrote every view from this final database, and its check
+passed (LEF 189.0 um square, 364 pins).
+
+Not checked
+-----------
+
+- The first pass of the ECO mended hold in both modes (1,864 cells new or moved, 3,541 nets
+  routed again) and left no violation, so the second pass copied its database through and has
+  not yet had work to do.
+- The three control mutants that survive (95, 104, 106) are listed in the sign-off report.
+  The bar allows them, and no test was written for them in this run.
