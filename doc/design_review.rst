@@ -158,12 +158,14 @@ Findings
      - Power straps on M5 took a signal layer, against signals on M1 to M7
        and power on M8 and M9.
      - medium
-     - Straps on M8 and M9 only. Two M9 straps over a 256x128 macro reach
-       its 218 M4 stripes through via stacks at about 0.13% of drop.
+     - Straps on M9 only, above via stacks through M3 to M8, which reach
+       the rails and each macro's M4 stripes.
      - Sign-off IR-drop and routing checks
-     - Signals on M2 to M7 only. IR drop 1.43% against 2% in the run of
-       commit b2224cf, but 2.055% on VDD in the run of commit e93a7e7,
-       which is open
+     - Signals on M2 to M7 only. IR drop 2.055% on VDD in the run of
+       commit e93a7e7, where rows that started under a strap lost its
+       stacks. With the straps every 2.7 um, 0.75% in the run of commit
+       41172d6 (run 12) and 0.89% on VSS in the run of commit 509690a
+       (run 13)
    * - 15
      - A group position with a zero mask in every lane took no value row,
        so the clear or requantize marked on it was lost, and the next pass
@@ -229,8 +231,8 @@ Findings
      - ``narrow_power_ratio`` on the final layout, every bench run, and an
        RTL assertion that every access of the weight store comes with its
        clock
-     - Bench passes in two and four states. 38.08% on the final layout of
-       the change (run 12)
+     - Bench passes in two and four states. 37.19% on the final layout of
+       the whole sign-off run of commit 509690a (run 13)
 
 Findings 15 to 19 come from a second reading of the plan. One more case of
 that reading, a gated recurrent layer of 64 inputs too large for one buffer

@@ -31,7 +31,7 @@ The block's insertion delay is at most 350 ps at SS from the ``clk`` pin to
 every register and macro clock pin, with at most 80 ps of skew, so that the
 chip's tree can balance the block with the audio DSP, which has 350 ps. The
 chip tree balances against the block's measured figure and adds the
-difference ahead of the pin. The whole sign-off run of commit b2224cf gives
+difference ahead of the pin. The whole sign-off run of commit 509690a gives
 the following figures on the final layout with extracted parasitics.
 
 .. list-table::
@@ -43,16 +43,16 @@ the following figures on the final layout with extracted parasitics.
      - Measured
    * - Insertion delay at SS with the 5% derate
      - 350 ps
-     - 317.7 ps
-   * - Skew at SS (arrivals of 279.5 to 317.7 ps at 12,357 sinks)
+     - 327.1 ps
+   * - Skew at SS (arrivals of 294.2 to 327.1 ps at 12,359 sinks)
      - 80 ps
-     - 38.2 ps
+     - 32.9 ps
    * - Clock slew at TT
      - 60 ps
-     - 25.0 ps
+     - 24.2 ps
 
-The sign-off command, by its own measure, reports 286 ps of clock latency
-and 51.4 ps of skew in the same run.
+The sign-off command, by its own measure, reports 293 ps of clock latency
+and 41.9 ps of skew in the same run.
 
 Port budgets
 ------------
@@ -97,8 +97,8 @@ budget as its data. Minimum delays are zero.
 
 Every port is registered at the boundary, and the port registers of each
 interface share one balanced clock branch, so their clock arrivals stay
-within 30 ps of the mean. The whole sign-off run of commit b2224cf measures
-12.2 ps of port skew. Inputs are timed as driven by
+within 30 ps of the mean. The whole sign-off run of commit 509690a measures
+12.6 ps of port skew. Inputs are timed as driven by
 ``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. A stronger load or a
 weaker driver at chip level must be buffered outside the block.
 
@@ -163,11 +163,11 @@ macros at fixed power, and the chip analysis should use the same figures.
      - 2.5
      - 4.0
 
-The whole sign-off run of commit b2224cf measures a static IR drop of 1.43%
-(10.0 mV). The run of commit e93a7e7, after the ring banks moved, reads 2.055%
-(14.4 mV) on VDD, over the 2% limit, at a lane register between the weight
-buffers and the ring block. That miss is open. The b2224cf run's power figures at TT, in the full-load window of the workload
-run on the final netlist, are as follows.
+The block's static IR drop is 0.89% (6.26 mV) on VSS and 0.50% on VDD in
+the whole sign-off run of commit 509690a, with ideal supplies on every M9
+strap. The chip grid's own drop to those straps adds to it. The power figures
+of the same run at TT, in the full-load window of the workload run on the
+final netlist, are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -176,13 +176,13 @@ run on the final netlist, are as follows.
    * - Part
      - Power (mW)
    * - Standard cells
-     - 21.2
+     - 20.4
    * - Macros (estimate)
      - 40.06
    * - Total, leakage included
-     - 61.28
+     - 60.48
    * - Leakage
-     - 1.13
+     - 1.15
 
 The macro figure rests on the kit's typical-only SRAM model, and it is well
 above the 16.0 mW that the IR analysis takes for the eight macros.
@@ -218,19 +218,20 @@ Hand-off views
 The SRAM Liberty of the kit is typical-only, so every timing or power figure
 that includes the macros is an estimate.
 
-``make handoff`` has written every view above from the final database of an
-earlier routing run, whose LEF outline was 189.54 um square, and the check
-of the views passed. The views have not been rebuilt yet on the final
-database of commit b2224cf, whose die is 190.08 um square.
+``make handoff`` has written every view above from the final database of the
+whole sign-off run of commit 509690a, whose die is 189.00 um square, and the
+check of the views passed: the LEF, netlist and both timing models agree on
+364 pins, the supply pins are on M9, and neither constraint file reads
+another file.
 
 Scan
 ----
 
 - Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of equal length
   within one flop. In the final netlist of the whole sign-off run of commit
-  b2224cf they hold 1,553 or 1,554 flops each, and every bit shifts through
-  in a gate-level simulation (with the chain trace of commit 8d5dba8). The
-  ``shift`` mode has 843.9 ps of setup slack at SS.
+  509690a they hold 1,553 or 1,554 flops each, and every bit shifts through
+  in a gate-level simulation. The ``shift`` mode has 4.75 ns of setup slack
+  at SS.
 - ``scan_en`` high selects shift. The ``shift`` mode runs at 100 MHz with
   ``clk`` and ``cfg_clk`` driven as one tester clock.
 - Flops are swapped to scan flops after the floorplan, and the chains are

@@ -103,7 +103,8 @@ We keep 8 lanes for these reasons:
 - The narrow-load power target is stated for two of eight lanes busy.
 
 The planned size is therefore corrected to about 62,000 cells. Nothing was
-added to reach a size.
+added to reach a size. Synthesis at eight threads gives 59,244 cells for the
+RTL of the whole sign-off run of commit 509690a (run 13).
 
 Number formats and arithmetic
 -----------------------------
@@ -492,7 +493,7 @@ flop of the register file, and the ``cfg_clk`` register port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
 target of 90% of flops behind a gate holds with wide margin. In the whole
-sign-off run of commit b2224cf, 99.28% of the final netlist's 12,430 flops
+sign-off run of commit 509690a, 99.57% of the final netlist's 12,434 flops
 are behind a gate.
 
 Late-enable budget
@@ -536,10 +537,10 @@ corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
 them within 30 ps of the mean arrival. The 19 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
-the middle of its registers. In the whole sign-off run of commit b2224cf,
-on the final layout with extracted parasitics, we measure 317.7 ps of
-insertion delay at SS with the 5% derate and 38.2 ps of skew, so the
-insertion cap has 32.3 ps of margin.
+the middle of its registers. In the whole sign-off run of commit 509690a,
+on the final layout with extracted parasitics, we measure 327.1 ps of
+insertion delay at SS with the 5% derate and 32.9 ps of skew, so the
+insertion cap has 22.9 ps of margin.
 
 Resets
 ------
@@ -786,18 +787,16 @@ the block's share, because the drop in the chip grid above it adds to it.
      - 16.0
      - 25.4
 
-Two M9 straps over a 256x128 macro reach its 218 M4 stripes through via
-stacks, at an estimated 0.13% of drop. The standard-cell current comes from
-the workload run's activity. The whole sign-off run of commit b2224cf
-measures a static drop of 1.43% (10.0 mV), and the run of commit e93a7e7
-2.055% (14.4 mV) on VDD, which misses the limit and is open.
+About three M9 straps of each net cross a macro, which is 16.72 um wide,
+and reach its M4 stripes through via stacks. The standard-cell current comes
+from the workload run's activity. The whole sign-off run of commit 41172d6
+measures a static drop of 0.75% (5.25 mV) on VDD (run 12).
 
 Budgets
 -------
 
-The measured figures are those of the whole sign-off run of commit b2224cf,
-except the two power ratios, which have not been measured yet on that
-commit's final netlist and are given for the last final netlist measured.
+The measured figures are those of the whole sign-off run of commit 509690a
+and of the project's own checks on its final database (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -810,65 +809,60 @@ commit's final netlist and are given for the last final netlist measured.
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
-     - 61,890
+     - 59,244
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
-     - 9.55% of 72,230
+     - 12.38% of 70,873
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
-     - 99.28% of 12,430
+     - 99.57% of 12,434
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
-     - 1.86%
+     - 2.47%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
-     - 43.89%, missed
+     - 37.19%
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
-     - 3.988
+     - 3.989
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
-     - 317.7 ps
+     - 327.1 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
-     - 38.2 ps
+     - 32.9 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
-     - 53.97%
+     - 54.11%
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
 lines. The SRAM Liberty is typical-only, so every figure that includes the
 macros is an estimate. In the full-load window of the whole sign-off run of
-commit b2224cf the block draws 61.28 mW, of which 21.2 mW are standard
-cells and 40.06 mW macros (estimate). Leakage is 1.13 mW.
-
-On the final netlist of commit b2224cf, with extracted parasitics, the
-standard cells draw 1.86% of full load between frames and 43.89% with two
-lanes busy. The narrow figure misses the 40% target, although the placed
-netlist of the same RTL gives 35.8% (run record Narrow-window power). It is
-listed as open in ``signoff/pending``.
+commit 509690a the block draws 60.48 mW, of which about 20.4 mW are standard
+cells and 40.06 mW macros (estimate). Leakage is 1.15 mW.
 
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%
-of full load. They carry more, because the clock trees behind the sequencer,
-ring and decoder gates run through the whole frame in both windows, while
-the narrow window's steps are eight times as frequent. On the final layout
-of the RTL before commit 7440cd3 these trees drew 1.04, 0.69 and 0.58 mW in
-the narrow window, as much as at full load. The clock tree stage adds buffers
-under the three gates, which puts the final ratio 7.7 points above the
-placed one.
+of full load. Before the pair gates they carried more, because the clock
+trees behind the sequencer, ring and decoder gates ran through the whole
+frame in both windows and reached the idle lanes' issue registers, the idle
+pairs' window copies and the whole weight decoder. With the pair and weight
+store gates, the standard cells draw 20.70 mW at full load, 0.51 mW between
+frames and 7.70 mW with two lanes busy, of which 2.80 mW is clock power
+(4.06 mW before, in run 12).
 
-The scripts listed also include ``scan_chains``, ``reset_x_check`` and
-``floorplan_rules``. In the whole sign-off run of commit b2224cf,
-``scan_chains`` finds eight chains of 1,553 or 1,554 flops on the final
-netlist that all shift clean, and ``reset_x_check`` finds no unknown output
-after either reset in a four-state simulation.
+The scripts listed also include ``scan_chains``, ``reset_x_check``,
+``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 13,
+``scan_chains`` finds eight chains of 1,553 or 1,554 flops that all shift
+clean, ``reset_x_check`` finds no unknown output after either reset in a
+four-state simulation, and ``reset_assertion`` finds no load of a reset
+synchronizer outside its assertion synchronizer.

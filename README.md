@@ -3,7 +3,7 @@
 Coastline-NPU is the sparse INT8 neural inference engine of a hearable audio SoC. It runs
 dilated temporal convolutions and gated recurrent cells on INT8 activations with ternary
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
-cycle. It is one flat ASAP7 block, `coastline_npu`, with about 62,000 standard cells and
+cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
 register port on its own clock.
 
@@ -11,44 +11,43 @@ register port on its own clock.
 
 ## Targets and results
 
-Measured on the routed design by the whole sign-off run of commit e93a7e7 (`make signoff`
-from a clean checkout, which also runs the project's own checks), except where a row names
-another source. Power is taken at TT from the testbench's workload run on the final netlist
-with extracted parasitics. SRAM figures rest on the kit's typical-only SRAM model and are
-estimates.
+Measured on the routed design by the whole sign-off run of commit 509690a (`make signoff`
+from a clean checkout, run 13), and by the project's own checks on the same database, except
+where a row names another source. Power is taken at TT from the testbench's workload run on
+the final netlist with extracted parasitics. SRAM figures rest on the kit's typical-only SRAM
+model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +18.0 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +14.3 ps at FF | sign-off `slack` |
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +23.4 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +14.2 ps at FF | sign-off `slack` |
 | register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | sign-off `sdc`, `clocks` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met; port register skew 11.5 ps at SS | sign-off `sdc`, `clocks` |
 | scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 34.9 ps | `clock_skew` |
-| insertion delay | 350 ps | 298.1 ps | `insertion_delay` |
-| square outline at 54% starting utilization | 54% | core 185.76 um, die 190.08 um; 53.91% | `utilization` |
+| skew | 80 ps | 32.9 ps | `clock_skew` |
+| insertion delay | 350 ps | 327.1 ps | `insertion_delay` |
+| square outline at 54% starting utilization | 54% | core 184.68 um, die 189.00 um; 54.11% | `utilization` |
 | pin edges, macro placement | plan | all rules pass | `floorplan_rules` (CI, placed design) |
-| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M8-M9 | sign-off `routing` |
-| static IR drop per rail | 2% | **2.055% on VDD, missed** | sign-off `ir` |
-| SLVT share | 28% of cells | 11.44% | `slvt_share` |
-| flops behind clock gates | 90% | 99.28% | `clock_gated_flops` |
-| standard-cell power between frames | 15% of full load | 1.94% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | **43.80%, missed** | `narrow_power_ratio` |
-| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.988 | bench, `+test=workload` |
-| size | about 50,000 cells | 61,696 cells at 8 lanes | synthesis; see the specification, Number of lanes |
-| DRC, LVS | kit decks | 0 violations beyond stock markers; LVS clean | sign-off `drc`, `lvs` |
+| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | sign-off `routing` |
+| static IR drop per rail | 2% | 0.89% on VSS, 0.50% on VDD | sign-off `ir` |
+| SLVT share | 28% of cells | 12.38% | `slvt_share` |
+| flops behind clock gates | 90% | 99.57% | `clock_gated_flops` |
+| standard-cell power between frames | 15% of full load | 2.47% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 37.19% | `narrow_power_ratio` |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | bench, `+test=workload` |
+| size | about 50,000 cells | 59,244 cells at 8 lanes | synthesis; see the specification, Number of lanes |
+| DRC, LVS | kit decks | 0 violations beyond stock markers; connectivity clean (the kit has no LVS deck) | sign-off `drc`, `lvs` |
 | routing | no marker | 0 router markers | sign-off `routing` |
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 7440cd3, with a die of
-190.08 um and a core of 185.76 um square at a starting utilization of 53.91%. The whole
-sign-off run of commit e93a7e7 passed 27 checks and failed one, the static drop on VDD
-(2.055% against 2%), which stands in `signoff/pending`. Of the project's own checks, the
-narrow-load power ratio misses its 40% limit after two reductions (run 09) and stands there
-too. The cell count lies above the planned 50,000, for the reasons that the specification
-gives under Number of lanes. Two syntheses of the same commit gave 61,890 and 61,696 cells,
-so a rebuild does not yet repeat the netlist exactly.
+The block is **signed off**: the whole sign-off run of commit 509690a ended in SIGNOFF PASS
+(28 checks passed, six not applicable), and every own check passed on its final database
+(run 13). `signoff/pending` is empty. The RTL last changed at commit 10cb024. The cell count
+lies above the planned 50,000, for the reasons that the specification gives under Number of
+lanes. Synthesis and layout run at eight threads whatever `THREADS` says, because their
+results differ between thread counts. Two syntheses of the RTL of commit 41172d6 at four
+threads gave 61,119 cells each, and one at eight threads gave 59,576.
 
 ## Using the repository
 
