@@ -105,5 +105,12 @@ Not checked
 - The first pass of the ECO mended hold in both modes (1,864 cells new or moved, 3,541 nets
   routed again) and left no violation, so the second pass copied its database through and has
   not yet had work to do.
-- The three control mutants that survive (95, 104, 106) are listed in the sign-off report.
-  The bar allows them, and no test was written for them in this run.
+- Three control mutants survive, and the prover settled none of them within its time. We
+  found no test that could show them at the ports, by reading the RTL, not by a proof.
+
+  - 95 drops the ring queue's term from the ring gate's request. ``busy`` stays high until
+    the queue is empty, so the gate stays open anyway.
+  - 104 makes lane 2 requantize after every issue, not only the last one of a pass. The
+    accumulator is not cleared by a requantize, and the sequencer takes the lane's result
+    only at the pass's end, which is the requantize of the full sum.
+  - 106 holds at 0 the value of an assignment that is already 0.
