@@ -114,3 +114,9 @@ Not checked
     accumulator is not cleared by a requantize, and the sequencer takes the lane's result
     only at the pass's end, which is the requantize of the full sum.
   - 106 holds at 0 the value of an assignment that is already 0.
+- The design's own assertions are off in the bench for the first two ``clk`` edges after the
+  power-on reset, because their reset input is unknown in four states until the synchronized
+  reset takes effect. Nothing checks them there.
+- The bench run ``waiting`` measures 147 cycles from ``START`` to the first result when the
+  frame's first step waits stored, against 146 with the stream offered, within its slack of
+  two. The commit that added the run (d802726) called the two equal.
