@@ -660,27 +660,51 @@ The core side follows from the cell area A_cells as
 
   side = sqrt((A_cells + 8,427 um2) / 0.54)
 
-The first synthesis fixes A_cells, and the outline is frozen from that
-measured value. The plan's estimates assumed 50,000 cells. The RTL at freeze
-synthesizes to 10,197 um2 of cells with scan flops, which gives the frozen
-outline below (floorplan stage of the RTL at freeze).
+The first synthesis fixed A_cells, and the outline was first given as a
+185.76 um core from the RTL of commit 7440cd3, which synthesized to
+10,197 um2 of cells with scan flops. The RTL then gained the pair and
+weight-store clock gates and the reset-assertion synchronizers, and
+synthesis was pinned at eight threads, which maps the same RTL to fewer
+cells. The RTL of commit 10cb024 gave about 10,030 um2 (54.11% of the core in
+the whole sign-off run of commit 509690a), so the formula gave a 184.68 um
+core, rounded to the 0.54 um row pair. That outline is frozen as numbers in
+the floorplan script and no longer follows the netlist. Later netlists are
+measured against it, and the ``utilization`` check holds them between 53.5%
+and 54.5%.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Cell area (estimate)
+   * - Cell area
      - Core area (um2)
-     - Side (um)
-   * - 7,000 um2 (50,000 cells at 0.14 um2 a cell)
+     - Core side (um)
+   * - 7,000 um2 (plan, 50,000 cells at 0.14 um2 a cell)
      - 28,568
      - 169
-   * - 6,250 um2 (50,000 cells at 0.125 um2 a cell)
+   * - 6,250 um2 (plan, 50,000 cells at 0.125 um2 a cell)
      - 27,179
      - 165
-   * - 10,197 um2 (61,890 cells, RTL at freeze, scan flops included)
+   * - 10,197 um2 (61,890 cells, RTL of commit 7440cd3)
      - 34,507
      - 185.76
+   * - about 10,030 um2 (59,244 cells, RTL of commit 10cb024, eight threads)
+     - 34,107
+     - 184.68
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Frozen outline
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 189.00 x 189.00
+     - 35,721
+   * - Core, inset 2.16 um on every side
+     - 184.68 x 184.68
+     - 34,107
 
 ::
 

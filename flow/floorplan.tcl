@@ -71,9 +71,11 @@ proc group_area {instances} {
   return [expr {[cell_area $instances] * $::logic_ratio / $::region_density}]
 }
 
-set utilization 0.54
-set row_pair 0.54
-set core_side [expr {$row_pair * round(sqrt(($cell_area + $macro_area) / $utilization) / $row_pair)}]
+# The outline is frozen: a 189.00 um square die and a 184.68 um square core, 2.16 um all round.
+# The specification's floorplan table gives its derivation (54% starting utilization, rounded to
+# a row pair of 0.54 um, from the netlist of the frozen RTL). The outline does not follow later
+# netlists; the utilization check reads each netlist against it.
+set core_side 184.68
 set margin 2.16
 set die_side [expr {$core_side + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -80,6 +80,29 @@ proc check_all {} {
   rule square_core [expr {abs($core_width - $core_height) < 0.001}] \
     [format "core %.3f x %.3f um" $core_width $core_height]
 
+  # FROZEN OUTLINE
+  # The specification freezes the outline: a 189.00 um square die with a 184.68 um square core
+  # inset 2.16 um on every side.
+  set die [$block getDieArea]
+  set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+  set frozen_die {0.0 0.0 189.0 189.0}
+  set frozen_core {2.16 2.16 186.84 186.84}
+  set outline_ok 1
+  foreach value $die_box expected $frozen_die {
+    if {abs($value - $expected) > 0.0005} {
+      set outline_ok 0
+    }
+  }
+  rule frozen_die $outline_ok [format "die %.3f %.3f %.3f %.3f um, frozen 0 0 189.000 189.000" {*}$die_box]
+  set core_ok 1
+  foreach value [list $rows_x0 $rows_y0 $rows_x1 $rows_y1] expected $frozen_core {
+    if {abs($value - $expected) > 0.0005} {
+      set core_ok 0
+    }
+  }
+  rule frozen_core $core_ok [format "rows span %.3f %.3f %.3f %.3f um, frozen 2.160 2.160 186.840 186.840" \
+    $rows_x0 $rows_y0 $rows_x1 $rows_y1]
+
   # UTILIZATION
   # Cells of the synthesized netlist, each flop at the area of the scan flop that replaces it
   set netlist [open $::env(NETLIST)]

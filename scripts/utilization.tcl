@@ -70,7 +70,10 @@ foreach row_end $row_ends {
 }
 set core_width [expr {double($x1 - $x0) / $units}]
 set core_height [expr {double($y1 - $y0) / $units}]
-set core_area [expr {$core_width * $core_height}]
+# The starting utilization is read against the frozen core of the specification, 184.68 um
+# square; a floorplan whose rows span anything else fails.
+set frozen_side 184.68
+set core_area [expr {$frozen_side * $frozen_side}]
 
 # CELL AND MACRO AREA
 # Each flop counts at the area of the scan flop that replaces it in the floorplan.
@@ -102,9 +105,12 @@ if {$cells == 0 || $macros == 0} {
 }
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report_line $key [format "core %.3f x %.3f um = %.1f um2 (%d rows)" $core_width $core_height $core_area $rows]
+report_line $key [format "rows span %.3f x %.3f um (%d rows); frozen core %.1f um2" $core_width $core_height $rows $core_area]
 report_line $key [format "cells %d, %.1f um2, %d flops counted as scan flops" $cells $cell_area $swapped]
 report_line $key [format "macros %d, %.1f um2" $macros $macro_area]
-verdict $key [format "%.2f%% of the core" $utilization] "$low% to $high%" \
+verdict $key [format "rows span %.3f x %.3f um" $core_width $core_height] \
+  [format "the frozen core, %.2f um square" $frozen_side] \
+  [expr {abs($core_width - $frozen_side) < 0.0005 && abs($core_height - $frozen_side) < 0.0005}]
+verdict $key [format "%.2f%% of the frozen core" $utilization] "$low% to $high%" \
   [expr {$utilization >= $low && $utilization <= $high}]
 finish_check

@@ -78,3 +78,9 @@ macro_mw.fakeram_256x128 = 2.5
 [[goal]]
 figure = "bench_weights_per_lane_cycle"
 min = 3.8
+
+# Frozen outline: 189.00 um square die (184.68 um core at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 35700
+max = 35750
