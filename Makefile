@@ -49,6 +49,10 @@ export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
 export SDC := $(SDC_FUNC)
 
+# Only the stages after placement leave scan_en free, each on its own command line. Synthesis
+# and placement time the functional mode with scan_en held low, whichever goal make was given.
+unexport SCAN_EN_FREE
+
 # STAGE FOLDERS
 export SYNTH_DIR := $(BUILD)/synth
 export NETLIST := $(SYNTH_DIR)/$(TOP).v

@@ -3,8 +3,9 @@
 # is redone when the content of its inputs or settings changes.
 LAYOUT_SETUP := flow/setup.tcl $(LEF_FILES) $(LIB_SLOW)
 
-# Runs one stage's script, keeping its log beside its results.
-layout_stage = mkdir -p $(1) && $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tail -n 20 $(1)/$(3).log; exit 1; }
+# Runs one stage's script, keeping its log beside its results. A fourth argument sets variables
+# for that stage alone.
+layout_stage = mkdir -p $(1) && $(4) $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tail -n 20 $(1)/$(3).log; exit 1; }
 
 .PHONY: floorplan pdn place floorplan-rules layout-image
 
@@ -62,9 +63,8 @@ cts: $(CTS_DIR)/$(TOP).odb
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb FORCE
 	@$(call update_hash,$@,$(PLACE_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/cts.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
-$(CTS_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	$(call layout_stage,$(CTS_DIR),flow/cts.tcl,cts)
+	$(call layout_stage,$(CTS_DIR),flow/cts.tcl,cts,SCAN_EN_FREE=1)
 	grep -E '^(CLOCK|worst slack|tns)' $(CTS_DIR)/cts.log
 
 # ROUTING
@@ -73,9 +73,8 @@ route: $(ROUTE_DIR)/$(TOP).odb
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
 	@$(call update_hash,$@,$(CTS_DIR)/$(TOP).odb $(SDC) $(LATE_SETUP) flow/route.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
-$(ROUTE_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
-	$(call layout_stage,$(ROUTE_DIR),flow/route.tcl,route)
+	$(call layout_stage,$(ROUTE_DIR),flow/route.tcl,route,SCAN_EN_FREE=1)
 	grep -E '^(CLOCK|worst slack|tns)' $(ROUTE_DIR)/route.log
 
 # ECO AND FINAL DATABASE
@@ -88,21 +87,15 @@ eco: $(FINAL_DIR)/$(TOP).odb
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@$(call update_hash,$@,$(ROUTE_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
-$(ECO_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
-$(ECO_DIR)/$(TOP).odb: export ECO_INPUT_DIR := $(ROUTE_DIR)
-$(ECO_DIR)/$(TOP).odb: export ECO_OUTPUT_DIR := $(ECO_DIR)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	$(call layout_stage,$(ECO_DIR),flow/eco.tcl,eco)
+	$(call layout_stage,$(ECO_DIR),flow/eco.tcl,eco,SCAN_EN_FREE=1 ECO_INPUT_DIR=$(ROUTE_DIR) ECO_OUTPUT_DIR=$(ECO_DIR))
 	grep -E '^(ECO|worst slack|tns)' $(ECO_DIR)/eco.log
 
 $(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
 	@$(call update_hash,$@,$(ECO_DIR)/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
-$(FINAL_DIR)/$(TOP).odb: export SCAN_EN_FREE := 1
-$(FINAL_DIR)/$(TOP).odb: export ECO_INPUT_DIR := $(ECO_DIR)
-$(FINAL_DIR)/$(TOP).odb: export ECO_OUTPUT_DIR := $(FINAL_DIR)
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
-	$(call layout_stage,$(FINAL_DIR),flow/eco.tcl,eco)
+	$(call layout_stage,$(FINAL_DIR),flow/eco.tcl,eco,SCAN_EN_FREE=1 ECO_INPUT_DIR=$(ECO_DIR) ECO_OUTPUT_DIR=$(FINAL_DIR))
 	grep -E '^(ECO|CLOCK|worst slack|tns)' $(FINAL_DIR)/eco.log
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
