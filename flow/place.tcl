@@ -29,6 +29,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
+
+# Legalization moves some cells up to about 100 um from where repair put them, which cost the
+# placed design about 70 ps, so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # SUPPLIES
