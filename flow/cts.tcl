@@ -23,11 +23,13 @@ foreach region [$block getRegions] {
 
 # UNIT CLOCK GATES
 # The 19 unit gates stand in two rows beside the clock pin, so that the tree behind each starts
-# at the corner.
+# at the corner and stops whole when its unit is idle. The tree builder moves a movable gate to
+# its registers, so the gates are made FIRM once legalized. The pitch leaves room for the widest
+# gate that repair may choose (2.592 um).
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set gate_x [expr {[$pin_box xMax] + round(1.0 * $dbu)}]
 set gate_y [[$block getCoreArea] yMin]
-set gate_pitch [expr {round(1.5 * $dbu)}]
+set gate_pitch [expr {round(2.7 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set unit_gates {}
 foreach inst [$block getInsts] {
@@ -67,6 +69,9 @@ foreach gate [$block getInsts] {
   $gate setPlacementStatus PLACED
 }
 detailed_placement
+foreach gate $unit_gates {
+  $gate setPlacementStatus FIRM
+}
 
 # CLOCK TREE
 # LVT buffers, and clock wires estimated on M6, where the trunk runs. The macro clock pins stay
