@@ -110,9 +110,10 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb flow/gds.py
 final: $(FINAL_DIR)/$(TOP).gds
 
 # LAYOUT PICTURE
-# The picture in the README is generated from the final routed DEF and committed. Cells of a
-# row's height are drawn only in a large picture, which is then scaled down.
+# The picture in the README is drawn from the final routed DEF at its own size, with the routing
+# hidden and the clock gates highlighted, and committed with a small palette.
 layout-image: $(FINAL_DIR)/$(TOP).odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(FINAL_DIR))/layout_full.png IMAGE_WIDTH=1800 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(FINAL_DIR))/layout.png IMAGE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
-	convert $(FINAL_DIR)/layout_full.png -resize 600x600 -strip -colors 32 PNG8:doc/layout.png
+	grep '^IMAGE' $(FINAL_DIR)/image.log
+	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout.png
