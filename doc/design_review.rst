@@ -233,6 +233,47 @@ Findings
        clock
      - Bench passes in two and four states. 37.19% on the final layout of
        the whole sign-off run of commit 509690a (run 13)
+   * - 21
+     - Nothing checked the ring read path from the banks to the operands.
+       A copy of the RTL with one more register stage at the lane inputs,
+       and the descriptors one edge longer, passed every run and every
+       earlier assertion with the ring bytes reaching the operands at E5.
+     - medium
+     - An RTL assertion that the bytes the banks return for an address
+       sampled at E1 are in every busy lane's operand registers at E4.
+     - The assertion, in every bench run (164 ring reads in
+       ``+test=empty,odd`` to 8,267 in ``+test=dilated``)
+     - Passes on the RTL in two and four states. Fails in all 12 runs on
+       the copy with the extra stage
+   * - 22
+     - Nothing checked the recurrent path from the last CAND_W accumulate
+       (R0). A copy with the INT8 hidden copy loaded one edge later, and
+       the hold on hidden reads one edge longer, passed every run and
+       every earlier assertion with the path at 15 edges instead of 14.
+     - medium
+     - An RTL assertion that after R0 the hold on hidden reads ends at
+       R10 and h8 is loaded at R11, so a waiting hidden read loads its
+       operands at R14.
+     - The assertion, in ``+test=recurrent`` (12 steps) and
+       ``+test=reload,gated`` (3 steps)
+     - Passes on the RTL in two and four states. Fails in those two runs
+       on the copy with the extra stage, and on a copy with mutant 106 of
+       the sign-off mutation check, which keeps ``h8_timing`` from
+       holding. No run has a hidden read waiting at R10, so no run reaches
+       the operand load at R14
+   * - 23
+     - A lane that starts its requantizer on every issue of a pass (mutant
+       104 of the sign-off mutation check) changes no port, because a
+       requantize does not clear the accumulator and only the pass's last
+       result is taken.
+     - low
+     - None in the design. An RTL assertion in the lane that only a pass's
+       last issue starts the requantizer, three edges after its mark
+       reaches the lane.
+     - The assertion, on every issue of every bench run
+     - Passes on the RTL in two and four states. Fails in all 12 runs on
+       a copy with the mutant. The sign-off mutation check simulates the
+       RTL without its assertions, so the mutant survives there
 
 Findings 15 to 19 come from a second reading of the plan. One more case of
 that reading, a gated recurrent layer of 64 inputs too large for one buffer
@@ -244,6 +285,11 @@ A further reading found findings 4, 8, 10 and 11 again. It added that
 ``feat_ready`` must stay low while the spare slot is full, and that designs
 of this size synthesize to about 0.12 to 0.13 um2 a cell, so the core may be
 near 165 um. Both are in the specification.
+
+Findings 21 to 23 come from checking the two fixed latencies and the
+surviving mutants against the RTL, not from a reading of the plan. The
+copies of the RTL named in them were simulated outside the repository and
+are not kept.
 
 Items settled in the specification
 ----------------------------------

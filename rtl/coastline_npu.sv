@@ -526,4 +526,14 @@ module coastline_npu
   // The h8 operand copy changes only when it is loaded or cleared.
   assert property (@(posedge clk) disable iff (reset) $changed(hidden) |-> hidden_loaded || $past(recurrent_clear));
 
+  // A ring read sampled by the banks at E1 is in every busy lane's operand registers at E4, three
+  // edges later. The check sees read_e1 at E2 and the loaded operands at E5.
+  for (genvar l = 0; l < LANES; l++) begin : g_ring_operand
+    for (genvar n = 0; n < 4; n++) begin : g_pick
+      assert property (@(posedge clk) disable iff (reset)
+        $past(read_e1 && active_e1[l], 3) |-> $past(pick_valid_e3[l]) &&
+        g_lane[l].u_lane.operand_e4[n] == 8'($past(bank_data, 3) >> (128 * $past(half_e2, 2) + 8 * $past(pick_index_e3[16*l + 4*n +: 4]))));
+    end
+  end
+
 endmodule

@@ -226,4 +226,8 @@ module lane (
     end
   end
 
+  // ASSERTIONS
+  // Only a pass's last issue starts the requantizer, three edges after its mark reaches the lane (E3 to E6).
+  assert property (@(posedge clk) disable iff (reset) requantize_e6 == $past(pick_valid && pick_last, 3));
+
 endmodule

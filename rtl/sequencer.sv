@@ -1108,4 +1108,9 @@ module sequencer
   assert property (@(posedge clk) disable iff (reset) !(value_read && !half_full[value_read_half]));
   assert property (@(posedge clk) disable iff (reset) !(mask_read && !half_full[mask_read_half]));
 
+  // The last CAND_W accumulate of a step is R0 (pass_valid[5] is seen at E6). Its h8 load is seen at
+  // R12, and the hold on hidden reads ends at R10, so a waiting read's window takes the new h8 at R12
+  // and its operands at R14.
+  assert property (@(posedge clk) disable iff (reset) hidden_loaded |-> $past(pass_valid[5] && pass_last_cand[5], 12) && $past(h8_hold, 3) && !$past(h8_hold, 2));
+
 endmodule

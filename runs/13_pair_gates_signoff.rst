@@ -113,7 +113,10 @@ Not checked
   - 104 makes lane 2 requantize after every issue, not only the last one of a pass. The
     accumulator is not cleared by a requantize, and the sequencer takes the lane's result
     only at the pass's end, which is the requantize of the full sum.
-  - 106 holds at 0 the value of an assignment that is already 0.
+  - 106 holds at 0 the value of an assignment that is already 0. This reading was wrong: in
+    the netlist that the mutation check simulates, the mutant forces ``h8_timing`` low on
+    ``hidden_loaded``, so the hold on hidden reads ends early. An assertion added later
+    (review finding 22) fails on it, and no bench run shows it at the ports.
 - The design's own assertions are off in the bench for the first two ``clk`` edges after the
   power-on reset, because their reset input is unknown in four states until the synchronized
   reset takes effect. Nothing checks them there.
