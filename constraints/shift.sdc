@@ -21,7 +21,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers.
+# Port budgets count from the mean clock arrival over the registers of each clock.
 source /opt/signoff/sdc.tcl
 set test_arrival [at_mean_arrival test_clk]
 

@@ -765,10 +765,11 @@ and 54.5%.
 
 The weight stream and the register port have their pins on M4 on the west
 edge, the weight stream in the north half and the register port in the south
-half. The other pins are on M5 on the south edge. ``clk`` and ``rst_n`` are
-within 2 um of the southwest corner, the scan ports follow from 3 to 12 um,
-the features run from 14 um to the centre, and the results from the centre
-to 14 um short of the southeast corner.
+half. The other pins are on M5 on the south edge, counted from the die's
+southwest corner. ``clk`` and ``rst_n`` lie from 2.16 to 4.16 um, the scan
+ports from 5.16 to 14.16 um, the features from 16.16 um to 1 um short of the
+centre, and the results from 1 um past the centre to 14 um short of the
+southeast corner.
 
 Power grid
 ----------
