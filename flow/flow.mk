@@ -36,7 +36,7 @@ $(PLACE_DIR)/inputs.sha: $(PDN_DIR)/$(TOP).odb FORCE
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	$(call layout_stage,$(PLACE_DIR),flow/place.tcl,place)
-	grep -E '^(SCAN|DENSITY|worst slack|tns)' $(PLACE_DIR)/place.log
+	grep -E '^(SCAN|DENSITY|CLASS|worst slack|tns)' $(PLACE_DIR)/place.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb
 

@@ -50,6 +50,32 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $
 report_design_area
 report_cell_usage
 
+# Worst setup paths by class: start and end registers with their bit indices dropped
+set classes [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 100] {
+  set class {}
+  foreach pin [list [$path startpoint] [$path endpoint]] {
+    set name [regsub {/[A-Z]+$} [get_full_name $pin] {}]
+    lappend class [regsub -all {\[[0-9]+\]} $name {[*]}]
+  }
+  set class [join $class " to "]
+  set slack [$path slack]
+  if {[dict exists $classes $class]} {
+    lassign [dict get $classes $class] worst count
+    dict set classes $class [list [expr {min($worst, $slack)}] [incr count]]
+  } else {
+    dict set classes $class [list $slack 1]
+  }
+}
+set ranked {}
+dict for {class entry} $classes {
+  lappend ranked [list {*}$entry $class]
+}
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+  lassign $entry slack count class
+  puts [format "CLASS %7.1f ps %5d endpoints  %s" [expr {$slack * 1e12}] $count $class]
+}
+
 # Placed density of each region's boxes, counting every cell that lies in them
 foreach region [$block getRegions] {
   set box_area 0.0
