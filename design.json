@@ -44,7 +44,7 @@
       "+test=dilated",
       "+test=chain,pointwise",
       "+test=cin16",
-      "+test=recurrent",
+      "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute",
       "+test=reset_config",

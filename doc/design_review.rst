@@ -254,13 +254,22 @@ Findings
      - An RTL assertion that after R0 the hold on hidden reads ends at
        R10 and h8 is loaded at R11, so a waiting hidden read loads its
        operands at R14.
-     - The assertion, in ``+test=recurrent`` (12 steps) and
+     - The assertion, in ``+test=recurrent,resident`` (18 steps) and
        ``+test=reload,gated`` (3 steps)
      - Passes on the RTL in two and four states. Fails in those two runs
        on the copy with the extra stage, and on a copy with mutant 106 of
        the sign-off mutation check, which keeps ``h8_timing`` from
-       holding. No run has a hidden read waiting at R10, so no run reaches
-       the operand load at R14
+       holding. The ``resident`` case, made by the reference model's case
+       generator, keeps the GATE_R weights (``keep_weights``) and has each
+       step's features in early, so the first hidden read of steps 2 to 6
+       waits for h8 and issues at R10. In ``+test=recurrent,resident`` that
+       happens 5 times (counted in a copy with counters added), and the
+       results match the model in two and four states. A copy with one
+       more register between h8 and the hidden window, so that h8 reaches
+       the operands at R15, passes every earlier run and fails the new
+       case on the result check from its step 2, with no assertion firing.
+       A copy that also holds hidden reads one edge longer fails the
+       assertion that a read waiting at R10 issues
    * - 23
      - A lane that starts its requantizer on every issue of a pass (mutant
        104 of the sign-off mutation check) changes no port, because a

@@ -375,8 +375,53 @@ def odd():
                 random_features(rng, 4, 16), frame_steps=4)
 
 
+# The reset gate's weights stay in half 0 while the other three entries take
+# turns in half 1, and each step's features are in before the step before it
+# ends. The first hidden read of every step after the first is then ready
+# before the new h8 and waits for it at the head of the queue.
+def resident():
+    rng = random.Random(115)
+    bias_channels = 4
+    shared = dict(base=0, depth=2, dilation=1, taps=1, out_channels=64)
+    entries = [
+        Entry(kind=GATE_R, hidden_input=True, keep_weights=True, ring_groups=1, weight_half=0, **shared),
+        Entry(kind=GATE_Z, hidden_input=True, ring_groups=1, weight_half=1, **shared),
+        Entry(kind=CAND_U, hidden_input=True, ring_groups=0, weight_half=1, **shared),
+        Entry(kind=CAND_W, to_results=True, ring_groups=1, weight_half=1, **shared),
+    ]
+    formats = [INT4, INT4, TERNARY, INT4]
+
+    def count(channel, tap, group):
+        return rng.randint(2, 6)
+
+    weights = [sparse_tensor(rng, 64, 1, 16 * entry.ring_groups, formats[index], count)
+               for index, entry in enumerate(entries)]
+    hidden_weights = [[rows[0] for rows in sparse_tensor(rng, 64, 1, 64, formats[index], count)]
+                      for index in range(3)] + [None]
+
+    # Bias features as in the recurrent case, so that both gates reach both ends
+    for unit in range(64):
+        for gate, low, high in ((0, 0, 1), (1, 2, 3)):
+            row = weights[gate][unit][0]
+            for channel in range(bias_channels):
+                if unit % 4 == low:
+                    row[channel] = -8
+                elif unit % 4 == high:
+                    row[channel] = 7
+                else:
+                    row[channel] = 0
+    features = random_features(rng, 6, 16)
+    for values in features:
+        values[0:bias_channels] = [127] * bias_channels
+    case = Case("resident", entries, weights, hidden_weights, formats, ["features"] * 4, features,
+                frame_steps=6)
+    case.calibration_channels = {0: [unit for unit in range(64) if unit % 4 in (2, 3)],
+                                 1: [unit for unit in range(64) if unit % 4 in (0, 1)]}
+    return case
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated, odd]
+            gated, odd, resident]
 
 
 def build_cases():
