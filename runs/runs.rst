@@ -138,3 +138,70 @@ router's markers.
      - 
      - 0
      - 19,614
+   * - `14 <14_frozen_outline_signoff.rst>`__ frozen outline, whole sign-off of 5cf2861
+     - whole sign-off, SIGNOFF PASS
+     - +27.2 (sign-off +36.0)
+     - 0
+     - +13.9 (sign-off +13.4)
+     - 
+     - 0
+     - 19,688
+
+Placed timing
+-------------
+
+Worst setup slack and TNS at SS of the placed database, in ps, with the worst path classes.
+Placement times the functional mode with ``scan_en`` held low. Until commit e096bb0, make
+passed the later stages' ``SCAN_EN_FREE`` on to synthesis and placement whenever they were
+built for ``make final`` or ``make signoff``, so the placement of every whole sign-off run
+repaired and reported ``scan_en`` paths with a 375 ps input delay. Rows 11 to 13 were rebuilt
+for this table at eight threads from their own commits as their runs built them, which gave
+the same cell counts (61,696, 59,576 and 59,244) and, for run 11, the same placed figures as
+its record. Each was then timed once more with ``scan_en`` held low, as sign-off's functional
+mode holds it. The earlier runs' databases are gone, and their rows give what their records
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - as the flow reported it
+     - with scan_en held low
+     - worst path classes, with scan_en held low
+   * - placement, for reference
+     - -9 / -84
+     - same
+     - not recorded
+   * - 01 to 08, 10
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `09 <09_narrow_power.rst>`__
+     - -61.9 / -1,534
+     - not recorded
+     - picks into lane 5's operand select (-62), the picker's prefix logic (-40)
+   * - `11 <11_release_signoff.rst>`__, commit e93a7e7
+     - -524.4 / -40,679, on ``scan_en`` into the lanes' ``scale_e6``, ``scale_e5`` and
+       ``shift_e6`` scan enables
+     - -84.6 / -2,766
+     - ``operand_e4`` to ``sum_e5`` (-84.6), ``weight_e4`` to ``sum_e5`` (-71.1),
+       ``accumulator_e6`` to ``partial_low_e7`` (-61.2), ``scale_e6`` to ``partial_low_e7``
+       (-47.9)
+   * - `12 <12_strap_pitch.rst>`__, commit 41172d6
+     - -419.7 / -95,187, on ``scan_en`` into the lanes' ``sum_e5`` and ``partial_low_e7``
+       scan enables
+     - -115.0 / -4,693
+     - ``scale_e6`` to ``partial_low_e7`` (-115.0), ``shift_e6`` to ``partial_low_e7``
+       (-72.4), ``operand_e4`` to ``sum_e5`` (-72.1), recurrent ``update_r7`` to
+       ``next_state_r8`` (-65.0)
+   * - `13 <13_pair_gates_signoff.rst>`__, commit 509690a
+     - -338.6 / -79,356, on ``scan_en`` into a leaf clock gate and the recurrent unit's
+       ``state`` and ``state_copy`` scan enables
+     - -119.4 / -1,058
+     - decoder ``write_half`` to the value buffer's ``ce_in`` (-119.4), ``weight_e4`` to
+       ``sum_e5`` (-92.2), ``shift_e6`` to ``partial_low_e7`` (-32.4)
+   * - `14 <14_frozen_outline_signoff.rst>`__, commit 5cf2861
+     - +42.5 / 0
+     - same
+     - recurrent ``difference_r7`` to ``next_state_r8`` (+42.5), ``scale_e6`` to
+       ``partial_low_e7`` (+46.6), ``accumulator_e6`` to ``partial_low_e7`` (+47.7)

@@ -7,16 +7,16 @@ coastline_npu,bench_idle_start_ns,10657.3
 coastline_npu,bench_narrow_end_ns,14415.6
 coastline_npu,bench_narrow_start_ns,13203.2
 coastline_npu,bench_weights_per_lane_cycle,3.989
-coastline_npu,cell_area_um2,11035.5
+coastline_npu,cell_area_um2,11109.2
 coastline_npu,core_area_um2,34106.7
 coastline_npu,die_area_um2,35721
 coastline_npu,excepted_endpoints,1348
 coastline_npu,exceptions,10
-coastline_npu,hold_slack_ns,0.01417
+coastline_npu,hold_slack_ns,0.013359
 coastline_npu,max_delays_ns,0.941
 coastline_npu,period_ns,0.941
-coastline_npu,power_mw,60.4757
-coastline_npu,setup_slack_ns,0.023419
-coastline_npu,synth_cells,59244
+coastline_npu,power_mw,60.8625
+coastline_npu,setup_slack_ns,0.036001
+coastline_npu,synth_cells,59930
 coastline_npu,timed_endpoints,55676
-coastline_npu,wire_length_um,807278
+coastline_npu,wire_length_um,812680
