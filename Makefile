@@ -7,8 +7,8 @@ SHELL := /bin/bash
 export TOP := coastline_npu
 export THREADS ?= 8
 
-# Synthesis and layout repeat exactly only at one thread count (61,119 cells at four
-# threads, 59,576 at eight, from one RTL), so they run at eight whatever THREADS says.
+# Synthesis and layout run at eight threads whatever THREADS says, so that a rebuild repeats
+# a run exactly.
 export SYNTH_THREADS := 8
 export LAYOUT_THREADS := 8
 export BUILD := build

@@ -164,8 +164,9 @@ Findings
      - Signals on M2 to M7 only. IR drop 2.055% on VDD in the run of
        commit e93a7e7, where rows that started under a strap lost its
        stacks. With the straps every 2.7 um, 0.75% in the run of commit
-       41172d6 (run 12) and 0.89% on VSS in the run of commit 509690a
-       (run 13)
+       41172d6 (run 12), 0.89% on VSS in the run of commit 509690a
+       (run 13) and 1.13% on VDD in the run of commit 5cf2861 (run 14),
+       beside the root clock buffers at the clock pin
    * - 15
      - A group position with a zero mask in every lane took no value row,
        so the clear or requantize marked on it was lost, and the next pass
@@ -232,7 +233,8 @@ Findings
        RTL assertion that every access of the weight store comes with its
        clock
      - Bench passes in two and four states. 37.19% on the final layout of
-       the whole sign-off run of commit 509690a (run 13)
+       the whole sign-off run of commit 509690a (run 13), 36.48% in that of
+       commit 5cf2861 (run 14)
    * - 21
      - Nothing checked the ring read path from the banks to the operands.
        A copy of the RTL with one more register stage at the lane inputs,

@@ -1,10 +1,116 @@
 Coastline-NPU integration notes
 ===============================
 
-``coastline_npu`` is one flat hard block with a square outline, signals on
-M1 to M7 and power on M8 and M9. These notes give the chip team what it needs
-to place, connect, time and test the block. The ports and the register map
+``coastline_npu`` is one flat hard block on a square die of 189.00 um, with a
+core of 184.68 um and a margin of 2.16 um on every side. Its signals stay on
+M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
+
+The measured figures come from run 14, the whole sign-off run of commit
+5cf2861, which ended in SIGNOFF PASS (run record "Frozen outline and the whole
+sign-off"). Each of them stands in a table column headed with its run.
+
+Pins
+----
+
+The floorplan script places the pins along two edges, on M5 on the south edge
+and on M4 on the west edge. The spans below are measured along the edge from
+the die's southwest corner. The north and east edges have no pins, and the
+block's LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 10 30
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2.16 to 4.16
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - 5.16 to 14.16
+   * - ``feat_data``, ``feat_valid``, ``feat_ready``
+     - south
+     - M5
+     - 16.16 to 93.5
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - south
+     - M5
+     - 95.5 to 175.0
+   * - ``cfg_*``, with ``cfg_clk`` and ``cfg_rst_n``
+     - west
+     - M4
+     - 4.0 to 92.5
+   * - ``wt_tdata``, ``wt_tvalid``, ``wt_tlast``, ``wt_tready``
+     - west
+     - M4
+     - 96.5 to 185.0
+
+Power grid
+----------
+
+The block's supply pins are its M9 straps. They run north to south over the
+full height of the core, 1.6 um wide, with VSS and VDD in turn every 2.7 um,
+so each net has a strap every 5.4 um. The first VSS strap is centred 3.51 um
+from the die's west edge and the first VDD strap 6.21 um from it, and there
+are 34 straps of each net.
+
+- The chip grid must land on the straps from above, through V9 from straps on
+  the Pad layer. The straps end at the core's edge, and the abstract
+  obstructs every layer that the block uses, M1 to M9, over the whole
+  outline, so no chip wiring or supply can reach them on M9 or cross the
+  block below Pad.
+- Inside the block, every crossing of an M9 strap with an M2 rail of its own
+  net carries a via stack through M3 to M8. The macros' M4 supply stripes
+  reach the M9 straps through stacks as well. There are no straps on M3 to M8.
+
+The specification's limit on static drop is 2% per rail, which is 12.6 mV at
+0.63 V. This is the block's own share. Sign-off measures it with an ideal
+supply on every M9 strap, so the drop in the chip grid up to the straps adds
+to it and needs a budget of its own at chip level. The cell currents come
+from the sign-off power of the full-load window (see Power below). The
+sign-off configuration gives each macro a fixed power in this analysis, and
+the chip analysis should use the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Power (mW)
+     - Current at 0.63 V (mA)
+   * - ``fakeram_256x64`` (ring bank)
+     - 4
+     - 1.5
+     - 2.4
+   * - ``fakeram_256x128`` (weight buffer)
+     - 4
+     - 2.5
+     - 4.0
+   * - All macros
+     - 8
+     - 16.0
+     - 25.4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Static drop
+     - Limit
+     - Run 14
+   * - VSS
+     - 2% (12.6 mV)
+     - 0.51% (3.60 mV)
+   * - VDD
+     - 2% (12.6 mV)
+     - 1.13% (7.89 mV), at a root clock buffer beside the clock pin
 
 Clocks
 ------
@@ -17,50 +123,52 @@ Clocks
      - Period
      - Notes
    * - ``clk``
-     - 941 ps (1.0625 GHz) at SS
+     - 941 ps (1.0625 GHz)
      - Pin at the southwest corner, beside the audio PLL. Gated inside the
        block between frames.
    * - ``cfg_clk``
      - 10 ns (100 MHz)
-     - Always-on clock, asynchronous to ``clk``. Pin on the west edge with
-       the register port.
+     - Always on and asynchronous to ``clk``. Pin on the west edge with the
+       register port.
 
-In the ``shift`` mode both clocks are driven by one 10 ns tester clock.
-
-The block's insertion delay is at most 350 ps at SS from the ``clk`` pin to
-every register and macro clock pin, with at most 80 ps of skew, so that the
-chip's tree can balance the block with the audio DSP, which has 350 ps. The
-chip tree balances against the block's measured figure and adds the
-difference ahead of the pin. The whole sign-off run of commit 509690a gives
-the following figures on the final layout with extracted parasitics.
+The specification caps the insertion delay at SS at 350 ps from the ``clk``
+pin to every register and macro clock pin, so that the block matches the
+audio DSP, and the skew at 80 ps. The chip tree balances the block against the
+DSP with the block's measured delay and adds the difference ahead of the
+``clk`` pin. We measure on the final layout with extracted parasitics, the
+constraints' 5% late derate and the ``clk`` pin driven as by
+``BUFx4_ASAP7_75t_R``. The 19 unit clock gates stand in two rows beside the
+``clk`` pin, so every gated trunk stops with its unit. The port registers of
+each interface share one balanced branch, and sign-off holds them within
+5% of the period (47 ps) of the mean arrival.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30
 
-   * - Figure
+   * - Figure at SS
      - Limit
-     - Measured
-   * - Insertion delay at SS with the 5% derate
+     - Run 14
+   * - Insertion delay, latest sink
      - 350 ps
-     - 327.1 ps
-   * - Skew at SS (arrivals of 294.2 to 327.1 ps at 12,359 sinks)
+     - 321.6 ps
+   * - Skew, latest less earliest sink
      - 80 ps
-     - 32.9 ps
-   * - Clock slew at TT
-     - 60 ps
-     - 24.2 ps
-
-The sign-off command, by its own measure, reports 293 ps of clock latency
-and 41.9 ps of skew in the same run.
+     - 43.6 ps
+   * - Skew of the port registers, by sign-off
+     - 47 ps from the mean
+     - 14.0 ps
 
 Port budgets
 ------------
 
-The budgets are the share of the cycle that the chip takes outside the block.
-They count from the mean clock arrival at the block's port registers, and
-hold in both directions of each stream, so a ready signal gets the same
-budget as its data. Minimum delays are zero.
+A budget is the share of the cycle that the chip takes outside the block. It
+counts from the mean clock arrival over the block's registers of that clock,
+with macros and clock gates left out, so the chip sees the block's clock at
+its registers and not at its pin. The hand-off constraints write this point
+as the clock pin of the register whose arrival lies nearest the mean
+(``-reference_pin``). Each stream's budget holds in both directions, so a
+ready signal gets the same budget as its data. Minimum delays are zero.
 
 .. list-table::
    :header-rows: 1
@@ -82,185 +190,221 @@ budget as its data. Minimum delays are zero.
      - ``res_*``
      - ``func``
      - 420 ps
-   * - Register port
+   * - Register port, against ``cfg_clk``
      - ``cfg_*``
      - ``func``
      - 4.5 ns
-   * - Scan ports
-     - ``scan_*``
+   * - Scan ports, against ``clk``
+     - ``scan_in``, ``scan_out``
      - ``func``
      - 375 ps in, 420 ps out
-   * - Every port
-     - all
+   * - Every data port, against the tester clock
+     - all but the resets
      - ``shift``
      - 2.0 ns
 
-Every port is registered at the boundary, and the port registers of each
-interface share one balanced clock branch, so their clock arrivals stay
-within 30 ps of the mean. The whole sign-off run of commit 509690a measures
-12.6 ps of port skew. Inputs are timed as driven by
-``BUFx4_ASAP7_75t_R`` and outputs as loaded by 4 fF. A stronger load or a
-weaker driver at chip level must be buffered outside the block.
+Every port is registered at the boundary, as the interface document states.
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
+4 fF, so a weaker driver or a larger load at chip level must be buffered
+outside the block. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block their paths
-to the reset synchronizers are bounded to 941 ps, and they have no hold
+``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block their paths to
+the reset synchronizers are bounded to 941 ps, and they have no hold
 requirement. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 
-Pins
-----
+Resets
+------
+
+Both resets are active low and can be asserted at any time, with or without
+clocks. Each is released synchronously inside the block, so its domain's
+clock must run for the reset to take effect and to end. The order of release
+is free, and each domain can be reset alone. The full outcome is specified in
+the Coastline-NPU interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 20 40 40
 
-   * - Pins
-     - Edge
-   * - ``clk``, ``rst_n``
-     - South edge, within 2 um of the southwest corner, on M5
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - South edge, 3 to 12 um from the southwest corner, on M5
-   * - ``feat_*``
-     - South edge, from 14 um to the centre, on M5
-   * - ``res_*``
-     - South edge, from the centre to 14 um short of the southeast corner,
-       on M5
-   * - ``wt_*``
-     - West edge, north half, on M4
-   * - ``cfg_*`` (``cfg_clk`` and ``cfg_rst_n`` included)
-     - West edge, south half, on M4
+   * -
+     - Compute reset (``rst_n``)
+     - Register-port reset (``cfg_rst_n``)
+   * - Takes effect
+     - At the third ``clk`` edge after ``rst_n`` falls. A transfer at either
+       of the two edges before it is taken and then lost in the reset.
+     - At the third ``cfg_clk`` edge after ``cfg_rst_n`` falls.
+   * - During the reset
+     - ``wt_tready``, ``feat_ready`` and ``res_valid`` are low and no stream
+       transfer is accepted. A register request waits. ``cfg_irq`` falls,
+       because ``STATUS.done`` is cleared.
+     - ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` are low and ``cfg_req`` is
+       ignored. The compute domain carries on.
+   * - Ends
+     - About seven ``clk`` edges after ``rst_n`` rises, four in the
+       synchronizers and three of stretch.
+     - About four ``cfg_clk`` edges after ``cfg_rst_n`` rises.
+   * - After the reset
+     - ``wt_tready`` can rise at once. The ring is cleared for 256 cycles
+       with ``feat_ready`` low and ``STATUS.clearing`` high. A waiting
+       register request completes, and an access in the first cycle is
+       served.
+     - ``cfg_irq`` follows ``STATUS.done`` again, and a request in the first
+       cycle completes.
 
-The block's LEF gives the exact pin shapes.
+The reset synchronizers assert asynchronously, so a pulse needs no minimum
+length beyond the reset pulse width of their flops.
 
-Power grid
-----------
+Power
+-----
 
-The block's supply pins are its M9 straps, 1.6 um wide at a pitch of
-10.8 um across the whole core, and the chip grid connects to them. Inside
-the block the straps reach the M1 and M2 rails and the macros' M4 stripes by
-via stacks, and M8 straps run only over the macros. Signals inside the block
-use M1 to M7, so chip signals must not cross the block on those layers.
-
-The static IR-drop limit is 2% per rail at 0.63 V, which is 12.6 mV. This is
-the block's share. The drop in the chip grid up to the block's straps adds to
-it, so the chip team budgets its own share of the chip's total separately and
-must not count the block's 2% as free. The block's IR analysis takes the
-macros at fixed power, and the chip analysis should use the same figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 20 25
-
-   * - Macro
-     - Count
-     - Power (mW)
-     - Current at 0.63 V (mA)
-   * - ``fakeram_256x64`` (ring bank)
-     - 4
-     - 1.5
-     - 2.4
-   * - ``fakeram_256x128`` (weight buffer)
-     - 4
-     - 2.5
-     - 4.0
-
-The block's static IR drop is 0.89% (6.26 mV) on VSS and 0.50% on VDD in
-the whole sign-off run of commit 509690a, with ideal supplies on every M9
-strap. The chip grid's own drop to those straps adds to it. The power figures
-of the same run at TT, in the full-load window of the workload run on the
-final netlist, are as follows.
+The three power figures come from the testbench's workload run on the final
+netlist with extracted parasitics, at TT (0.70 V, 25 C), in three windows
+that the run marks with FIGURE lines. Standard-cell power is the total less
+the macros' own power, and the two ratios are taken against the full-load
+figure. The window times below were printed by the workload run in the
+sign-off of run 14. The power scripts take theirs from their own run of the
+same workload on the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 26 34 14 26
 
-   * - Part
-     - Power (mW)
-   * - Standard cells
-     - 20.4
-   * - Macros (estimate)
-     - 40.06
-   * - Total, leakage included
-     - 60.48
-   * - Leakage
-     - 1.15
+   * - Figure
+     - Window (run 14, ns)
+     - Limit
+     - Run 14
+   * - Standard-cell power at full load
+     - From the START request of a frame of a held layer (INT4 weights at
+       50% density) to its last result, 1,283.22 to 9,979.78
+     -
+     - 21.04 mW
+   * - Standard-cell power between frames
+     - 2,000 ``clk`` cycles with the engine stopped, 10,657.3 to 12,539.3
+     - 15% of full load
+     - 1.68% (0.35 mW)
+   * - Standard-cell power with two of eight lanes busy
+     - From the START request of a frame of narrow layers to its last
+       result, 13,203.2 to 14,415.6
+     - 40% of full load
+     - 36.48% (7.68 mW)
+   * - Block power with the macros (estimate)
+     - Full-load window, by sign-off
+     -
+     - 60.86 mW
 
-The macro figure rests on the kit's typical-only SRAM model, and it is well
-above the 16.0 mW that the IR analysis takes for the eight macros.
-
-Hand-off views
---------------
-
-``make handoff`` builds the hand-off views from the routed database into
-``build/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Contents
-   * - GDS
-     - Layout of the block with its macros merged
-   * - LEF
-     - Abstract with outline, pins and blockages
-   * - Liberty
-     - Timing model at SS (0.63 V, 100 C) and at FF
-   * - Netlist
-     - Routed gate-level Verilog
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, one file each,
-       written from the final database with each port budget set against
-       a clock pin of the block's own tree (``-reference_pin``), so they read
-       no other file
-
-The SRAM Liberty of the kit is typical-only, so every timing or power figure
-that includes the macros is an estimate.
-
-``make handoff`` has written every view above from the final database of the
-whole sign-off run of commit 509690a, whose die is 189.00 um square, and the
-check of the views passed: the LEF, netlist and both timing models agree on
-364 pins, the supply pins are on M9, and neither constraint file reads
-another file.
+The block figure includes the macros, whose power comes from the kit's
+typical-only SRAM model, so it is an estimate. Sign-off splits it into
+40.08 mW for the macros (estimate) and 20.78 mW for the standard cells, of
+which 1.13 mW is leakage. The standard-cell figures in the table come from the
+project's power script, which simulates the same window itself and takes the
+macros' power from their Liberty views. It reads 21.04 mW for the standard
+cells where sign-off reads 20.78 mW. The standard-cell figures leave the macros' own
+power out. No power figure at SS or FF is on record.
 
 Scan
 ----
 
-- Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of equal length
-  within one flop. In the final netlist of the whole sign-off run of commit
-  509690a they hold 1,553 or 1,554 flops each, and every bit shifts through
-  in a gate-level simulation. The ``shift`` mode has 4.75 ns of setup slack
-  at SS.
-- ``scan_en`` high selects shift. The ``shift`` mode runs at 100 MHz with
-  ``clk`` and ``cfg_clk`` driven as one tester clock.
-- Flops are swapped to scan flops after the floorplan, and the chains are
-  stitched by location after the first global placement. The ``clk`` flops
-  are dealt out from west to east, and each chain runs up its west half and
-  down its east half, so it starts and ends near the south edge.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of equal length
+  within one flop. In the final netlist of run 14 they hold 1,553 or 1,554
+  flops each, and every bit shifts through in a gate-level simulation.
+- ``scan_en`` high selects shift. Every clock gate takes ``scan_en`` on its
+  test input, so all gated clocks run while it is high.
+- Each flop's inverted output drives the next flop's scan input, and the last
+  one's drives ``scan_out``, so a bit is inverted at every flop it passes.
 - Chain 0 begins with the ``cfg_clk`` flops beside the register port. A
-  lockup latch (``DLLx1_ASAP7_75t_R``, open while ``cfg_clk`` is low) follows
-  them, so the last ``cfg_clk`` bit waits half a cycle for the first ``clk``
-  flop whatever the skew between the two trees.
-- No chain ends on the first stage of a synchronizer.
-- The four reset-synchronizer flops are not in the chains. Clock gates are
-  opened by ``scan_en`` on their test input.
-- ``scan_out`` is low in the RTL and until the chains are stitched.
+  lockup latch, open while ``cfg_clk`` is low, follows them, so the last
+  ``cfg_clk`` bit waits half a cycle for the first ``clk`` flop whatever the
+  skew between the two trees.
+- The four reset-synchronizer flops have asynchronous resets and are not in
+  the chains. No chain ends on the first stage of a synchronizer.
+- The chains are stitched by location after the first global placement. The
+  ``clk`` flops are dealt out from west to east, and each chain runs up its
+  west half and down its east half, so it starts and ends near the south edge.
+- In ``shift`` one 10 ns tester clock drives ``clk`` and ``cfg_clk`` at the
+  same instant, and every data port has 2.0 ns each way. Neither mode times a
+  change of ``scan_en``, which each holds constant, so the tester should
+  switch it only while the clocks are stopped.
 
-Reset sequencing
-----------------
+Hand-off views
+--------------
 
-- Both resets are active low and can be asserted at any time, with or
-  without clocks. Each is released synchronously inside the block, so
-  ``clk`` must run for the compute reset to take effect and be released, and
-  ``cfg_clk`` likewise for the register-port reset.
-- The reset synchronizers assert asynchronously, and the compute reset is
-  held inside the block for three more ``clk`` edges after its synchronizer
-  releases, so no minimum pulse length is needed beyond the flops' reset
-  pulse width.
-- The order of release is free. A register request made before the compute
-  domain leaves reset waits and completes after it.
-- After ``rst_n`` is released the ring is cleared for 256 ``clk`` cycles,
-  with ``feat_ready`` low and ``STATUS.clearing`` high. Weights can be sent
-  at once.
-- Each domain can be reset alone. The outcome is given in the Coastline-NPU interface document.
+``make handoff`` writes the views from the final database to
+``build/handoff/``, building the layout first if it is missing, and then runs
+a check of the views. Each session's log is kept in ``build/handoff/work/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``coastline_npu.gds``
+     - Layout of the final DEF with the kit's cell layouts and the port
+       labels on drawn metal. The kit has no layout of the SRAM macros, so
+       they stay black boxes with the pins of their LEF view.
+   * - LEF
+     - ``coastline_npu.lef``
+     - Abstract with the outline, the signal pins, the M9 supply pins and
+       every layer that the block uses blocked over the whole outline.
+   * - Liberty
+     - ``coastline_npu_ss.lib``, ``coastline_npu_ff.lib``
+     - Timing models of the ``func`` mode, with ``scan_en`` at 0, at SS
+       (0.63 V, 100 C) and FF (0.77 V, 0 C). Each is written in a session with only its own
+       corner's libraries loaded, because with both loaded the FF model gets
+       the SS clock-to-output delays. The constraints are the functional ones
+       without the input driving cell, whose delay would otherwise be counted
+       into every arc from an input.
+   * - Netlist
+     - ``coastline_npu.v``
+     - Routed gate-level Verilog without supply pins, tap cells and filler
+       cells.
+   * - SPEF
+     - ``coastline_npu_ss.spef``, ``coastline_npu_ff.spef``
+     - Parasitics of the final layout. The SS file is the final stage's
+       extraction. The FF file is the final stage's own FF extraction where
+       it writes one, and is otherwise extracted again in the FF model's
+       session. The kit has one set of extraction rules, so both use the
+       same rules.
+   * - SDC
+     - ``coastline_npu_func.sdc``, ``coastline_npu_shift.sdc``
+     - One file per mode, written from the final database at SS once the
+       port budgets are set against the block's tree, so neither reads
+       another file.
+
+The SRAM Liberty of the kit is typical-only, and both timing models take the
+macros from it, so every timing figure that includes the macros is an
+estimate.
+
+The check passes only when:
+
+- every view is present and not empty,
+- neither constraint file sources another file,
+- the LEF, the netlist and both timing models have the same pins with the
+  same directions,
+- both supply pins are on M9,
+- the netlist holds every cell of the layout except taps and fillers,
+- the LEF outline equals the die,
+- the FF model is faster than the SS model.
+
+In run 13, ``make handoff`` wrote every view from the final database, and the
+check passed with a LEF of 189.0 um square and 364 pins.
+
+Not checked
+-----------
+
+- The timing models were checked for their pins and for the FF model being
+  faster than the SS one. No comparison of their arcs with the block's own
+  timing is on record, and there is no model of the ``shift`` mode.
+- The SRAM macros have typical-only timing and power, and no layout, so the
+  GDS lacks their contents.
+- The kit has no LVS deck, so sign-off checked the layout's connectivity only.
+- Insertion delay and skew are on record at SS only.
+- The static drop was analysed with ideal supplies at the straps. Current
+  density and dynamic drop were not analysed.
+- Power is on record at TT only.
+- Only the scan shift was simulated. Capture and fault coverage were not
+  measured, and the skew between the ``clk`` and ``cfg_clk`` pins that the
+  ``shift`` mode tolerates is not on record.
+- The design's own assertions are off in the testbench for the first two
+  ``clk`` edges after the power-on reset, so nothing checks them there.

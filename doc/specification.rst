@@ -103,8 +103,10 @@ We keep 8 lanes for these reasons:
 - The narrow-load power target is stated for two of eight lanes busy.
 
 The planned size is therefore corrected to about 62,000 cells. Nothing was
-added to reach a size. Synthesis at eight threads gives 59,244 cells for the
-RTL of the whole sign-off run of commit 509690a (run 13).
+added to reach a size. Synthesis at eight threads, with ``scan_en`` held low
+as in the functional mode, gives 59,930 cells for the RTL of commit 10cb024
+(run 14). The whole sign-off runs up to run 13 synthesized with ``scan_en``
+left free and got 59,244 cells from the same RTL.
 
 Number formats and arithmetic
 -----------------------------
@@ -493,8 +495,8 @@ flop of the register file, and the ``cfg_clk`` register port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
 target of 90% of flops behind a gate holds with wide margin. In the whole
-sign-off run of commit 509690a, 99.57% of the final netlist's 12,434 flops
-are behind a gate.
+sign-off run of commit 5cf2861 (run 14), 99.57% of the final netlist's 12,434
+flops are behind a gate.
 
 Late-enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -535,12 +537,14 @@ counts to about 353 ps at SS in RVT, and one more buffer level to about
 clock wire estimate to M6. The trunk runs on M6 and M7 from the southwest
 corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
-them within 30 ps of the mean arrival. The 19 unit gates stand in two rows
+them within 5% of the period (47 ps) of the mean arrival. The 19 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
-the middle of its registers. In the whole sign-off run of commit 509690a,
-on the final layout with extracted parasitics, we measure 327.1 ps of
-insertion delay at SS with the 5% derate and 32.9 ps of skew, so the
-insertion cap has 22.9 ps of margin.
+the middle of its registers. The unit gates are held FIRM in their rows,
+because the tree builder otherwise moves each one to its registers and the
+trunk to the unit runs ungated. In the whole sign-off run of commit 5cf2861
+(run 14), on the final layout with extracted parasitics, we measure 321.6 ps
+of insertion delay at SS with the 5% derate and 43.6 ps of skew, so the
+insertion cap has 28.4 ps of margin.
 
 Resets
 ------
@@ -670,7 +674,8 @@ the whole sign-off run of commit 509690a), so the formula gave a 184.68 um
 core, rounded to the 0.54 um row pair. That outline is frozen as numbers in
 the floorplan script and no longer follows the netlist. Later netlists are
 measured against it, and the ``utilization`` check holds them between 53.5%
-and 54.5%.
+and 54.5%. The netlist of the same RTL synthesized with ``scan_en`` held low
+has 10,076 um2 of cells and reads 54.25% (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +693,7 @@ and 54.5%.
    * - 10,197 um2 (61,890 cells, RTL of commit 7440cd3)
      - 34,507
      - 185.76
-   * - about 10,030 um2 (59,244 cells, RTL of commit 10cb024, eight threads)
+   * - about 10,030 um2 (59,244 cells, RTL of commit 10cb024, ``scan_en`` free)
      - 34,107
      - 184.68
 
@@ -815,13 +820,16 @@ the block's share, because the drop in the chip grid above it adds to it.
 About three M9 straps of each net cross a macro, which is 16.72 um wide,
 and reach its M4 stripes through via stacks. The standard-cell current comes
 from the workload run's activity. The whole sign-off run of commit 41172d6
-measures a static drop of 0.75% (5.25 mV) on VDD (run 12).
+measures a static drop of 0.75% (5.25 mV) on VDD (run 12). In that of commit
+5cf2861 (run 14) the worst drop is 1.13% (7.89 mV) on VDD, at a root clock
+buffer beside the clock pin, 2.9 um from the west edge, where the nearest VDD
+strap lies 6.2 um in.
 
 Budgets
 -------
 
-The measured figures are those of the whole sign-off run of commit 509690a
-and of the project's own checks on its final database (run 13).
+The measured figures are those of the whole sign-off run of commit 5cf2861
+and of the project's own checks on its final database (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -834,11 +842,11 @@ and of the project's own checks on its final database (run 13).
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
-     - 59,244
+     - 59,930
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
-     - 12.38% of 70,873
+     - 9.23% of 71,755
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
@@ -846,11 +854,11 @@ and of the project's own checks on its final database (run 13).
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
-     - 2.47%
+     - 1.68%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
-     - 37.19%
+     - 36.48%
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
@@ -858,22 +866,22 @@ and of the project's own checks on its final database (run 13).
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
-     - 327.1 ps
+     - 321.6 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
-     - 32.9 ps
+     - 43.6 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
-     - 54.11%
+     - 54.25% of the frozen core
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
 lines. The SRAM Liberty is typical-only, so every figure that includes the
 macros is an estimate. In the full-load window of the whole sign-off run of
-commit 509690a the block draws 60.48 mW, of which about 20.4 mW are standard
-cells and 40.06 mW macros (estimate). Leakage is 1.15 mW.
+commit 5cf2861 (run 14) the block draws 60.86 mW, of which 40.08 mW are the
+macros' (estimate) and 20.78 mW the standard cells'. Leakage is 1.13 mW.
 
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%
@@ -883,10 +891,12 @@ frame in both windows and reached the idle lanes' issue registers, the idle
 pairs' window copies and the whole weight decoder. With the pair and weight
 store gates, the standard cells draw 20.70 mW at full load, 0.51 mW between
 frames and 7.70 mW with two lanes busy, of which 2.80 mW is clock power
-(4.06 mW before, in run 12).
+(4.06 mW before, in run 12). With the unit gates held in their rows at the
+clock pin, so that each gated trunk stops with its unit, the project's power
+script measures 21.04 mW, 0.35 mW and 7.68 mW (run 14).
 
 The scripts listed also include ``scan_chains``, ``reset_x_check``,
-``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 13,
+``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 14,
 ``scan_chains`` finds eight chains of 1,553 or 1,554 flops that all shift
 clean, ``reset_x_check`` finds no unknown output after either reset in a
 four-state simulation, and ``reset_assertion`` finds no load of a reset

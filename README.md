@@ -3,51 +3,63 @@
 Coastline-NPU is the sparse INT8 neural inference engine of a hearable audio SoC. It runs
 dilated temporal convolutions and gated recurrent cells on INT8 activations with ternary
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
-cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
+cycle. It is one flat ASAP7 block, `coastline_npu`, with about 60,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
 register port on its own clock.
 
-<img src="doc/layout.png" width="300" alt="Routed layout: weight buffers along the north edge, ring banks against the east edge">
+<img src="doc/layout.png" width="300" alt="Final layout with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
+
+The picture shows the final layout of run 14 with the routing hidden: the eight SRAM macros
+in blue, the leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows
+beside the clock pin at the southwest corner.
 
 ## Targets and results
 
-Measured on the routed design by the whole sign-off run of commit 509690a (`make signoff`
-from a clean checkout, run 13), and by the project's own checks on the same database, except
+Measured on the routed design by the whole sign-off run of commit 5cf2861 (`make signoff`
+from a clean checkout, run 14), and by the project's own checks on the same database, except
 where a row names another source. Power is taken at TT from the testbench's workload run on
-the final netlist with extracted parasitics. SRAM figures rest on the kit's typical-only SRAM
-model and are estimates.
+the final netlist with extracted parasitics. Figures that include the SRAMs rest on the kit's
+typical-only SRAM model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +23.4 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +14.2 ps at FF | sign-off `slack` |
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | sign-off `slack` |
 | register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met; port register skew 11.5 ps at SS | sign-off `sdc`, `clocks` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met; port registers within 14.0 ps of the mean at SS | sign-off `sdc`, `clocks` |
 | scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 32.9 ps | `clock_skew` |
-| insertion delay | 350 ps | 327.1 ps | `insertion_delay` |
-| square outline at 54% starting utilization | 54% | core 184.68 um, die 189.00 um; 54.11% | `utilization` |
+| skew | 80 ps | 43.6 ps | `clock_skew` |
+| insertion delay | 350 ps | 321.6 ps | `insertion_delay` |
+| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2), core 184.68 um; 54.25% | sign-off `goals`, `utilization` |
 | pin edges, macro placement | plan | all rules pass | `floorplan_rules` (CI, placed design) |
 | signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | sign-off `routing` |
-| static IR drop per rail | 2% | 0.89% on VSS, 0.50% on VDD | sign-off `ir` |
-| SLVT share | 28% of cells | 12.38% | `slvt_share` |
+| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | sign-off `ir` |
+| SLVT share | 28% of cells | 9.23% | `slvt_share` |
 | flops behind clock gates | 90% | 99.57% | `clock_gated_flops` |
-| standard-cell power between frames | 15% of full load | 2.47% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 37.19% | `narrow_power_ratio` |
-| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | bench, `+test=workload` |
-| size | about 50,000 cells | 59,244 cells at 8 lanes | synthesis; see the specification, Number of lanes |
+| standard-cell power at full load | none | 21.04 mW | `power_ratios` |
+| standard-cell power between frames | 15% of full load | 1.68% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | `narrow_power_ratio` |
+| block power with the macros | none | 60.86 mW (estimate) | sign-off `power` |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | sign-off `goals`, bench `+test=workload` |
+| size | about 50,000 cells | 59,930 cells at 8 lanes | synthesis; see the specification, Number of lanes |
 | DRC, LVS | kit decks | 0 violations beyond stock markers; connectivity clean (the kit has no LVS deck) | sign-off `drc`, `lvs` |
 | routing | no marker | 0 router markers | sign-off `routing` |
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of commit 509690a ended in SIGNOFF PASS
-(28 checks passed, six not applicable), and every own check passed on its final database
-(run 13). `signoff/pending` is empty. The RTL last changed at commit 10cb024. The cell count
-lies above the planned 50,000, for the reasons that the specification gives under Number of
-lanes. Synthesis and layout run at eight threads whatever `THREADS` says, because their
-results differ between thread counts. Two syntheses of the RTL of commit 41172d6 at four
-threads gave 61,119 cells each, and one at eight threads gave 59,576.
+The block is **signed off** at the frozen outline: the whole sign-off run of commit 5cf2861
+ended in SIGNOFF PASS (28 checks passed, six not applicable), and every own check passed on
+its final database (run 14). `signoff/pending` is empty. Three control mutants survive the
+sign-off mutation check, which simulates the RTL without its assertions, and two of them fail
+the design's own assertions; the run record lists them. The hand-off views were not built in
+that run.
+
+The cell count lies above the planned 50,000, for the reasons that the specification gives
+under Number of lanes. Synthesis and layout run at eight threads whatever `THREADS` says,
+and a rebuild repeats a run exactly. Synthesis of the RTL of run 14 gave the same netlist at
+four threads. The differing cell counts of one RTL in earlier runs came from `scan_en` being
+left free in some builds and not in others, and synthesis and placement now always time the
+functional mode with `scan_en` held low, whichever goal make is given (run 14).
 
 ## Using the repository
 
