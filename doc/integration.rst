@@ -387,8 +387,12 @@ The check passes only when:
 - the LEF outline equals the die,
 - the FF model is faster than the SS model.
 
-In run 13, ``make handoff`` wrote every view from the final database, and the
-check passed with a LEF of 189.0 um square and 364 pins.
+In run 15, the release run of commit d320a53, ``make handoff`` wrote every
+view from the final database, and the check passed with a LEF of 189.0 um
+square, 364 pins and 71,763 instances. The timing models' sessions read
++24.8 ps setup at SS and +12.6 ps hold at FF. A copy of the views with one pin
+taken out of the LEF failed the check. Run 15 built the same final layout as
+run 14, and its release sign-off found every recorded figure of run 14 again.
 
 Not checked
 -----------

@@ -146,6 +146,14 @@ router's markers.
      - 
      - 0
      - 19,688
+   * - `15 <15_release.rst>`__ release 1.0, commit d320a53
+     - release sign-off, SIGNOFF PASS; hand-off views
+     - +27.2 (sign-off +36.0)
+     - 0
+     - +13.9 (sign-off +13.4)
+     - 
+     - 0
+     - 19,688
 
 Placed timing
 -------------
@@ -205,3 +213,7 @@ hold.
      - same
      - recurrent ``difference_r7`` to ``next_state_r8`` (+42.5), ``scale_e6`` to
        ``partial_low_e7`` (+46.6), ``accumulator_e6`` to ``partial_low_e7`` (+47.7)
+   * - `15 <15_release.rst>`__, commit d320a53
+     - +42.5 / 0
+     - same
+     - as run 14, printed by the placement stage

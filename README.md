@@ -9,17 +9,19 @@ register port on its own clock.
 
 <img src="doc/layout.png" width="300" alt="Final layout with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
 
-The picture shows the final layout of run 14 with the routing hidden: the eight SRAM macros
+The picture shows the final layout of runs 14 and 15 with the routing hidden: the eight SRAM macros
 in blue, the leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows
 beside the clock pin at the southwest corner.
 
 ## Targets and results
 
-Measured on the routed design by the whole sign-off run of commit 5cf2861 (`make signoff`
-from a clean checkout, run 14), and by the project's own checks on the same database, except
-where a row names another source. Power is taken at TT from the testbench's workload run on
-the final netlist with extracted parasitics. Figures that include the SRAMs rest on the kit's
-typical-only SRAM model and are estimates.
+Measured on the routed design of release 1.0 by the release run of commit d320a53 (run 15:
+`make signoff` from a clean checkout, then the sign-off command with its release bars), and
+by the project's own checks on the same database, except where a row names another source.
+Run 14, the whole sign-off of commit 5cf2861, built the same layout and gave the same figures.
+Power is taken at TT from the testbench's workload run on the final netlist with extracted
+parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,12 +49,25 @@ typical-only SRAM model and are estimates.
 
 ## Status
 
-The block is **signed off** at the frozen outline: the whole sign-off run of commit 5cf2861
-ended in SIGNOFF PASS (28 checks passed, six not applicable), and every own check passed on
-its final database (run 14). `signoff/pending` is empty. Three control mutants survive the
-sign-off mutation check, which simulates the RTL without its assertions, and two of them fail
-the design's own assertions; the run record lists them. The hand-off views were not built in
-that run.
+**Release 1.0** is commit d320a53, and the table above gives its figures. From a clean
+checkout of that commit (run 15), `make signoff` built every stage and every own check
+passed. Its own call of the sign-off command had been given `--record` and `--release`
+together, which the command refuses, so the command then ran on the same database once with
+the release bars and once without. Both ended in SIGNOFF PASS with 29 checks passed and five
+not applicable, and both found every figure recorded by run 14 again. `make handoff` wrote
+the GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners and SDC of both modes, and
+its check passed. The
+block is signed off at the frozen outline, with the three power figures within target.
+`signoff/pending` is empty. Later commits change only documents and run records.
+
+Still open:
+
+- Three control mutants survive the sign-off mutation check, which simulates the RTL without
+  its assertions. Two of them fail the design's own assertions in the bench, and the third
+  removes a term that another already covers (run 14 record).
+- Every figure that includes the SRAM macros rests on the kit's typical-only SRAM model and
+  is an estimate.
+- The integration notes list what was not checked, such as dynamic drop and scan capture.
 
 The cell count lies above the planned 50,000, for the reasons that the specification gives
 under Number of lanes. Synthesis and layout run at eight threads whatever `THREADS` says,
