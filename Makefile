@@ -12,7 +12,9 @@ export THREADS ?= 8
 export SYNTH_THREADS := 8
 export LAYOUT_THREADS := 8
 export BUILD := build
-DESIGN_QUERY := python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[key] for key in sys.argv[1:]]; print("\n".join(v) if isinstance(v, list) else v)'
+DESIGN_JSON ?= design.json
+JSON_QUERY := python3 -c 'import json, sys; v = json.load(open(sys.argv[1])); [v := v[key] for key in sys.argv[2:]]; print("\n".join(v) if isinstance(v, list) else v)'
+DESIGN_QUERY := $(JSON_QUERY) $(DESIGN_JSON)
 RTL_FILES ?= $(shell $(DESIGN_QUERY) files 2>/dev/null)
 BENCH_TOP := $(shell $(DESIGN_QUERY) bench top 2>/dev/null)
 BENCH_FILES := $(shell $(DESIGN_QUERY) bench files 2>/dev/null)
@@ -62,6 +64,22 @@ export PLACE_DIR := $(BUILD)/place
 export PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 export PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 
+# CHANGES AFTER RELEASE
+# Each change after the release is a patch in eco/ and a goal of its own name.
+CHANGES := irq_enable
+
+CHANGE = $(firstword $(CHANGES))
+CHANGE_DIR = $(BUILD)/$(CHANGE)
+CHANGE_SOURCE = $(CHANGE_DIR)/source
+CHANGE_SYNTH_DIR = $(CHANGE_DIR)/synth
+CHANGE_NETLIST = $(CHANGE_SYNTH_DIR)/$(TOP).v
+CHANGE_LAYOUT_DIR = $(CHANGE_DIR)/layout
+CHANGE_FINAL_DIR = $(CHANGE_DIR)/final
+CHANGE_RELEASE_FILES := $(sort $(shell git ls-files rtl model tb tests doc design.json 2>/dev/null))
+CHANGE_QUERY = $(JSON_QUERY) $(CHANGE_SOURCE)/design.json
+CHANGE_RTL_FILES = $(addprefix $(CHANGE_SOURCE)/,$(shell $(CHANGE_QUERY) files 2>/dev/null))
+CHANGE_BENCH_FILES = $(addprefix $(CHANGE_SOURCE)/,$(shell $(CHANGE_QUERY) bench files 2>/dev/null))
+
 # CONTENT HASHES
 # A stage's inputs.sha is rewritten only when the content of its inputs or its settings
 # change, so a stage is redone on a change of content, never of dates alone.
@@ -74,6 +92,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/change.mk
 -include scripts/checks.mk
 
 # SYNTHESIS
@@ -128,12 +147,25 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_ARGS ?=
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: signoff signoff-function signoff-early
-# The project's own checks run after the command, whatever its verdict.
-signoff: final
+.PHONY: signoff signoff-release signoff-function signoff-early $(addprefix signoff-,$(CHANGES))
+# The release first, then each change on the release's database. The project's own checks
+# run after the command, whatever its verdict.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	for change in $(CHANGES); do $(MAKE) --no-print-directory signoff-$$change || status=1; done; \
+	exit $$status
+
+signoff-release: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+$(addprefix signoff-,$(CHANGES)): signoff-%: %
+	@status=0; \
+	signoff run signoff/$(TOP)_$*.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k change-checks CHANGE=$* || status=1; \
 	exit $$status
 
 signoff-function:
@@ -146,7 +178,7 @@ signoff-early: place
 # The function checks run beside the flow. Each step is counted, and the last line
 # gives the counts.
 CI_DIR := $(BUILD)/ci
-CI_FLOW_STEPS := synth floorplan pdn place equiv signoff-early floorplan-rules
+CI_FLOW_STEPS := synth floorplan pdn place equiv signoff-early floorplan-rules change-bench
 
 .PHONY: ci
 ci:
