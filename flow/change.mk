@@ -11,10 +11,12 @@ $(CHANGE_DIR)/source.sha: FORCE
 	@$(call update_hash,$@,eco/$(CHANGE).patch $(CHANGE_RELEASE_FILES),)
 
 $(CHANGE_SOURCE)/design.json: $(CHANGE_DIR)/source.sha
+	@rm -rf $(CHANGE_SOURCE).new
+	@mkdir -p $(CHANGE_SOURCE).new
+	@cp --parents $(CHANGE_RELEASE_FILES) $(CHANGE_SOURCE).new
+	patch -d $(CHANGE_SOURCE).new -p1 --forward --no-backup-if-mismatch < eco/$(CHANGE).patch
 	rm -rf $(CHANGE_SOURCE)
-	mkdir -p $(CHANGE_SOURCE)
-	cp --parents $(CHANGE_RELEASE_FILES) $(CHANGE_SOURCE)
-	patch -d $(CHANGE_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/$(CHANGE).patch
+	mv $(CHANGE_SOURCE).new $(CHANGE_SOURCE)
 
 change-source: $(CHANGE_SOURCE)/design.json
 
@@ -42,7 +44,10 @@ $(CHANGE_SYNTH_DIR)/inputs.sha: $(CHANGE_SOURCE)/design.json FORCE
 
 # CONES
 # The fan-in cones of the registers listed in eco/NAME.registers, as a patch for the layout tool
-$(CHANGE_DIR)/cones.tcl: $(CHANGE_NETLIST) $(FINAL_DIR)/$(TOP).v eco/$(CHANGE).registers flow/eco_cones.py
+$(CHANGE_DIR)/cones.sha: $(CHANGE_NETLIST) $(FINAL_DIR)/$(TOP).v FORCE
+	@$(call update_hash,$@,$(CHANGE_NETLIST) $(FINAL_DIR)/$(TOP).v eco/$(CHANGE).registers flow/eco_cones.py $(LEF_FILES),)
+
+$(CHANGE_DIR)/cones.tcl: $(CHANGE_DIR)/cones.sha
 	python3 flow/eco_cones.py --netlist $(CHANGE_NETLIST) --start $(FINAL_DIR)/$(TOP).v \
 	  --registers eco/$(CHANGE).registers --lef $(LEF_FILES) --prefix eco_$(CHANGE) --tcl $@ | tee $(CHANGE_DIR)/cones.log
 
@@ -70,9 +75,12 @@ $(CHANGES): $(CHANGE_DIR)/design.json $(CHANGE_FINAL_DIR)/$(TOP).gds
 
 # CHECKS AND VIEWS OF A CHANGE
 # The project's own checks and the hand-off views, on the changed database with the patched
-# bench and the patched RTL's netlist.
-change_settings = FINAL_DIR=$(CHANGE_FINAL_DIR) CHECK_DIR=$(CHANGE_DIR)/checks NETLIST=$(CHANGE_NETLIST) \
-  RTL_FILES="$(CHANGE_RTL_FILES)" BENCH_FILES="$(CHANGE_BENCH_FILES)"
+# bench and the patched RTL's netlist. FINAL_DIR stays the release's, which the change starts
+# from, so each check is given its inputs by name.
+change_settings = CHECK_DIR=$(CHANGE_DIR)/checks CHECK_INPUT=$(CHANGE_FINAL_DIR)/$(TOP).v \
+  CHECK_LAYOUT=$(CHANGE_FINAL_DIR)/$(TOP).def CHECK_SPEF=$(CHANGE_FINAL_DIR)/$(TOP).spef \
+  POWER_LAYOUT=$(CHANGE_FINAL_DIR)/$(TOP).def POWER_SPEF=$(CHANGE_FINAL_DIR)/$(TOP).spef \
+  UTILIZATION_NETLIST=$(CHANGE_NETLIST) RTL_FILES="$(CHANGE_RTL_FILES)" BENCH_FILES="$(CHANGE_BENCH_FILES)"
 
 change-checks: $(CHANGES)
 	@status=0; \
@@ -84,8 +92,8 @@ change-checks: $(CHANGES)
 .PHONY: change-floorplan-rules
 change-floorplan-rules: $(CHANGES)
 	mkdir -p $(CHANGE_DIR)/checks
-	CHECK_DEF=$(CHANGE_FINAL_DIR)/$(TOP).def FLOW_SCRIPTS=flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 \
+	CHECK_DEF=$(CHANGE_FINAL_DIR)/$(TOP).def NETLIST=$(CHANGE_NETLIST) FLOW_SCRIPTS=flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(CHANGE_DIR)/checks/floorplan_rules.log
 
 change-handoff: $(CHANGES)
-	$(MAKE) --no-print-directory handoff $(change_settings) HANDOFF_DIR=$(CHANGE_DIR)/handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_FINAL_DIR=$(CHANGE_FINAL_DIR) HANDOFF_DIR=$(CHANGE_DIR)/handoff

@@ -21,8 +21,10 @@ clock-gated-flops:
 
 # Standard-cell area of the synthesized netlist with scan flops, plus macros, over the
 # floorplan's core
+UTILIZATION_NETLIST ?= $(NETLIST)
+
 utilization:
-	@$(call check_run,CHECK_NETLIST=$(NETLIST) CHECK_DEF=$(FLOORPLAN_DIR)/$(TOP).def,scripts/utilization.tcl,utilization)
+	@$(call check_run,CHECK_NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(FLOORPLAN_DIR)/$(TOP).def,scripts/utilization.tcl,utilization)
 
 # GATE-LEVEL SIMULATION
 # The kit's models of its combinational cells, with own models of the sequential cells that
