@@ -74,6 +74,7 @@ CHANGE_SOURCE = $(CHANGE_DIR)/source
 CHANGE_SYNTH_DIR = $(CHANGE_DIR)/synth
 CHANGE_NETLIST = $(CHANGE_SYNTH_DIR)/$(TOP).v
 CHANGE_LAYOUT_DIR = $(CHANGE_DIR)/layout
+CHANGE_REPAIR_DIR = $(CHANGE_DIR)/repair
 CHANGE_FINAL_DIR = $(CHANGE_DIR)/final
 CHANGE_RELEASE_FILES := $(sort $(shell git ls-files rtl model tb tests doc design.json 2>/dev/null))
 CHANGE_QUERY = $(JSON_QUERY) $(CHANGE_SOURCE)/design.json

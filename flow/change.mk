@@ -54,18 +54,27 @@ $(CHANGE_DIR)/cones.tcl: $(CHANGE_DIR)/cones.sha
 # LAYOUT CHANGE
 # The release's final database with the cones copied in, dead gates removed, the added flops
 # scanned and clocked, new cells legalized around locked start cells, touched nets routed again
-# and the result extracted.
+# and the result extracted. The last repairs, on the extracted change, add delay buffers only
+# in front of the changed registers' pins.
 $(CHANGE_LAYOUT_DIR)/inputs.sha: $(CHANGE_DIR)/cones.tcl $(FINAL_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(CHANGE_DIR)/cones.tcl $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco_change.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
+	@$(call update_hash,$@,$(CHANGE_DIR)/cones.tcl $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco_change.tcl flow/change_routing.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(CHANGE_LAYOUT_DIR)/$(TOP).odb: $(CHANGE_LAYOUT_DIR)/inputs.sha
 	$(call layout_stage,$(CHANGE_LAYOUT_DIR),flow/eco_change.tcl,change,SCAN_EN_FREE=1 CHANGE_START_DIR=$(FINAL_DIR) \
 	  CHANGE_OUTPUT_DIR=$(CHANGE_LAYOUT_DIR) CHANGE_PATCH=$(CHANGE_DIR)/cones.tcl CHANGE_PREFIX=eco_$(CHANGE))
 	grep -E '^(CHANGE|worst slack|tns)' $(CHANGE_LAYOUT_DIR)/change.log | grep -v 'CHANGE   removed'
 
-$(CHANGE_FINAL_DIR)/$(TOP).odb: $(CHANGE_LAYOUT_DIR)/$(TOP).odb
+$(CHANGE_REPAIR_DIR)/inputs.sha: $(CHANGE_LAYOUT_DIR)/$(TOP).odb FORCE
+	@$(call update_hash,$@,$(CHANGE_LAYOUT_DIR)/$(TOP).odb $(CHANGE_LAYOUT_DIR)/$(TOP).spef $(CHANGE_LAYOUT_DIR)/changed_pins.txt $(CHANGE_LAYOUT_DIR)/start_hold.txt $(SDC) $(SDC_SHIFT) $(LATE_SETUP) flow/eco_change_repair.tcl flow/change_routing.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
+
+$(CHANGE_REPAIR_DIR)/$(TOP).odb: $(CHANGE_REPAIR_DIR)/inputs.sha
+	$(call layout_stage,$(CHANGE_REPAIR_DIR),flow/eco_change_repair.tcl,repair,SCAN_EN_FREE=1 CHANGE_INPUT_DIR=$(CHANGE_LAYOUT_DIR) \
+	  CHANGE_OUTPUT_DIR=$(CHANGE_REPAIR_DIR) CHANGE_PREFIX=eco_$(CHANGE))
+	grep -E '^(CHANGE|CLOCK|worst slack|tns)' $(CHANGE_REPAIR_DIR)/repair.log
+
+$(CHANGE_FINAL_DIR)/$(TOP).odb: $(CHANGE_REPAIR_DIR)/$(TOP).odb
 	mkdir -p $(CHANGE_FINAL_DIR)
-	cp $(addprefix $(CHANGE_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc .spef) $(CHANGE_FINAL_DIR)
+	cp $(addprefix $(CHANGE_REPAIR_DIR)/$(TOP),.odb .def .v .sdc .spef) $(CHANGE_FINAL_DIR)
 
 $(CHANGE_FINAL_DIR)/$(TOP).gds: $(CHANGE_FINAL_DIR)/$(TOP).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(CHANGE_FINAL_DIR)/$(TOP).def $@ > $(CHANGE_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(CHANGE_FINAL_DIR)/gds.log; exit 1; }

@@ -36,26 +36,7 @@ set start_hold [worst_slack -min -corner fast]
 # START STATE
 # The pins of every signal net and the place of every instance, to find the nets that must be
 # routed again, and each instance's placement status, so that only new cells are legalized.
-proc netlist_state {} {
-  set state [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set state net [$net getName] [lsort $pins]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
+source [file join [file dirname [info script]] change_routing.tcl]
 
 remove_fillers
 set start_state [netlist_state]
@@ -71,7 +52,6 @@ global_route -start_incremental
 set new_cells {}
 set added_registers {}
 set tie_nets [dict create]
-set scan_enable [$block findNet scan_en]
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -123,11 +103,13 @@ proc constant_net {value} {
 }
 
 # An added register is a scan flop from the start, like every flop of the database. Its clock
-# pin is joined once it is placed.
+# pin is joined once it is placed. Its name escapes the bit brackets as the netlist reader
+# does for the start's flops, or the extracted parasitics would not match it.
 proc add_register {name master peers} {
   if {![regsub {^DFFHQN} $master SDFH scan_master]} {
     error "added register $name is a $master, which has no scan twin"
   }
+  set name [string map {\[ \\\[ \] \\\]} $name]
   set flop [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $scan_master] $name]
   [$flop findITerm QN] connect [odb::dbNet_create [ord::get_db_block] ${::prefix}_[llength $::new_cells]_qn]
   lappend ::new_cells $flop
@@ -396,7 +378,7 @@ foreach entry $added_registers {
 # SCAN CHAINS
 # The chains are traced from scan_in through buffers, inverters and the lockup latch. Each
 # added flop enters the chain whose nearest clk flop is closest, among the chains that then
-# stay within one flop of each other, just ahead of that flop, and takes its scan enable net.
+# stay within one flop of each other, just ahead of that flop.
 proc next_member {net} {
   set queue [list $net]
   set seen [dict create]
@@ -441,6 +423,20 @@ proc driver_of {net} {
     }
   }
   error "net [$net getName] has no driver"
+}
+
+# The scan enable comes from the leaf of its buffer tree that serves the nearest start flop.
+proc nearest_scan_flop {flop} {
+  set nearest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SE] eq "NULL" || [lsearch -exact $::new_cells $inst] >= 0} {
+      continue
+    }
+    if {$nearest eq "" || [distance $flop $inst] < [distance $flop $nearest]} {
+      set nearest $inst
+    }
+  }
+  return $nearest
 }
 
 set scan_reach 20000
@@ -513,7 +509,7 @@ foreach entry $added_registers {
     set previous [scan_buffer $previous $source tap]
   }
   [$flop findITerm SI] connect $previous
-  [$flop findITerm SE] connect [[$other findITerm SE] getNet]
+  [$flop findITerm SE] connect [[[nearest_scan_flop $flop] findITerm SE] getNet]
   $si disconnect
   set next [[$flop findITerm QN] getNet]
   if {[distance $flop $other] > $scan_reach} {
@@ -562,61 +558,28 @@ foreach entry $added_registers {
 }
 
 # ROUTING
-# Only nets whose pins changed or moved lose their wires.
-proc touched_nets {before} {
-  set block [ord::get_db_block]
-  set after [netlist_state]
-  set touched [dict create]
-  dict for {name pins} [dict get $after net] {
-    if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  dict for {name place} [dict get $after inst] {
-    if {![dict exists $before inst $name] || [dict get $before inst $name] ne $place} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          dict set touched [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  return [dict keys $touched]
-}
-
-proc route_touched {before label} {
-  set touched [touched_nets $before]
-  foreach name $touched {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "CHANGE $label: [llength $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::out/drc_$label.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-}
-
 route_touched $start_state change
 
-# FILL AND EXTRACTION
-proc fill_and_extract {} {
-  filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
-  global_connect
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/$::env(TOP).spef
-  foreach scene $::scenes {
-    read_spef -corner $scene $::out/$::env(TOP).spef
-  }
+# FINAL FILES
+# The database and DEF are written before extraction, which drops the router's patches. The
+# last repairs, a stage of their own, read the list of changed pins and the start's worst
+# hold slack.
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $out/$::env(TOP).odb
+write_def $out/$::env(TOP).def
+write_verilog -remove_cells {TAPCELL* FILLER*} $out/$::env(TOP).v
+write_sdc $out/$::env(TOP).sdc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$::env(TOP).spef
+foreach scene $scenes {
+  read_spef -corner $scene $out/$::env(TOP).spef
 }
-fill_and_extract
-report_slack routed
+puts "CHANGE [llength $new_cells] cells added, [llength $removed] removed"
 
-# LAST REPAIRS
-# Only the new and changed registers' data and scan inputs are repaired, with delay buffers in
-# front of the pin, until no path of the change holds less than the start database's worst
-# hold slack or 15 ps. The start cells stay locked.
-set hold_target [expr {min(15.0, $start_hold)}]
 set changed_pins {}
 foreach entry $added_registers {
   foreach pin {D SI} {
@@ -626,85 +589,15 @@ foreach entry $added_registers {
 foreach name $changed_registers {
   lappend changed_pins "$name/D"
 }
-
-proc short_pins {names target} {
-  set short {}
-  foreach name $names {
-    set pin [sta::find_pin $name]
-    if {$pin eq ""} {
-      error "no timing pin $name"
-    }
-    set slacks {}
-    foreach scene $::scenes {
-      set path [lindex [find_timing_paths -path_delay min -corner $scene -through $pin] 0]
-      if {$path ne ""} {
-        lappend slacks [get_property $path slack]
-      }
-    }
-    if {![llength $slacks]} {
-      error "no hold path through $name"
-    }
-    set slack [tcl::mathfunc::min {*}$slacks]
-    if {$slack < $target} {
-      lappend short [list $name $slack]
-    }
-  }
-  return $short
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  set short [short_pins $changed_pins $hold_target]
-  if {![llength $short]} {
-    break
-  }
-  remove_fillers
-  set before [netlist_state]
-  global_route -start_incremental
-  set count 0
-  foreach entry $short {
-    lassign $entry name slack
-    set buffer ${prefix}_hold_${round}_$count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [sta::find_pin $name]] \
-      -buffer_name $buffer -net_name ${buffer}_net
-    lappend new_cells [$block findInst $buffer]
-    puts [format "CHANGE hold %.2f ps at %s: delay buffer %s" $slack $name $buffer]
-    incr count
-  }
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-      $inst setPlacementStatus [dict get $start_status $name]
-    }
-  }
-  route_touched $before repair_$round
-  fill_and_extract
-  report_slack repair_$round
-}
-set short [short_pins $changed_pins $hold_target]
-foreach entry $short {
-  puts [format "CHANGE hold %.2f ps at %s is left" [lindex $entry 1] [lindex $entry 0]]
-}
-
-# FINAL FILES
-# The database and DEF are written after extraction here, since the parasitics were already
-# written by the last extraction.
-check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
-write_db $out/$::env(TOP).odb
-write_def $out/$::env(TOP).def
-write_verilog -remove_cells {TAPCELL* FILLER*} $out/$::env(TOP).v
-write_sdc $out/$::env(TOP).sdc
-puts "CHANGE [llength $new_cells] cells added, [llength $removed] removed"
+set file [open $out/changed_pins.txt w]
+puts $file [join $changed_pins \n]
+close $file
+set file [open $out/start_hold.txt w]
+puts $file $start_hold
+close $file
 
 # REPORTS
-report_slack final
+report_slack routed
 report_clock_figures "change"
 report_worst_slack -max
 report_worst_slack -min
