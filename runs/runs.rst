@@ -154,6 +154,22 @@ router's markers.
      - 
      - 0
      - 19,688
+   * - `16 <16_change_irq_enable.rst>`__ release 1.1 change, first whole sign-off
+     - change of the release layout, SIGNOFF FAIL (parasitics, electrical, power, ir, record)
+     - +27.2 (sign-off +36.0)
+     - 0
+     - +13.9 (sign-off +13.4)
+     - 
+     - 0
+     - 19,695
+   * - `17 <17_release_1_1.rst>`__ release 1.0 again and release 1.1, clean checkout
+     - both sign-offs, SIGNOFF PASS; hand-off views of release 1.1
+     - +27.2 (sign-off +36.0) for both
+     - 0
+     - +13.9 (sign-off +13.4) for both
+     - 
+     - 0
+     - 19,688 and 19,695
 
 Placed timing
 -------------

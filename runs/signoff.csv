@@ -20,3 +20,24 @@ coastline_npu,setup_slack_ns,0.036001
 coastline_npu,synth_cells,59930
 coastline_npu,timed_endpoints,55676
 coastline_npu,wire_length_um,812680
+coastline_npu_irq_enable,bench_cycles,15880
+coastline_npu_irq_enable,bench_full_load_end_ns,9979.78
+coastline_npu_irq_enable,bench_full_load_start_ns,1283.22
+coastline_npu_irq_enable,bench_idle_end_ns,12539.3
+coastline_npu_irq_enable,bench_idle_start_ns,10657.3
+coastline_npu_irq_enable,bench_narrow_end_ns,14415.6
+coastline_npu_irq_enable,bench_narrow_start_ns,13203.2
+coastline_npu_irq_enable,bench_weights_per_lane_cycle,3.989
+coastline_npu_irq_enable,cell_area_um2,11116.5
+coastline_npu_irq_enable,core_area_um2,34106.7
+coastline_npu_irq_enable,die_area_um2,35721
+coastline_npu_irq_enable,excepted_endpoints,1352
+coastline_npu_irq_enable,exceptions,10
+coastline_npu_irq_enable,hold_slack_ns,0.013359
+coastline_npu_irq_enable,max_delays_ns,0.941
+coastline_npu_irq_enable,period_ns,0.941
+coastline_npu_irq_enable,power_mw,60.8684
+coastline_npu_irq_enable,setup_slack_ns,0.036001
+coastline_npu_irq_enable,synth_cells,60484
+coastline_npu_irq_enable,timed_endpoints,55688
+coastline_npu_irq_enable,wire_length_um,814465
