@@ -106,3 +106,13 @@ change-floorplan-rules: $(CHANGES)
 
 change-handoff: $(CHANGES)
 	$(MAKE) --no-print-directory handoff HANDOFF_FINAL_DIR=$(CHANGE_FINAL_DIR) HANDOFF_DIR=$(CHANGE_DIR)/handoff
+
+# LAYOUT PICTURE OF A CHANGE
+# As the release's picture, with the change's cells drawn as well
+.PHONY: change-image
+change-image: $(CHANGES)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CHANGE_FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(CHANGE_FINAL_DIR))/layout.png IMAGE_WIDTH=600 \
+	  IMAGE_CHANGED="eco_$(CHANGE)_* $$(sed -n 's/^add_register {\([^[$$]*\).*/\1*/p' $(CHANGE_DIR)/cones.tcl | sort -u | tr '\n' ' ')" \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(CHANGE_FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(CHANGE_FINAL_DIR)/image.log; exit 1; }
+	grep '^IMAGE' $(CHANGE_FINAL_DIR)/image.log
+	convert $(CHANGE_FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout_$(CHANGE).png

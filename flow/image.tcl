@@ -24,6 +24,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "IMAGE [llength $macros] macros, [llength $unit_gates] unit clock gates, [llength $leaf_gates] leaf clock gates"
 
+# CHANGED CELLS
+# For a change after release, the cells whose names match IMAGE_CHANGED are drawn too.
+set changed {}
+if {[info exists ::env(IMAGE_CHANGED)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $::env(IMAGE_CHANGED) {
+      if {[string match $pattern $name]} {
+        lappend changed [$inst getName]
+        break
+      }
+    }
+  }
+  puts "IMAGE [llength $changed] changed cells"
+}
+
 # PICTURE
 # Highlights and display settings need the layout viewer, which runs offscreen for this one
 # script and then closes. At this size the viewer leaves out standard cells and rows, so the
@@ -39,6 +55,10 @@ gui::show {
   # Selection draws the few unit gates bolder than the leaf gates, and orange over their red.
   foreach name $unit_gates {
     gui::highlight_inst $name 4
+    gui::selection_add_inst $name
+  }
+  foreach name $changed {
+    gui::highlight_inst $name 2
     gui::selection_add_inst $name
   }
   gui::set_display_controls "Nets/*" visible false

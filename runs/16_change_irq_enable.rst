@@ -38,6 +38,18 @@ with a 443 ps slew into a recurrent-unit path. The change now puts a buffer besi
 neighbour and beside the added flop on each hop longer than 20 um (four scan buffers), and
 setup stays at +27.2 ps.
 
+Bench
+-----
+
+The patched bench's 12 runs pass in two and four states. Its new checks were run on copies of
+the patched RTL with one fault each, outside the repository. ``IRQ_ENABLE`` resetting to 0
+failed ``errors,irq``, ``stopped,waiting`` and ``reset_compute``; the level without
+``table_error`` failed ``errors,irq``, ``reset_compute`` and ``reset_config``; the missing
+read of ``IRQ_ENABLE`` failed five runs; and release 1.0's acknowledge (cleared in reset)
+failed ``reset_compute`` with "2 cfg_ack seen, expected exactly one" and "cfg_ack without a
+request". A copy of the sweep that writes ``FRAME_STEPS`` instead gave the same second
+acknowledge on release 1.0's own RTL, which is finding D1 of the design review.
+
 Sign-off
 --------
 

@@ -61,6 +61,17 @@ FF, netlist, SPEF at both corners and SDC of both modes, and its check passed (3
 The utilization check measures the netlist of a full synthesis of the patched RTL (54.34%);
 the changed layout itself holds release 1.0's cells with 87 more.
 
+.. image:: ../doc/layout_irq_enable.png
+   :width: 300
+   :alt: Release 1.1 layout with the routing hidden: the SRAM macros in blue, leaf clock gates
+         in yellow and the 124 cells of the change in green, beside the register port on the
+         west edge
+
+The picture (``make change-image``) shows where the change's cells went: the copied cones
+and the three flops lie 6 to 49 um from the west edge and 34 to 75 um up, beside the
+register file. Two of the four scan buffers sit beside the added flops, and the other two
+beside their far chain neighbours in the recurrent unit, 139 and 154 um from the west edge.
+
 DRC windows
 -----------
 
