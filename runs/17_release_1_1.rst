@@ -50,13 +50,16 @@ Equivalence with the resynthesized netlist, the comparison with the patched RTL,
 (the interrupt level listed as a synchroniser source), structure, the 12 runs of the patched
 bench, gatesim, DRC and LVS passed too. The run was given ``--record``, so its ``record``
 check wrote the change's figures rather than comparing them; the release rows of
-``runs/signoff.csv`` are unchanged. Every own check passed on the changed database: SLVT 9.23%
-of 71,842 cells, 99.56% of 12,437 flops gated, utilization 54.34%, 8 chains of 1,554 to 1,555
-shifting clean, reset checks, skew 43.5 ps, insertion 321.6 ps, idle 1.70% and narrow 36.49%
-of 21.05 mW at full load, and the floorplan rules on the changed DEF. ``make signoff-
-irq_enable`` took 61 minutes. ``make change-handoff`` wrote the GDS, LEF, Liberty at SS and
-FF, netlist, SPEF at both corners and SDC of both modes, and its check passed (364 pins,
-71,850 instances, which are release 1.0's 71,763 with 124 added and 37 removed).
+``runs/signoff.csv`` are unchanged. A second whole run on the same database in the same clone,
+at commit 4589742 and without ``--record``, compared them: ``SIGNOFF PASS
+coastline_npu_irq_enable: 30 passed``, ``record 23 of 23 items passed``. Every own check
+passed on the changed database: SLVT 9.23% of 71,842 cells, 99.56% of 12,437 flops gated,
+utilization 54.34%, 8 chains of 1,554 to 1,555 shifting clean, reset checks, skew 43.5 ps,
+insertion 321.6 ps, idle 1.70% and narrow 36.49% of 21.05 mW at full load, and the floorplan
+rules on the changed DEF. ``make signoff-irq_enable`` took 61 minutes. ``make change-handoff``
+wrote the GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners and SDC of both modes,
+and its check passed (364 pins, 71,850 instances, which are release 1.0's 71,763 with 124
+added and 37 removed).
 
 The utilization check measures the netlist of a full synthesis of the patched RTL (54.34%);
 the changed layout itself holds release 1.0's cells with 87 more.
@@ -154,5 +157,4 @@ Not checked
 - The DRC deck ran on 73 of 361 windows in each sign-off run, and on 73 others with seed 8;
   the remaining windows of either release were not checked.
 - The three surviving control mutants of each release (run 14 record).
-- A ``record`` comparison of the change's figures: this run wrote them.
 - Release 1.0's bench on release 1.1 ran in the working build in two states only.

@@ -65,14 +65,15 @@ time (design review, finding D1). Its RTL, model, bench and documents are
 [eco/irq_enable.patch](eco/irq_enable.patch) on the release files; `make irq_enable` applies
 it to a copy in `build/irq_enable/source/`, where the changed specification, interface,
 integration notes and review table can be read. The layout is release 1.0's final database
-changed by script (`flow/eco_change.tcl`, `flow/eco_change_repair.tcl`), with its own sign-off
-configuration, `signoff/coastline_npu_irq_enable.toml`, which includes the locked limits
-unchanged and adds a `[frozen]` table and goals for the change. Release 1.1 is the change
-made by commit 63dda55. In the same clone, `make signoff-irq_enable` (the second half of
-`make signoff`) built it and gave SIGNOFF PASS with 29 checks, and every own check passed;
-`make change-handoff` wrote and checked its views (364 pins, 71,850 instances). Later commits
-change only documents and run records. Release 1.0's own bench passes on release 1.1's RTL
-except its probe of 0x006 as an unused address (run 17 record).
+changed by script (`flow/eco_change.tcl`, `flow/eco_change_repair.tcl`), with its own
+sign-off configuration, `signoff/coastline_npu_irq_enable.toml`, which includes the locked
+limits unchanged and adds a `[frozen]` table and goals for the change. Release 1.1 is the
+change made by commit 63dda55. In the same clone, `make signoff-irq_enable` (the second half
+of `make signoff`) built it and gave SIGNOFF PASS with 29 checks while recording its
+figures, a second run on that database compared them (SIGNOFF PASS, 30 checks), and every
+own check passed; `make change-handoff` wrote and checked its views (364 pins, 71,850
+instances). Later commits change only documents and run records. Release 1.0's own bench
+passes on release 1.1's RTL except its probe of 0x006 as an unused address (run 17 record).
 
 Still open:
 
