@@ -72,7 +72,8 @@ change made by commit 63dda55. In the same clone, `make signoff-irq_enable` (the
 of `make signoff`) built it and gave SIGNOFF PASS with 29 checks while recording its
 figures, a second run on that database compared them (SIGNOFF PASS, 30 checks), and every
 own check passed; `make change-handoff` wrote and checked its views (364 pins, 71,850
-instances). Later commits change only documents and run records. Release 1.0's own bench
+instances). Later commits change only documents, run records and the picture script. Release
+1.0's own bench
 passes on release 1.1's RTL except its probe of 0x006 as an unused address (run 17 record).
 
 Still open:
