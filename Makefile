@@ -65,8 +65,10 @@ export PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 export PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 
 # CHANGES AFTER RELEASE
-# Each change after the release is a patch in eco/ and a goal of its own name.
-CHANGES := irq_enable
+# Each change after the release is a patch in eco/ and a goal of its own name, made on the
+# newest release's final database. None is pending at this commit: release 1.1's change is
+# part of the mainline RTL.
+CHANGES :=
 
 CHANGE = $(firstword $(CHANGES))
 CHANGE_DIR = $(BUILD)/$(CHANGE)
@@ -179,7 +181,7 @@ signoff-early: place
 # The function checks run beside the flow. Each step is counted, and the last line
 # gives the counts.
 CI_DIR := $(BUILD)/ci
-CI_FLOW_STEPS := synth floorplan pdn place equiv signoff-early floorplan-rules change-bench
+CI_FLOW_STEPS := synth floorplan pdn place equiv signoff-early floorplan-rules
 
 .PHONY: ci
 ci:

@@ -49,7 +49,7 @@
       "+test=reset_compute",
       "+test=reset_config",
       "+test=stopped,waiting",
-      "+test=errors",
+      "+test=errors,irq",
       "+test=backpressure +seed=3",
       "+test=empty,odd"
     ]

@@ -302,6 +302,175 @@ surviving mutants against the RTL, not from a reading of the plan. The
 copies of the RTL named in them were simulated outside the repository and
 are not kept.
 
+Release 1.1 review
+------------------
+
+Release 1.1 adds ``IRQ_ENABLE`` and the error interrupt, and keeps each
+register request to one acknowledge across a compute reset. The interface
+change and the plan for making it as a change of the release 1.0 layout were
+reviewed before the RTL was written, and the acknowledge fix and the
+rewritten reset text in a second round. Findings B1 to B14 are from the first
+round, C1 to C8 from the second. D1 was found by the release 1.1 testbench on
+the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - rst_n falling 15 to 20 ns after a register request: the request was
+       served, the reset cleared the acknowledge level, the request was
+       served again and the port took the second acknowledge as the answer
+       to the host's next request (early ``cfg_ack``, the previous read's
+       data). At 25 ns a write was acknowledged and undone.
+     - high
+     - The acknowledge level is never raised in reset and stays high until
+       the request falls. The interface states one ``cfg_ack`` per request
+       and which writes a reset undoes.
+     - ``+test=reset_compute`` sweep of rst_n from -4.7 to 35.3 ns, which
+       fails on a copy with the release 1.0 acknowledge
+     - Passes on the RTL in two and four states
+   * - B1
+     - The stated delay to ``cfg_irq`` was one ``cfg_clk`` edge short.
+     - medium
+     - Third or fourth ``cfg_clk`` edge after the level flop changes.
+     - ``+test=errors,irq`` checks the bound against ``cfg_ack``; the earliest
+       edge is not checked
+     - Passes
+   * - B2, C4
+     - The delay after a write was counted from an internal ``clk`` edge.
+       Nothing bounds when a rejected packet sets ``stream_error``.
+     - medium
+     - Rows bound ``cfg_irq`` within two ``cfg_clk`` cycles after the
+       ``cfg_ack`` of an ``IRQ_ENABLE`` write, a W1C or a dropped table write.
+     - ``+test=errors,irq``
+     - Passes. No bound from a packet's beats to ``stream_error`` (open)
+   * - B3, C6
+     - A level shorter than 10 ns (a mask right after a set, a bit set again
+       right after its W1C) may give no ``cfg_irq`` or a one-cycle pulse.
+     - medium
+     - The Interrupt section states it. The host takes ``STATUS`` as the
+       record.
+     - Not simulated across clock phases
+     - Open (stated, untested)
+   * - B4
+     - The first text let a compute reset win over an ``IRQ_ENABLE`` write in
+       flight, against the release 1.0 rule for such writes.
+     - medium
+     - Settled with D1 by the rewritten Resets text.
+     - ``+test=reset_compute`` sweep
+     - Passes
+   * - B5, C7
+     - "Firmware for release 1.0 runs unchanged" was too wide: 0x006 reads
+       0x1 now and accepts writes.
+     - low
+     - Narrowed to firmware that never accesses 0x006. A driver tells the
+       releases apart by writing 0x3 and reading it back.
+     - ``+test=errors,irq``; the unmapped-address probe moved to 0x007
+     - Passes
+   * - B6
+     - Six passages still tied ``cfg_irq`` to ``done``.
+     - low
+     - Each is rewritten.
+     - Reading of the interface
+     - Done
+   * - B7
+     - ``IRQ_ENABLE`` might sit behind a gate whose enable the change alters,
+       or the nearest flop might belong to another gate.
+     - medium
+     - The resynthesized netlist clocks ``IRQ_ENABLE`` from the register-file
+       unit gate. An added flop joins the leaf net of a flop on the same
+       clock net of that netlist, and the change stops if there is none.
+     - Sign-off ``equiv`` (gate enables) and ``frozen`` in run 16
+     - See run 16
+   * - B8
+     - Copying whole cones duplicates the read multiplexer and reroutes about
+       70 start nets, where an OR of about ten cells at the two data pins
+       would do. The cones tap the compute reset at its root.
+     - high
+     - Not taken: the copied cones are the resynthesized logic, which
+       ``equiv`` and ``rtl`` prove. The cost is measured and bounded by
+       goals. Cone inputs on a buffer tree move to its nearest branch.
+     - Sign-off ``frozen`` goals and ``timing`` in run 16
+     - See run 16
+   * - B9
+     - The chain and clock leaf were chosen before the new cells had a place.
+     - medium
+     - New cells start at the mean place of their connections, then the
+       chain and leaf are chosen, then they are legalized.
+     - The change's log (largest legalization move)
+     - Done
+   * - B10
+     - A new ``clk`` flop after a ``cfg_clk`` flop would miss hold in shift.
+     - medium
+     - Added flops enter only between ``clk`` flops. Hops longer than 20 um
+       get a buffer at each end.
+     - Shift hold at FF in run 16; ``scan_chains`` shift simulation
+     - See run 16
+   * - B11
+     - The clock leaf nets that gain a flop are routed again and shift the
+       arrival at their other flops.
+     - medium
+     - Not avoided, since the router routes a net whose pins changed. Skew,
+       insertion and hold are measured again.
+     - ``clock_tree`` script and hold in run 16
+     - See run 16
+   * - B12
+     - The new crossing might have no constraint if the release exception
+       named the ``done`` flop.
+     - medium
+     - Holds: the constraints bound every path between ``clk`` and
+       ``cfg_clk`` by clock, so the level flop's path is bounded too.
+     - Sign-off ``crossings`` and ``timing`` in run 16
+     - See run 16
+   * - B13
+     - The project's own scripts were not planned on the changed database.
+     - low
+     - Every own check and the floorplan rules run on it.
+     - ``make signoff-irq_enable``
+     - See run 16
+   * - B14
+     - The dead-gate sweep had no start, and could remove taps or diodes.
+     - low
+     - The sweep starts at the old drivers of the moved data pins and removes
+       only cells with an output.
+     - The cells removed are listed under ``[frozen]``
+     - Done
+   * - C1, C2
+     - The acknowledge fix fails if the request synchronizer or the held read
+       data is reset.
+     - high
+     - Holds: neither has a reset. The specification says so, and the
+       interface states what a read served before the reset returns.
+     - ``+test=reset_compute`` sweep
+     - Passes
+   * - C3
+     - Both resets together, and power-on with ``rst_n`` released before the
+       port reset takes effect, are not specified.
+     - medium
+     - Not changed from release 1.0.
+     - None
+     - Open
+   * - C5
+     - A gated clock on the level flop could miss ``done`` while the engine
+       is stopped.
+     - medium
+     - Holds: the level flop is on the ungated ``clk``.
+     - ``+test=errors,irq`` (frame end with the engine stopped)
+     - Passes
+   * - C8
+     - The sweep does not cover a port reset or both resets in a request.
+     - low
+     - None.
+     - None
+     - Open
+
 Items settled in the specification
 ----------------------------------
 

@@ -235,7 +235,8 @@ the Coastline-NPU interface document, section Resets.
    * - During the reset
      - ``wt_tready``, ``feat_ready`` and ``res_valid`` are low and no stream
        transfer is accepted. A register request waits. ``cfg_irq`` falls,
-       because ``STATUS.done`` is cleared.
+       because the status bits are cleared and ``IRQ_ENABLE`` returns to
+       0x1.
      - ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` are low and ``cfg_req`` is
        ignored. The compute domain carries on.
    * - Ends
@@ -247,8 +248,8 @@ the Coastline-NPU interface document, section Resets.
        with ``feat_ready`` low and ``STATUS.clearing`` high. A waiting
        register request completes, and an access in the first cycle is
        served.
-     - ``cfg_irq`` follows ``STATUS.done`` again, and a request in the first
-       cycle completes.
+     - ``cfg_irq`` follows the interrupt level again, and a request in the
+       first cycle completes.
 
 The reset synchronizers assert asynchronously, so a pulse needs no minimum
 length beyond the reset pulse width of their flops.

@@ -5,7 +5,8 @@ This document specifies what is seen at the ports and registers of
 ``coastline_npu``. The host configures the engine through the register port,
 sends the weight image of each layer-table entry on the weight stream, sets
 the start bit and sends features. Results leave on the result stream, and
-``cfg_irq`` rises when a frame is done. Everything here can be checked at the
+``cfg_irq`` rises on the events that ``IRQ_ENABLE`` selects, by default
+when a frame is done. Everything here can be checked at the
 ports. How the engine works inside is described in the Coastline-NPU specification.
 
 Ports
@@ -132,7 +133,7 @@ raise valid without waiting for ready, as AXI4-Stream requires anyway.
      - out
      - 1
      - ``cfg_clk``
-     - Level, follows ``STATUS.done``
+     - Level, the interrupt level of ``IRQ_ENABLE``
    * - ``scan_en``
      - in
      - 1
@@ -164,8 +165,9 @@ A frame is run as follows.
    can be sent before ``START``.
 5. Result rows leave on the result stream during the frame.
 6. When the last step has finished and every result row has been taken,
-   ``STATUS.done`` is set, ``busy`` falls and ``cfg_irq`` rises. The host
-   clears ``done`` by writing 1 to it.
+   ``STATUS.done`` is set and ``busy`` falls. With ``IRQ_ENABLE.done``
+   set, as after reset, ``cfg_irq`` rises. The host clears ``done`` by
+   writing 1 to it.
 
 Ring history and the hidden state persist from one frame to the next.
 ``CTRL.CLEAR`` zeroes them.
@@ -373,6 +375,11 @@ listed read 0 and ignore writes.
      - 0
      - Bits 15:0, steps of the current or last frame whose issue is
        complete
+   * - 0x006
+     - IRQ_ENABLE
+     - RW
+     - 0x1
+     - Bit 0 done, bit 1 error. See Interrupt.
    * - 0x100 + 4e
      - ENTRY_CFG e
      - RW
@@ -441,8 +448,37 @@ clear. A write of ``LAYER_COUNT`` with 0 or a value above 8 is dropped and
 sets ``table_error``. ``FRAME_STEPS`` reads back as written, and 0 runs one
 step.
 
-``cfg_irq`` follows ``STATUS.done`` through a synchronizer and an output
-flop.
+Interrupt
+~~~~~~~~~
+
+``cfg_irq`` is a level. The engine computes
+
+    level = (``done`` and ``IRQ_ENABLE.done``) or
+    ((``table_error`` or ``stream_error``) and ``IRQ_ENABLE.error``)
+
+from the ``STATUS`` bits and registers it on a ``clk`` edge. The registered
+level reaches ``cfg_irq`` through two synchronizer flops and an output flop
+on ``cfg_clk``. A change of a ``STATUS`` bit or of ``IRQ_ENABLE`` therefore
+shows on ``cfg_irq`` at the third or fourth ``cfg_clk`` edge after the
+``clk`` edge that registers the new level, which is one ``clk`` cycle after
+the change. For a register write this means that ``cfg_irq`` has the new
+level within two ``cfg_clk`` cycles after the write's ``cfg_ack``, and
+usually in the acknowledge cycle itself.
+
+A level that lasts less than one ``cfg_clk`` period (10 ns) may not reach
+``cfg_irq`` at all, or may reach it for exactly one ``cfg_clk`` cycle. This
+happens when a bit is set again within 10 ns of its W1C, when a W1C comes
+within 10 ns after the bit was set, or when ``IRQ_ENABLE`` masks a source
+within 10 ns of its set. The host treats ``cfg_irq`` as a level and reads
+``STATUS`` to find the cause. The level is computed and registered also
+while the engine's clocks are stopped between frames.
+
+A write to ``IRQ_ENABLE`` is never dropped, also while ``busy`` is high,
+and sets no error. Bits 31:2 are ignored and read 0. The reset value 0x1
+gives the behaviour of release 1.0, where ``cfg_irq`` followed ``done``
+alone. Firmware that never accesses address 0x006 therefore sees no change
+in ``cfg_irq``. Release 1.0 read 0 at 0x006 and ignored writes there, so a
+driver can tell the releases apart by writing 0x3 and reading it back.
 
 Layer table
 ~~~~~~~~~~~
@@ -545,11 +581,26 @@ No port accepts a transfer while the logic behind it is in reset.
   ``done``, both weight halves become empty, the hidden state and slot
   counters become zero, and a partly received weight packet or feature step
   is discarded. Result rows not yet taken are lost.
-- ``cfg_irq`` falls, because ``done`` is cleared.
+- ``IRQ_ENABLE`` returns to 0x1 and ``done``, ``table_error`` and
+  ``stream_error`` are cleared, so the registered level is 0 from the edge at
+  which the reset takes effect. A high ``cfg_irq`` falls at the latest at the
+  fourth ``cfg_clk`` edge after that ``clk`` edge. Firmware that uses error
+  interrupts writes ``IRQ_ENABLE`` again after a compute reset.
 - A register request made during the reset waits and completes after the
-  compute domain leaves reset, against the reset values. A write whose
-  acknowledge has not been given when ``rst_n`` falls is performed again
-  after the reset.
+  compute domain leaves reset, against the reset values.
+- Every request gets exactly one ``cfg_ack``. The compute domain performs a
+  request about 3 ns after ``cfg_clk`` edge n+1 (see Register port). A write
+  that it performed before the reset took effect is undone by the reset,
+  although its ``cfg_ack`` may come after ``rst_n`` falls, at the usual time.
+  A write not yet performed when the reset takes effect is performed after
+  the reset. A read performed before the reset takes effect returns the
+  value read then. Release 1.0 promised to perform again every write whose
+  ``cfg_ack`` had not been given when ``rst_n`` fell, and could instead give
+  a second ``cfg_ack``, which release 1.1 removes. If ``rst_n`` falls more than 4 ns after edge n+1, the write
+  has been performed and is undone. If it falls more than 4 ns before edge
+  n+1, or the request is raised while ``rst_n`` is low, the write is
+  performed after the reset. Within 4 ns of edge n+1 either can happen. The
+  host writes the configuration again after a compute reset.
 - After release, ``wt_tready`` can rise at once. The ring is cleared for 256
   cycles (``STATUS.clearing`` high), and ``feat_ready`` rises after that.
   A register access in the first cycle after release is served normally.
@@ -559,14 +610,16 @@ No port accepts a transfer while the logic behind it is in reset.
 - The port reset takes effect at the third ``cfg_clk`` edge after
   ``cfg_rst_n`` falls, for the same reason. From that edge ``cfg_ack``,
   ``cfg_rdata`` and ``cfg_irq`` are low and ``cfg_req`` is ignored while the
-  reset lasts. It ends about four ``cfg_clk`` edges after ``cfg_rst_n``
+  reset lasts. The port reset clears the output flop of ``cfg_irq`` only, not
+  its two synchronizer flops. It ends about four ``cfg_clk`` edges after ``cfg_rst_n``
   rises.
 - A request taken by the port before the port reset takes effect is
   performed in the compute domain. Its ``cfg_ack`` is given only if it falls
   on one of the two ``cfg_clk`` edges before the reset takes effect.
 - The compute domain is not affected. The frame, the streams and the
-  registers carry on.
-- After release, ``cfg_irq`` follows ``STATUS.done`` again, and a request
+  registers, ``IRQ_ENABLE`` and the interrupt level included, carry on.
+- After release, ``cfg_irq`` follows the interrupt level again from the
+  first ``cfg_clk`` edge at which the port reset has ended, and a request
   made in the first cycle after release completes, later if the compute side
   is still finishing the interrupted handshake.
 
@@ -619,7 +672,29 @@ Requests that meet
      - Only the clear runs.
    * - ``cfg_irq`` against the write that clears ``done``
      - ``cfg_irq`` falls within two ``cfg_clk`` cycles after that write's
-       ``cfg_ack``.
+       ``cfg_ack``, unless another enabled source holds the level high, or
+       ``done`` is set again within 10 ns (see Interrupt).
+   * - A write of ``IRQ_ENABLE``, or a table write that is dropped while
+       ``IRQ_ENABLE.error`` is set
+     - ``cfg_irq`` has the new level within two ``cfg_clk`` cycles after that
+       write's ``cfg_ack``.
+   * - A W1C of ``table_error`` or ``stream_error`` while
+       ``IRQ_ENABLE.error`` is set
+     - The bit clears, and ``cfg_irq`` falls within two ``cfg_clk`` cycles
+       after the write's ``cfg_ack``, unless the other error bit, or
+       ``done`` with ``IRQ_ENABLE.done``, holds the level high, or the bit is
+       set again within 10 ns (see Interrupt).
+   * - A write of ``IRQ_ENABLE`` in the ``clk`` cycle in which a rejected
+       packet sets ``stream_error``
+     - Both take effect at the same edge, and the level registered one cycle
+       later uses both. ``cfg_irq`` shows no pulse from the old enable. An
+       error bit is cleared only by a W1C write or a compute reset, and two
+       register writes never meet, so no write of ``IRQ_ENABLE`` meets a
+       clear.
+   * - A compute reset while ``cfg_irq`` is high
+     - ``cfg_irq`` falls (see Resets). ``IRQ_ENABLE`` reads 0x1 afterwards,
+       unless a write of it is performed after the reset, as Resets
+       describes for a write in progress when ``rst_n`` falls.
    * - A window read of a ring row still waiting to be written
      - The read waits. Only the latency is visible at the ports.
    * - Several entries sending rows to the result stream

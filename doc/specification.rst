@@ -490,8 +490,9 @@ A header that waits for a full half asks for no clock. The release clears
 the half's full bit, and the decoder's request rises in the same cycle.
 
 Only the reset synchronizers and stretcher, the two wake flops that sample
-``feat_valid`` and ``wt_tvalid``, the request synchronizer and acknowledge
-flop of the register file, and the ``cfg_clk`` register port are ungated.
+``feat_valid`` and ``wt_tvalid``, the request synchronizer, acknowledge flop
+and interrupt-level flop of the register file, and the ``cfg_clk`` register
+port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
 target of 90% of flops behind a gate holds with wide margin. In the whole
@@ -580,11 +581,31 @@ A register request crosses from ``cfg_clk`` to ``clk`` as a four-phase level
 handshake. The request level and the acknowledge level each pass a two-flop
 synchronizer, while address, data and direction are held in ``cfg_clk``
 flops and the read data in ``clk`` flops. We use levels, not toggles, so that
-a reset of either domain returns both levels to zero and the other side
-finishes the handshake cleanly. The acknowledge level simply follows the
+a reset of either domain brings the handshake back to idle and the other
+side finishes it cleanly. The acknowledge level simply follows the
 synchronized request, and the access is made in the one cycle where they
-differ. The held request and read-data flops have no reset, so a reset of
+differ. A compute reset never raises the acknowledge level and keeps it high
+until the request falls, so a request served just before the reset is not
+served and acknowledged a second time after it. The request synchronizer
+and the held read data have no reset, so a request in flight and the data of
+a read already served survive the compute reset. Release 1.0 cleared the
+acknowledge level in reset, which could give a second ``cfg_ack`` that the
+port took as the answer to the host's next request. The held request and read-data flops have no reset, so a reset of
 one side never changes them while the other side may be sampling them.
+
+Interrupt
+~~~~~~~~~
+
+``cfg_irq`` follows a level that the register file computes from
+``STATUS.done``, ``table_error``, ``stream_error`` and ``IRQ_ENABLE`` (release
+1.1). The level is registered on the ungated ``clk``, so that a flop, not a
+gate, drives the first stage of its synchronizer in the ``cfg_clk`` domain
+and no glitch of the enable logic can be sampled there. On the register
+file's gated clock the level would need that gate held open for a cycle after
+every status change. The flop adds one ``clk`` cycle to the path from a status bit to
+``cfg_irq``. The synchronizer instance keeps its release 1.0 name
+(``u_done_synchronizer``), because release 1.1 is made as a change of the
+release 1.0 layout, in which every register keeps its name.
 
 Stopping and waking
 -------------------

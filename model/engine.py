@@ -1,7 +1,7 @@
 from collections import deque
 
 from model import arithmetic
-from model.entry import (ADDRESS_CTRL, ADDRESS_FRAME_STEPS, ADDRESS_LAYER_COUNT, ADDRESS_STATUS,
+from model.entry import (ADDRESS_CTRL, ADDRESS_FRAME_STEPS, ADDRESS_IRQ_ENABLE, ADDRESS_LAYER_COUNT, ADDRESS_STATUS,
                          ADDRESS_TABLE, CAND_U, CAND_W, CONV, GATE_R, GATE_Z, LANES, Entry)
 
 BANKS = 4
@@ -50,8 +50,10 @@ class Engine:
         self.reset_gate = [0] * 64
         self.update_gate = [0] * 64
         self.candidate_hidden = [0] * 64
+        self.done = False
         self.table_error = False
         self.stream_error = False
+        self.irq_enable = 1
         self.step_count = 0
         self.weight_beats = deque()
         self.feature_beats = deque()
@@ -74,10 +76,14 @@ class Engine:
             if data & 1:
                 self.run_frame()
         elif address == ADDRESS_STATUS:
+            if data & 2:
+                self.done = False
             if data & 4:
                 self.table_error = False
             if data & 8:
                 self.stream_error = False
+        elif address == ADDRESS_IRQ_ENABLE:
+            self.irq_enable = data & 3
         elif address == ADDRESS_FRAME_STEPS:
             self.frame_steps = data & 0xFFFF
         elif address == ADDRESS_LAYER_COUNT:
@@ -98,6 +104,18 @@ class Engine:
                 self.slot[index] = 0
             elif word == 2:
                 self.table[index][2] = data & 0x1FFFFF
+
+    def read_register(self, address):
+        if address == ADDRESS_STATUS:
+            return self.done << 1 | self.table_error << 2 | self.stream_error << 3
+        if address == ADDRESS_IRQ_ENABLE:
+            return self.irq_enable
+        raise ValueError(f"the model does not read address {address:#05x}")
+
+    def interrupt(self):
+        """The level that cfg_irq follows."""
+        error = self.table_error or self.stream_error
+        return (self.done and self.irq_enable & 1 != 0) or (error and self.irq_enable & 2 != 0)
 
     def entry(self, index):
         return Entry.from_words(*self.table[index])
@@ -211,6 +229,7 @@ class Engine:
         for _ in range(max(1, self.frame_steps)):
             self.run_step()
             self.step_count += 1
+        self.done = True
 
     def run_step(self):
         self.write_features()

@@ -116,7 +116,7 @@ module coastline_npu
   logic [31:0]   req_wdata;
   logic          ack_level;
   logic [31:0]   ack_rdata;
-  logic          done_level;
+  logic          irq_level;
   logic [1023:0] layer_table;
   logic [15:0]   frame_steps;
   logic [3:0]    layer_count;
@@ -147,7 +147,7 @@ module coastline_npu
     .req_wdata  (req_wdata),
     .ack_level  (ack_level),
     .ack_rdata  (ack_rdata),
-    .done_level (done_level)
+    .irq_level  (irq_level)
   );
 
   register_file u_register_file (
@@ -160,7 +160,7 @@ module coastline_npu
     .req_wdata         (req_wdata),
     .ack_level         (ack_level),
     .ack_rdata         (ack_rdata),
-    .done_level        (done_level),
+    .irq_level         (irq_level),
     .cfg_pending       (cfg_pending),
     .regfile_request   (regfile_own_request),
     .layer_table       (layer_table),

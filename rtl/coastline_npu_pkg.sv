@@ -19,6 +19,7 @@ package coastline_npu_pkg;
   localparam logic [11:0] ADDR_FRAME_STEPS = 12'h003;
   localparam logic [11:0] ADDR_LAYER_COUNT = 12'h004;
   localparam logic [11:0] ADDR_STEP_COUNT = 12'h005;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h006;
   localparam logic [11:0] ADDR_TABLE = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h434E5031;
 

@@ -11,7 +11,7 @@ module register_file (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic          ack_level,
   output logic [31:0]   ack_rdata,
-  output logic          done_level,
+  output logic          irq_level,
   output logic          cfg_pending,
   output logic          regfile_request,
   output logic [1023:0] layer_table,
@@ -43,6 +43,7 @@ module register_file (
   logic        select_status;
   logic        select_frame_steps;
   logic        select_layer_count;
+  logic        select_irq_enable;
   logic        select_table;
   logic [2:0]  entry;
   logic [1:0]  word;
@@ -65,6 +66,7 @@ module register_file (
   logic        done;
   logic        table_error;
   logic        stream_error_status;
+  logic [1:0]  irq_enable;       // bit 0 done, bit 1 both errors
 
   // REQUEST CROSSING
   synchronizer u_request_synchronizer (
@@ -75,9 +77,11 @@ module register_file (
 
   // The acknowledge level is on the ungated clock and simply follows the
   // synchronized request, so the access happens in the one cycle where they differ.
+  // A compute reset never raises it and keeps a request's acknowledge until the
+  // request falls, so each request is acknowledged once.
   always_ff @(posedge clk) begin
     if (reset) begin
-      ack_level <= 1'b0;
+      ack_level <= ack_level & req_synced;
     end else begin
       ack_level <= req_synced;
     end
@@ -92,6 +96,7 @@ module register_file (
   assign select_status = req_addr == ADDR_STATUS;
   assign select_frame_steps = req_addr == ADDR_FRAME_STEPS;
   assign select_layer_count = req_addr == ADDR_LAYER_COUNT;
+  assign select_irq_enable = req_addr == ADDR_IRQ_ENABLE;
   assign select_table = req_addr[11:5] == ADDR_TABLE[11:5];
   assign entry = req_addr[4:2];
   assign word = req_addr[1:0];
@@ -188,7 +193,25 @@ module register_file (
     end
   end
 
-  assign done_level = done;
+  // INTERRUPT
+  // A write of IRQ_ENABLE is never dropped, also while busy.
+  always_ff @(posedge regfile_clk) begin
+    if (reset) begin
+      irq_enable <= 2'b01;
+    end else if (write & select_irq_enable) begin
+      irq_enable <= req_wdata[1:0];
+    end
+  end
+
+  // The level is registered on the ungated clock, so that only a flop drives the
+  // synchronizer in the cfg_clk domain and the level cannot glitch.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      irq_level <= 1'b0;
+    end else begin
+      irq_level <= (done & irq_enable[0]) | ((table_error | stream_error_status) & irq_enable[1]);
+    end
+  end
 
   // Event pulses from other units keep this clock running for the cycle that captures them
   assign regfile_request = start_pending | clear_pending | frame_done | stream_error | (|ring_word_written);
@@ -202,6 +225,7 @@ module register_file (
       ADDR_FRAME_STEPS: read_data = {16'd0, frame_steps_value};
       ADDR_LAYER_COUNT: read_data = {28'd0, layer_count};
       ADDR_STEP_COUNT: read_data = {16'd0, step_count};
+      ADDR_IRQ_ENABLE: read_data = {30'd0, irq_enable};
       default: begin
         if (select_table) begin
           read_data = layer_table[128*entry + 32*word +: 32];

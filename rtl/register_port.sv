@@ -15,13 +15,13 @@ module register_port (
   output logic [31:0] req_wdata,
   input  logic        ack_level,
   input  logic [31:0] ack_rdata,
-  input  logic        done_level
+  input  logic        irq_level
 );
 
   logic reset_n;        // asserts asynchronously
   logic reset_n_synced; // asserts and releases on cfg_clk edges
   logic ack_synced;
-  logic done_synced;
+  logic irq_synced;
   logic accept;
   logic complete;
 
@@ -46,10 +46,11 @@ module register_port (
     .data_out (ack_synced)
   );
 
+  // The instance keeps its name from release 1.0, whose layout is changed in place.
   synchronizer u_done_synchronizer (
     .clk      (cfg_clk),
-    .data_in  (done_level),
-    .data_out (done_synced)
+    .data_in  (irq_level),
+    .data_out (irq_synced)
   );
 
   // HANDSHAKE
@@ -68,7 +69,7 @@ module register_port (
       req_level <= accept | (req_level & ~ack_synced);
       cfg_ack <= complete;
       cfg_rdata <= (complete & ~req_write) ? ack_rdata : '0;
-      cfg_irq <= done_synced;
+      cfg_irq <= irq_synced;
     end
   end
 

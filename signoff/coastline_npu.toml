@@ -57,8 +57,8 @@ reason = "the register request level crosses from cfg_clk to clk through a two-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.ack_level*", "u_register_file.done*"]
-reason = "the acknowledge level and the done level cross from clk to cfg_clk through two-flop synchronizers"
+from = ["u_register_file.ack_level*", "u_register_file.irq_level*"]
+reason = "the acknowledge level and the registered interrupt level cross from clk to cfg_clk through two-flop synchronizers; the interrupt level comes straight from its flop, with no gate before the first stage"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,3 +74,17 @@ reason = "held stable in clk flops from before the acknowledge level rises until
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# RELEASE 1.2 GOALS
+# Standard-cell power at full load by sign-off, 10% below release 1.0's 20.78 mW (run 14).
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.70
+
+# The full-load window may not grow, so that a frame's energy falls with its power: release
+# 1.1's window was 8,696.6 ns.
+[[goal]]
+figure = "full_load_window_ns"
+value = "bench_full_load_end_ns - bench_full_load_start_ns"
+max = 8696.6

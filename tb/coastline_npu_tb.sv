@@ -22,10 +22,14 @@ module coastline_npu_tb;
   localparam logic [11:0] ADDR_FRAME_STEPS = 12'h003;
   localparam logic [11:0] ADDR_LAYER_COUNT = 12'h004;
   localparam logic [11:0] ADDR_STEP_COUNT = 12'h005;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h006;
   localparam logic [11:0] ADDR_TABLE = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h434e_5031;
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_CLEAR = 32'h2;
+  localparam logic [31:0] IRQ_DONE = 32'h1;
+  localparam logic [31:0] IRQ_ERROR = 32'h2;
+  localparam logic [31:0] IRQ_ENABLE_RESET = IRQ_DONE;
 
   // STATUS BITS
   localparam int BUSY = 0;
@@ -122,6 +126,7 @@ module coastline_npu_tb;
   // REGISTER SHADOW
   logic [31:0] shadow_frame_steps = 32'd1;
   logic [31:0] shadow_layer_count = 32'd1;
+  logic [31:0] shadow_irq_enable = IRQ_ENABLE_RESET;
   logic [31:0] shadow_table [0:31];
 
   // STREAM DRIVERS STATE
@@ -170,6 +175,13 @@ module coastline_npu_tb;
   bit  idle_window = 1'b0;
   logic result_held = 1'b0;
   logic [63:0] result_held_data = '0;
+  real compute_effect_time = 0.0;             // clk edge at which the last compute reset took effect
+  int  compute_effect_count = 0;
+  int  cfg_ack_count = 0;                     // acknowledges outside a port reset
+  int  irq_fall_seen = 0;
+  int  irq_fall_edges = 0;                    // cfg_clk edges since that clk edge
+  bit  irq_quiet = 1'b0;                      // cfg_irq must stay low
+  string irq_quiet_reason = "";
 
   // FRAME TIMES
   real start_raise_time = 0.0;
@@ -191,12 +203,14 @@ module coastline_npu_tb;
     end
   end
 
+  localparam real CFG_HALF_NS = 5.0;
+
   // The register clock starts at a non-integer offset, so its edges sweep
   // across the clk phase during a run.
   initial begin : register_clock
     #3.217;
     forever begin
-      #5.0 cfg_clk = ~cfg_clk;
+      #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
     end
   end
 
@@ -338,6 +352,10 @@ module coastline_npu_tb;
       if (compute_reset_edges >= 2) begin
         compute_armed <= 1'b1;
       end
+      if (compute_reset_edges == 2) begin
+        compute_effect_time <= $realtime;
+        compute_effect_count <= compute_effect_count + 1;
+      end
     end else begin
       compute_reset_edges <= 0;
       if (compute_release_edges < NEVER) begin
@@ -415,7 +433,28 @@ module coastline_npu_tb;
         else fail($sformatf("cfg_rst_n low for %0d edges: cfg_ack %b cfg_irq %b", cfg_reset_edges, cfg_ack, cfg_irq));
     end
 
+    // cfg_irq low from the fourth cfg_clk edge after a compute reset takes
+    // effect; the value sampled here is the one after the previous edge
+    if (irq_fall_seen != compute_effect_count) begin
+      irq_fall_seen <= compute_effect_count;
+      irq_fall_edges <= ($realtime > compute_effect_time) ? 1 : 0;
+    end else if (irq_fall_edges < 5) begin
+      irq_fall_edges <= irq_fall_edges + 1;
+      if (irq_fall_edges == 4) begin
+        assert (cfg_irq === 1'b0)
+          else fail($sformatf("cfg_irq %b after the fourth cfg_clk edge after a compute reset took effect at %0.3f ns",
+                              cfg_irq, compute_effect_time));
+      end
+    end
+
+    if (irq_quiet && cfg_rst_n) begin
+      assert (cfg_irq === 1'b0) else fail($sformatf("cfg_irq high: %s", irq_quiet_reason));
+    end
+
     if (cfg_rst_n) begin
+      if (cfg_ack === 1'b1) begin
+        cfg_ack_count <= cfg_ack_count + 1;
+      end
       assert (!(previous_cfg_ack === 1'b1 && cfg_ack === 1'b1)) else fail("cfg_ack high for two cfg_clk cycles");
       assert (!(cfg_ack === 1'b1 && !cfg_req)) else fail("cfg_ack without a request");
     end
@@ -429,6 +468,9 @@ module coastline_npu_tb;
     end
     if (address == ADDR_LAYER_COUNT) begin
       return 32'h0000_000f;
+    end
+    if (address == ADDR_IRQ_ENABLE) begin
+      return 32'h0000_0003;
     end
     if (address >= ADDR_TABLE && address < ADDR_TABLE + 12'd32) begin
       case (address[1:0])
@@ -451,6 +493,9 @@ module coastline_npu_tb;
     if (address == ADDR_LAYER_COUNT) begin
       return shadow_layer_count;
     end
+    if (address == ADDR_IRQ_ENABLE) begin
+      return shadow_irq_enable;
+    end
     if (address >= ADDR_TABLE && address < ADDR_TABLE + 12'd32) begin
       return shadow_table[5'(address - ADDR_TABLE)];
     end
@@ -460,14 +505,18 @@ module coastline_npu_tb;
   task automatic shadow_reset();
     shadow_frame_steps = 32'd1;
     shadow_layer_count = 32'd1;
+    shadow_irq_enable = IRQ_ENABLE_RESET;
     for (int i = 0; i < 32; i++) begin
       shadow_table[i] = 32'h0;
     end
   endtask
 
-  // Mirror of a write that the engine accepts when it is not busy.
+  // Mirror of a write that the engine accepts when it is not busy. A write
+  // of IRQ_ENABLE is accepted while busy too.
   task automatic shadow_write(input logic [11:0] address, input logic [31:0] data);
-    if (address == ADDR_FRAME_STEPS) begin
+    if (address == ADDR_IRQ_ENABLE) begin
+      shadow_irq_enable = data & register_mask(address);
+    end else if (address == ADDR_FRAME_STEPS) begin
       shadow_frame_steps = data & register_mask(address);
     end else if (address == ADDR_LAYER_COUNT) begin
       if (data[3:0] >= 4'd1 && data[3:0] <= 4'd8) begin
@@ -566,6 +615,7 @@ module coastline_npu_tb;
     reg_expect(ADDR_CTRL, 32'h0, what);
     reg_expect(ADDR_FRAME_STEPS, shadow_frame_steps, what);
     reg_expect(ADDR_LAYER_COUNT, shadow_layer_count, what);
+    reg_expect(ADDR_IRQ_ENABLE, shadow_irq_enable, what);
     for (int i = 0; i < 32; i++) begin
       reg_expect(ADDR_TABLE + 12'(i), shadow_table[i], what);
     end
@@ -888,9 +938,11 @@ module coastline_npu_tb;
 
   // Compute reset in mid-run. Streams keep offering beats while it lasts.
   // Release comes just after a rising edge at which the drivers restart with
-  // beat 0 of each stream, and the register read is raised at the same time,
-  // so all three are presented in the first clk cycle after release.
-  task automatic compute_reset(input int low_cycles, input logic [11:0] first_read, input logic [31:0] first_expected);
+  // beat 0 of each stream, and the register access is raised at the same
+  // time, so all three are presented in the first clk cycle after release.
+  // A read must return first_data, a write of first_data must read back.
+  task automatic compute_reset(input int low_cycles, input bit first_write, input logic [11:0] first_address,
+                               input logic [31:0] first_data);
     logic [31:0] data;
     @(posedge clk);
     #0.3;
@@ -911,11 +963,14 @@ module coastline_npu_tb;
     if (!(wt_tvalid && feat_valid && wt_tdata === weight_beats[0][127:0] && feat_data === feature_beats[0])) begin
       fail("bench: stream drivers did not present beat 0 at reset release");
     end
-    cfg_raise(1'b0, first_read, 32'h0);
-    cfg_finish(1'b0, first_read, data);
-    if (data !== first_expected) begin
-      fail($sformatf("read of 0x%03h raised with rst_n release: expected reset value %h, seen %h", first_read,
-                     first_expected, data));
+    cfg_raise(first_write, first_address, first_write ? first_data : 32'h0);
+    cfg_finish(first_write, first_address, data);
+    if (first_write) begin
+      shadow_write(first_address, first_data);
+      reg_expect(first_address, expected_read(first_address), "write raised with rst_n release");
+    end else if (data !== first_data) begin
+      fail($sformatf("read of 0x%03h raised with rst_n release: expected reset value %h, seen %h", first_address,
+                     first_data, data));
     end
   endtask
 
@@ -1052,6 +1107,11 @@ module coastline_npu_tb;
     apply_setup();
     streams_load(NEVER);
     wait_preload();
+
+    // Error interrupt pending at the reset. The frame is too short for these
+    // writes once it runs, so they come before START.
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b0, "IRQ_ENABLE 3 before the frame");
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 before the frame");
     start_frame();
 
     // mid-traffic: all three streams moved within the last 64 cycles
@@ -1071,7 +1131,10 @@ module coastline_npu_tb;
     end
     $display("compute reset in mid-traffic at result %0d, feature %0d, weight beat %0d", result_got, feature_sent,
              weight_sent);
-    compute_reset(12, ADDR_FRAME_STEPS, 32'd1);
+    if (cfg_irq !== 1'b1) begin
+      fail("cfg_irq low before the mid-traffic compute reset, with table_error and IRQ_ENABLE.error set");
+    end
+    compute_reset(12, 1'b0, ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET);
     if (held_through_reset < 2) begin
       fail($sformatf("bench: the held result row was checked at %0d of the two edges before the reset took effect",
                      held_through_reset));
@@ -1086,11 +1149,12 @@ module coastline_npu_tb;
     run_frames(0, 0);
     clk_cycles(300);
     $display("compute reset with the engine stopped between frames");
-    compute_reset(12, ADDR_LAYER_COUNT, 32'd1);
+    compute_reset(12, 1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
     replay_after_reset(1'b1);
 
     // done left set, then a compute reset with a read raised inside it
     reset_with_done_pending();
+    reset_with_enable_pending();
     check_spare_after_reset();
     check_readies_before_reset();
   endtask
@@ -1248,6 +1312,129 @@ module coastline_npu_tb;
     if (status[4:0] !== 5'b0) begin
       fail($sformatf("STATUS %h after a compute reset with done pending", status));
     end
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET, "IRQ_ENABLE after a compute reset with cfg_irq high");
+  endtask
+
+  // A write of IRQ_ENABLE = 0x2 meets a compute reset, with cfg_irq high
+  // from table_error. The engine performs the write about 3 ns after cfg_clk
+  // edge n+1, the first rising edge after the raise. A reset that falls more
+  // than 4 ns before that edge, or before the raise, must leave 0x2, and one
+  // that falls more than 4 ns after it must undo the write and leave 0x1.
+  // Within 4 ns of the edge either value is right.
+  localparam int PENDING_STEPS = 9;
+  localparam real PERFORM_MARGIN_NS = 4.0;
+  localparam int PERFORMED_AFTER = 0;
+  localparam int EITHER = 1;
+  localparam int UNDONE = 2;
+
+  // rst_n fall after the raise, in ns
+  function automatic real pending_offset(input int step);
+    case (step)
+      0: return -4.7;
+      1: return 0.3;
+      2: return 2.3;
+      3: return 5.3;
+      4: return 8.3;
+      5: return 10.3;
+      6: return 15.3;
+      7: return 25.3;
+      default: return 35.3;
+    endcase
+  endfunction
+
+  task automatic reset_with_enable_pending();
+    logic [31:0] data;
+    logic [31:0] status;
+    real raise_time;
+    real fall_time;
+    real from_edge;
+    int acks_before;
+    int window;
+    int window_count [0:2];
+    string what;
+    window_count = '{0, 0, 0};
+    for (int step = 0; step < PENDING_STEPS; step++) begin
+      irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b0, "IRQ_ENABLE before a pending write");
+      irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 before a pending write");
+      @(negedge cfg_clk);
+      fork
+        begin : reset_side
+          #(2.0 * CFG_HALF_NS + pending_offset(step));
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          clk_cycles(12);
+          shadow_reset();
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin : host_side
+          @(negedge cfg_clk);
+          raise_time = $realtime;
+          acks_before = cfg_ack_count;
+          cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_ERROR);
+          cfg_wait_ack(data);
+          if (data !== 32'h0) begin
+            fail($sformatf("cfg_rdata %h in the ack of the IRQ_ENABLE write that met rst_n", data));
+          end
+          @(negedge cfg_clk);
+          cfg_drop();
+        end
+      join
+
+      // edge n+1 and the outcome it allows
+      from_edge = fall_time - (raise_time + CFG_HALF_NS);
+      what = $sformatf("IRQ_ENABLE write, rst_n fell %0.1f ns from its raise and %0.1f ns from cfg_clk edge n+1",
+                       fall_time - raise_time, from_edge);
+      if (fall_time <= raise_time || from_edge < -PERFORM_MARGIN_NS) begin
+        window = PERFORMED_AFTER;
+      end else if (from_edge > PERFORM_MARGIN_NS) begin
+        window = UNDONE;
+      end else begin
+        window = EITHER;
+      end
+      window_count[window] = window_count[window] + 1;
+
+      // a second acknowledge would come within a few cycles of the reset
+      repeat (8) @(negedge cfg_clk);
+      if (cfg_ack_count - acks_before != 1) begin
+        fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks_before));
+      end
+
+      wait_clearing_done();
+      reg_read(ADDR_IRQ_ENABLE, data);
+      if (window == PERFORMED_AFTER) begin
+        shadow_write(ADDR_IRQ_ENABLE, IRQ_ERROR);
+      end
+      if (window == EITHER) begin
+        if (data === IRQ_ERROR) begin
+          $display("%s: IRQ_ENABLE reads %h, performed after the reset", what, data);
+          shadow_write(ADDR_IRQ_ENABLE, data);
+        end else if (data === IRQ_ENABLE_RESET) begin
+          $display("%s: IRQ_ENABLE reads %h, undone by the reset", what, data);
+        end else begin
+          fail($sformatf("%s: IRQ_ENABLE reads %h, expected %h or %h", what, data, IRQ_ERROR, IRQ_ENABLE_RESET));
+        end
+      end else if (data !== shadow_irq_enable && window == UNDONE) begin
+        fail($sformatf("%s: IRQ_ENABLE reads %h, expected %h (undone by the reset)", what, data, shadow_irq_enable));
+      end else if (data !== shadow_irq_enable) begin
+        fail($sformatf("%s: IRQ_ENABLE reads %h, expected %h (performed after the reset)", what, data,
+                       shadow_irq_enable));
+      end
+
+      read_status(status);
+      if (status[4:0] !== 5'b0) begin
+        fail($sformatf("STATUS %h after a compute reset with an IRQ_ENABLE write pending", status));
+      end
+      if (cfg_irq !== 1'b0) begin
+        fail("cfg_irq high after a compute reset with an IRQ_ENABLE write pending, no source set");
+      end
+    end
+
+    if (window_count[PERFORMED_AFTER] < 2 || window_count[EITHER] == 0 || window_count[UNDONE] == 0) begin
+      fail($sformatf("bench: the IRQ_ENABLE sweep had %0d, %0d and %0d resets before, around and after edge n+1",
+                     window_count[PERFORMED_AFTER], window_count[EITHER], window_count[UNDONE]));
+    end
+    check_registers("after the IRQ_ENABLE writes that met a compute reset");
   endtask
 
   // After compute_reset: reset values, then the case from the start, all
@@ -1261,6 +1448,9 @@ module coastline_npu_tb;
     end
     reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after compute reset");
     reg_expect(ADDR_TABLE + 12'd2, 32'h0, "ENTRY_QUANT 0 after compute reset");
+    reg_expect(ADDR_FRAME_STEPS, shadow_frame_steps, "FRAME_STEPS after compute reset");
+    reg_expect(ADDR_LAYER_COUNT, shadow_layer_count, "LAYER_COUNT after compute reset");
+    reg_expect(ADDR_IRQ_ENABLE, shadow_irq_enable, "IRQ_ENABLE after compute reset");
     read_status(status);
     if (status[3:0] !== 4'b0) begin
       fail($sformatf("STATUS %h after compute reset, expected not busy, not done, no errors", status));
@@ -1276,9 +1466,11 @@ module coastline_npu_tb;
 
   // RESET OF THE REGISTER DOMAIN
   // The access is abandoned when cfg_rst_n falls, and a new one is raised
-  // together with the release.
+  // together with the release. A read must return the shadow value, a write
+  // must read back.
   task automatic cfg_reset_during_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                         input int phase, input logic [11:0] next_read);
+                                         input int phase, input bit next_write, input logic [11:0] next_address,
+                                         input logic [31:0] next_data);
     logic [31:0] seen;
     @(negedge cfg_clk);
     cfg_raise(write, address, data);
@@ -1294,11 +1486,14 @@ module coastline_npu_tb;
     cfg_cycles(6);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
-    cfg_raise(1'b0, next_read, 32'h0);
-    cfg_finish(1'b0, next_read, seen);
-    if (seen !== expected_read(next_read)) begin
-      fail($sformatf("read of 0x%03h raised with cfg_rst_n release: expected %h, seen %h", next_read,
-                     expected_read(next_read), seen));
+    cfg_raise(next_write, next_address, next_write ? next_data : 32'h0);
+    cfg_finish(next_write, next_address, seen);
+    if (next_write) begin
+      shadow_write(next_address, next_data);
+      reg_expect(next_address, expected_read(next_address), "write raised with cfg_rst_n release");
+    end else if (seen !== expected_read(next_address)) begin
+      fail($sformatf("read of 0x%03h raised with cfg_rst_n release: expected %h, seen %h", next_address,
+                     expected_read(next_address), seen));
     end
   endtask
 
@@ -1310,12 +1505,14 @@ module coastline_npu_tb;
     for (int i = 0; i < half; i++) begin
       reg_set(setup_words[i][43:32], setup_words[i][31:0]);
     end
-    cfg_reset_during_access(1'b1, setup_words[half][43:32], setup_words[half][31:0], 1, setup_words[0][43:32]);
+    cfg_reset_during_access(1'b1, setup_words[half][43:32], setup_words[half][31:0], 1, 1'b0, setup_words[0][43:32],
+                            32'h0);
     for (int i = half; i < setup_count; i++) begin
       reg_set(setup_words[i][43:32], setup_words[i][31:0]);
     end
     streams_load(NEVER);
     wait_preload();
+    reg_set(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
     start_frame();
     waited = 0;
     while (result_got < (results_per_frame + 2) / 3 || result_got == 0) begin
@@ -1327,7 +1524,7 @@ module coastline_npu_tb;
       end
     end
     $display("register reset in mid-traffic at result %0d", result_got);
-    cfg_reset_during_access(1'b0, ADDR_STATUS, 32'h0, 2, ADDR_FRAME_STEPS);
+    cfg_reset_during_access(1'b0, ADDR_STATUS, 32'h0, 2, 1'b0, ADDR_IRQ_ENABLE, 32'h0);
     wait_frame_irq(0);
 
     // cfg_irq holds over the two edges before the reset takes effect, drops,
@@ -1354,6 +1551,14 @@ module coastline_npu_tb;
       end
     end
     complete_frame(0, 32'h0);
+
+    // error level carried over a register reset, IRQ_ENABLE written with the release
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 with IRQ_ENABLE.error set");
+    cfg_reset_during_access(1'b0, ADDR_IRQ_ENABLE, 32'h0, 3, 1'b1, ADDR_IRQ_ENABLE, IRQ_ERROR);
+    wait_irq(8, "cfg_irq after a register reset with table_error and IRQ_ENABLE.error set");
+    expect_errors(2'b01, "table_error after a register reset");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error after a register reset");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done");
     if (frame_count > 1) begin
       run_frames(1, frame_count - 1);
     end
@@ -1468,7 +1673,7 @@ module coastline_npu_tb;
     apply_setup();
 
     // unmapped addresses
-    unmapped[0] = 12'h006;
+    unmapped[0] = 12'h007;
     unmapped[1] = 12'h0ff;
     unmapped[2] = 12'h103;
     unmapped[3] = 12'h120;
@@ -1615,6 +1820,9 @@ module coastline_npu_tb;
     if (status[TABLE_ERROR] !== 1'b1) begin
       fail($sformatf("%s: STATUS %h, expected table_error", what, status));
     end
+    if (shadow_irq_enable[1] == 1'b0 && cfg_irq !== 1'b0) begin
+      fail($sformatf("%s: cfg_irq high with IRQ_ENABLE %h", what, shadow_irq_enable));
+    end
     reg_write(ADDR_STATUS, 32'h1 << TABLE_ERROR);
     read_status(status);
     if (status[TABLE_ERROR] !== 1'b0) begin
@@ -1628,11 +1836,265 @@ module coastline_npu_tb;
     if (status[STREAM_ERROR] !== 1'b1 || status[HALF0_FULL + packet_half[0]] !== 1'b0) begin
       fail($sformatf("%s: STATUS %h, expected stream_error and half %0d empty", what, status, packet_half[0]));
     end
+    if (shadow_irq_enable[1] == 1'b0 && cfg_irq !== 1'b0) begin
+      fail($sformatf("%s: cfg_irq high with IRQ_ENABLE %h", what, shadow_irq_enable));
+    end
     reg_write(ADDR_STATUS, 32'h1 << STREAM_ERROR);
     read_status(status);
     if (status[STREAM_ERROR] !== 1'b0) begin
       fail($sformatf("%s: STATUS %h, stream_error not cleared by W1C", what, status));
     end
+  endtask
+
+  // INTERRUPT
+  // A write that changes the interrupt level must show on cfg_irq by the
+  // second cfg_clk cycle after its ack. On the way cfg_irq changes at most
+  // once, and it then holds the new level for IRQ_HOLD_CYCLES more cycles.
+  localparam int IRQ_HOLD_CYCLES = 4;
+
+  task automatic irq_write(input logic [11:0] address, input logic [31:0] data, input logic level, input string what);
+    logic [31:0] seen;
+    logic previous;
+    int changes;
+    int waited;
+    @(negedge cfg_clk);
+    previous = cfg_irq;
+    changes = 0;
+    waited = 0;
+    cfg_raise(1'b1, address, data);
+    while (1) begin
+      @(posedge cfg_clk);
+      if (cfg_irq !== previous) begin
+        changes = changes + 1;
+        previous = cfg_irq;
+      end
+      if (cfg_ack === 1'b1) begin
+        seen = cfg_rdata;
+        break;
+      end
+      waited = waited + 1;
+      if (waited > CFG_TIMEOUT) begin
+        fail($sformatf("%s: no cfg_ack within %0d cfg_clk cycles for the write of %h to 0x%03h", what, CFG_TIMEOUT,
+                       data, address));
+        finish_run();
+      end
+    end
+    if (seen !== 32'h0) begin
+      fail($sformatf("%s: cfg_rdata %h in the ack cycle of a write to 0x%03h, expected 0", what, seen, address));
+    end
+    @(negedge cfg_clk);
+    cfg_drop();
+    for (int after = 1; after <= 2 + IRQ_HOLD_CYCLES; after++) begin
+      @(posedge cfg_clk);
+      if (cfg_irq !== previous) begin
+        changes = changes + 1;
+        previous = cfg_irq;
+      end
+      if (after >= 2 && cfg_irq !== level) begin
+        fail($sformatf("%s: cfg_irq %b in cfg_clk cycle %0d after the ack of the write of %h to 0x%03h, expected %b",
+                       what, cfg_irq, after, data, address, level));
+        break;
+      end
+    end
+    if (changes > 1) begin
+      fail($sformatf("%s: cfg_irq changed %0d times around the write of %h to 0x%03h, expected at most once", what,
+                     changes, data, address));
+    end
+    if (address == ADDR_IRQ_ENABLE) begin
+      shadow_write(address, data);
+    end
+  endtask
+
+  task automatic wait_irq(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (cfg_irq !== 1'b1) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: cfg_irq still low after %0d cfg_clk cycles", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  // errors is {stream_error, table_error}
+  task automatic expect_errors(input logic [1:0] errors, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STREAM_ERROR:TABLE_ERROR] !== errors) begin
+      fail($sformatf("%s: STATUS %h, expected stream_error %b and table_error %b", what, status, errors[1], errors[0]));
+    end
+  endtask
+
+  // A frame end seen in STATUS alone, for runs where done does not drive cfg_irq
+  task automatic wait_frame_status(input int frame);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (status[DONE] !== 1'b1) begin
+      read_status(status);
+      if (cycle - start > FRAME_TIMEOUT) begin
+        fail($sformatf("frame %0d of case %s: STATUS.done never set, %0d of %0d results", frame, case_name, result_got,
+                       (frame + 1) * results_per_frame));
+        finish_run();
+      end
+    end
+    if (status[BUSY] !== 1'b0 || result_got != (frame + 1) * results_per_frame) begin
+      fail($sformatf("frame %0d: STATUS %h at done with %0d results taken, expected not busy and %0d results", frame,
+                     status, result_got, (frame + 1) * results_per_frame));
+    end
+    reg_expect(ADDR_STEP_COUNT, 32'(frame_steps), $sformatf("STEP_COUNT after frame %0d", frame));
+  endtask
+
+  // Weight beats up to the given index, then 50 clk cycles
+  task automatic release_weights(input int beats);
+    @(negedge clk);
+    weight_limit = beats;
+    wait_weights(beats);
+  endtask
+
+  task automatic quiet_irq(input bit on, input string reason);
+    @(negedge cfg_clk);
+    irq_quiet_reason = reason;
+    irq_quiet = on;
+  endtask
+
+  // Two rejected packets (packet 0 of the chain case with tlast one beat
+  // early) ahead of the case's own packets give the stream errors. The chain
+  // case has two frames, the first run with done masked, the second with a
+  // table write dropped while busy.
+  task automatic test_irq();
+    int last_beat;
+    int total;
+    int bad_end [0:1];
+    logic [31:0] status;
+
+    // register
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET, "IRQ_ENABLE reset value");
+    irq_write(ADDR_IRQ_ENABLE, 32'hffff_ffff, 1'b0, "IRQ_ENABLE all ones");
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, "IRQ_ENABLE after writing all ones");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE 0");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writing 0");
+    irq_write(ADDR_IRQ_ENABLE, 32'hffff_fffe, 1'b0, "IRQ_ENABLE error only");
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ERROR, "IRQ_ENABLE after writing ffff_fffe");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE done only");
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_DONE, "IRQ_ENABLE after writing 1");
+    expect_errors(2'b00, "writes of IRQ_ENABLE");
+
+    load_case("chain");
+    apply_setup();
+    last_beat = packet_end[0] - 1;
+    if (last_beat < 2) begin
+      fail("irq: packet 0 of the chain case is too short to cut");
+      finish_run();
+    end
+    total = 0;
+    @(negedge clk);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int i = 0; i < last_beat; i++) begin
+        weight_beats[total] = case_weights[i];
+        weight_beats[total][128] = (i == last_beat - 1);
+        total = total + 1;
+      end
+      bad_end[copy] = total;
+    end
+    for (int i = 0; i < case_weight_count; i++) begin
+      weight_beats[total] = case_weights[i];
+      total = total + 1;
+    end
+    weight_total = total;
+    weight_limit = 0;
+    feature_total = counts[2];
+    feature_limit = 0;
+    result_total = counts[3];
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+    leading_end = leading_end + bad_end[1];
+
+    // table_error, enabled after it is set
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b0, "LAYER_COUNT 0 with IRQ_ENABLE 1");
+    expect_errors(2'b01, "LAYER_COUNT 0");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b1, "IRQ_ENABLE 2 with table_error set");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error with IRQ_ENABLE 2");
+    expect_errors(2'b00, "W1C of table_error");
+    irq_write(ADDR_LAYER_COUNT, 32'd9, 1'b1, "LAYER_COUNT 9 with IRQ_ENABLE 2");
+    reg_expect(ADDR_LAYER_COUNT, shadow_layer_count, "LAYER_COUNT after dropped writes");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "second W1C of table_error with IRQ_ENABLE 2");
+
+    // stream_error with the error enabled
+    release_weights(bad_end[0]);
+    wait_irq(20, "rejected packet with IRQ_ENABLE 2");
+    expect_errors(2'b10, "rejected packet");
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 with stream_error pending");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b1, "W1C of stream_error with table_error pending");
+    expect_errors(2'b01, "W1C of stream_error");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error, no error left");
+
+    // stream_error with the error masked, enabled later
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE 1 before a rejected packet");
+    quiet_irq(1'b1, "stream_error and table_error with IRQ_ENABLE.error clear");
+    release_weights(bad_end[1]);
+    expect_errors(2'b10, "rejected packet with IRQ_ENABLE 1");
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b0, "LAYER_COUNT 0 with IRQ_ENABLE 1");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE 0 with both errors set");
+    quiet_irq(1'b0, "");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b1, "IRQ_ENABLE 2 with both errors set");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b1, "W1C of table_error with stream_error pending");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C of stream_error, no error left");
+    expect_errors(2'b00, "both errors cleared");
+
+    // frame 0 with done masked
+    @(negedge clk);
+    weight_limit = weight_total;
+    feature_limit = feature_total;
+    wait_preload();
+    wait_leading_halves();
+    quiet_irq(1'b1, "frame end with IRQ_ENABLE 2");
+    start_frame();
+    wait_frame_status(0);
+    cfg_cycles(8);
+    quiet_irq(1'b0, "");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE 0 with done set");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b1, "IRQ_ENABLE 1 with done set");
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 with done pending");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b1, "IRQ_ENABLE 2 with done and table_error set");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE 0 with done and table_error set");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b1, "IRQ_ENABLE 3 with done and table_error set");
+    irq_write(ADDR_STATUS, 32'h1 << DONE, 1'b1, "W1C of done with table_error pending");
+    read_status(status);
+    if (status[DONE] !== 1'b0 || status[TABLE_ERROR] !== 1'b1) begin
+      fail($sformatf("STATUS %h after the W1C of done, expected done clear and table_error set", status));
+    end
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error after frame 0");
+
+    // frame 1 held busy by its results, IRQ_ENABLE written and a table write dropped
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE 1 before frame 1");
+    @(negedge clk);
+    result_stop_at = results_per_frame + 1;
+    start_frame();
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b0, "IRQ_ENABLE 3 while busy");
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, "IRQ_ENABLE written while busy");
+    read_status(status);
+    if (status[BUSY] !== 1'b1 || status[STREAM_ERROR:DONE] !== 3'b000) begin
+      fail($sformatf("STATUS %h after IRQ_ENABLE written while busy, expected busy, no done, no error", status));
+    end
+    irq_write(ADDR_TABLE + 12'd2, shadow_table[2] ^ 32'h0000_0101, 1'b1, "ENTRY_QUANT 0 written while busy");
+    reg_expect(ADDR_TABLE + 12'd2, shadow_table[2], "ENTRY_QUANT 0 after a write while busy");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE 1 while busy with table_error set");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b1, "IRQ_ENABLE 3 while busy with table_error set");
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error while busy");
+    read_status(status);
+    if (status[BUSY] !== 1'b1) begin
+      fail($sformatf("STATUS %h with the last result row held, expected busy", status));
+    end
+    @(negedge clk);
+    result_stop_at = NEVER;
+    finish_frame(1, 32'h0);
+    check_case_end();
   endtask
 
   // BACK-PRESSURE
@@ -1893,6 +2355,7 @@ module coastline_npu_tb;
       "reset_config": test_reset_config();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
+      "irq": test_irq();
       "backpressure": test_backpressure(override_case("chain"));
       default: fail($sformatf("unknown test %s", name));
     endcase
