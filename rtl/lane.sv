@@ -109,6 +109,8 @@ module lane (
 
   logic signed [23:0] accumulator_e6;
   logic signed [23:0] addend;
+  logic signed [23:0] accumulated;
+  logic signed [23:0] pass_sum_e6;
   logic               requantize_e6;
   logic [15:0]        scale_e6;
   logic [4:0]         shift_e6;
@@ -116,10 +118,20 @@ module lane (
 
   // The first issue of a pass replaces the sum, so the adder stays a single 24-bit add.
   assign addend = first_e5 ? 24'sd0 : accumulator_e6;
+  assign accumulated = addend + 24'(sum_e5);
 
   always_ff @(posedge clk) begin
     if (valid_e5) begin
-      accumulator_e6 <= addend + 24'(sum_e5);
+      accumulator_e6 <= accumulated;
+    end
+  end
+
+  // The requantizer's operand is a copy of the sum that loads only with a pass's last issue,
+  // so the two multipliers of E7 stay still while a pass accumulates, instead of following
+  // the accumulator in every issue. It equals accumulator_e6 whenever requantize_e6 is set.
+  always_ff @(posedge clk) begin
+    if (valid_e5 && last_e5) begin
+      pass_sum_e6 <= accumulated;
     end
   end
 
@@ -156,8 +168,8 @@ module lane (
 
   always_ff @(posedge clk) begin
     if (requantize_e6) begin
-      partial_low_e7 <= 33'(accumulator_e6) * 33'($signed({1'b0, scale_e6[7:0]})) + rounding;
-      partial_high_e7 <= 32'(accumulator_e6) * 32'($signed({1'b0, scale_e6[15:8]}));
+      partial_low_e7 <= 33'(pass_sum_e6) * 33'($signed({1'b0, scale_e6[7:0]})) + rounding;
+      partial_high_e7 <= 32'(pass_sum_e6) * 32'($signed({1'b0, scale_e6[15:8]}));
       shift_e7 <= shift_e6;
       relu_e7 <= relu_e6;
     end
@@ -229,5 +241,7 @@ module lane (
   // ASSERTIONS
   // Only a pass's last issue starts the requantizer, three edges after its mark reaches the lane (E3 to E6).
   assert property (@(posedge clk) disable iff (reset) requantize_e6 == $past(pick_valid && pick_last, 3));
+  // The requantizer reads the pass's whole sum, the same value as the accumulator's.
+  assert property (@(posedge clk) disable iff (reset) requantize_e6 |-> pass_sum_e6 == accumulator_e6);
 
 endmodule
