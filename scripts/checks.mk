@@ -91,6 +91,18 @@ power-ratios:
 	  --models $(GATE_MODELS) --bench $(BENCH_FILES) tests/power/power_harness.sv \
 	  --workload "+test=workload" --period-ns $(CLOCK_PERIOD_NS)
 
+# POWER BY CLASS AND UNIT
+# Sign-off's full-load power and the power script's three windows, each cell of the final
+# netlist given a class and the unit whose register or clock gate it serves. A report, not a
+# check: it fails only when a table can't be read or misses a cell.
+SIGNOFF_POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(CHECK_INPUT) --report $(CHECK_DIR)/power_breakdown.rpt \
+	  --table signoff=$(SIGNOFF_POWER_TABLE) \
+	  $(foreach window,full_load narrow idle,--table $(window)=$(CHECK_DIR)/$(window)_instances.tsv)
+
 # RESET ASSERTION
 # Each asynchronous reset synchronizer feeds only a plain two-flop synchronizer.
 .PHONY: reset-assertion

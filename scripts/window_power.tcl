@@ -84,7 +84,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set units [dict create]
+set table [open $::env(CHECK_DIR)/$::env(POWER_WINDOW)_instances.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach cell [get_cells *] {
+  set cell_power [sta::instance_power $cell $scene]
+  puts $table [join [list [string map {\\ {}} [get_full_name $cell]] [get_property $cell ref_name] {*}$cell_power] \t]
   if {[get_property $cell ref_name] in $macro_masters} {
     continue
   }
@@ -92,8 +96,9 @@ foreach cell [get_cells *] {
     set unit "no unit in the name"
   }
   set previous [expr {[dict exists $units $unit] ? [dict get $units $unit] : 0.0}]
-  dict set units $unit [expr {$previous + [lindex [sta::instance_power $cell $scene] 3]}]
+  dict set units $unit [expr {$previous + [lindex $cell_power 3]}]
 }
+close $table
 report_line $key "STANDARD CELLS BY UNIT"
 foreach {unit watts_of_unit} [lsort -stride 2 -index 1 -real -decreasing $units] {
   report_line $key [format "  %-24s %10.4f mW" $unit [expr {1e3 * $watts_of_unit}]]
