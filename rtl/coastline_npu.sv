@@ -526,6 +526,14 @@ module coastline_npu
   // The h8 operand copy changes only when it is loaded or cleared.
   assert property (@(posedge clk) disable iff (reset) $changed(hidden) |-> hidden_loaded || $past(recurrent_clear));
 
+  // A pair copy loads with the first issue of a position only. Every later issue of the position
+  // finds the same half in the window registers.
+  for (genvar p = 0; p < LANES / 2; p++) begin : g_pair_copy
+    assert property (@(posedge clk) disable iff (reset)
+      issue_e2 && (active_e2[2*p] || active_e2[2*p+1]) && !pair_load_e2[p] |->
+      pair_window_e3[128*p +: 128] == u_window_buffer.selected_half);
+  end
+
   // A ring read sampled by the banks at E1 is in every busy lane's operand registers at E4, three
   // edges later. The check sees read_e1 at E2 and the loaded operands at E5.
   for (genvar l = 0; l < LANES; l++) begin : g_ring_operand

@@ -816,7 +816,7 @@ module sequencer
       hidden_load_e0 <= issue && need_hidden;
       hidden_load_e1 <= hidden_load_e0;
       for (int p = 0; p < LANES / 2; p++) begin
-        pair_load_e2[p] <= issue_e1 && (active_e1[2*p] || active_e1[2*p+1]);
+        pair_load_e2[p] <= issue_e1 && picker_new_e1 && (active_e1[2*p] || active_e1[2*p+1]);
       end
       pick_valid_e3 <= issue_e2 ? active_e2 : '0;
       slot_free <= pop;
