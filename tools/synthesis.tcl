@@ -16,8 +16,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATES
-# Leaf gates come from register enables, below the unit gates that the RTL places.
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# Leaf gates come from register enables, below the unit gates that the RTL places. Up to 16
+# registers of one enable share a gate. Left to the gate's drive, sets were split into gates
+# of five or six registers, and each gate draws power on every edge while its unit runs.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -max_bits 16
 
 # DESIGN
 read_rtl -top $top {*}$::env(RTL_FILES)
