@@ -170,6 +170,30 @@ router's markers.
      - 
      - 0
      - 19,688 and 19,695
+   * - `18 <18_release_1_2_baseline.rst>`__ release 1.2 baseline, merged mainline, commit 0e2f9db
+     - whole sign-off, SIGNOFF FAIL (goals: power; record)
+     - +15.9 (sign-off +18.8)
+     - 0
+     - +14.8 (sign-off +14.3)
+     - 
+     - 0
+     - 19,716
+   * - `19 <19_power_ideas.rst>`__ power ideas, one clone each
+     - placement, and final for three builds
+     - +26.0 for the three carried ideas
+     - 0
+     - +14.5
+     - 
+     - 0
+     - 19,754
+   * - `20 <20_release_1_2.rst>`__ release 1.2, commit 596d684
+     - whole sign-off, SIGNOFF PASS with the power goal; hand-off views
+     - +26.0 (sign-off +37.9)
+     - 0
+     - +14.5 (sign-off +13.7)
+     - 
+     - 0
+     - 19,754
 
 Placed timing
 -------------
@@ -233,3 +257,13 @@ hold.
      - +42.5 / 0
      - same
      - as run 14, printed by the placement stage
+   * - `18 <18_release_1_2_baseline.rst>`__, commit 0e2f9db
+     - +54.3 / 0
+     - same
+     - sigmoid ``offset_first`` to ``value`` (+54.3), ``operand_e4`` to ``sum_e5`` (+55.4),
+       ``scale_e6`` to ``partial_low_e7`` (+55.4)
+   * - `20 <20_release_1_2.rst>`__, commit 596d684
+     - +38.5 / 0
+     - same
+     - recurrent ``update_r7`` to ``next_state_r8`` (+38.5), ``scale_e6`` to
+       ``partial_low_e7`` (+40.6), ``pass_sum_e6`` to ``partial_low_e7`` (+44.0)

@@ -1,5 +1,5 @@
 name,figure,value
-coastline_npu,bench_cycles,15870
+coastline_npu,bench_cycles,15880
 coastline_npu,bench_full_load_end_ns,9979.78
 coastline_npu,bench_full_load_start_ns,1283.22
 coastline_npu,bench_idle_end_ns,12539.3
@@ -7,19 +7,21 @@ coastline_npu,bench_idle_start_ns,10657.3
 coastline_npu,bench_narrow_end_ns,14415.6
 coastline_npu,bench_narrow_start_ns,13203.2
 coastline_npu,bench_weights_per_lane_cycle,3.989
-coastline_npu,cell_area_um2,11109.2
+coastline_npu,cell_area_um2,11175.2
 coastline_npu,core_area_um2,34106.7
 coastline_npu,die_area_um2,35721
-coastline_npu,excepted_endpoints,1348
+coastline_npu,excepted_endpoints,1352
 coastline_npu,exceptions,10
-coastline_npu,hold_slack_ns,0.013359
+coastline_npu,full_load_window_ns,8696.56
+coastline_npu,hold_slack_ns,0.013717
 coastline_npu,max_delays_ns,0.941
 coastline_npu,period_ns,0.941
-coastline_npu,power_mw,60.8625
-coastline_npu,setup_slack_ns,0.036001
-coastline_npu,synth_cells,59930
-coastline_npu,timed_endpoints,55676
-coastline_npu,wire_length_um,812680
+coastline_npu,power_mw,58.2774
+coastline_npu,setup_slack_ns,0.037911
+coastline_npu,standard_cell_power_mw,18.2057
+coastline_npu,synth_cells,58955
+coastline_npu,timed_endpoints,53986
+coastline_npu,wire_length_um,885811
 coastline_npu_irq_enable,bench_cycles,15880
 coastline_npu_irq_enable,bench_full_load_end_ns,9979.78
 coastline_npu_irq_enable,bench_full_load_start_ns,1283.22
