@@ -471,6 +471,165 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
      - None
      - Open
 
+Release 1.2 review
+------------------
+
+Release 1.2 takes full-load standard-cell power down by changes in the RTL, the synthesis
+settings and the clock tree script. A first round read the requantizer's operand copy and a
+trial that moved the 19 unit gates to their units. The copy was already committed when that
+round read it, since it adds no stage and no enable. A second round read the pair-copy change
+and the leaf gates of up to 16 registers, after they were committed and before the release
+build. Findings E1 to E10 are from the first round, F1 to F10 from the second. Run 19 holds
+the trials, run 20 the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The 192 flops of the operand copy add about 70 um2 and could push
+       utilization over its 54.5% ceiling.
+     - high
+     - None needed at 54.49%. The leaf gates of F5 then took utilization
+       down.
+     - ``utilization`` on each synthesized netlist
+     - 54.49% with the copy alone, 53.52% in run 20
+   * - E2
+     - Nothing showed that the changes reach the 2.08 mW that the goal needs.
+     - high
+     - Each change was measured alone at placement, and the carried ones on
+       a final database, before the release build.
+     - Run 19, then sign-off's ``goals``
+     - Run 20: 18.21 mW by sign-off, goal 18.70 mW, passes
+   * - E3
+     - The narrow ratio has little room, and unit gates at their units let
+       the root tree run to closed units.
+     - high
+     - The unit gates stay at the clock pin (E4 to E7 not carried).
+     - ``narrow_power_ratio`` on every final database of run 19 and run 20
+     - Run 20: 37.68% (6.95 of 18.45 mW by the power script)
+   * - E4
+     - A unit gate at its sinks' centroid lands between two clusters for the
+       sequencer, pair and split lane units, so those trees gain little.
+     - medium
+     - Trial not carried.
+     - Run 19 (0.34 mW saved, nothing in the narrow window)
+     - Closed
+   * - E5
+     - The centroid took macros by their origin, not their clock pin.
+     - medium
+     - Clock pin positions in the trial script.
+     - Run 19 trial
+     - Closed, trial not carried
+   * - E6
+     - Insertion delay and skew have little margin under the new topology.
+     - medium
+     - Trial not carried.
+     - ``insertion_delay`` in run 19 (333.2 ps with the trial)
+     - Closed
+   * - E7
+     - Unit gates moved after placement leave their enables to repair.
+     - medium
+     - Trial not carried.
+     - Run 19
+     - Closed
+   * - E8
+     - Nothing checks that the copy loads only once a pass, and mutants of
+       its enable may survive the locked bench.
+     - low
+     - None. The sign-off mutation check judges the draw.
+     - Sign-off ``mutants``; power figures
+     - Open. Run 20's draw holds no mutant of the copy's enable
+   * - E9
+     - Equivalence, scan and the name-based checks must see the new
+       registers.
+     - low
+     - None needed.
+     - Sign-off ``equiv``, ``rtl``; ``scan_chains``, ``clock_gated_flops``
+     - Run 20: equiv and rtl pass; 8 chains of 1,578 to 1,579 flops shift clean; 99.56% of flops gated
+   * - E10
+     - The specification described the old design.
+     - low
+     - Pipeline, Flop counts, Clocks and gating and Budgets rewritten.
+     - Document
+     - Closed
+   * - F1
+     - A leaf gate that drives 16 flops directly could break the 60 ps
+       clock slew limit at TT.
+     - high
+     - None needed. Sign-off's ``clocks`` check measures the slew at every
+       register clock pin at TT.
+     - Sign-off ``clocks``
+     - 27.4 ps at worst in run 20
+   * - F2
+     - Larger leaf gates add delay to every flop behind them and widen skew
+       against ungated flops and macros.
+     - high
+     - None needed.
+     - ``insertion_delay``, ``clock_skew``
+     - Run 20: insertion 317.8 ps, skew 41.3 ps
+   * - F3
+     - The leaf gates' gain was a placement figure, without the tree and
+       the real slews.
+     - high
+     - Measured on a final database before the release build.
+     - Run 19, then sign-off's power
+     - Run 19: 1.34 mW off the clock classes on the final database, against 2.80 mW at placement; run 20: 18.21 mW by sign-off
+   * - F4
+     - The narrow ratio can exceed 40% while every figure falls.
+     - high
+     - None needed.
+     - ``narrow_power_ratio`` on the same database as the full-load figure
+     - Run 20: 37.68% (6.95 of 18.45 mW by the power script)
+   * - F5
+     - Removing 1,267 leaf gates can take utilization under its 53.5% floor.
+     - high
+     - None. A smaller bound is the fallback.
+     - ``utilization``
+     - 53.52% in run 20, 0.02 points above the floor
+   * - F6
+     - Wider arrival spread hurts hold at FF and setup at SS, also on gate
+       enables and in shift.
+     - medium
+     - None needed.
+     - Sign-off ``slack`` in both modes; ``scan_chains``
+     - Run 20: setup +37.9 ps at SS, hold +13.7 ps at FF, both modes; chains shift clean
+   * - F7
+     - Equivalence, scan and the gated-flops figure should not change.
+     - low
+     - None needed.
+     - Sign-off ``equiv``, ``gatesim``; ``scan_chains``, ``clock_gated_flops``
+     - Run 20: equiv and gatesim pass, 8 chains shift clean, 99.56% of flops gated
+   * - F8
+     - The pair-copy change: no case was found in which a later issue of a
+       position needs a reload.
+     - low
+     - None needed.
+     - ``g_pair_copy`` assertion in all 12 bench runs; no cover properties
+       for the cases named (the bench is locked)
+     - Passes in two and four states; the cases are not shown reached
+   * - F9
+     - The pair-copy change leaves the pair gate's enable as it was, since
+       the lanes' loads already open it. Its gain is the copies' own leaf
+       gates and flops.
+     - low
+     - The run records say so.
+     - Run 19
+     - Closed
+   * - F10
+     - The specification's pipeline table, insertion sum and gating text
+       were out of date.
+     - low
+     - Rewritten.
+     - Document
+     - Closed
+
 Items settled in the specification
 ----------------------------------
 

@@ -6,9 +6,10 @@ core of 184.68 um and a margin of 2.16 um on every side. Its signals stay on
 M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
 
-The measured figures come from run 14, the whole sign-off run of commit
-5cf2861, which ended in SIGNOFF PASS (run record "Frozen outline and the whole
-sign-off"). Each of them stands in a table column headed with its run.
+These notes describe release 1.2. The measured figures come from run 20, the
+whole sign-off run of commit 596d684, which ended in SIGNOFF PASS (run record
+"Release 1.2"). Each of them stands in a table column headed with its run.
+Release 1.2 has the pins, die, grid and constraints of release 1.0.
 
 Pins
 ----
@@ -104,13 +105,13 @@ the chip analysis should use the same figures.
 
    * - Static drop
      - Limit
-     - Run 14
+     - Run 20
    * - VSS
      - 2% (12.6 mV)
-     - 0.51% (3.60 mV)
+     - 0.78% (5.49 mV), at a clock buffer at (86.2, 139.3) um
    * - VDD
      - 2% (12.6 mV)
-     - 1.13% (7.89 mV), at a root clock buffer beside the clock pin
+     - 0.55% (3.88 mV), at a root clock buffer beside the clock pin
 
 Clocks
 ------
@@ -148,16 +149,19 @@ each interface share one balanced branch, and sign-off holds them within
 
    * - Figure at SS
      - Limit
-     - Run 14
+     - Run 20
    * - Insertion delay, latest sink
      - 350 ps
-     - 321.6 ps
+     - 317.8 ps
    * - Skew, latest less earliest sink
      - 80 ps
-     - 43.6 ps
+     - 41.3 ps
    * - Skew of the port registers, by sign-off
      - 47 ps from the mean
-     - 14.0 ps
+     - 16.5 ps
+
+Sign-off also holds the clock slew at every register clock pin to 60 ps at
+TT. Run 20 reads 27.4 ps at worst.
 
 Port budgets
 ------------
@@ -257,12 +261,12 @@ length beyond the reset pulse width of their flops.
 Power
 -----
 
-The three power figures come from the testbench's workload run on the final
+The power figures come from the testbench's workload run on the final
 netlist with extracted parasitics, at TT (0.70 V, 25 C), in three windows
 that the run marks with FIGURE lines. Standard-cell power is the total less
-the macros' own power, and the two ratios are taken against the full-load
+the macros' power, and the two ratios are taken against the full-load
 figure. The window times below were printed by the workload run in the
-sign-off of run 14. The power scripts take theirs from their own run of the
+sign-off of run 20. The power script takes its own from its own run of the
 same workload on the netlist.
 
 .. list-table::
@@ -270,42 +274,104 @@ same workload on the netlist.
    :widths: 26 34 14 26
 
    * - Figure
-     - Window (run 14, ns)
+     - Window (run 20, ns)
      - Limit
-     - Run 14
-   * - Standard-cell power at full load
+     - Run 20
+   * - Standard-cell power at full load, by sign-off
      - From the START request of a frame of a held layer (INT4 weights at
        50% density) to its last result, 1,283.22 to 9,979.78
+     - 18.70 mW
+     - 18.21 mW
+   * - Standard-cell power at full load, power script
+     - The same
      -
-     - 21.04 mW
+     - 18.45 mW
    * - Standard-cell power between frames
      - 2,000 ``clk`` cycles with the engine stopped, 10,657.3 to 12,539.3
      - 15% of full load
-     - 1.68% (0.35 mW)
+     - 2.16% (0.40 mW)
    * - Standard-cell power with two of eight lanes busy
      - From the START request of a frame of narrow layers to its last
        result, 13,203.2 to 14,415.6
      - 40% of full load
-     - 36.48% (7.68 mW)
+     - 37.68% (6.95 mW)
    * - Block power with the macros (estimate)
      - Full-load window, by sign-off
      -
-     - 60.86 mW
+     - 58.28 mW
 
-The block figure includes the macros, whose power comes from the kit's
-typical-only SRAM model, so it is an estimate. Sign-off splits it into
-40.08 mW for the macros (estimate) and 20.78 mW for the standard cells, of
-which 1.13 mW is leakage. The standard-cell figures in the table come from the
-project's power script, which simulates the same window itself and takes the
-macros' power from their Liberty views. It reads 21.04 mW for the standard
-cells where sign-off reads 20.78 mW. The standard-cell figures leave the macros' own
-power out. No power figure at SS or FF is on record.
+Sign-off reads 18.21 mW for the standard cells, of which 1.16 mW is
+leakage, and 40.07 mW for the macros. The power script reads about 0.25 mW
+more for the standard cells than sign-off, from its own simulation of the
+window. No power figure at SS or FF is on record.
+
+Macro power
+~~~~~~~~~~~
+
+Sign-off's 40.07 mW for the macros has two parts.
+
+- 24.07 mW from the kit's SRAM Liberty views. They charge 1.345 pJ on every
+  rising and every falling clock edge, whether the macro is selected or not,
+  and 0.129 mW of leakage. The macros' clocks run in every cycle of the
+  full-load window, so each draws 2.86 mW of clock power, 22.87 mW for the
+  eight, and 1.03 mW of leakage. Their other pins and outputs add 0.17 mW.
+- 16.0 mW that the sign-off configuration adds on top, 1.5 mW for each ring
+  bank and 2.5 mW for each weight buffer. This is the specification's power
+  for each macro, the same figure that the drop analysis above takes.
+
+The block figure of 58.28 mW therefore counts the macros twice. For the
+chip's power budget we recommend the standard cells by sign-off plus the
+specification's 16.0 mW for the macros, 34.2 mW at full load, because the
+kit's SRAM views are placeholders whose power follows the clock and not the
+accesses. The 16.0 mW is an allowance, not a measurement. The Liberty figure
+of 24.07 mW is the model's, and only applies to a macro that draws its
+energy on every edge.
+
+For a real SRAM's energy per access, the full-load window has these rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Clocked
+     - Selected
+     - Written
+   * - Ring banks, each
+     - every cycle
+     - 25.9% of cycles
+     - 4.1%
+   * - Weight buffer in use, mask
+     - every cycle
+     - 49.9%
+     - 0
+   * - Weight buffer in use, values
+     - every cycle
+     - 99.7%
+     - 0
+   * - Weight buffer of the other half, mask and values
+     - every cycle
+     - 0
+     - 0
+
+A gate on each macro's own select would stop its clock in the cycles in which
+it is neither read nor written. By the rates above that would take about
+15.6 mW off the model's figure (8.5 mW in the ring banks, 5.7 mW in the
+idle half of the weight buffers, 1.4 mW in the mask buffer in use), and
+nothing off the standard cells. This estimate is the model's, since the
+kit's views charge every edge alike. Release 1.2 does not have these gates.
+
+The power script read 3.26 mW for the macros at placement in run 9. On a
+placed netlist, without a clock tree, the script reads less for the macros
+than on the final netlist (5.52 mW in run 18's placement), although the
+simulation toggles their clock pins in every cycle in both. We did not find
+the cause, so only the final netlist's figure is taken here.
 
 Scan
 ----
 
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of equal length
-  within one flop. In the final netlist of run 14 they hold 1,553 or 1,554
+  within one flop. In the final netlist of run 20 they hold 1,578 or 1,579
   flops each, and every bit shifts through in a gate-level simulation.
 - ``scan_en`` high selects shift. Every clock gate takes ``scan_en`` on its
   test input, so all gated clocks run while it is high.
@@ -388,12 +454,11 @@ The check passes only when:
 - the LEF outline equals the die,
 - the FF model is faster than the SS model.
 
-In run 15, the release run of commit d320a53, ``make handoff`` wrote every
+In run 20, the release run of commit 596d684, ``make handoff`` wrote every
 view from the final database, and the check passed with a LEF of 189.0 um
-square, 364 pins and 71,763 instances. The timing models' sessions read
-+24.8 ps setup at SS and +12.6 ps hold at FF. A copy of the views with one pin
-taken out of the LEF failed the check. Run 15 built the same final layout as
-run 14, and its release sign-off found every recorded figure of run 14 again.
+square, 364 pins and 73,133 instances. The timing models' sessions read
++26.0 ps setup at SS and +12.3 ps hold at FF. In run 15 a copy of the views
+with one pin taken out of the LEF failed the check.
 
 Not checked
 -----------

@@ -106,7 +106,8 @@ The planned size is therefore corrected to about 62,000 cells. Nothing was
 added to reach a size. Synthesis at eight threads, with ``scan_en`` held low
 as in the functional mode, gives 59,930 cells for the RTL of commit 10cb024
 (run 14). The whole sign-off runs up to run 13 synthesized with ``scan_en``
-left free and got 59,244 cells from the same RTL.
+left free and got 59,244 cells from the same RTL. Release 1.2, with leaf
+clock gates of up to 16 registers, synthesizes to 58,955 cells (run 20).
 
 Number formats and arithmetic
 -----------------------------
@@ -287,15 +288,19 @@ operand path of one issue and the path of its result.
        macro and flop, or the INT8 hidden window for a hidden group.
        Value-row register loads. Pick indices are formed from the mask.
    * - E3
-     - Each pair copy loads the selected 16-byte half. Pick indices and the
-       lane's 16 weight bits are registered.
+     - Each pair copy loads the selected 16-byte half with the first issue
+       of a position. The later issues of the position read the same half,
+       which the copy already holds. Pick indices and the lane's 16 weight
+       bits are registered.
    * - E4
      - Lane operand registers load the selected bytes through a 16:1 byte
        multiplexer per operand.
    * - E5
      - Sum of the four products.
    * - E6
-     - Accumulator (R0).
+     - Accumulator (R0). With a pass's last issue, the same sum also loads
+       the requantizer's operand copy, so that the E7 multipliers stay still
+       while a pass accumulates.
    * - E7 to E9
      - Requantizer R1 (two partial products of acc x scale, the rounding
        term joining the low one), R2 (combine), R3 (shift, saturate, ReLU).
@@ -446,6 +451,9 @@ The largest flop groups follow from the formats above.
    * - Ring window, hidden window and four pair copies
      - 1,024
      - 2 x 256 + 4 x 128
+   * - Requantizer operand copies
+     - 192
+     - 8 x 24
 
 Clocks and gating
 -----------------
@@ -475,8 +483,10 @@ placed near the pin.
 Each enable is the unit's request, taken from registered state, or the
 forced opening during reset. There is no engine-wide gate above them,
 because a third gate level in series does not fit the insertion cap.
-Synthesis infers enable gates at the leaves, so a register sees at most two
-gates.
+Synthesis infers enable gates at the leaves, each for up to 16 registers of
+one enable, so a register sees at most two gates. Left to the gate's drive,
+synthesis split the sets into gates of five or six registers, and each
+leaf gate draws power on every edge while its unit runs.
 
 A pair gate opens in exactly the cycles in which one of the pair's registers
 loads, which are those in which one of its two lanes is active at M1, M2, E0
@@ -496,7 +506,7 @@ port are ungated.
 These are about a hundred flops, mostly the register port's address, data
 and read-data holding flops, against several thousand gated flops, so the
 target of 90% of flops behind a gate holds with wide margin. In the whole
-sign-off run of commit 5cf2861 (run 14), 99.57% of the final netlist's 12,434
+sign-off run of commit 596d684 (run 20), 99.56% of the final netlist's 12,629
 flops are behind a gate.
 
 Late-enable budget
@@ -542,10 +552,14 @@ them within 5% of the period (47 ps) of the mean arrival. The 19 unit gates stan
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
 the middle of its registers. The unit gates are held FIRM in their rows,
 because the tree builder otherwise moves each one to its registers and the
-trunk to the unit runs ungated. In the whole sign-off run of commit 5cf2861
-(run 14), on the final layout with extracted parasitics, we measure 321.6 ps
-of insertion delay at SS with the 5% derate and 43.6 ps of skew, so the
-insertion cap has 28.4 ps of margin.
+trunk to the unit runs ungated. Gates placed at their units saved 0.34 mW
+at full load but took 14 ps of the insertion margin (run 19), so they stay
+in their rows. In the whole sign-off run of commit 596d684 (run 20), on the
+final layout with extracted parasitics, we measure 317.8 ps of insertion
+delay at SS with the 5% derate and 41.3 ps of skew, so the insertion cap has
+32.2 ps of margin. With leaf gates of up to 16 registers, repair sizes 790
+of the 805 leaf gates up from ``ICGx1`` (340 of them to ``ICGx8DC``), and the
+tree holds 702 buffers against 562 in run 18.
 
 Resets
 ------
@@ -696,7 +710,9 @@ core, rounded to the 0.54 um row pair. That outline is frozen as numbers in
 the floorplan script and no longer follows the netlist. Later netlists are
 measured against it, and the ``utilization`` check holds them between 53.5%
 and 54.5%. The netlist of the same RTL synthesized with ``scan_en`` held low
-has 10,076 um2 of cells and reads 54.25% (run 14).
+has 10,076 um2 of cells and reads 54.25% (run 14). Release 1.2's netlist
+reads 53.52% (run 20), with fewer, larger leaf gates and the lanes' 192
+operand-copy flops.
 
 .. list-table::
    :header-rows: 1
@@ -844,13 +860,15 @@ from the workload run's activity. The whole sign-off run of commit 41172d6
 measures a static drop of 0.75% (5.25 mV) on VDD (run 12). In that of commit
 5cf2861 (run 14) the worst drop is 1.13% (7.89 mV) on VDD, at a root clock
 buffer beside the clock pin, 2.9 um from the west edge, where the nearest VDD
-strap lies 6.2 um in.
+strap lies 6.2 um in. Release 1.2 reads 0.55% on VDD and 0.78% (5.49 mV) on
+VSS (run 20).
 
 Budgets
 -------
 
-The measured figures are those of the whole sign-off run of commit 5cf2861
-and of the project's own checks on its final database (run 14).
+The measured figures are those of the whole sign-off run of commit 596d684
+and of the project's own checks on its final database (run 20, release
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -863,23 +881,27 @@ and of the project's own checks on its final database (run 14).
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
-     - 59,930
+     - 58,955
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
-     - 9.23% of 71,755
+     - 10.11% of 73,125
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
-     - 99.57% of 12,434
+     - 99.56% of 12,629
+   * - Standard-cell power at full load, by sign-off
+     - at most 18.70 mW (release 1.2)
+     - sign-off ``goals``
+     - 18.21 mW
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
-     - 1.68%
+     - 2.16%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
-     - 36.48%
+     - 37.68%
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
@@ -887,22 +909,24 @@ and of the project's own checks on its final database (run 14).
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
-     - 321.6 ps
+     - 317.8 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
-     - 43.6 ps
+     - 41.3 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
-     - 54.25% of the frozen core
+     - 53.52% of the frozen core
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
 lines. The SRAM Liberty is typical-only, so every figure that includes the
 macros is an estimate. In the full-load window of the whole sign-off run of
-commit 5cf2861 (run 14) the block draws 60.86 mW, of which 40.08 mW are the
-macros' (estimate) and 20.78 mW the standard cells'. Leakage is 1.13 mW.
+commit 596d684 (run 20) the block draws 58.28 mW, of which 40.07 mW are the
+macros' (estimate, split in the integration notes) and 18.21 mW the standard
+cells'. Leakage is 1.16 mW. Release 1.0 drew 20.78 mW in its standard cells
+(run 14).
 
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%
@@ -916,9 +940,17 @@ frames and 7.70 mW with two lanes busy, of which 2.80 mW is clock power
 clock pin, so that each gated trunk stops with its unit, the project's power
 script measures 21.04 mW, 0.35 mW and 7.68 mW (run 14).
 
+Release 1.2 takes full-load power down where run 18's split puts it. The
+requantizer's multipliers read a copy of the pass's sum instead of the
+accumulator, each pair copy loads once a position, and leaf gates hold up to
+16 registers. The power script measures 18.45 mW, 0.40 mW and
+6.95 mW (run 20). The narrow window falls less, because its shared
+part (the sequencer and ring trees, the root and the sequencer's flops) does
+not change.
+
 The scripts listed also include ``scan_chains``, ``reset_x_check``,
-``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 14,
-``scan_chains`` finds eight chains of 1,553 or 1,554 flops that all shift
+``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 20,
+``scan_chains`` finds eight chains of 1,578 or 1,579 flops that all shift
 clean, ``reset_x_check`` finds no unknown output after either reset in a
 four-state simulation, and ``reset_assertion`` finds no load of a reset
 synchronizer outside its assertion synchronizer.
