@@ -38,7 +38,7 @@ estimates.
 | clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | sign-off `clocks` |
 | frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | sign-off `goals`, `utilization` |
 | layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | sign-off `frozen`, `goals` |
-| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all rules pass (CI) | `floorplan_rules` |
+| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | `floorplan_rules` |
 | signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | sign-off `routing` |
 | static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | sign-off `ir` |
 | SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | `slvt_share` |
