@@ -50,6 +50,8 @@ Own checks
     PASS narrow_power_ratio: 37.68% of full-load standard-cell power, limit 40%
     PASS reset_assertion: 0 loads of the 2 reset synchronizers outside their assertion synchronizers
 
+``make floorplan-rules`` on the same database afterwards: 35 items pass, 0 fail.
+
 Hand-off: every view written, and the check passed with a LEF of 189.0 um square, 364 pins
 and 73,133 instances. The timing models' sessions read +25.98 ps setup at SS and +12.30 ps
 hold at FF.
