@@ -25,7 +25,12 @@ Sign-off
                    control 17 of 20 caught (3 others proved equivalent)
     PASS  coverage lines 100 %, 1161 of 1161; branches 99.573 %, 466 of 468
 
-The record check is not applicable in a run that records.
+The record check is not applicable in a run that records. A second whole sign-off of the
+same database without ``--record`` (``signoff run signoff/coastline_npu.toml --out
+build/signoff/compare``) compared the figures with ``runs/signoff.csv``::
+
+    PASS  record   25 of 25 items passed
+    SIGNOFF PASS coastline_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The new survivor among all modules is mutant 16: the clock into the ring gate inverted
 (``rtl/clock_gate.sv:9``). In the zero-delay RTL simulation the ring unit's registers then
