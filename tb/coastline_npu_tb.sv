@@ -171,7 +171,11 @@ module coastline_npu_tb;
   bit  cfg_armed = 1'b0;
   int  held_through_reset = 0;                // result rows held across the edges before a compute reset
   logic previous_cfg_ack = 1'b0;
-  longint feature_blocked_until = 0;          // ring clear after CLEAR
+  longint feature_blocked_from = 0;           // ring clear after CLEAR
+  longint feature_blocked_until = 0;
+  bit  entry0_write_open = 1'b0;              // ENTRY_CFG 0 write between raise and shadow update
+  int  entry0_raise_features = 0;             // feature beats taken when ENTRY_CFG 0 was last raised
+  int  clear_offered_cycles = 0;              // ring-clear cycles after a reset with entry 0 set and a beat offered
   bit  idle_window = 1'b0;
   logic result_held = 1'b0;
   logic [63:0] result_held_data = '0;
@@ -382,8 +386,17 @@ module coastline_npu_tb;
         else fail($sformatf("feat_ready high %0d edges after rst_n rose, inside the 256-cycle ring clear", compute_release_edges + 1));
     end
 
-    if (rst_n && cycle < feature_blocked_until) begin
+    if (rst_n && cycle >= feature_blocked_from && cycle < feature_blocked_until) begin
       assert (feat_ready === 1'b0) else fail("feat_ready high during the ring clear after CLEAR");
+    end
+
+    // no feature beat while ENTRY_CFG 0 has no ring groups
+    if (compute_armed && !entry0_write_open && shadow_table[0][15:12] == 4'd0) begin
+      assert (feat_ready === 1'b0)
+        else fail($sformatf("feat_ready high with ENTRY_CFG 0 = %h, which has no ring groups", shadow_table[0]));
+    end
+    if (rst_n && compute_release_edges < 256 && feat_valid && shadow_table[0][15:12] != 4'd0) begin
+      clear_offered_cycles <= clear_offered_cycles + 1;
     end
 
     // stopped engine between frames
@@ -514,6 +527,9 @@ module coastline_npu_tb;
   // Mirror of a write that the engine accepts when it is not busy. A write
   // of IRQ_ENABLE is accepted while busy too.
   task automatic shadow_write(input logic [11:0] address, input logic [31:0] data);
+    if (address == ADDR_TABLE) begin
+      entry0_write_open = 1'b0;
+    end
     if (address == ADDR_IRQ_ENABLE) begin
       shadow_irq_enable = data & register_mask(address);
     end else if (address == ADDR_FRAME_STEPS) begin
@@ -532,6 +548,10 @@ module coastline_npu_tb;
   // REGISTER PORT
   // The host drives on the falling cfg_clk edge and samples on the rising one.
   task automatic cfg_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (write && address == ADDR_TABLE) begin
+      entry0_write_open = 1'b1;
+      entry0_raise_features = feature_sent;
+    end
     cfg_req = 1'b1;
     cfg_write = write;
     cfg_addr = address;
@@ -761,10 +781,18 @@ module coastline_npu_tb;
   endfunction
 
   // Entry 0's ENTRY_CFG and ENTRY_RING decide where feature beats land, so
-  // after a compute reset they are written first, ahead of the ring clear.
+  // after a compute reset they are written first. ENTRY_RING goes ahead of
+  // ENTRY_CFG: feat_ready stays low while ENTRY_CFG 0 has no ring groups, so
+  // beats offered since the reset can land only once the region is set,
+  // however long the register port takes against the ring clear.
   task automatic apply_setup_entry0();
     for (int i = 0; i < setup_count; i++) begin
-      if (entry0_word(i)) begin
+      if (setup_words[i][43:32] == ADDR_TABLE + 12'd1) begin
+        reg_set(setup_words[i][43:32], setup_words[i][31:0]);
+      end
+    end
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_words[i][43:32] == ADDR_TABLE) begin
         reg_set(setup_words[i][43:32], setup_words[i][31:0]);
       end
     end
@@ -1070,12 +1098,20 @@ module coastline_npu_tb;
   endtask
 
   // Each case starts from zero ring history and hidden state.
-  // The fill takes 256 cycles from the write, which comes before its ack,
-  // so feat_ready must stay low for at least 200 cycles after the ack.
+  // The clear is performed after the request is sampled at cfg_clk edge n+1
+  // and before its ack, and the fill takes 256 cycles from then, so feat_ready
+  // is low from the ack until at least 256 cycles after edge n+1.
   task automatic clear_engine();
     logic [31:0] status;
-    reg_write(ADDR_CTRL, CTRL_CLEAR);
-    feature_blocked_until = cycle + 200;
+    logic [31:0] data;
+    longint sampled_cycle;
+    @(negedge cfg_clk);
+    cfg_raise(1'b1, ADDR_CTRL, CTRL_CLEAR);
+    @(posedge cfg_clk);
+    sampled_cycle = cycle;
+    cfg_finish(1'b1, ADDR_CTRL, data);
+    feature_blocked_from = cycle;
+    feature_blocked_until = sampled_cycle + 256;
     read_status(status);
     if (status[CLEARING] !== 1'b1) begin
       fail($sformatf("STATUS %h just after CLEAR, expected clearing", status));
@@ -1157,6 +1193,10 @@ module coastline_npu_tb;
     reset_with_enable_pending();
     check_spare_after_reset();
     check_readies_before_reset();
+    if (clear_offered_cycles == 0) begin
+      fail("bench: no ring clear after a reset ran with ENTRY_CFG 0 set and a feature beat offered");
+    end
+    $display("ring clear after a reset with ENTRY_CFG 0 set and a feature beat offered: %0d cycles", clear_offered_cycles);
   endtask
 
   // The sink stops taking rows until a row waits on the result stream.
@@ -1443,8 +1483,8 @@ module coastline_npu_tb;
     logic [31:0] status;
     apply_setup_entry0();
     $display("entry 0 configured %0d clk cycles after reset release", cycle - release_cycle);
-    if (feature_sent != 0) begin
-      fail("bench: a feature beat was taken before entry 0 was configured after the reset, so the replay is void");
+    if (entry0_raise_features != 0) begin
+      fail("bench: a feature beat was taken before ENTRY_CFG 0 was written after the reset, so the replay is void");
     end
     reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after compute reset");
     reg_expect(ADDR_TABLE + 12'd2, 32'h0, "ENTRY_QUANT 0 after compute reset");

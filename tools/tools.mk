@@ -45,9 +45,9 @@ $(SIM_BIN): $(SIM_DIR)/inputs.sha
 	  -Wno-fatal --Mdir $(SIM_DIR)/verilated -o $(BENCH_TOP) \
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilate.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilate.log; exit 1; }
 
-# One four-state run with the plusargs of the first argument.
+# One four-state run with the plusargs of the first argument, the clk period among them.
 SIM_FOUR_STATE = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
-  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(1) +period_ns=$(CLOCK_PERIOD_NS)
+  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(1)
 
 # SYNTHESIS OF A CHANGE
 # The release's script and settings on a change's patched RTL, in the change's own folder.
