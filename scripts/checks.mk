@@ -55,7 +55,7 @@ reset-x-check:
 	@mkdir -p $(CHECK_DIR)/reset_x
 	@runs=""; for args in $(RESET_X_RUNS); do \
 	  log=$(CHECK_DIR)/reset_x/$${args#+test=}.log; status=0; \
-	  $(call SIM_FOUR_STATE,$$args) > $$log 2>&1 || status=$$?; runs="$$runs $$log:$$status"; done; \
+	  $(call SIM_FOUR_STATE,$$args +period_ns=$(CLOCK_PERIOD_NS)) > $$log 2>&1 || status=$$?; runs="$$runs $$log:$$status"; done; \
 	python3 scripts/reset_x_check.py --report $(CHECK_DIR)/reset_x_check.rpt $$runs
 
 # CLOCK TREE
