@@ -1101,8 +1101,7 @@ module coastline_npu_tb;
   // The clear is performed after the request is sampled at cfg_clk edge n+1
   // and before its ack, and the fill takes 256 cycles from then, so feat_ready
   // is low from the ack until at least 256 cycles after edge n+1.
-  task automatic clear_engine();
-    logic [31:0] status;
+  task automatic clear_request();
     logic [31:0] data;
     longint sampled_cycle;
     @(negedge cfg_clk);
@@ -1112,6 +1111,11 @@ module coastline_npu_tb;
     cfg_finish(1'b1, ADDR_CTRL, data);
     feature_blocked_from = cycle;
     feature_blocked_until = sampled_cycle + 256;
+  endtask
+
+  task automatic clear_engine();
+    logic [31:0] status;
+    clear_request();
     read_status(status);
     if (status[CLEARING] !== 1'b1) begin
       fail($sformatf("STATUS %h just after CLEAR, expected clearing", status));
@@ -1731,14 +1735,24 @@ module coastline_npu_tb;
       fail($sformatf("STATUS %h after writes to unmapped addresses", status));
     end
 
-    // START while clearing is ignored
-    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    // START while clearing is ignored. A step of feature beats offered from
+    // the ack of CLEAR is taken only after the clear and dropped by a second one.
+    clear_request();
+    @(negedge clk);
+    feature_total = counts[2];
+    feature_limit = beats_per_step;
+    feature_restart_request = feature_restart_request + 1;
     reg_write(ADDR_CTRL, CTRL_START);
     read_status(status);
     if (status[CLEARING] !== 1'b1 || status[BUSY] !== 1'b0) begin
       fail($sformatf("STATUS %h after START written while clearing, expected clearing and not busy", status));
     end
     wait_clearing_done();
+    if (feature_last_cycle < feature_blocked_until || feature_sent != beats_per_step) begin
+      fail($sformatf("bench: %0d of %0d feature beats taken by the end of the clear, the last at cycle %0d, the clear ran to %0d",
+                     feature_sent, beats_per_step, feature_last_cycle, feature_blocked_until));
+    end
+    clear_engine();
     read_status(status);
     if (status[4:0] !== 5'b0) begin
       fail($sformatf("STATUS %h after the clear, a START written while clearing must be ignored", status));
