@@ -125,6 +125,7 @@ module coastline_npu
   logic          start_taken;
   logic          clear_taken;
   logic [7:0]    ring_word_written;
+  logic          entry0_config_written;
   logic          busy;
   logic          clearing;
   logic          frame_done;
@@ -171,6 +172,7 @@ module coastline_npu
     .start_taken       (start_taken),
     .clear_taken       (clear_taken),
     .ring_word_written (ring_word_written),
+    .entry0_config_written (entry0_config_written),
     .busy              (busy),
     .clearing          (clearing),
     .frame_done        (frame_done),
@@ -381,6 +383,7 @@ module coastline_npu
     .start_taken         (start_taken),
     .clear_taken         (clear_taken),
     .ring_word_written   (ring_word_written),
+    .entry0_config_written (entry0_config_written),
     .busy                (busy),
     .frame_done          (frame_done),
     .step_count          (step_count),

@@ -22,6 +22,7 @@ module register_file (
   input  logic          start_taken,
   input  logic          clear_taken,
   output logic [7:0]    ring_word_written,
+  output logic          entry0_config_written,
   input  logic          busy,
   input  logic          clearing,
   input  logic          frame_done,
@@ -163,6 +164,7 @@ module register_file (
       table_error <= 1'b0;
       stream_error_status <= 1'b0;
       ring_word_written <= '0;
+      entry0_config_written <= 1'b0;
     end else begin
       if (write & select_ctrl & req_wdata[0] & ~req_wdata[1] & ~busy_status & ~clearing_status) begin
         start_pending <= 1'b1;
@@ -190,6 +192,7 @@ module register_file (
         stream_error_status <= 1'b0;
       end
       ring_word_written <= write_ring ? (8'd1 << entry) : 8'd0;
+      entry0_config_written <= write_config & (entry == 3'd0);
     end
   end
 
@@ -214,7 +217,7 @@ module register_file (
   end
 
   // Event pulses from other units keep this clock running for the cycle that captures them
-  assign regfile_request = start_pending | clear_pending | frame_done | stream_error | (|ring_word_written);
+  assign regfile_request = start_pending | clear_pending | frame_done | stream_error | (|ring_word_written) | entry0_config_written;
 
   // READ DATA
   always_comb begin

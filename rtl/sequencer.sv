@@ -15,6 +15,7 @@ module sequencer
   output logic                start_taken,
   output logic                clear_taken,
   input  logic [7:0]          ring_word_written,
+  input  logic                entry0_config_written,
   output logic                busy,
   output logic                frame_done,
   output logic [15:0]         step_count,
@@ -1087,7 +1088,9 @@ module sequencer
     end
   end
 
-  assign sequencer_request = busy || start_pending || clear_pending || ring_word_written != 8'd0 || start_taken || clear_taken || spare_taken || frame_done;
+  // A write of ENTRY_CFG 0 clocks the sequencer once, so that spare_row takes the new slot
+  // width while the engine is stopped. Feature beats land there before the next START.
+  assign sequencer_request = busy || start_pending || clear_pending || ring_word_written != 8'd0 || entry0_config_written || start_taken || clear_taken || spare_taken || frame_done;
   assign ring_share = busy || clearing || !ring_queue_empty || clear_start;
   assign recurrent_share = recurrent_clear || (pass_valid[DELAY-2] && pass_kind[DELAY-2] != KIND_CONV) || recurrent_valid;
   assign ports_share = busy || spare_taken;
