@@ -155,7 +155,7 @@ Normal operation
 
 A frame is run as follows.
 
-1. The host writes the layer table, ``LAYER_COUNT`` and ``FRAME_STEPS``.
+1. The host writes the layer table, ``LAYER_COUNT`` and ``FRAME_STEPS``, in any order.
 2. It sends one weight packet per entry, in the order the entries use the
    buffer halves. An entry without ``keep_weights`` needs its packet again
    in every time step.

@@ -652,6 +652,9 @@ The wake logic runs on the ungated root clock.
   opens the register-file gate, so both phases of every handshake are served
   while the engine is stopped.
 - A pending start or clear in the register file opens the sequencer gate.
+- A write of any ``ENTRY_RING`` word or of ``ENTRY_CFG`` 0 opens the sequencer gate for one
+  edge. The sequencer holds the ring row of the spare slot, which the feature input writes
+  while the engine is stopped, so it must see entry 0's new base, depth or width at once.
 
 Scan
 ----
