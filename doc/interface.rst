@@ -613,15 +613,49 @@ No port accepts a transfer while the logic behind it is in reset.
   reset lasts. The port reset clears the output flop of ``cfg_irq`` only, not
   its two synchronizer flops. It ends about four ``cfg_clk`` edges after ``cfg_rst_n``
   rises.
-- A request taken by the port before the port reset takes effect is
-  performed in the compute domain. Its ``cfg_ack`` is given only if it falls
-  on one of the two ``cfg_clk`` edges before the reset takes effect.
+- A request in progress when ``cfg_rst_n`` falls is taken by the port at
+  ``cfg_clk`` edge n+1 unless the port reset has taken effect by that edge.
+  A request taken is performed in the compute domain, so a write keeps its
+  value. Its ``cfg_ack`` is given only if it falls on one of the two
+  ``cfg_clk`` edges before the reset takes effect. With the compute domain
+  running, the ``cfg_ack`` is due at edge n+4, so it is given if
+  ``cfg_rst_n`` falls after edge n+2 and not if it falls before. The host
+  may drop ``cfg_req`` once ``cfg_rst_n`` is low, and the ``cfg_ack`` still
+  comes as stated.
 - The compute domain is not affected. The frame, the streams and the
   registers, ``IRQ_ENABLE`` and the interrupt level included, carry on.
 - After release, ``cfg_irq`` follows the interrupt level again from the
   first ``cfg_clk`` edge at which the port reset has ended, and a request
   made in the first cycle after release completes, later if the compute side
   is still finishing the interrupted handshake.
+
+Both resets:
+
+- Each domain is reset as stated above for its own reset, and neither reset
+  waits for the other. The two can be asserted and released in any order,
+  provided that the compute reset lasts until the port reset has taken
+  effect (see power-on below).
+- A request in progress when both pins fall is never kept. The write is
+  either not performed or undone by the compute reset, so every register
+  reads its reset value afterwards. Its ``cfg_ack`` follows the rule for
+  ``cfg_rst_n`` alone: exactly one if the pins fall after edge n+2, none if
+  they fall before.
+- If ``cfg_rst_n`` is released first, a request made after the port reset
+  has ended is taken by the port and waits. It completes after the compute
+  domain leaves reset, against the reset values, with one ``cfg_ack``.
+- If ``rst_n`` is released first, the compute domain starts at once
+  (``wt_tready`` can rise and the ring clear runs) while ``cfg_req`` is still
+  ignored. A request made in the first cycle after ``cfg_rst_n`` rises is
+  served normally.
+- At power-on the port's request flop holds its power-up state until the
+  port reset has taken effect, and the compute domain can take that state
+  as a register request with an arbitrary address and data. ``rst_n`` must
+  therefore stay low until the third ``cfg_clk`` edge after ``cfg_rst_n``
+  falls. If ``rst_n`` rises earlier, or ``cfg_rst_n`` is asserted only after
+  ``rst_n`` has risen, any register may hold a written value, and a frame or
+  a clear may have started. The host then asserts ``rst_n`` again once the
+  port reset has taken effect, which leaves the engine as after a normal
+  power-on.
 
 Stopping and waking
 -------------------

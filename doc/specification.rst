@@ -586,7 +586,12 @@ releases it. While it is active it forces every unit gate open (unless
 and it clears
 ``wt_tready``, ``feat_ready`` and ``res_valid`` directly. The synchronized
 ``cfg_rst_n`` clears ``cfg_ack``, ``cfg_irq`` and the request level directly. What each
-reset alone does at the ports is specified in the Coastline-NPU interface document.
+reset alone and both together do at the ports is specified in the Coastline-NPU interface document.
+The request level has only this synchronous reset, so at power-on it holds
+its power-up state until the port reset takes effect, and the register file
+would take a 1 there as a request. The compute reset must therefore last
+until the port reset has taken effect, which the interface states as a rule
+for the host.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
