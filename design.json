@@ -47,7 +47,7 @@
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute",
-      "+test=reset_config",
+      "+test=reset_config,reset_both",
       "+test=stopped,waiting",
       "+test=errors,irq",
       "+test=backpressure +seed=3",

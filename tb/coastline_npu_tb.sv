@@ -948,7 +948,10 @@ module coastline_npu_tb;
   // see a falling edge even in four states. The design's own assertions are
   // off until the compute reset has taken effect at the third edge, because
   // their reset input is unknown before it in four states.
-  task automatic power_on_reset();
+  // The first test of the reset_config and reset_compute runs gets its own
+  // order of release, because only the first power-on of a run starts from
+  // the port's power-up state.
+  task automatic power_on_reset(input string name);
     $assertoff(0, dut);
     #0.1;
     rst_n = 1'b0;
@@ -956,12 +959,67 @@ module coastline_npu_tb;
     shadow_reset();
     clk_cycles(3);
     $asserton(0, dut);
-    cfg_cycles(3);
-    clk_cycles(8);
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
+    case (name)
+      "reset_config": power_on_compute_early();
+      "reset_compute": power_on_port_late();
+      default: begin
+        cfg_cycles(3);
+        clk_cycles(8);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // rst_n rises before the port reset has taken effect, so the register file
+  // may take the power-up state of the request flop as an access. The host
+  // then asserts rst_n again once the port reset has taken effect.
+  task automatic power_on_compute_early();
     @(negedge clk);
     rst_n = 1'b1;
+    cfg_cycles(3);
+    if (compute_release_edges < 8) begin
+      fail($sformatf("bench: the compute reset ended %0d clk edges before the port reset took effect, expected 8 or more",
+                     compute_release_edges));
+    end
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    clk_cycles(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_cycles(2);
+    power_on_first_access("power-on with rst_n released early and asserted again");
+  endtask
+
+  // rst_n rises once the port reset has taken effect, and cfg_rst_n rises later.
+  task automatic power_on_port_late();
+    cfg_cycles(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_cycles(6);
+    power_on_first_access("power-on with cfg_rst_n released after rst_n");
+  endtask
+
+  // A read raised with the cfg_rst_n release, then every register
+  task automatic power_on_first_access(input string what);
+    logic [31:0] data;
+    logic [31:0] status;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+    cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+    if (data !== IRQ_ENABLE_RESET) begin
+      fail($sformatf("%s: read of IRQ_ENABLE raised with the cfg_rst_n release returned %h, expected %h", what, data,
+                     IRQ_ENABLE_RESET));
+    end
+    check_registers(what);
+    read_status(status);
+    if (status !== 32'h0 || cfg_irq !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h and cfg_irq %b, expected 0", what, status, cfg_irq));
+    end
   endtask
 
   // Compute reset in mid-run. Streams keep offering beats while it lasts.
@@ -1607,6 +1665,252 @@ module coastline_npu_tb;
       run_frames(1, frame_count - 1);
     end
     check_case_end();
+
+    // register reset in mid-request
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b0, "LAYER_COUNT 0 before the register reset sweep");
+    request_meets_reset(1'b0);
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error after the register reset sweep");
+  endtask
+
+  // A write of IRQ_ENABLE = 0x3 meets cfg_rst_n, alone or with rst_n falling
+  // at the same time. Offsets are from cfg_clk edge n+1, the first rising
+  // edge after the raise, which takes the request unless the port reset has
+  // taken effect there (a fall 20 ns or more before it). The cfg_ack is due
+  // at edge n+4 and is given only if the pins fall after edge n+2. No offset
+  // lies within 1 ns of a cfg_clk edge.
+  localparam int MEET_STEPS = 8;
+  localparam int MEET_WINDOW = 16;           // cfg_clk cycles watched for cfg_ack
+
+  // pin fall after edge n+1, in ns
+  function automatic real meet_offset(input int step);
+    case (step)
+      0: return -25.3;
+      1: return -15.3;
+      2: return -5.7;
+      3: return 2.3;
+      4: return 8.3;
+      5: return 12.3;
+      6: return 22.3;
+      default: return 35.3;
+    endcase
+  endfunction
+
+  // With cfg_rst_n alone, table_error is set and IRQ_ENABLE is 0x1 on entry,
+  // so a write that is performed raises cfg_irq. With both resets the
+  // compute reset clears everything, and the release order turns through
+  // together, port first and compute first.
+  task automatic request_meets_reset(input bit both);
+    logic [31:0] data;
+    logic [31:0] expected;
+    real raise_time;
+    real fall_time;
+    real from_edge;
+    int acks;
+    bit effect;
+    bit taken;
+    bit acked;
+    int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
+    string what;
+    outcome_count = '{0, 0, 0};
+    for (int step = 0; step < MEET_STEPS; step++) begin
+      acks = 0;
+      effect = 1'b0;
+      @(negedge cfg_clk);
+      fork
+        begin : reset_side
+          #(7.0 * CFG_HALF_NS + meet_offset(step));
+          fall_time = $realtime;
+          cfg_rst_n = 1'b0;
+          if (both) begin
+            rst_n = 1'b0;
+          end
+          cfg_cycles(3);
+          effect = 1'b1;
+        end
+        begin : host_side
+          repeat (3) @(negedge cfg_clk);
+          raise_time = $realtime;
+          cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+          do begin
+            @(posedge cfg_clk);
+          end while (cfg_ack !== 1'b1 && !effect);
+          @(negedge cfg_clk);
+          cfg_drop();
+        end
+        begin : ack_counter
+          repeat (MEET_WINDOW) begin
+            @(posedge cfg_clk);
+            if (cfg_ack === 1'b1) begin
+              acks = acks + 1;
+            end
+          end
+        end
+      join
+
+      from_edge = fall_time - (raise_time + CFG_HALF_NS);
+      taken = from_edge > -20.0;
+      acked = from_edge > 10.0;
+      outcome_count[acked ? 2 : (taken ? 1 : 0)] += 1;
+      what = $sformatf("IRQ_ENABLE write, %s fell %0.1f ns from cfg_clk edge n+1", both ? "both resets" : "cfg_rst_n",
+                       from_edge);
+      if (acks != (acked ? 1 : 0)) begin
+        fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
+      end
+
+      // release, and a read in the first cycle after it
+      cfg_cycles(2);
+      if (both) begin
+        shadow_reset();
+        case (step % 3)
+          0: begin
+            @(negedge cfg_clk);
+            rst_n = 1'b1;
+            cfg_rst_n = 1'b1;
+          end
+          1: begin
+            @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+            cfg_cycles(2);
+            @(negedge clk);
+            rst_n = 1'b1;
+            @(negedge cfg_clk);
+          end
+          default: begin
+            @(negedge clk);
+            rst_n = 1'b1;
+            cfg_cycles(2);
+            @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+          end
+        endcase
+      end else begin
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        if (taken) begin
+          shadow_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+        end
+      end
+      cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+      cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+      expected = shadow_irq_enable;
+      if (data !== expected) begin
+        fail($sformatf("%s: IRQ_ENABLE reads %h after the reset, expected %h", what, data, expected));
+      end
+      if (cfg_irq !== 1'(!both && taken)) begin
+        fail($sformatf("%s: cfg_irq %b at the first cfg_ack after the reset, expected %b", what, cfg_irq,
+                       !both && taken));
+      end
+      if (!both && taken) begin
+        irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done in the register reset sweep");
+      end
+    end
+
+    $display("%s in mid-request: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged",
+             both ? "both resets" : "register reset", outcome_count[0], outcome_count[1], outcome_count[2]);
+    if (outcome_count[0] == 0 || outcome_count[1] == 0 || outcome_count[2] == 0) begin
+      fail($sformatf("bench: the reset sweep had %0d requests not taken, %0d taken without cfg_ack and %0d acknowledged",
+                     outcome_count[0], outcome_count[1], outcome_count[2]));
+    end
+    if (both) begin
+      wait_clearing_done();
+    end
+    check_registers(both ? "after the IRQ_ENABLE writes that met both resets" :
+                           "after the IRQ_ENABLE writes that met a register reset");
+  endtask
+
+  // RESET OF BOTH DOMAINS
+  // The chain case is reset in mid-traffic with both pins falling together,
+  // once released port first and once compute first, and replayed after
+  // each. Then the IRQ_ENABLE write meets both resets.
+  task automatic test_reset_both();
+    int waited;
+    load_case("chain");
+    apply_setup();
+    streams_load(NEVER);
+    wait_preload();
+    start_frame();
+    waited = 0;
+    while (result_got == 0 || cycle - weight_last_cycle >= 64 || cycle - feature_last_cycle >= 64) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > FRAME_TIMEOUT || result_got >= results_per_frame) begin
+        fail("reset_both: never saw weights, features and results moving together");
+        finish_run();
+      end
+    end
+    $display("both resets in mid-traffic at result %0d, feature %0d, weight beat %0d", result_got, feature_sent,
+             weight_sent);
+    both_reset(1'b1, 1'b0, ADDR_FRAME_STEPS, 32'd1);
+    replay_after_reset(1'b1);
+
+    clk_cycles(300);
+    $display("both resets with the engine stopped between frames, rst_n released first");
+    both_reset(1'b0, 1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    replay_after_reset(1'b0);
+
+    request_meets_reset(1'b1);
+  endtask
+
+  // Both pins fall together and stay low until both resets have taken effect.
+  // With port_first, cfg_rst_n rises first with the access raised at once,
+  // and the access must wait for rst_n. Otherwise rst_n rises first, the
+  // weight stream must move while cfg_rst_n is still low, and the access is
+  // raised with the cfg_rst_n release. Streams restart with beat 0 at the
+  // rst_n release, as in compute_reset.
+  task automatic both_reset(input bit port_first, input bit first_write, input logic [11:0] first_address,
+                            input logic [31:0] first_data);
+    logic [31:0] data;
+    int waited;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cfg_cycles(4);
+    shadow_reset();
+    if (port_first) begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      cfg_raise(first_write, first_address, first_write ? first_data : 32'h0);
+      repeat (12) begin
+        @(posedge cfg_clk);
+        if (cfg_ack === 1'b1) begin
+          fail("cfg_ack for an access raised with the cfg_rst_n release while rst_n is still low");
+        end
+      end
+    end
+    @(negedge clk);
+    weight_limit = weight_total;
+    feature_limit = feature_total;
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    if (!port_first) begin
+      waited = 0;
+      while (weight_sent == 0) begin
+        @(posedge clk);
+        waited = waited + 1;
+        if (waited > 200) begin
+          fail("no weight beat taken in 200 clk cycles after rst_n rose, with cfg_rst_n still low");
+          break;
+        end
+      end
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      cfg_raise(first_write, first_address, first_write ? first_data : 32'h0);
+    end
+    cfg_finish(first_write, first_address, data);
+    if (first_write) begin
+      shadow_write(first_address, first_data);
+      reg_expect(first_address, expected_read(first_address), "write raised with the later reset release");
+    end else if (data !== first_data) begin
+      fail($sformatf("read of 0x%03h raised with the %s release: expected reset value %h, seen %h", first_address,
+                     port_first ? "cfg_rst_n" : "later", first_data, data));
+    end
   endtask
 
   // STOPPED ENGINE
@@ -2407,6 +2711,7 @@ module coastline_npu_tb;
       "recurrent": test_recurrent();
       "reset_compute": test_reset_compute();
       "reset_config": test_reset_config();
+      "reset_both": test_reset_both();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
@@ -2435,7 +2740,7 @@ module coastline_npu_tb;
     end
     foreach (tests[i]) begin
       $display("test %s", tests[i]);
-      power_on_reset();
+      power_on_reset(tests[i]);
       run_test(tests[i]);
     end
     finish_run();
