@@ -652,10 +652,11 @@ Both resets:
   as a register request with an arbitrary address and data. ``rst_n`` must
   therefore stay low until the third ``cfg_clk`` edge after ``cfg_rst_n``
   falls. If ``rst_n`` rises earlier, or ``cfg_rst_n`` is asserted only after
-  ``rst_n`` has risen, any register may hold a written value, and a frame or
-  a clear may have started. The host then asserts ``rst_n`` again once the
-  port reset has taken effect, which leaves the engine as after a normal
-  power-on.
+  ``rst_n`` has risen, any register may hold a written value and
+  ``table_error`` may be set. ``START`` and ``CLEAR`` are not taken, because
+  such an access comes during the ring clear after the compute reset. The
+  host then asserts ``rst_n`` again once the port reset has taken effect,
+  which leaves the engine as after a normal power-on.
 
 Stopping and waking
 -------------------

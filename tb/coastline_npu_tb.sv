@@ -981,7 +981,7 @@ module coastline_npu_tb;
     rst_n = 1'b1;
     cfg_cycles(3);
     if (compute_release_edges < 8) begin
-      fail($sformatf("bench: the compute reset ended %0d clk edges before the port reset took effect, expected 8 or more",
+      fail($sformatf("bench: rst_n rose %0d clk edges before the port reset took effect, expected 8 or more",
                      compute_release_edges));
     end
     @(posedge clk);
@@ -1710,8 +1710,13 @@ module coastline_npu_tb;
     bit taken;
     bit acked;
     int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
+    string pins;
     string what;
     outcome_count = '{0, 0, 0};
+    pins = "cfg_rst_n";
+    if (both) begin
+      pins = "both resets";
+    end
     for (int step = 0; step < MEET_STEPS; step++) begin
       acks = 0;
       effect = 1'b0;
@@ -1751,8 +1756,7 @@ module coastline_npu_tb;
       taken = from_edge > -20.0;
       acked = from_edge > 10.0;
       outcome_count[acked ? 2 : (taken ? 1 : 0)] += 1;
-      what = $sformatf("IRQ_ENABLE write, %s fell %0.1f ns from cfg_clk edge n+1", both ? "both resets" : "cfg_rst_n",
-                       from_edge);
+      what = $sformatf("IRQ_ENABLE write, %s fell %0.1f ns from cfg_clk edge n+1", pins, from_edge);
       if (acks != (acked ? 1 : 0)) begin
         fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
       end
@@ -1805,8 +1809,8 @@ module coastline_npu_tb;
       end
     end
 
-    $display("%s in mid-request: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged",
-             both ? "both resets" : "register reset", outcome_count[0], outcome_count[1], outcome_count[2]);
+    $display("%s in mid-request: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged", pins,
+             outcome_count[0], outcome_count[1], outcome_count[2]);
     if (outcome_count[0] == 0 || outcome_count[1] == 0 || outcome_count[2] == 0) begin
       fail($sformatf("bench: the reset sweep had %0d requests not taken, %0d taken without cfg_ack and %0d acknowledged",
                      outcome_count[0], outcome_count[1], outcome_count[2]));
@@ -1814,23 +1818,24 @@ module coastline_npu_tb;
     if (both) begin
       wait_clearing_done();
     end
-    check_registers(both ? "after the IRQ_ENABLE writes that met both resets" :
-                           "after the IRQ_ENABLE writes that met a register reset");
+    check_registers({"after the IRQ_ENABLE writes that met ", pins});
   endtask
 
   // RESET OF BOTH DOMAINS
-  // The chain case is reset in mid-traffic with both pins falling together,
-  // once released port first and once compute first, and replayed after
-  // each. Then the IRQ_ENABLE write meets both resets.
+  // The reload case is reset in mid-traffic with both pins falling together
+  // and cfg_rst_n released first, the chain case between its two frames with
+  // rst_n released first. Each case is replayed after its reset. Then the
+  // IRQ_ENABLE write meets both resets.
   task automatic test_reset_both();
     int waited;
-    load_case("chain");
+    load_case("reload");
     apply_setup();
     streams_load(NEVER);
     wait_preload();
     start_frame();
     waited = 0;
-    while (result_got == 0 || cycle - weight_last_cycle >= 64 || cycle - feature_last_cycle >= 64) begin
+    while (!(cycle - weight_last_cycle < 64 && cycle - feature_last_cycle < 64 && cycle - result_last_cycle < 64 &&
+             result_got > 0 && weight_sent < weight_total && feature_sent < feature_total)) begin
       @(posedge clk);
       waited = waited + 1;
       if (waited > FRAME_TIMEOUT || result_got >= results_per_frame) begin
@@ -1841,8 +1846,13 @@ module coastline_npu_tb;
     $display("both resets in mid-traffic at result %0d, feature %0d, weight beat %0d", result_got, feature_sent,
              weight_sent);
     both_reset(1'b1, 1'b0, ADDR_FRAME_STEPS, 32'd1);
-    replay_after_reset(1'b1);
+    replay_after_reset(1'b0);
 
+    clear_engine();
+    load_case("chain");
+    apply_setup();
+    streams_load(features_per_frame);
+    run_frames(0, 0);
     clk_cycles(300);
     $display("both resets with the engine stopped between frames, rst_n released first");
     both_reset(1'b0, 1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
@@ -1908,8 +1918,8 @@ module coastline_npu_tb;
       shadow_write(first_address, first_data);
       reg_expect(first_address, expected_read(first_address), "write raised with the later reset release");
     end else if (data !== first_data) begin
-      fail($sformatf("read of 0x%03h raised with the %s release: expected reset value %h, seen %h", first_address,
-                     port_first ? "cfg_rst_n" : "later", first_data, data));
+      fail($sformatf("read of 0x%03h raised with a reset release: expected reset value %h, seen %h", first_address,
+                     first_data, data));
     end
   endtask
 
