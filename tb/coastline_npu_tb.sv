@@ -415,7 +415,7 @@ module coastline_npu_tb;
         held_through_reset <= held_through_reset + 1;
       end
     end
-    result_held <= (rst_n || compute_reset_edges < 2) && res_valid === 1'b1 && !res_ready;
+    result_held <= compute_armed && (rst_n || compute_reset_edges < 2) && res_valid === 1'b1 && !res_ready;
     result_held_data <= res_data;
 
     // watchdog
