@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=dilated",
       "+test=chain,pointwise",
-      "+test=cin16",
+      "+test=cin16,window16",
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute",

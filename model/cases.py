@@ -420,8 +420,20 @@ def resident():
     return case
 
 
+# Four taps at 16 inputs and at most four nonzeros per group, so every
+# position takes one value row and a window read of another row falls in
+# every issue cycle.
+def window16():
+    rng = random.Random(116)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=4, ring_groups=1, out_channels=16,
+                  base=0, depth=8, dilation=2)
+    weights = sparse_tensor(rng, 16, 4, 16, INT4, lambda channel, tap, group: rng.randint(1, 4))
+    return Case("window16", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 10, 16), frame_steps=10)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated, odd, resident]
+            gated, odd, resident, window16]
 
 
 def build_cases():

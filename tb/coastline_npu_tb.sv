@@ -2399,7 +2399,7 @@ module coastline_npu_tb;
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
-      "chain", "reload", "pointwise", "gated", "odd", "resident": run_case(override_case(name));
+      "chain", "reload", "pointwise", "gated", "odd", "resident", "window16": run_case(override_case(name));
       "empty": test_empty();
       "waiting": test_waiting(override_case("chain"));
       "dilated": test_dilated();
