@@ -51,7 +51,7 @@
       "+test=stopped,waiting",
       "+test=errors,irq",
       "+test=backpressure +seed=3",
-      "+test=empty,odd"
+      "+test=empty,odd,hidden_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -432,8 +432,51 @@ def window16():
                 random_features(rng, 10, 16), frame_steps=10)
 
 
+# A gated recurrent step followed by a CONV entry whose weights stay resident
+# in half 0 and that reads the new h8. In hidden_wait the entry has only the
+# four hidden groups, so its first read waits for the h8 load. In hidden_late
+# twenty ring issues (five taps of one full group) come first, so that read
+# is issued after the hold. Every hidden group is full, which keeps the
+# entry's row behind the h8 rows by more than their own eight cycles, and the
+# CAND_W positions take two value rows each, so the CONV entry's first issue
+# follows the last CAND_W issue without a gap.
+def hidden_step(name, taps, ring_groups):
+    rng = random.Random(117)
+    shared = dict(base=0, depth=6, dilation=1, taps=1, out_channels=64)
+    entries = [
+        Entry(kind=GATE_R, hidden_input=True, ring_groups=1, weight_half=1, **shared),
+        Entry(kind=GATE_Z, hidden_input=True, ring_groups=1, weight_half=1, **shared),
+        Entry(kind=CAND_U, hidden_input=True, ring_groups=0, weight_half=1, **shared),
+        Entry(kind=CAND_W, to_results=True, ring_groups=1, weight_half=1, **shared),
+        Entry(kind=CONV, to_results=True, hidden_input=True, keep_weights=True, taps=taps, ring_groups=ring_groups,
+              out_channels=8, weight_half=0, base=0, depth=6, dilation=1),
+    ]
+    formats = [INT4, INT4, TERNARY, INT4, INT4]
+
+    def count(channel, tap, group):
+        return rng.randint(1, 4)
+
+    weights = [sparse_tensor(rng, entry.out_channels, entry.taps, entry.in_channels, formats[index], count)
+               for index, entry in enumerate(entries[:3])]
+    weights.append(sparse_tensor(rng, 64, 1, 16, INT4, lambda channel, tap, group: rng.randint(5, 8)))
+    weights.append(sparse_tensor(rng, 8, taps, 16 * ring_groups, INT4, lambda channel, tap, group: 16))
+    hidden_weights = [[rows[0] for rows in sparse_tensor(rng, 64, 1, 64, formats[index], count)]
+                      for index in range(3)] + [None]
+    hidden_weights.append([rows[0] for rows in sparse_tensor(rng, 8, 1, 64, INT4, lambda channel, tap, group: 16)])
+    return Case(name, entries, weights, hidden_weights, formats, ["features"] * 5, random_features(rng, 3, 16),
+                frame_steps=3)
+
+
+def hidden_wait():
+    return hidden_step("hidden_wait", taps=1, ring_groups=0)
+
+
+def hidden_late():
+    return hidden_step("hidden_late", taps=5, ring_groups=1)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated, odd, resident, window16]
+            gated, odd, resident, window16, hidden_wait, hidden_late]
 
 
 def build_cases():

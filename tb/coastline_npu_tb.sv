@@ -2393,6 +2393,115 @@ module coastline_npu_tb;
     return override != "" ? override : name;
   endfunction
 
+  // HIDDEN READ TIMING
+  // The first hidden read after a CAND_W entry must be issued by R11, so that
+  // its operand loads within 15 edges of the last CAND_W accumulate (R0, which
+  // is E6 of the last CAND_W issue). Both cases run a gated recurrent step
+  // whose eight h8 rows leave at R11 plus the row path, followed by the single
+  // row of a resident CONV entry. In hidden_late that entry starts with ring
+  // issues right after the last CAND_W issue and reaches its hidden groups after
+  // the hold, so its row gives the difference between the two row paths. In
+  // hidden_wait the entry reads only hidden groups, so its first read waits
+  // for the h8 load. Step 0 is not measured, because the entry's packet comes
+  // after the four recurrent packets and lands after the h8 load.
+  localparam int ACCUMULATE_EDGE = 6;       // E6, R0 of the last CAND_W issue
+  localparam int RESULT_EDGE = 9;           // E9
+  localparam int OPERAND_EDGE = 4;          // E4
+  localparam int HIDDEN_LOAD_EDGE = 11;     // R11
+  localparam int HIDDEN_OPERAND_LIMIT = 15; // edges after R0
+
+  function automatic logic [15:0] packet_word(input int packet, input int index);
+    return case_weights[packet_start[packet] + 1 + index / 8][16 * (index % 8) +: 16];
+  endfunction
+
+  // Value rows, and so issue cycles, of mask rows first to first + count - 1
+  function automatic int packet_value_rows(input int packet, input int first, input int count);
+    bit ternary;
+    int index;
+    int rows;
+    int widest;
+    int nonzeros;
+    ternary = case_weights[packet_start[packet]][1];
+    index = 0;
+    rows = 0;
+    for (int row = 0; row < first + count; row++) begin
+      widest = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nonzeros = $countones(packet_word(packet, index));
+        index = index + 1 + (ternary ? (nonzeros + 7) / 8 : (nonzeros + 3) / 4);
+        widest = (nonzeros > widest) ? nonzeros : widest;
+      end
+      if (row >= first) begin
+        rows = rows + ((widest > 4) ? (widest + 3) / 4 : 1);
+      end
+    end
+    return rows;
+  endfunction
+
+  // Runs the case and gives the largest distance in clk cycles from a step's
+  // first h8 row to the CONV row, and the CONV entry's ring and hidden issues.
+  task automatic hidden_row_gap(input string name, output int gap, output int ring_issues, output int hidden_issues);
+    logic [31:0] config_word;
+    int entry;
+    int packet;
+    int ring_positions;
+    int rows_per_step;
+    int distance;
+    @(negedge clk);
+    result_gap = 0;
+    result_ready_level = 1'b1;
+    weight_gap = 0;
+    feature_gap = 0;
+    run_case(name);
+
+    entry = int'(shadow_layer_count) - 1;
+    config_word = shadow_table[4 * entry];
+    packet = 0;
+    while (packet < packet_count - 1 && packet_half[packet] != int'(config_word[6])) begin
+      packet = packet + 1;
+    end
+    ring_positions = (int'(config_word[11:9]) + 1) * int'(config_word[15:12]);
+    rows_per_step = results_per_frame / frame_steps;
+    if (config_word[2:0] != 3'd0 || !config_word[8] || config_word[22:16] > 7'd7 || rows_per_step != 9 ||
+        frame_steps < 2 || int'(case_weights[packet_start[packet]][15:8]) + 1 != ring_positions + 4) begin
+      fail($sformatf("bench: case %s needs a last entry of one CONV pass with hidden groups after a CAND_W entry with h8 rows",
+                     name));
+      finish_run();
+    end
+    ring_issues = packet_value_rows(packet, 0, ring_positions);
+    hidden_issues = packet_value_rows(packet, ring_positions, 4);
+
+    gap = 0;
+    for (int step = 1; step < frame_steps; step++) begin
+      distance = int'(result_cycles[(step + 1) * rows_per_step - 1] - result_cycles[step * rows_per_step]);
+      gap = (distance > gap) ? distance : gap;
+    end
+    $display("%s: CONV row %0d cycles after the first h8 row, %0d ring and %0d hidden issues", name, gap, ring_issues,
+             hidden_issues);
+  endtask
+
+  task automatic test_hidden_timing();
+    int late_gap;
+    int wait_gap;
+    int ring_issues;
+    int hidden_issues;
+    int path_difference;
+    int limit;
+    hidden_row_gap("hidden_late", late_gap, ring_issues, hidden_issues);
+    if (ring_issues + 1 <= ACCUMULATE_EDGE + HIDDEN_OPERAND_LIMIT - OPERAND_EDGE) begin
+      fail($sformatf("bench: with %0d ring issues the first hidden read of hidden_late can wait for the h8 load", ring_issues));
+    end
+    path_difference = late_gap - (ring_issues + hidden_issues + RESULT_EDGE) + (ACCUMULATE_EDGE + HIDDEN_LOAD_EDGE);
+    fresh_engine();
+
+    hidden_row_gap("hidden_wait", wait_gap, ring_issues, hidden_issues);
+    limit = (HIDDEN_OPERAND_LIMIT - OPERAND_EDGE - 1 + hidden_issues + RESULT_EDGE) - HIDDEN_LOAD_EDGE + path_difference;
+    if (wait_gap > limit) begin
+      fail($sformatf("hidden_wait: CONV row %0d cycles after the first h8 row, at most %0d with the first hidden read by R%0d",
+                     wait_gap, limit, HIDDEN_OPERAND_LIMIT - OPERAND_EDGE));
+    end
+  endtask
+
   // MAIN
   // A run may name several tests, separated by commas. Each one starts from a
   // power-on reset of both domains.
@@ -2411,6 +2520,7 @@ module coastline_npu_tb;
       "errors": test_errors();
       "irq": test_irq();
       "backpressure": test_backpressure(override_case("chain"));
+      "hidden_timing": test_hidden_timing();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
