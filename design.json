@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=dilated",
       "+test=chain,pointwise",
-      "+test=cin16",
+      "+test=cin16,window16",
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute",
@@ -51,7 +51,7 @@
       "+test=stopped,waiting",
       "+test=errors,irq",
       "+test=backpressure +seed=3",
-      "+test=empty,odd"
+      "+test=empty,odd,hidden_timing"
     ]
   },
   "spec": "doc/specification.rst",
