@@ -380,10 +380,11 @@ module coastline_npu_tb;
                             compute_reset_edges, wt_tready, feat_ready, res_valid));
     end
 
-    // ring clear after reset
-    if (rst_n && compute_release_edges < 256) begin
+    // ring clear after reset, which starts when the reset ends seven edges after rst_n rises
+    if (rst_n && compute_release_edges < 7 + 256) begin
       assert (feat_ready === 1'b0)
-        else fail($sformatf("feat_ready high %0d edges after rst_n rose, inside the 256-cycle ring clear", compute_release_edges + 1));
+        else fail($sformatf("feat_ready high %0d edges after rst_n rose, inside the reset and the 256-cycle ring clear",
+                            compute_release_edges + 1));
     end
 
     if (rst_n && cycle >= feature_blocked_from && cycle < feature_blocked_until) begin
@@ -395,7 +396,7 @@ module coastline_npu_tb;
       assert (feat_ready === 1'b0)
         else fail($sformatf("feat_ready high with ENTRY_CFG 0 = %h, which has no ring groups", shadow_table[0]));
     end
-    if (rst_n && compute_release_edges < 256 && feat_valid && shadow_table[0][15:12] != 4'd0) begin
+    if (rst_n && compute_release_edges < 7 + 256 && feat_valid && shadow_table[0][15:12] != 4'd0) begin
       clear_offered_cycles <= clear_offered_cycles + 1;
     end
 
