@@ -237,6 +237,14 @@ Rules and errors:
   value rows, sets ``STATUS.stream_error``. Its half is not marked full, the
   decoder drops the beats up to the one with ``wt_tlast``, and the beat after
   that is taken as the next header.
+- ``stream_error`` is set at the latest at the 32nd ``clk`` edge after the
+  transfer of the beat that decides the rejection. For a ``wt_tlast`` that
+  comes early this is the beat with ``wt_tlast``, for one that comes late the
+  beat holding the last word, and for a packet past 256 value rows the beat
+  holding the last word of the mask row that goes past. A header with
+  ``wt_tlast`` sets the bit at the second ``clk`` edge after its transfer,
+  unless the packet before it is still being written. With
+  ``IRQ_ENABLE.error`` set, ``cfg_irq`` follows as described under Interrupt.
 - R must equal the entry's number of passes times its positions per pass.
   The decoder does not check this.
 - If the header's half is full, ``wt_tready`` stays low, at the latest from
