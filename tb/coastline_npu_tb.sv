@@ -1854,6 +1854,13 @@ module coastline_npu_tb;
     check_case_end();
   endtask
 
+  // A rejected packet sets STATUS.stream_error by the 32nd clk edge after its
+  // deciding beat, and a header with tlast at the second.
+  localparam int STREAM_ERROR_CYCLES = 32;
+  localparam int HEADER_ERROR_CYCLES = 2;
+
+  // The loop ends one edge after the last transfer, and one edge beyond the
+  // bound puts every cfg_clk edge from the return on past the level's latest edge.
   task automatic wait_weights(input int beats);
     int waited;
     waited = 0;
@@ -1865,7 +1872,7 @@ module coastline_npu_tb;
         finish_run();
       end
     end
-    clk_cycles(50);
+    clk_cycles(STREAM_ERROR_CYCLES + 1);
   endtask
 
   task automatic expect_table_error(input string what);
@@ -2002,7 +2009,8 @@ module coastline_npu_tb;
     reg_expect(ADDR_STEP_COUNT, 32'(frame_steps), $sformatf("STEP_COUNT after frame %0d", frame));
   endtask
 
-  // Weight beats up to the given index, then 50 clk cycles
+  // Weight beats up to the given index, then until a rejection among them has
+  // set STATUS and the interrupt level
   task automatic release_weights(input int beats);
     @(negedge clk);
     weight_limit = beats;
@@ -2081,7 +2089,8 @@ module coastline_npu_tb;
 
     // stream_error with the error enabled
     release_weights(bad_end[0]);
-    wait_irq(20, "rejected packet with IRQ_ENABLE 2");
+    // sampled one edge late, so the fifth edge reads the fourth edge's value
+    wait_irq(5, "rejected packet with IRQ_ENABLE 2");
     expect_errors(2'b10, "rejected packet");
     irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b1, "LAYER_COUNT 0 with stream_error pending");
     irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b1, "W1C of stream_error with table_error pending");
