@@ -49,7 +49,7 @@
       "+test=reset_compute",
       "+test=reset_config",
       "+test=stopped,waiting",
-      "+test=errors,irq",
+      "+test=errors,irq,irq_timing",
       "+test=backpressure +seed=3",
       "+test=empty,odd"
     ]

@@ -2160,6 +2160,362 @@ module coastline_npu_tb;
     check_case_end();
   endtask
 
+  // REJECTION TIMING
+  // The monitor keeps the clk edge at which the beat of the given index is
+  // transferred. Edge times closer than EDGE_TOLERANCE_NS are the same edge.
+  localparam real EDGE_TOLERANCE_NS = 0.0005;
+  localparam real CFG_PERIOD_NS = 2.0 * CFG_HALF_NS;
+
+  int  deciding_beat = -1;
+  real deciding_time = 0.0;
+  real deciding_release = 0.0;              // falling clk edge at which the beats were released
+  bit  deciding_taken = 1'b0;
+
+  always @(posedge clk) begin : deciding_monitor
+    if (wt_tvalid && wt_tready === 1'b1 && weight_restart_seen == weight_restart_request &&
+        weight_sent == deciding_beat) begin
+      deciding_time <= $realtime;
+      deciding_taken <= 1'b1;
+    end
+  end
+
+  // A ternary packet whose rows have 16 nonzeros in one lane and zero masks in
+  // the others, so each row takes four value rows
+  task automatic push_heavy_packet(input int rows, input int heavy_lane, inout int total);
+    logic [15:0] words [$];
+    logic [127:0] data;
+    for (int row = 0; row < rows; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == heavy_lane) begin
+          words.push_back(16'hffff);
+          words.push_back(16'h5555);
+          words.push_back(16'h5555);
+        end else begin
+          words.push_back(16'h0000);
+        end
+      end
+    end
+    weight_beats[total] = {1'b0, 112'd0, 8'(rows - 1), 8'h02};  // ternary, half 0
+    total = total + 1;
+    for (int first = 0; first < words.size(); first += 8) begin
+      data = '0;
+      for (int k = 0; k < 8 && first + k < words.size(); k++) begin
+        data[16*k +: 16] = words[first + k];
+      end
+      weight_beats[total] = {1'b0, data};
+      total = total + 1;
+    end
+    weight_beats[total - 1][128] = 1'b1;
+  endtask
+
+  // The beats up to last are released with IRQ_ENABLE.error set. The level can
+  // register at the second clk edge after the deciding beat at the earliest,
+  // and at edge STREAM_ERROR_CYCLES + 1 at the latest, so cfg_irq is low after
+  // two cfg_clk edges past the first and high after four past the second.
+  task automatic check_rejection(input int deciding, input int last, input string what);
+    real edge_time;
+    real rise_time;
+    int quiet_edges;
+    int late_edges;
+    int waited;
+    @(negedge clk);
+    deciding_beat = deciding;
+    deciding_taken = 1'b0;
+    weight_limit = last;
+    deciding_release = $realtime;
+    quiet_edges = 0;
+    late_edges = 0;
+    waited = 0;
+    rise_time = -1.0;
+    while (late_edges < 4) begin
+      @(posedge cfg_clk);
+      edge_time = $realtime;
+      #0.1;
+      if (cfg_irq === 1'b1 && rise_time < 0.0) begin
+        rise_time = edge_time;
+      end
+      if (!deciding_taken) begin
+        if (cfg_irq !== 1'b0) begin
+          fail($sformatf("%s: cfg_irq %b before the deciding beat %0d was taken", what, cfg_irq, deciding));
+        end
+        waited = waited + 1;
+        if (waited > CFG_TIMEOUT) begin
+          fail($sformatf("%s: deciding beat %0d not taken, %0d beats sent", what, deciding, weight_sent));
+          finish_run();
+        end
+      end else begin
+        if (edge_time > deciding_time + 2.0 * period_ns + EDGE_TOLERANCE_NS) begin
+          quiet_edges = quiet_edges + 1;
+        end
+        if (quiet_edges <= 2 && cfg_irq !== 1'b0) begin
+          fail($sformatf("%s: cfg_irq high %0.3f ns after the deciding beat, before the level could follow it", what,
+                         edge_time - deciding_time));
+        end
+        if (edge_time > deciding_time + real'(STREAM_ERROR_CYCLES + 1) * period_ns + EDGE_TOLERANCE_NS) begin
+          late_edges = late_edges + 1;
+        end
+      end
+    end
+    if (cfg_irq !== 1'b1) begin
+      fail($sformatf("%s: cfg_irq %b at the fourth cfg_clk edge after clk edge %0d after the deciding beat", what,
+                     cfg_irq, STREAM_ERROR_CYCLES + 1));
+    end else begin
+      $display("%s: cfg_irq high %0.3f ns after the deciding beat", what, rise_time - deciding_time);
+    end
+    expect_errors(2'b10, what);
+  endtask
+
+  // SHORT LEVELS
+  // A header with tlast sets stream_error at a clk edge placed by its release.
+  // A write of IRQ_ENABLE = 0 that comes just after the set, or a W1C of
+  // stream_error just before it, leaves a level shorter than 10 ns. The write
+  // is performed within PERFORM_WINDOW_NS after cfg_clk edge n+1, and the level
+  // follows one clk edge later.
+  localparam int MASK_AFTER_SET = 0;
+  localparam int SET_AFTER_CLEAR = 1;
+  localparam real PERFORM_WINDOW_NS = 4.0;
+  localparam int SHORT_EDGES = 14;
+  localparam int NO_LEVEL = 0;
+  localparam int SHORT_UNSEEN = 1;
+  localparam int SHORT_PULSE = 2;
+  localparam int OTHER_LEVEL = 3;
+
+  int short_outcomes [0:1][0:3];
+
+  function automatic string short_name(input int kind);
+    return (kind == MASK_AFTER_SET) ? "mask after a set" : "set after a W1C";
+  endfunction
+
+  // offset places the level edge of the set after cfg_clk edge n+1, and lead
+  // is the time from a release to that edge.
+  task automatic short_level_step(input int kind, input real offset_ns, input real lead_ns, input int step);
+    logic samples [0:SHORT_EDGES-1];
+    real edge_times [0:SHORT_EDGES-1];
+    real sampled_edge;
+    real ack_edge;
+    real level_edge;
+    real shortest;
+    real longest;
+    logic level_after;
+    logic previous;
+    int ack_index;
+    int changes;
+    int run;
+    int widest;
+    int outcome;
+    string what;
+
+    level_after = (kind == SET_AFTER_CLEAR);
+    @(negedge cfg_clk);
+    sampled_edge = $realtime + 5.0 * CFG_HALF_NS;
+    ack_index = -1;
+    deciding_beat = weight_limit;
+    deciding_taken = 1'b0;
+    fork
+      begin : release_side
+        if (sampled_edge + offset_ns - lead_ns > $realtime) begin
+          #(sampled_edge + offset_ns - lead_ns - $realtime);
+        end
+        @(negedge clk);
+        weight_limit = weight_limit + 1;
+      end
+      begin : host_side
+        for (int i = 0; i < SHORT_EDGES; i++) begin
+          @(posedge cfg_clk);
+          edge_times[i] = $realtime;
+          #0.1;
+          samples[i] = cfg_irq;
+          if (cfg_ack === 1'b1) begin
+            ack_index = i;
+          end
+          @(negedge cfg_clk);
+          if (i == 1) begin
+            if (kind == MASK_AFTER_SET) begin
+              cfg_raise(1'b1, ADDR_IRQ_ENABLE, 32'h0);
+            end else begin
+              cfg_raise(1'b1, ADDR_STATUS, 32'h1 << STREAM_ERROR);
+            end
+          end
+          if (ack_index >= 0 && i == ack_index + 1) begin
+            cfg_drop();
+          end
+        end
+      end
+    join
+
+    // length of the level from the bounds of both edges
+    level_edge = deciding_time + real'(HEADER_ERROR_CYCLES + 1) * period_ns;
+    if (kind == MASK_AFTER_SET) begin
+      shortest = sampled_edge + period_ns - level_edge;
+      longest = sampled_edge + PERFORM_WINDOW_NS + period_ns - level_edge;
+    end else begin
+      shortest = level_edge - (sampled_edge + PERFORM_WINDOW_NS + period_ns);
+      longest = level_edge - (sampled_edge + period_ns);
+    end
+    what = $sformatf("%s step %0d, level of %0.1f to %0.1f ns", short_name(kind), step, shortest, longest);
+    if (!deciding_taken || ack_index < 0) begin
+      fail($sformatf("%s: beat taken %b, cfg_ack seen %b", what, deciding_taken, ack_index >= 0));
+      return;
+    end
+    ack_edge = edge_times[ack_index];
+    if (edge_times[SHORT_EDGES - 1] < ack_edge + real'(2 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS ||
+        edge_times[SHORT_EDGES - 1] < level_edge + real'(4 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS) begin
+      fail($sformatf("bench: %s ends too early", what));
+    end
+
+    // changes, the longest run away from the final level, and the final level
+    // from two cycles after the ack and four edges after the set
+    changes = 0;
+    run = 0;
+    widest = 0;
+    previous = samples[0];
+    if (samples[0] !== level_after) begin
+      fail($sformatf("%s: cfg_irq %b before the step", what, samples[0]));
+    end
+    for (int i = 1; i < SHORT_EDGES; i++) begin
+      if (samples[i] !== previous) begin
+        changes = changes + 1;
+        previous = samples[i];
+      end
+      run = (samples[i] !== level_after) ? run + 1 : 0;
+      widest = (run > widest) ? run : widest;
+      if (edge_times[i] >= ack_edge + 2.0 * CFG_PERIOD_NS - EDGE_TOLERANCE_NS &&
+          edge_times[i] > level_edge + 3.0 * CFG_PERIOD_NS + EDGE_TOLERANCE_NS && samples[i] !== level_after) begin
+        fail($sformatf("%s: cfg_irq %b %0.1f ns after the ack, expected %b", what, samples[i],
+                       edge_times[i] - ack_edge, level_after));
+        break;
+      end
+    end
+
+    if (longest <= 0.0) begin
+      outcome = NO_LEVEL;
+      if (changes != 0) begin
+        fail($sformatf("%s: cfg_irq changed %0d times, expected no change", what, changes));
+      end
+    end else if (longest < CFG_PERIOD_NS) begin
+      outcome = (shortest <= 0.0) ? OTHER_LEVEL : (widest == 0) ? SHORT_UNSEEN : SHORT_PULSE;
+      if (widest > 1 || changes > 2) begin
+        fail($sformatf("%s: cfg_irq changed %0d times and left %b for %0d cfg_clk cycles, expected at most one",
+                       what, changes, level_after, widest));
+      end
+    end else begin
+      outcome = OTHER_LEVEL;
+      if (changes > 2 || (shortest >= CFG_PERIOD_NS && widest == 0)) begin
+        fail($sformatf("%s: cfg_irq changed %0d times, for %0d cfg_clk cycles at most", what, changes, widest));
+      end
+    end
+    short_outcomes[kind][outcome] = short_outcomes[kind][outcome] + 1;
+  endtask
+
+  // The set is swept across the write in steps of one clk cycle. The mask
+  // sweep runs from levels of about 17 ns down to none, and the W1C sweep
+  // from lows that certainly follow the W1C up to about 16 ns.
+  task automatic sweep_short_levels(input real lead_ns);
+    int steps;
+    short_outcomes = '{default: 0};
+    steps = int'($ceil(18.0 / period_ns));
+    for (int step = 0; step < steps; step++) begin
+      short_level_step(MASK_AFTER_SET, period_ns - 13.0 + real'(step) * period_ns, lead_ns, step);
+      reg_write(ADDR_STATUS, 32'h1 << STREAM_ERROR);
+      reg_write(ADDR_IRQ_ENABLE, IRQ_ERROR);
+    end
+    check_rejection(weight_limit, weight_limit + 1, "header with tlast before the W1C sweep");
+    steps = int'($ceil(12.0 / period_ns));
+    for (int step = 0; step < steps; step++) begin
+      short_level_step(SET_AFTER_CLEAR, period_ns + PERFORM_WINDOW_NS + real'(step) * period_ns, lead_ns, step);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("%s: %0d without a level, %0d short and unseen, %0d short with a one-cycle pulse, %0d longer or unsure",
+               short_name(kind), short_outcomes[kind][NO_LEVEL], short_outcomes[kind][SHORT_UNSEEN],
+               short_outcomes[kind][SHORT_PULSE], short_outcomes[kind][OTHER_LEVEL]);
+      if (short_outcomes[kind][SHORT_UNSEEN] + short_outcomes[kind][SHORT_PULSE] == 0) begin
+        fail($sformatf("bench: the %s sweep gave no level certainly shorter than 10 ns", short_name(kind)));
+      end
+    end
+  endtask
+
+  // Packet 0 of the chain case with tlast one beat early and one beat late,
+  // a packet that stops one beat early while the decoder is furthest behind,
+  // a packet past 256 value rows, and headers with tlast for the sweeps.
+  task automatic test_irq_timing();
+    int last_beat;
+    int total;
+    int early_end;
+    int late_end;
+    int slow_start;
+    int slow_end;
+    int overrun_start;
+    int overrun_end;
+    real lead;
+
+    load_case("chain");
+    last_beat = packet_end[0] - 1;
+    total = 0;
+    @(negedge clk);
+    for (int i = 0; i < last_beat; i++) begin
+      weight_beats[total] = case_weights[i];
+      weight_beats[total][128] = (i == last_beat - 1);
+      total = total + 1;
+    end
+    early_end = total;
+    for (int i = 0; i <= last_beat; i++) begin
+      weight_beats[total] = case_weights[i];
+      weight_beats[total][128] = 1'b0;
+      total = total + 1;
+    end
+    weight_beats[total] = {1'b1, 128'h0};
+    total = total + 1;
+    late_end = total;
+
+    // Four rows of one heavy lane, cut after data beat 4: when that beat
+    // arrives the buffer is full and three row writes are still ahead.
+    slow_start = total;
+    push_heavy_packet(4, 2, total);
+    total = total - 1;
+    weight_beats[total - 1][128] = 1'b1;
+    slow_end = total;
+
+    // 70 rows of four value rows each, row 64 ends in data beat 81
+    overrun_start = total;
+    push_heavy_packet(70, 0, total);
+    overrun_end = total;
+
+    while (total < WEIGHT_WORDS && total < overrun_end + 64) begin
+      weight_beats[total] = {1'b1, 112'd0, 16'h1f00};
+      total = total + 1;
+    end
+    weight_total = total;
+    weight_limit = 0;
+    feature_total = 0;
+    feature_limit = 0;
+    result_total = 0;
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+
+    // bound from the deciding beat
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b0, "IRQ_ENABLE 2 before the rejections");
+    check_rejection(early_end - 1, early_end, "tlast one beat early");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after tlast one beat early");
+    check_rejection(late_end - 2, late_end, "tlast one beat late");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after tlast one beat late");
+    check_rejection(slow_end - 1, slow_end, "tlast early behind three row writes");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after tlast early behind row writes");
+    check_rejection(overrun_start + 82, overrun_end, "value rows past 256");
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after value rows past 256");
+
+    // a header with tlast gives the lead from a release to the level edge
+    check_rejection(overrun_end, overrun_end + 1, "header with tlast");
+    lead = deciding_time + real'(HEADER_ERROR_CYCLES + 1) * period_ns - deciding_release;
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after a header with tlast");
+
+    sweep_short_levels(lead);
+    if (weight_sent != weight_limit) begin
+      fail($sformatf("irq_timing: %0d of %0d weight beats taken", weight_sent, weight_limit));
+    end
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure(input string name);
     @(negedge clk);
@@ -2419,6 +2775,7 @@ module coastline_npu_tb;
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
+      "irq_timing": test_irq_timing();
       "backpressure": test_backpressure(override_case("chain"));
       default: fail($sformatf("unknown test %s", name));
     endcase
