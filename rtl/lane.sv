@@ -243,5 +243,8 @@ module lane (
   assert property (@(posedge clk) disable iff (reset) requantize_e6 == $past(pick_valid && pick_last, 3));
   // The requantizer reads the pass's whole sum, the same value as the accumulator's.
   assert property (@(posedge clk) disable iff (reset) requantize_e6 |-> pass_sum_e6 == accumulator_e6);
+  // The copy changes only at the edge that starts the requantizer, so it loads once a pass. A copy
+  // that also loaded with earlier issues would still pass the check above and cost only power.
+  pass_sum_once: assert property (@(posedge clk) disable iff (reset) $changed(pass_sum_e6) |-> requantize_e6);
 
 endmodule
