@@ -535,7 +535,21 @@ module coastline_npu
     assert property (@(posedge clk) disable iff (reset)
       issue_e2 && (active_e2[2*p] || active_e2[2*p+1]) && !pair_load_e2[p] |->
       pair_window_e3[128*p +: 128] == u_window_buffer.selected_half);
+
+    // Cases the copy must hold through. Each prints a line that make cover-points counts, so the
+    // line keeps the form COVER label, or COVER label pair p.
+    later_hidden_issue: cover property (@(posedge clk) disable iff (reset)
+      issue_e2 && hidden_source_e2 && (active_e2[2*p] || active_e2[2*p+1]) && !pair_load_e2[p])
+      $display("COVER later_hidden_issue pair %0d", p);
+    back_to_back_half_change: cover property (@(posedge clk) disable iff (reset)
+      issue_e2 && pair_load_e2[p] && $past(issue_e2 && (active_e2[2*p] || active_e2[2*p+1])) &&
+      {hidden_source_e2, half_e2} != $past({hidden_source_e2, half_e2}))
+      $display("COVER back_to_back_half_change pair %0d", p);
   end
+
+  // Issues in flight when the compute reset takes effect, which clears them and not the copies.
+  reset_with_issue: cover property (@(posedge clk) reset && (issue_e1 || issue_e2))
+    $display("COVER reset_with_issue");
 
   // A ring read sampled by the banks at E1 is in every busy lane's operand registers at E4, three
   // edges later. The check sees read_e1 at E2 and the loaded operands at E5.

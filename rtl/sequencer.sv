@@ -1111,6 +1111,12 @@ module sequencer
   assert property (@(posedge clk) disable iff (reset) !(value_read && !half_full[value_read_half]));
   assert property (@(posedge clk) disable iff (reset) !(mask_read && !half_full[mask_read_half]));
 
+  // A full result buffer holds back a position's last issue after its first, so the pair
+  // copies must keep the position's half over the stall.
+  result_stall_before_last_issue: cover property (@(posedge clk) disable iff (reset)
+    busy && head_valid && !first_issue && !result_ok)
+    $display("COVER result_stall_before_last_issue");
+
   // The last CAND_W accumulate of a step is R0 (pass_valid[5] is seen at E6). Its h8 load is seen at
   // R12, and the hold on hidden reads ends at R10, so a waiting read's window takes the new h8 at R12
   // and its operands at R14.
