@@ -46,7 +46,7 @@
       "+test=cin16",
       "+test=recurrent,resident",
       "+test=reload,gated",
-      "+test=reset_compute",
+      "+test=reset_compute,reset_issue",
       "+test=reset_config",
       "+test=stopped,waiting",
       "+test=errors,irq",

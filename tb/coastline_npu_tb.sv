@@ -2393,6 +2393,27 @@ module coastline_npu_tb;
     return override != "" ? override : name;
   endfunction
 
+  // RESET WHILE ISSUING
+  // The chain case issues in most cycles of its frames, several times for some positions, so a
+  // compute reset in the middle of frame 0 takes effect with issues in flight. The case then runs
+  // again from the start, and every result row must match whatever the window registers and the
+  // issue count held at the reset.
+  task automatic test_reset_issue();
+    load_case(override_case("chain"));
+    apply_setup();
+    streams_load(NEVER);
+    wait_preload();
+    start_frame();
+    wait_results(results_per_frame / 2);
+    if (cycle - result_last_cycle > 8 || feature_sent >= feature_total) begin
+      fail($sformatf("bench: case %s was not computing at result %0d, feature %0d of %0d", case_name, result_got,
+                     feature_sent, feature_total));
+    end
+    $display("compute reset while issuing at result %0d, feature %0d", result_got, feature_sent);
+    compute_reset(12, 1'b0, ADDR_STEP_COUNT, 32'h0);
+    replay_after_reset(1'b0);
+  endtask
+
   // MAIN
   // A run may name several tests, separated by commas. Each one starts from a
   // power-on reset of both domains.
@@ -2407,6 +2428,7 @@ module coastline_npu_tb;
       "recurrent": test_recurrent();
       "reset_compute": test_reset_compute();
       "reset_config": test_reset_config();
+      "reset_issue": test_reset_issue();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
