@@ -349,16 +349,34 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
      - medium
      - Rows bound ``cfg_irq`` within two ``cfg_clk`` cycles after the
        ``cfg_ack`` of an ``IRQ_ENABLE`` write, a W1C or a dropped table write.
-     - ``+test=errors,irq``
-     - Passes. No bound from a packet's beats to ``stream_error`` (open)
+       The weight stream's rules bound ``stream_error`` to the 32nd ``clk``
+       edge after the beat that decides the rejection (the second for a
+       header with ``wt_tlast``), and ``cfg_irq`` follows by the Interrupt
+       path.
+     - ``+test=errors,irq,irq_timing``: five rejections (``wt_tlast`` early,
+       late, early behind three row writes at the 31-edge worst case, past
+       256 value rows, a header with ``wt_tlast``) timed from the deciding
+       beat, ``cfg_irq`` low before it and high by the bound. The waits of
+       the errors and irq tests follow the bound.
+     - Passes in two and four states at 0.941 and 0.833 ns. The bound rests
+       on the decoder's cycle count and a random search, not a proof. The
+       check resolves one ``cfg_clk`` period, so a delay of up to about 10 ns
+       more is not seen.
    * - B3, C6
      - A level shorter than 10 ns (a mask right after a set, a bit set again
        right after its W1C) may give no ``cfg_irq`` or a one-cycle pulse.
      - medium
      - The Interrupt section states it. The host takes ``STATUS`` as the
-       record.
-     - Not simulated across clock phases
-     - Open (stated, untested)
+       record. A header with ``wt_tlast`` sets ``stream_error`` at a stated
+       edge, so the bench can place a set against a write.
+     - ``+test=errors,irq,irq_timing`` sweeps the set in ``clk`` steps across
+       an ``IRQ_ENABLE`` mask (about 20 steps) and across a W1C (about 14),
+       and fails if no level was certainly shorter than 10 ns
+     - Passes at both periods in two and four states. Every short level gave
+       no change or exactly one cycle (at 0.941 ns: mask after a set, 2
+       unseen and 5 one-cycle; set after a W1C, 5 unseen and 1 one-cycle). A
+       W1C within 10 ns after a set is not swept, and the start of the short
+       low after a W1C cannot be moved.
    * - B4
      - The first text let a compute reset win over an ``IRQ_ENABLE`` write in
        flight, against the release 1.0 rule for such writes.
@@ -452,11 +470,25 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
      - Passes
    * - C3
      - Both resets together, and power-on with ``rst_n`` released before the
-       port reset takes effect, are not specified.
+       port reset takes effect, are not specified. At power-on the request
+       flop, which has only a synchronous reset, can be taken by the compute
+       domain as an access with any address and data.
      - medium
-     - Not changed from release 1.0.
-     - None
-     - Open
+     - The interface's Resets section has a part on both resets. Each
+       domain resets as for its own reset, in any order. A request in
+       progress when both pins fall is never kept and gets one ``cfg_ack``
+       only if they fall after edge n+2. ``rst_n`` must stay low until the
+       port reset has taken effect, and is asserted again if it rose
+       earlier. The RTL is unchanged.
+     - ``+test=reset_config,reset_both``: both resets in mid-traffic
+       (released port first) and between frames (compute first), each with
+       an access at the release and a replay; the first power-on of the
+       reset_config run releases ``rst_n`` early and asserts it again, that
+       of the reset_compute run releases ``cfg_rst_n`` late
+     - Passes in two and four states at both periods. A copy with a
+       request planted at power-on fails when ``rst_n`` is not asserted
+       again. ``cfg_rst_n`` asserted only after ``rst_n`` rose is not
+       simulated, since the port's outputs are then undefined.
    * - C5
      - A gated clock on the level flop could miss ``done`` while the engine
        is stopped.
@@ -467,9 +499,14 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
    * - C8
      - The sweep does not cover a port reset or both resets in a request.
      - low
-     - None.
-     - None
-     - Open
+     - An ``IRQ_ENABLE`` write meets ``cfg_rst_n`` alone, and both resets, at
+       eight offsets from -25.3 to 35.3 ns around edge n+1, checked for the
+       number of ``cfg_ack``, the value read after, ``cfg_irq`` and the next
+       access.
+     - ``+test=reset_config,reset_both``
+     - Passes in two and four states at both periods (1 request not taken,
+       4 taken without ``cfg_ack``, 3 acknowledged). Offsets within 1 ns of a
+       ``cfg_clk`` edge are not simulated.
 
 Release 1.2 review
 ------------------
@@ -541,11 +578,16 @@ the trials, run 20 the release build.
      - Closed
    * - E8
      - Nothing checks that the copy loads only once a pass, and mutants of
-       its enable may survive the locked bench.
+       its enable may survive the locked bench. A copy loaded with every
+       issue passed all 12 runs, since it still equals the accumulator when
+       the requantizer starts.
      - low
-     - None. The sign-off mutation check judges the draw.
-     - Sign-off ``mutants``; power figures
-     - Open. Run 20's draw holds no mutant of the copy's enable
+     - An assertion in the lane (``pass_sum_once``) lets ``pass_sum_e6``
+       change only at the edge that starts the requantizer. The sign-off
+       mutation check does not simulate it.
+     - ``pass_sum_once`` in all 12 runs, two and four states, both periods
+     - Passes on the RTL; a copy loaded with every issue fails all 12 runs
+       at both periods. A load that rewrites the same value is not seen.
    * - E9
      - Equivalence, scan and the name-based checks must see the new
        registers.
@@ -610,10 +652,20 @@ the trials, run 20 the release build.
      - The pair-copy change: no case was found in which a later issue of a
        position needs a reload.
      - low
-     - None needed.
-     - ``g_pair_copy`` assertion in all 12 bench runs; no cover properties
-       for the cases named (the bench is locked)
-     - Passes in two and four states; the cases are not shown reached
+     - None needed. Cover properties mark the four cases named: a later
+       issue of a hidden-source position, back-to-back positions on
+       different halves, a compute reset with ``issue_e1`` or ``issue_e2``
+       set, and a result stall before a last issue. The test
+       ``reset_issue`` resets the engine while it issues and checks the
+       replay.
+     - ``g_pair_copy`` assertion in all 12 runs; ``make cover-points``
+       (recurrent,resident, reset_compute,reset_issue and
+       errors,irq,irq_timing in four states at both periods)
+     - Passes, and all four cases are reached at both periods
+       (``reset_with_issue`` once a period, by the timing of one reset).
+       A copy whose ``results_reserved`` keeps its count through a reset
+       passes every run, so no run is shown to reset the engine with a
+       result row reserved.
    * - F9
      - The pair-copy change leaves the pair gate's enable as it was, since
        the lanes' loads already open it. Its gain is the copies' own leaf
@@ -629,6 +681,137 @@ the trials, run 20 the release build.
      - Rewritten.
      - Document
      - Closed
+
+Bench at both clock periods
+---------------------------
+
+Before the 1.2 GHz grade the bench was run at its period of 0.833 ns as well as at
+0.941 ns, and the items that stayed open while the bench was locked got their tests.
+Findings G1 to G6 come from those runs and from reading the bench for waits counted in
+``clk`` cycles. The mutant rows give the numbers of run 20's draw. Run 21 holds the
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - At 0.833 ns ``+test=reset_compute`` failed: the bench wrote ``ENTRY_CFG``
+       0 and then ``ENTRY_RING`` 0 after a reset with features offered, and
+       the four accesses took 274 ``clk`` cycles, past the ring clear, so beats
+       landed between the two words. At 0.941 ns they took 243 cycles and
+       the run passed by timing alone. The RTL kept ``feat_ready`` low while
+       ``ENTRY_CFG`` 0 had no ring groups, as the interface states.
+     - medium
+     - The bench writes ``ENTRY_RING`` 0 first, and checks ``feat_ready`` low
+       whenever ``ENTRY_CFG`` 0 has no ring groups.
+     - ``+test=reset_compute`` at both periods; the new check fails on a copy
+       whose feature port takes beats with no ring groups
+     - Passes in two and four states at both periods
+   * - G2
+     - With ``ENTRY_RING`` 0 written first, the replay after a reset gave
+       wrong results from the first beat at both periods. ``spare_row`` is a
+       register of the sequencer's gated clock, and a write of ``ENTRY_CFG`` 0
+       while the engine was stopped did not wake it, so beats landed at the
+       old width's row. Changing entry 0's ring groups between frames did the
+       same.
+     - high
+     - A write of ``ENTRY_CFG`` 0 opens the sequencer gate for one edge. The
+       interface states that the table's words may be written in any order.
+     - ``+test=reset_compute``, which fails without the change
+     - Passes at both periods. Release 1.2's layout does not hold the
+       change, so the next build carries it.
+   * - G3
+     - After ``CTRL.CLEAR`` the bench checked ``feat_ready`` for 200 ``clk``
+       cycles from the ``cfg_ack``, a count that stands for register-port
+       time, and no run offered a feature beat during a clear, so the check
+       could not fail.
+     - low
+     - ``feat_ready`` is checked low from the ``cfg_ack`` until 256 cycles
+       after the ``cfg_clk`` edge that samples the request. The errors test
+       offers a step of beats from the ``cfg_ack`` of a clear.
+     - ``+test=errors,irq,irq_timing``; fails on a copy whose clear fills 201
+       rows
+     - Passes at both periods
+   * - G4
+     - After ``rst_n`` rose the bench checked ``feat_ready`` for 256 edges,
+       although the ring clear starts only when the reset ends seven edges
+       later. A clear up to seven cycles short passed.
+     - low
+     - The check covers the seven edges and the 256-cycle clear.
+     - Every run with a compute reset; fails on a copy whose clear fills 248
+       rows
+     - Passes at both periods
+   * - G5
+     - The result-stability check judged ``res_valid`` at the first ``clk`` edge,
+       before reset. From a fully random start every run failed.
+     - low
+     - The check starts once the compute reset has acted.
+     - Every run; still fails on a copy whose held ``res_data`` changes
+     - Passes from fully random starts (two seeds, every run at 0.941 ns)
+   * - G6
+     - The Throughput section says that a held layer with a multiple of four
+       nonzeros per group issues with no bubble. With exactly four, one value
+       row per position, positions issue in only four of every six cycles,
+       because the position queue of four slots refills in about six (a
+       scratch simulation of a held CONV entry gave 768 issue cycles and 400
+       idle).
+     - medium
+     - None yet. The workload layer (eight nonzeros, two value rows per
+       position) is not affected, so the 3.8 figure stands.
+     - No test in the bench
+     - Open
+   * - Mutant 16
+     - The clock into the ring unit's gate inverted. The window register
+       then loads half a cycle early, and a read in the next cycle
+       overwrites it before the pair copies take it, but no case read two
+       different rows in consecutive cycles.
+     - low
+     - The generated case ``window16`` (four taps at 16 inputs, at most four
+       nonzeros per group), whose window reads of different rows fall in
+       consecutive cycles 60 times.
+     - ``+test=cin16,window16``
+     - Fails on the copy from result beat 0; passes on the RTL at both
+       periods in two and four states
+   * - Mutant 96
+     - ``ring_share`` without its write-queue term.
+     - low
+     - None possible. Rows enter the write queue only from a pass or an h8
+       row while a frame is busy, ``busy`` falls only once the queue is empty,
+       ``CTRL.CLEAR`` is taken only while not busy, and a reset empties the
+       queue with the gates forced open, so ``busy`` covers the term.
+     - Port traces of all 24 runs equal the RTL's; a scratch check found no
+       cycle with the queue occupied and ``busy`` low (1,592 occupied cycles)
+     - Redundant term, no test over the ports can see it
+   * - Mutant 106
+     - Lane 2 requantizes every issue of a pass, not only the last.
+     - low
+     - None possible at the ports. The last issue's value still passes E6 to
+       E9 on its own data, the row gather samples a lane's result only when
+       that issue is at E9, and the lane pipeline never stalls, so only power
+       changes.
+     - Port traces of all 24 runs equal the RTL's; the lane's RTL assertion
+       (only a pass's last issue starts the requantizer) fails on it
+     - No test over the ports can see it
+   * - Mutant 108
+     - The hidden-copy timing stuck off: a hidden read held until h8 is
+       loaded issues at R13, so the new h8 reaches the operand at R17, past
+       the limit of 15 cycles. In every earlier case the next packet's
+       decode hid the delay.
+     - medium
+     - Test ``hidden_timing`` with the generated cases ``hidden_wait`` and
+       ``hidden_late``: the CONV row after the h8 rows must allow a first
+       hidden issue by R11.
+     - ``+test=empty,odd,hidden_timing``
+     - Fails on the copy (25 cycles against 23); the RTL gives 22 at both
+       periods in two and four states. A hold ending at R11 in place of R10
+       would pass.
 
 Items settled in the specification
 ----------------------------------
