@@ -2727,7 +2727,11 @@ module coastline_npu_tb;
   // from lows that certainly follow the W1C up to about 16 ns.
   task automatic sweep_short_levels(input real lead_ns);
     int steps;
-    short_outcomes = '{default: 0};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int outcome = 0; outcome < 4; outcome++) begin
+        short_outcomes[kind][outcome] = 0;
+      end
+    end
     steps = int'($ceil(18.0 / period_ns));
     for (int step = 0; step < steps; step++) begin
       short_level_step(MASK_AFTER_SET, period_ns - 13.0 + real'(step) * period_ns, lead_ns, step);
