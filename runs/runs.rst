@@ -194,6 +194,14 @@ router's markers.
      - 
      - 0
      - 19,754
+   * - `21 <21_bench_both_periods.rst>`__ bench at both periods, commit 1a74bbd
+     - final; sign-off of the function group only, which passes
+     - +16.8
+     - 0
+     - +13.5
+     - 
+     - 0
+     - 19,683
 
 Placed timing
 -------------

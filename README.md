@@ -5,9 +5,10 @@ dilated temporal convolutions and gated recurrent cells on INT8 activations with
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
 cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
-register port on its own clock. Release 1.2, built from this commit's RTL, carries release
-1.1's interrupt enable register and draws 12.4% less standard-cell power at full load than
-release 1.0.
+register port on its own clock. Release 1.2 (commit 596d684) carries release 1.1's
+interrupt enable register and draws 12.4% less standard-cell power at full load than release
+1.0. The head is ahead of release 1.2 by one RTL fix, and its testbench passes at 941 ps and at
+the 833 ps of the planned 1.2 GHz grade.
 
 <img src="doc/layout.png" width="300" alt="Final layout of release 1.2 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
 
@@ -58,6 +59,33 @@ per-instance power table of its sign-off.
 
 ## Status
 
+**The head is ahead of release 1.2.** Its RTL differs by one fix and by assertions and
+cover properties. A write of `ENTRY_CFG` 0 now opens the sequencer's clock gate for one
+edge. Before, the sequencer kept the spare slot's ring row at entry 0's old width when the
+host wrote `ENTRY_CFG` 0 after `ENTRY_RING` 0, or changed entry 0's ring groups between
+frames, and the first step's features landed in the wrong row (design review, finding G2,
+listed against release 1.2 as D1 is against release 1.0). Release 1.2's layout does not hold
+the fix, and the next full build carries it. Run 21 built the head's layout in a clean clone
+(commit 1a74bbd) and ran only sign-off's function group on it, which passes: the bench on the
+RTL and both netlists, lines 100% and branches 99.57%, and mutants 30 of 30 and 18 of 20
+(run 20: 29 of 30 and 17 of 20). Its bench figures equal run 20's, so `runs/signoff.csv` is
+unchanged. Timing, power and layout of the head are not signed off.
+
+The bench runs every test at 0.941 ns and at 0.833 ns, in two and four states, and CI runs
+both. The grade's design description `design_1200.json` is design.json with clk at 0.833 ns,
+written by `scripts/design_variant.py`, which CI runs to check that the two agree. The 1.2 GHz grade's limits are `signoff/coastline_npu_1200.limits.toml`; its
+configuration `signoff/coastline_npu_1200.toml` is used with `--only design,bench,coverage`
+until its layout is built, and passes (run 21). At 0.833 ns the old bench failed
+`+test=reset_compute`: it wrote entry 0's two words with features offered, and at the
+shorter period the ring clear ended between them. The bench now writes `ENTRY_RING` 0 first,
+which exposed the fault above. The review table's section on the bench at both clock periods
+and run 21's record give each finding, test and outcome. Closed there: release 1.1's items
+B2/C4 (a stated bound from a rejected packet to `stream_error`), B3/C6 (short interrupt
+levels across `cfg_clk` phases), C3 (both resets, and power-on, now specified and tested)
+and C8, release 1.2's E8 (an assertion that the requantizer's copy loads once a pass) and F8
+(cover points shown reached by `make cover-points`), and mutants 16 and 108, which new tests
+catch.
+
 **Release 1.2** is commit 596d684, built and measured by run 20: SIGNOFF PASS with 28 checks
 and the release 1.2 goals, figures recorded in `runs/signoff.csv` and found again, 25 of 25,
 by a second sign-off of the same database (SIGNOFF PASS, 29 checks), every own check passing,
@@ -92,16 +120,23 @@ both commits). Their layouts do not depend on it.
 
 Still open:
 
-- Mutant 16 of the sign-off draw (the ring gate's clock inverted) survives: in a zero-delay
-  RTL simulation the ring unit loads half a cycle early and no output changes. Three control
-  mutants survive as in release 1.1. The bench is locked, so none of them gets a new test.
-- Nothing but the power figure would show the requantizer copy loading more often than once
-  a pass (design review, finding E8). Utilization stands at 53.52% against the floor of
-  53.5%.
+- Control mutants 96 (a term of the ring's clock request that `busy` covers) and 106 (a
+  lane requantizing every issue) survive; no test over the ports can see them, and 106 fails
+  the lane's RTL assertion. A copy whose `results_reserved` keeps its count through a reset
+  passes every run.
+- Positions of one value row issue in four of every six cycles, against the Throughput
+  section of the specification (finding G6). The workload layer, with two value rows a
+  position, is not affected.
+- The bound from a rejected packet to `stream_error` rests on the decoder's cycle count, not
+  a proof. A W1C within 10 ns after a set, `cfg_rst_n` asserted after `rst_n` rose at
+  power-on, and reset offsets within 1 ns of a `cfg_clk` edge are not simulated.
+- At power-on `rst_n` must stay low until the port reset has taken effect, a rule for the
+  chip's reset controller (interface, Resets).
+- Utilization stood at 53.52% against the floor of 53.5% in release 1.2 (53.54% for the
+  head's netlist in run 21).
 - Every figure that includes the SRAM macros rests on the kit's typical-only SRAM model and
   is an estimate. The integration notes split the macro figure and give the one that the
   chip's budget should take.
-- Release 1.1's items B3, C3, C4 and C8 stay as listed in the review table.
 - The DRC deck runs on a fifth of the die's windows in every run.
 - The integration notes list what was not checked, such as dynamic drop and scan capture.
 - Release 1.0 keeps the double acknowledge of finding D1, which releases 1.1 and 1.2 remove.
@@ -116,10 +151,13 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks beside the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, and the
+1.2 GHz grade's design, bench and coverage checks (`make signoff-function-1200`), beside the
 flow through placement, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early checks on the placed design and the floorplan rules script, and
-ends with a line `N passed, M failed`. `make signoff` builds release 1.2 from synthesis to
+sign-off command's early checks on the placed design, the floorplan rules script, the
+four-state runs at both periods and the cover points (`make cover-points`), and ends with a
+line `N passed, M failed`. `make sim` runs every test at both periods in two and four
+states. `make signoff` builds release 1.2 from synthesis to
 GDS and runs its whole sign-off, the project's own checks and the power split by class and
 unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
 `build/handoff/`. A change after release is a patch in `eco/` made on the newest release's
