@@ -46,7 +46,7 @@
       "+test=cin16,window16",
       "+test=recurrent,resident",
       "+test=reload,gated",
-      "+test=reset_compute,reset_issue",
+      "+test=reset_compute,reset_issue,reset_reserved",
       "+test=reset_config,reset_both",
       "+test=stopped,waiting",
       "+test=errors,irq,irq_timing",

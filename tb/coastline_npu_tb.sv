@@ -3207,6 +3207,45 @@ module coastline_npu_tb;
     replay_after_reset(1'b0);
   endtask
 
+  // RESET WITH A RESULT ROW RESERVED
+  // A pass's last issue reserves a slot of the result buffer about ten cycles
+  // before its row leaves, and the chain case sends its rows in pairs about
+  // eleven cycles apart. A reset that falls just after the first row of a pair
+  // therefore takes effect with the second one reserved, and the replay must
+  // end every frame.
+  localparam int ROW_GAP = 20;
+
+  task automatic test_reset_reserved();
+    int seen;
+    longint gap;
+    load_case(override_case("chain"));
+    apply_setup();
+    streams_load(NEVER);
+    wait_preload();
+    start_frame();
+    seen = result_got;
+    gap = 0;
+    while (1) begin
+      @(negedge clk);
+      if (result_got != seen) begin
+        seen = result_got;
+        if (seen >= 2) begin
+          gap = result_cycles[seen - 1] - result_cycles[seen - 2];
+        end
+        if (seen >= 3 && seen < results_per_frame && gap > ROW_GAP) begin
+          break;
+        end
+      end
+      if (result_got >= results_per_frame) begin
+        fail($sformatf("bench: case %s sent no row more than %0d cycles after the one before it", case_name, ROW_GAP));
+        finish_run();
+      end
+    end
+    $display("compute reset one cycle after result %0d, %0d cycles after the row before it", seen - 1, gap);
+    compute_reset(12, 1'b0, ADDR_STEP_COUNT, 32'h0);
+    replay_after_reset(1'b0);
+  endtask
+
   // MAIN
   // A run may name several tests, separated by commas. Each one starts from a
   // power-on reset of both domains.
@@ -3223,6 +3262,7 @@ module coastline_npu_tb;
       "reset_config": test_reset_config();
       "reset_both": test_reset_both();
       "reset_issue": test_reset_issue();
+      "reset_reserved": test_reset_reserved();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
