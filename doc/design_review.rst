@@ -659,13 +659,13 @@ the trials, run 20 the release build.
        ``reset_issue`` resets the engine while it issues and checks the
        replay.
      - ``g_pair_copy`` assertion in all 12 runs; ``make cover-points``
-       (recurrent,resident, reset_compute,reset_issue and
+       (recurrent,resident, reset_compute,reset_issue,reset_reserved and
        errors,irq,irq_timing in four states at both periods)
      - Passes, and all four cases are reached at both periods
        (``reset_with_issue`` once a period, by the timing of one reset).
-       A copy whose ``results_reserved`` keeps its count through a reset
-       passes every run, so no run is shown to reset the engine with a
-       result row reserved.
+       A copy whose ``results_reserved`` kept its count through a reset
+       passed every run, so the test ``reset_reserved`` now resets the
+       engine with a result row reserved, and that copy fails it.
    * - F9
      - The pair-copy change leaves the pair gate's enable as it was, since
        the lanes' loads already open it. Its gain is the copies' own leaf

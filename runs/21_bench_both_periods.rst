@@ -74,7 +74,7 @@ Tests added
    * - Test (run)
      - Checks
      - Seen failing on
-   * - reset_compute (``+test=reset_compute,reset_issue``)
+   * - reset_compute (``+test=reset_compute,reset_issue,reset_reserved``)
      - ``ENTRY_RING`` 0 first; ``feat_ready`` low whenever ``ENTRY_CFG`` 0 has no ring groups;
        the ring clear after a reset is seen with entry 0 set and a beat offered
      - the RTL of 6de5f6a; a feature port that takes beats with no ring groups; a bench
@@ -82,6 +82,10 @@ Tests added
    * - reset_issue (same run)
      - compute reset with issues in flight, then the replay
      - a copy whose reset keeps ``issue_index``
+   * - reset_reserved (same run)
+     - compute reset one cycle after the first row of a pair, with the second row's slot of
+       the result buffer reserved, then the replay
+     - a copy whose reset keeps ``results_reserved`` (it passed every other run)
    * - reset_both (``+test=reset_config,reset_both``)
      - both resets in mid-traffic and between frames, either release first, with an access
        at the release; an ``IRQ_ENABLE`` write meeting ``cfg_rst_n`` alone and both resets at
@@ -174,8 +178,7 @@ Not checked
 
 - Timing, power, layout, DRC and LVS of this database: only the function group ran. The
   flow's own figures above are not sign-off's.
-- Mutant 96 and mutant 106, as above. A copy whose ``results_reserved`` keeps its count
-  through a reset passes every run.
+- Mutant 96 and mutant 106, as above.
 - The bound from a rejected packet to ``stream_error`` rests on the decoder's cycle count and a
   random search, and the check resolves one ``cfg_clk`` period.
 - A W1C within 10 ns after a set is not swept, nor ``cfg_rst_n`` asserted only after ``rst_n``

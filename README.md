@@ -122,8 +122,7 @@ Still open:
 
 - Control mutants 96 (a term of the ring's clock request that `busy` covers) and 106 (a
   lane requantizing every issue) survive; no test over the ports can see them, and 106 fails
-  the lane's RTL assertion. A copy whose `results_reserved` keeps its count through a reset
-  passes every run.
+  the lane's RTL assertion.
 - Positions of one value row issue in four of every six cycles, against the Throughput
   section of the specification (finding G6). The workload layer, with two value rows a
   position, is not affected.
