@@ -1,13 +1,19 @@
 Bench at both clock periods
 ===========================
 
-Database: ``build/final`` of a fresh clone of commit 958e5bd, updated to 1a74bbd (a bench
-edit only) before the sign-off. ``make final`` built every stage from synthesis, and
-``signoff run signoff/coastline_npu.toml --only function --record`` judged the bench on the
-RTL and on both netlists, coverage and mutants. The 1.2 GHz grade's configuration
-(``signoff/coastline_npu_1200.toml``, clk at 0.833 ns) ran with ``--only
-design,bench,coverage`` in the same clone. Only the function checks were run on this
-database: its timing, power and layout checks are left to the next full build.
+Database: ``build/final`` of a fresh clone of commit 958e5bd, which ``make final`` built from
+synthesis. The clone was then brought to the later commits, which change only the bench,
+design.json's run list, make's bench targets and documents, so no stage was built again.
+Three sign-off runs judged it:
+
+1. at 1a74bbd, ``signoff run signoff/coastline_npu.toml --only function --record`` (the bench on
+   the RTL and both netlists, coverage and mutants), and the 1.2 GHz grade's configuration
+   (``signoff/coastline_npu_1200.toml``, clk at 0.833 ns) with ``--only
+   design,bench,coverage``;
+2. at f89d846, a whole sign-off without ``--record``, which failed only on the record check;
+3. at f89d846, ``make signoff SIGNOFF_ARGS=--record``: the whole sign-off recording its
+   figures, then the project's own checks and the power split, then ``make
+   floorplan-rules``.
 
 The failure at 0.833 ns
 -----------------------
@@ -126,7 +132,7 @@ Run times in two states on this machine, all twelve runs: 17.2 s at 0.941 ns and
 
 ::
 
-    signoff run signoff/coastline_npu.toml --only function --record
+    signoff run signoff/coastline_npu.toml --only function --record      (at 1a74bbd)
     PASS  bench    16 of 16 items passed
     PASS  coverage lines 100 %, 1163 of 1163; branches 99.573 %, 466 of 468
     PASS  gatesim  24 of 24 items passed (files.synth and the final netlist, 3 random starts and all ones)
@@ -142,8 +148,42 @@ Run times in two states on this machine, all twelve runs: 17.2 s at 0.941 ns and
     PASS  coverage lines 100 %, 1163 of 1163; branches 99.573 %, 466 of 468
     SIGNOFF PARTIAL coastline_npu_1200: 3 passed
 
-The eight bench figures that ``--record`` wrote equal those of run 20, so ``runs/signoff.csv``
-did not change.
+The eight bench figures that ``--record`` wrote equal those of run 20. The whole sign-off at
+f89d846 (the bench with ``reset_reserved``) then passed every check but the record, since the
+RTL fix moved three figures beyond the record's 2%::
+
+    FAIL  record   22 of 25 items passed
+            fail excepted_endpoints: 1354, recorded as 1352 (within 0.02)
+            fail standard_cell_power_mw: 17.839, recorded as 18.206 (within 0.364)
+            fail wire_length_um: 8.3213e+05, recorded as 8.8581e+05 (within 1.77e+04)
+
+``make signoff SIGNOFF_ARGS=--record`` on the same database recorded the head's figures in
+``runs/signoff.csv``; release 1.2's stay in run 20's record and in the file at 596d684::
+
+    SIGNOFF PASS coastline_npu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  goals    standard_cell_power_mw 17.839 (at most 18.7); full_load_window_ns 8696.6 (at most 8696.6)
+                   bench_weights_per_lane_cycle 3.989 (at least 3.8); die_area_um2 35721
+    PASS  slack    setup/func/SS 0.026216 ns; hold/func/FF 0.012517 ns; hold/shift/FF 0.012517 ns
+    PASS  clocks   slew/func/TT 27.012 ps (at most 60); port_skew/func/SS/clk 0.02157 ns (at most 0.04705)
+    PASS  ir       drop/VDD 0.50714 %, 3.55 mV; drop/VSS 0.75943 %, 5.32 mV (at most 2)
+    PASS  mutants  all 30 of 30 caught; control 18 of 20 caught
+    PASS  coverage lines 100 %, 1163 of 1163; branches 99.573 %, 466 of 468
+
+    PASS slvt_share: 10.05% SLVT of 72689 cells, limit at most 28.0%
+    PASS clock_gated_flops: 99.56% of 12630 flops behind a clock gate, limit at least 90.0%
+    PASS utilization: 53.54% of the frozen core, limit 53.5% to 54.5%
+    PASS scan_chains: 8 chains of 1578 to 1579 flops, 0 with a mismatch in the shift simulation
+    PASS reset_x_check: 0 unknown outputs after reset in 2 four-state runs, 0 runs failed
+    PASS clock_skew: 40.8 ps (280.7 to 321.5 ps over 12555 sinks), limit 80.0 ps
+    PASS insertion_delay: 321.5 ps at u_weight_decoder.beat_data[102]$_DFFE_PP_/CLK, limit 350.0 ps
+    PASS idle_power_ratio: 2.25% of full-load standard-cell power, limit 15%
+    PASS narrow_power_ratio: 37.21% of full-load standard-cell power, limit 40%
+    PASS reset_assertion: 0 loads of the 2 reset synchronizers outside their assertion synchronizers
+    floorplan rules: 35 passed, 0 failed
+
+The power script gave 18.08 mW at full load, 0.41 mW between frames and 6.73 mW in the narrow
+window. Block power with the macros was 57.91 mW, of which 40.07 mW macros (an estimate on
+the typical-only SRAM model). The hand-off views of the head were not written.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +203,15 @@ did not change.
    * - branches
      - 99.57%, 466 of 468
      - 99.57%, 466 of 468
+   * - setup at SS, hold at FF, by sign-off
+     - +37.9 ps, +13.7 ps
+     - +26.2 ps, +12.5 ps
    * - flow's own timing after the ECO (SS setup, FF hold)
      - +26.0 ps, +14.5 ps
      - +16.8 ps, +13.5 ps
+   * - standard-cell power at full load, by sign-off
+     - 18.21 mW
+     - 17.84 mW
    * - cells after synthesis
      - 58,955
      - 59,061
@@ -176,8 +222,8 @@ The draw is the same in both runs (the same 56 mutants at the same places). Muta
 Not checked
 -----------
 
-- Timing, power, layout, DRC and LVS of this database: only the function group ran. The
-  flow's own figures above are not sign-off's.
+- The hand-off views of this database. The DRC deck ran on 73 of the die's 361 windows, as in
+  every run.
 - Mutant 96 and mutant 106, as above.
 - The bound from a rejected packet to ``stream_error`` rests on the decoder's cycle count and a
   random search, and the check resolves one ``cfg_clk`` period.

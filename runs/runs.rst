@@ -194,11 +194,11 @@ router's markers.
      - 
      - 0
      - 19,754
-   * - `21 <21_bench_both_periods.rst>`__ bench at both periods, commit 1a74bbd
-     - final; sign-off of the function group only, which passes
-     - +16.8
+   * - `21 <21_bench_both_periods.rst>`__ bench at both periods and the spare-row fix, commit f89d846
+     - whole sign-off, SIGNOFF PASS with the power goal, recorded
+     - +16.8 (sign-off +26.2)
      - 0
-     - +13.5
+     - +13.5 (sign-off +12.5)
      - 
      - 0
      - 19,683

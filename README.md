@@ -20,39 +20,40 @@ their rows beside the clock pin at the southwest corner.
 
 Each release was built from synthesis to GDS in a clean checkout and measured with the
 sign-off command and the project's own checks on the same database: release 1.0 by runs 15
-and 17, release 1.1 (a change of release 1.0's layout) by run 17, and release 1.2 by run 20.
+and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20, and
+the head (commit f89d846, with the fix of finding G2) by run 21.
 Power is taken at TT from the testbench's workload run on the final netlist with extracted
 parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
 estimates.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | source |
-|---|---|---|---|---|---|
-| standard-cell power at full load, by sign-off | 18.70 mW in release 1.2 | 20.78 mW | 20.79 mW | 18.21 mW | sign-off `goals` |
-| full-load window | 8,696.6 ns in release 1.2 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | sign-off `slack` |
-| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | sign-off `sdc`, `clocks` |
-| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | `clock_skew` |
-| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | `insertion_delay` |
-| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | sign-off `clocks` |
-| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | sign-off `goals`, `utilization` |
-| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | sign-off `frozen`, `goals` |
-| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | `floorplan_rules` |
-| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | sign-off `routing` |
-| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | sign-off `ir` |
-| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | `slvt_share` |
-| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | `clock_gated_flops` |
-| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | `power_ratios` |
-| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | `narrow_power_ratio` |
-| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | sign-off `power` |
-| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | sign-off `goals`, bench `+test=workload` |
-| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | synthesis; see the specification, Number of lanes |
-| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | sign-off `drc` |
-| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | sign-off `lvs` |
-| routing | no marker | 0 router markers | 0 | 0 | sign-off `routing` |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | head | source |
+|---|---|---|---|---|---|---|
+| standard-cell power at full load, by sign-off | 18.70 mW in release 1.2 | 20.78 mW | 20.79 mW | 18.21 mW | 17.84 mW | sign-off `goals` |
+| full-load window | 8,696.6 ns in release 1.2 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +26.2 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +12.5 ps at FF | sign-off `slack` |
+| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | sign-off `slack`, `crossings` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 21.6 ps of the mean | sign-off `sdc`, `clocks` |
+| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
+| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 40.8 ps | `clock_skew` |
+| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 321.5 ps | `insertion_delay` |
+| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 27.0 ps | sign-off `clocks` |
+| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.54% | sign-off `goals`, `utilization` |
+| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | sign-off `frozen`, `goals` |
+| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | `floorplan_rules` |
+| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | sign-off `routing` |
+| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.51%, 0.76% | sign-off `ir` |
+| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.05% | `slvt_share` |
+| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
+| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.08 mW | `power_ratios` |
+| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.25% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.21% | `narrow_power_ratio` |
+| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 57.91 mW (estimate) | sign-off `power` |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | sign-off `goals`, bench `+test=workload` |
+| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 59,061 cells | synthesis; see the specification, Number of lanes |
+| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | sign-off `drc` |
+| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | sign-off `lvs` |
+| routing | no marker | 0 router markers | 0 | 0 | 0 | sign-off `routing` |
 
 Release 1.1's standard-cell figure by sign-off is the sum of the standard cells in run 17's
 per-instance power table of its sign-off.
@@ -65,11 +66,12 @@ edge. Before, the sequencer kept the spare slot's ring row at entry 0's old widt
 host wrote `ENTRY_CFG` 0 after `ENTRY_RING` 0, or changed entry 0's ring groups between
 frames, and the first step's features landed in the wrong row (design review, finding G2,
 listed against release 1.2 as D1 is against release 1.0). Release 1.2's layout does not hold
-the fix, and the next full build carries it. Run 21 built the head's layout in a clean clone
-(commit 1a74bbd) and ran only sign-off's function group on it, which passes: the bench on the
-RTL and both netlists, lines 100% and branches 99.57%, and mutants 30 of 30 and 18 of 20
-(run 20: 29 of 30 and 17 of 20). Its bench figures equal run 20's, so `runs/signoff.csv` is
-unchanged. Timing, power and layout of the head are not signed off.
+the fix. Run 21 built the head's layout in a clean clone and signed it off at 0.941 ns with
+`make signoff SIGNOFF_ARGS=--record` (commit f89d846): SIGNOFF PASS with 28 checks and the
+release 1.2 goals, every own check and the floorplan rules passing, mutants 30 of 30 and 18
+of 20 (run 20: 29 of 30 and 17 of 20), lines 100% and branches 99.57%. `runs/signoff.csv` now
+holds the head's figures; release 1.2's are in run 20's record. The head's hand-off views
+were not written, so release 1.2 stays the release for integration.
 
 The bench runs every test at 0.941 ns and at 0.833 ns, in two and four states, and CI runs
 both. The grade's design description `design_1200.json` is design.json with clk at 0.833 ns,
@@ -87,7 +89,7 @@ and C8, release 1.2's E8 (an assertion that the requantizer's copy loads once a 
 catch.
 
 **Release 1.2** is commit 596d684, built and measured by run 20: SIGNOFF PASS with 28 checks
-and the release 1.2 goals, figures recorded in `runs/signoff.csv` and found again, 25 of 25,
+and the release 1.2 goals, figures recorded in `runs/signoff.csv` of that commit and found again, 25 of 25,
 by a second sign-off of the same database (SIGNOFF PASS, 29 checks), every own check passing,
 and the hand-off views written and checked (364 pins, 73,133 instances). Later commits change
 only documents, run records and the picture. Full-load standard-cell power by sign-off fell
