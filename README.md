@@ -91,8 +91,8 @@ catch.
 **Release 1.2** is commit 596d684, built and measured by run 20: SIGNOFF PASS with 28 checks
 and the release 1.2 goals, figures recorded in `runs/signoff.csv` of that commit and found again, 25 of 25,
 by a second sign-off of the same database (SIGNOFF PASS, 29 checks), every own check passing,
-and the hand-off views written and checked (364 pins, 73,133 instances). Later commits change
-only documents, run records and the picture. Full-load standard-cell power by sign-off fell
+and the hand-off views written and checked (364 pins, 73,133 instances). The commits after it
+up to 6de5f6a change only documents, run records and the picture. Full-load standard-cell power by sign-off fell
 from 20.89 mW (run 18, the merged mainline through the unchanged flow) to 18.21 mW, 12.4%
 below release 1.0's 20.78 mW, by three changes, each made at the cause that run 18's power
 split shows:
