@@ -79,6 +79,11 @@ macro_mw.fakeram_256x128 = 2.5
 figure = "bench_weights_per_lane_cycle"
 min = 3.8
 
+# A held layer with four nonzeros in every group (one value row per position)
+[[goal]]
+figure = "bench_weights_per_lane_cycle_one_row"
+min = 3.8
+
 # Frozen outline: 189.00 um square die (184.68 um core at 54% starting utilization)
 [[goal]]
 figure = "die_area_um2"
