@@ -280,8 +280,9 @@ table before it sends features.
 - while the next step's features are complete and that step has not
   started, and after a step start until the older steps' reads have been
   issued,
-- while the ring is busy with window reads and result rows, which go
-  first.
+- while the ring is busy with result rows, which go first, and with window
+  reads, which go first until the step's last group position has been
+  emitted.
 
 Result stream
 -------------

@@ -214,6 +214,12 @@ following rules keep reads and writes in order.
   write takes that cycle. A window can serve only one group position at Cin
   of 16, so a window read can fall in every cycle and free cycles are never
   assumed.
+- A feature beat is written in a cycle with no window read and an empty
+  write queue. Once the generator has emitted the step's last position, a
+  waiting beat takes the cycle from the next window read, so that a layer of
+  one ring group, which reads a window with every position, still fills the
+  next step's slot before its own reads end. The beats go to the spare slot,
+  which no read of the step in flight addresses.
 
 After ``rst_n`` is released, and after ``CTRL.CLEAR``, the ring controller
 writes zeros to all 256 rows of the four banks. This takes 256 cycles with
@@ -344,14 +350,126 @@ That is 14 edges against the limit of 15, so the recurrent unit has no spare
 stage and its stages are fixed. The accumulator is a single 24-bit add per
 cycle and is never split. Both latencies are checked by RTL assertions.
 
+Position queue
+--------------
+
+The sequencer's position generator walks the layer table and emits at most one
+group position per cycle. Three stages lie between the emit and the issue, and a
+position queue of four slots decouples them from the issue, which can stall on a
+window read, a result credit or the hidden-state hold. Cycles in the table are
+counted from the emit of a position that finds the queue empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Emit
+     - The generator advances and registers the position's mask row for the
+       mask macro.
+   * - 1
+     - G
+     - The mask macro samples the row. Slot products and the pass's active
+       lanes are formed.
+   * - 2
+     - M1
+     - Each active lane's mask is registered from the macro output (pair
+       clocks), with the ring and destination offsets.
+   * - 3
+     - M2
+     - Value rows of the position (the busiest active lane's nonzeros, rounded
+       up to four), ring row and destination row. The position is written into
+       its queue slot at the end of the cycle, or held in M2 while the queue is
+       full.
+   * - 4
+     - Head
+     - First issue (E0). A position of V value rows issues in cycles 4 to 3 + V.
+
+The generator takes a credit at the emit and gets it back at the end of the
+position's last issue. There are five credits, one for each queue slot and one
+for M2, which can hold a position. Whenever M2 holds, the queue is full and the
+five credits are all in use, so no position can arrive in M1 behind it. A
+position that issues as soon as it reaches the head holds its credit for 4 + V
+cycles. Back-to-back issue needs a new position every V cycles, so five credits
+keep up when 5V >= 4 + V. That holds for every V from one to four, exactly at
+one value row per position, where the loop is as long as the five credits.
+
+The loop is set by the mask macro and the count. The macro samples the row one
+cycle after the emit, because the row and half come from the generator's
+registers. The count (a 16-bit population count per lane, compared with 4, 8 and
+12 and combined over the lanes) is the slowest logic in the loop and starts from
+the M1 mask register. In run 21's sign-off that class had 48 ps of setup slack
+at SS, and starting it at the macro output would add the macro's clock-to-output
+(about 240 ps with the derate) less a flop's.
+
+Release 1.2 had four credits, one for each queue slot, and returned a credit one
+cycle after the last issue. A credit was held 5 + V cycles, so four credits
+covered two or more value rows per position but not one. With four nonzeros in
+every group, positions issued in four of every six cycles and the held layer of
+the ``one_row`` bench test measured 2.657 weights per lane-cycle (review finding
+G6). We weighed these remedies against that loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Remedy
+     - Flops
+     - Power
+     - Queue read path
+   * - Six queue slots
+     - About 360 more (two entries of 128 mask bits and 51 others)
+     - Same writes per position. Between frames, leakage of 2.8% more flops
+     - 6:1 multiplexers on the 128-bit masks at E0 and on every head field of
+       the issue decision, whose timing class had 50 ps of slack in run 21
+   * - Credit returned in the last issue's cycle, alone
+     - One fewer
+     - Unchanged
+     - Unchanged, but the loop is 4 + V against four credits, so one row per
+       position issues in four of every five cycles (3.2 weights per lane-cycle)
+   * - Mask read in the emit cycle, stage M2 removed, credit returned in the
+       last issue's cycle
+     - 53 fewer
+     - Lower, the pair clocks run the same cycles per position
+     - Unchanged, but a new path from the generator's registers to the macro
+       enable, and utilization of the frozen core falls to 53.47%, under the
+       53.5% floor
+   * - Count from the macro output, stage M2 removed
+     - 179 fewer
+     - Lower
+     - The count starts about 190 ps later, against 48 ps of slack, and
+       utilization falls to 53.10%
+   * - Five credits with M2 holding, credit returned in the last issue's
+       cycle (chosen)
+     - One fewer
+     - Unchanged. M2's hold adds no load, because the pair request follows the
+       queue write
+     - Unchanged. The write enable of the queue slots takes the registered queue
+       count
+
+With back-to-back issue of one-row positions, the next step's feature beats
+would find no free ring cycle in a layer of one ring group, which reads a window
+with every position. Window reads therefore give way to a waiting feature beat
+once the generator has emitted the step's last position (see Write queue and
+ordering).
+
 Throughput
 ----------
 
 All lanes take one value row per issue cycle. A held layer whose groups carry
-a multiple of four nonzeros in every lane keeps every multiplier busy. The
+a multiple of four nonzeros in every lane keeps every multiplier busy, whether
+its positions take one, two, three or four value rows, or a mix of them. The
 sequencer issues back to back with no bubble between positions, passes or
 entries of such a layer, and with at most two idle issue cycles between time
-steps when the next step's features are already in.
+steps when the next step's features are already in. The position queue above
+gives the reason this holds at one value row per position. A layer of one ring
+group is the exception at one value row per position, because it reads a window
+with every position and its passes are short: its feature beats wait for the
+step's last emit, and a pass of three or four issues can wait for a result slot,
+so it loses three to four issue cycles per step.
 
 With N issue cycles per step and b idle cycles, the rate is 4N / (N + b)
 nonzero weights per lane per cycle. The goal of 3.8 (95% of four) with b = 2
@@ -359,8 +477,13 @@ holds for N >= 38. The sustained workload run holds a CONV entry of INT4
 weights at 50% density (8 nonzeros in every group, 2 value rows per position)
 and runs it over many steps with the feature stream active during compute.
 It prints ``FIGURE weights_per_lane_cycle X``, the nonzero weights multiplied
-divided by lanes times cycles, from the layer's first value-row read to its
-last requantized result.
+divided by lanes times cycles, from the cycle that raises the START request to
+the last result beat.
+
+The ``one_row`` test holds the same CONV entry with exactly four nonzeros in
+every group of every lane, one value row per position, and prints ``FIGURE
+weights_per_lane_cycle_one_row X``, measured the same way. Its goal is also
+3.8.
 
 Recurrent cell
 --------------
@@ -489,7 +612,7 @@ synthesis split the sets into gates of five or six registers, and each
 leaf gate draws power on every edge while its unit runs.
 
 A pair gate opens in exactly the cycles in which one of the pair's registers
-loads, which are those in which one of its two lanes is active at M1, M2, E0
+loads, which are those in which one of its two lanes is active at M1, at the queue write, E0
 (a new position), E1 or E2. With two lanes busy, the other three pairs'
 registers and the trees that lead to their leaf gates are therefore
 stopped. The weight store's gate opens while the decoder asks for its own

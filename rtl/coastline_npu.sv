@@ -291,6 +291,7 @@ module coastline_npu
 
   // RING AND WINDOW
   logic                   clear_start;
+  logic                   generating;
   logic                   read_request;
   logic [7:0]             read_row;
   logic                   read_grant;
@@ -314,6 +315,7 @@ module coastline_npu
     .reset          (reset),
     .clear_start    (clear_start),
     .clearing       (clearing),
+    .generating     (generating),
     .read_request   (read_request),
     .read_row       (read_row),
     .read_grant     (read_grant),
@@ -402,6 +404,7 @@ module coastline_npu
     .picker_mask_e1      (picker_mask_e1),
     .clearing            (clearing),
     .clear_start         (clear_start),
+    .generating          (generating),
     .read_request        (read_request),
     .read_row            (read_row),
     .read_grant          (read_grant),

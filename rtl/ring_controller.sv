@@ -6,6 +6,7 @@ module ring_controller (
   output logic         clearing,
 
   // Window read
+  input  logic         generating,        // the sequencer is emitting positions of a step
   input  logic         read_request,      // issued this cycle, only while read_grant
   input  logic [7:0]   read_row,
   output logic         read_grant,
@@ -50,7 +51,10 @@ module ring_controller (
   assign queue_full = occupancy == 2'd2;
   assign queue_empty = occupancy == 2'd0;
   assign hazard = (occupancy != 2'd0 && queue_row[0] == read_row) || (occupancy == 2'd2 && queue_row[1] == read_row);
-  assign read_grant = !clearing && !queue_full && !hazard;
+  // Once the step's positions are all emitted, a waiting feature beat takes the cycle from
+  // a window read, so that the next step's slot fills while the reads of this one drain.
+  // The beats go to the spare slot, which the step in flight never reads.
+  assign read_grant = !clearing && !queue_full && !hazard && !(feature_valid && queue_empty && !generating);
   assign queue_write = !clearing && !queue_empty && (queue_full || !read_request);
   assign feature_ready = !clearing && queue_empty && !read_request;
   assign feature_write = feature_valid && feature_ready;

@@ -40,6 +40,7 @@ module sequencer
   // Ring controller
   input  logic                clearing,
   output logic                clear_start,
+  output logic                generating,       // the step's positions are not all emitted yet
   output logic                read_request,
   output logic [7:0]          read_row,
   input  logic                read_grant,
@@ -104,6 +105,7 @@ module sequencer
 );
 
   localparam int DEPTH = 4;         // position queue slots
+  localparam int CREDITS = 5;       // positions from emit to last issue: the queue slots and M2
   localparam int DELAY = 10;        // descriptor stages E0 to E9
 
   // TABLE FIELDS
@@ -280,7 +282,6 @@ module sequencer
   end
 
   // POSITION GENERATOR
-  logic       generating;
   logic [2:0] gen_entry;
   logic [3:0] gen_pass;
   logic [2:0] gen_tap;
@@ -291,7 +292,7 @@ module sequencer
   logic [7:0] gen_mask_row;
   logic       gen_entry_start;
   logic [2:0] slots_used;
-  logic       slot_free;
+  logic       pop;
 
   logic [3:0] g_groups;
   logic [2:0] g_taps_m1;
@@ -325,7 +326,7 @@ module sequencer
   assign pass_last = gen_pass == entry_outputs_m1[gen_entry][6:3];
   assign entry_last = {1'b0, gen_entry} == layer_count - 4'd1;
   assign next_entry = gen_entry + 3'd1;
-  assign emit = generating && slots_used != 3'(DEPTH) && (!gen_entry_start || (half_full[g_half] && !half_stale[g_half]));
+  assign emit = generating && slots_used != 3'(CREDITS) && (!gen_entry_start || (half_full[g_half] && !half_stale[g_half]));
   assign step_start = busy && !generating && steps_generated != steps_wanted && spare_full && !spare_consumed && !spare_taken;
   assign stale_set = emit && position_last && pass_last && !entry_keep[gen_entry];
   assign stale_half = g_half;
@@ -399,12 +400,14 @@ module sequencer
     end
   end
 
-  // Positions in flight or queued, freed one cycle after their last issue
+  // Positions in flight or queued, freed in the cycle of their last issue. One credit more
+  // than the queue has slots keeps one-row positions back to back, since M2 holds a position
+  // while the queue is full.
   always_ff @(posedge clk) begin
     if (reset) begin
       slots_used <= 3'd0;
     end else begin
-      slots_used <= slots_used + 3'(emit) - 3'(slot_free);
+      slots_used <= slots_used + 3'(emit) - 3'(pop);
     end
   end
 
@@ -536,7 +539,7 @@ module sequencer
     if (reset) begin
       m2_valid <= 1'b0;
     end else begin
-      m2_valid <= m1_valid;
+      m2_valid <= m1_valid || (m2_valid && !push);
     end
   end
 
@@ -614,9 +617,10 @@ module sequencer
   logic [1:0]       head_slot;
   logic [2:0]       queued;
   logic             push;
-  logic             pop;
 
-  assign push = m2_valid;
+  // The count is the registered one, so a slot freed by a pop is written one edge later at
+  // the earliest, when the picker has taken its mask.
+  assign push = m2_valid && queued != 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -808,7 +812,6 @@ module sequencer
       hidden_load_e1 <= 1'b0;
       pair_load_e2 <= '0;
       pick_valid_e3 <= '0;
-      slot_free <= 1'b0;
     end else begin
       issue_e0 <= issue;
       issue_e1 <= issue_e0;
@@ -820,7 +823,6 @@ module sequencer
         pair_load_e2[p] <= issue_e1 && picker_new_e1 && (active_e1[2*p] || active_e1[2*p+1]);
       end
       pick_valid_e3 <= issue_e2 ? active_e2 : '0;
-      slot_free <= pop;
     end
   end
 
@@ -1080,7 +1082,7 @@ module sequencer
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_loads[l] = (m1_valid && m1_active[l]) || (m2_valid && m2_active[l]) || (issue_e0 && new_e0 && active_e0[l]) ||
+      lane_loads[l] = (m1_valid && m1_active[l]) || (push && m2_active[l]) || (issue_e0 && new_e0 && active_e0[l]) ||
                       (issue_e1 && active_e1[l]) || (issue_e2 && active_e2[l]);
     end
     for (int p = 0; p < LANES / 2; p++) begin
@@ -1110,6 +1112,13 @@ module sequencer
   assert property (@(posedge clk) disable iff (reset) lane_result_valid == (pass_valid[DELAY-1] ? pass_active[DELAY-1] : '0));
   assert property (@(posedge clk) disable iff (reset) !(value_read && !half_full[value_read_half]));
   assert property (@(posedge clk) disable iff (reset) !(mask_read && !half_full[mask_read_half]));
+
+  // M1 never meets a position held in M2, and the picker takes a slot's mask before a push
+  // writes that slot again.
+  m2_hold_alone: assert property (@(posedge clk) disable iff (reset) !(m1_valid && m2_valid && !push));
+  slot_read_before_write: assert property (@(posedge clk) disable iff (reset)
+    !(issue_e0 && new_e0 && $past(push) && $past(write_slot) == slot_e0));
+  credits_bound: assert property (@(posedge clk) disable iff (reset) slots_used <= 3'(CREDITS));
 
   // A full result buffer holds back a position's last issue after its first, so the pair
   // copies must keep the position's half over the stall.
