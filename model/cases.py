@@ -475,8 +475,50 @@ def hidden_late():
     return hidden_step("hidden_late", taps=5, ring_groups=1)
 
 
+# Exactly four nonzeros in every group of every lane, so each position takes
+# one value row and the sequencer has to start a new position in every cycle.
+def one_row():
+    rng = random.Random(118)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=3, ring_groups=4, out_channels=64,
+                  base=0, depth=4, dilation=1)
+    weights = sparse_tensor(rng, 64, 3, 64, INT4, lambda channel, tap, group: 4)
+    return Case("one_row", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 48, 64), frame_steps=48)
+
+
+# Held layers of 64 positions with the same multiple of four nonzeros in
+# every lane of a position, so no lane is padded. Four value rows per
+# position fill a half with exactly 256 rows.
+def held_rows(name, seed, count):
+    rng = random.Random(seed)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=2, ring_groups=4, out_channels=64,
+                  base=0, depth=3, dilation=1)
+    weights = sparse_tensor(rng, 64, 2, 64, INT4, lambda channel, tap, group: count(rng, channel // 8, tap, group))
+    return Case(name, [entry], [weights], [None], [INT4], ["features"], random_features(rng, 8, 64), frame_steps=8)
+
+
+def three_rows():
+    return held_rows("three_rows", 119, lambda rng, pass_index, tap, group: 12)
+
+
+def four_rows():
+    return held_rows("four_rows", 120, lambda rng, pass_index, tap, group: 16)
+
+
+# One to four value rows, drawn once for each position of each pass
+def row_mix():
+    counts = {}
+
+    def count(rng, pass_index, tap, group):
+        if (pass_index, tap, group) not in counts:
+            counts[pass_index, tap, group] = rng.choice((4, 8, 12, 16))
+        return counts[pass_index, tap, group]
+
+    return held_rows("row_mix", 121, count)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated, odd, resident, window16, hidden_wait, hidden_late]
+            gated, odd, resident, window16, hidden_wait, hidden_late, one_row, three_rows, four_rows, row_mix]
 
 
 def build_cases():
