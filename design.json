@@ -42,7 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dilated",
-      "+test=chain,pointwise",
+      "+test=chain,pointwise,one_row,value_rows",
       "+test=cin16,window16",
       "+test=recurrent,resident",
       "+test=reload,gated",

@@ -1135,6 +1135,56 @@ module coastline_npu_tb;
     end
   endtask
 
+  // HELD LAYER RATE
+  // Held layers with one to four value rows per position, measured as the
+  // workload run measures the sustained case.
+  localparam real RATE_GOAL = 3.8;
+
+  task automatic held_layer_rate(input string name, output real rate);
+    longint window_cycles;
+    load_case(name);
+    apply_setup();
+    streams_load(NEVER);
+
+    // The stream counts still hold the case before until the drivers have taken the
+    // restart, and the preload would then pass at once with the packet not yet in.
+    while (weight_restart_seen != weight_restart_request || feature_restart_seen != feature_restart_request) begin
+      @(posedge clk);
+    end
+    wait_preload();
+    start_frame();
+    finish_frame(0, 32'h0);
+    window_cycles = result_last_cycle - start_raise_cycle + 1;
+    rate = real'(counts[5]) * real'(frame_steps) / (real'(LANES) * real'(window_cycles));
+    $display("case %s: %0d clk cycles from the START request to the last result beat", name, window_cycles);
+    check_case_end();
+  endtask
+
+  task automatic test_one_row();
+    real rate;
+    held_layer_rate(override_case("one_row"), rate);
+    $display("FIGURE weights_per_lane_cycle_one_row %0.3f", rate);
+    if (rate < RATE_GOAL) begin
+      fail($sformatf("weights_per_lane_cycle_one_row %0.3f below %0.1f", rate, RATE_GOAL));
+    end
+  endtask
+
+  // Three and four value rows per position, then a layer that mixes one to four
+  task automatic test_value_rows();
+    string names [3] = '{"three_rows", "four_rows", "row_mix"};
+    real rate;
+    foreach (names[i]) begin
+      if (i > 0) begin
+        fresh_engine();
+      end
+      held_layer_rate(names[i], rate);
+      $display("case %s: %0.3f weights per lane-cycle", names[i], rate);
+      if (rate < RATE_GOAL) begin
+        fail($sformatf("case %s: %0.3f weights per lane-cycle, below %0.1f", names[i], rate, RATE_GOAL));
+      end
+    end
+  endtask
+
   // A half held with keep_weights stays full until reset, so the next case's
   // packets and entries for that half are moved to the other one.
   task automatic move_to_half(input int from, input int to);
@@ -3269,6 +3319,8 @@ module coastline_npu_tb;
       "irq_timing": test_irq_timing();
       "backpressure": test_backpressure(override_case("chain"));
       "hidden_timing": test_hidden_timing();
+      "one_row": test_one_row();
+      "value_rows": test_value_rows();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
