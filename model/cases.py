@@ -517,8 +517,21 @@ def row_mix():
     return held_rows("row_mix", 121, count)
 
 
+# One ring group at one value row per position, so a window read falls with
+# every issue and each pass has only eight positions. The region has the
+# minimum depth of (K-1)d + 2 slots.
+def one_group():
+    rng = random.Random(122)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=8, ring_groups=1, out_channels=64,
+                  base=0, depth=9, dilation=1)
+    weights = sparse_tensor(rng, 64, 8, 16, INT4, lambda channel, tap, group: 4)
+    return Case("one_group", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 48, 16), frame_steps=48)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
-            gated, odd, resident, window16, hidden_wait, hidden_late, one_row, three_rows, four_rows, row_mix]
+            gated, odd, resident, window16, hidden_wait, hidden_late, one_row, three_rows, four_rows, row_mix,
+            one_group]
 
 
 def build_cases():
