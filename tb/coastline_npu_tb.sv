@@ -1140,8 +1140,7 @@ module coastline_npu_tb;
   // workload run measures the sustained case.
   localparam real RATE_GOAL = 3.8;
 
-  task automatic held_layer_rate(input string name, output real rate);
-    longint window_cycles;
+  task automatic held_layer_rate(input string name, output real rate, output longint window_cycles);
     load_case(name);
     apply_setup();
     streams_load(NEVER);
@@ -1162,26 +1161,61 @@ module coastline_npu_tb;
 
   task automatic test_one_row();
     real rate;
-    held_layer_rate(override_case("one_row"), rate);
+    longint window_cycles;
+    held_layer_rate(override_case("one_row"), rate, window_cycles);
     $display("FIGURE weights_per_lane_cycle_one_row %0.3f", rate);
     if (rate < RATE_GOAL) begin
       fail($sformatf("weights_per_lane_cycle_one_row %0.3f below %0.1f", rate, RATE_GOAL));
     end
   endtask
 
-  // Three and four value rows per position, then a layer that mixes one to four
+  // Three and four value rows per position, a layer that mixes one to four,
+  // then one ring group at one value row per position
   task automatic test_value_rows();
     string names [3] = '{"three_rows", "four_rows", "row_mix"};
     real rate;
+    longint window_cycles;
     foreach (names[i]) begin
       if (i > 0) begin
         fresh_engine();
       end
-      held_layer_rate(names[i], rate);
+      held_layer_rate(names[i], rate, window_cycles);
       $display("case %s: %0.3f weights per lane-cycle", names[i], rate);
       if (rate < RATE_GOAL) begin
         fail($sformatf("case %s: %0.3f weights per lane-cycle, below %0.1f", names[i], rate, RATE_GOAL));
       end
+    end
+    fresh_engine();
+    one_group_rate();
+  endtask
+
+  // ONE RING GROUP
+  // The allowance covers the START handshake and the frame's tail, measured
+  // on one_row. Its steps of 96 value rows end 97 cycles apart, and its 48
+  // steps took 4,681 cycles at 0.941 ns and 4,683 at 0.833 ns, which leaves
+  // 25 and 27. The smaller is taken so that idle cycles are never understated.
+  localparam int FRAME_ALLOWANCE = 25;
+  localparam int ONE_GROUP_IDLE_LIMIT = 4;
+
+  task automatic one_group_rate();
+    real rate;
+    real idle_per_step;
+    longint window_cycles;
+    int positions;
+    int step_issues;
+    held_layer_rate("one_group", rate, window_cycles);
+    positions = int'(case_weights[packet_start[0]][15:8]) + 1;
+    step_issues = packet_value_rows(0, 0, positions);
+    if (step_issues != positions) begin
+      fail($sformatf("bench: case one_group has %0d value rows for %0d positions, one each expected", step_issues,
+                     positions));
+    end
+    idle_per_step = real'(window_cycles - longint'(step_issues) * frame_steps - FRAME_ALLOWANCE) / real'(frame_steps);
+    $display("case one_group: %0.3f weights per lane-cycle, %0.2f idle issue cycles per step of %0d issues", rate,
+             idle_per_step, step_issues);
+    if (idle_per_step > ONE_GROUP_IDLE_LIMIT) begin
+      fail($sformatf("case one_group: %0.2f idle issue cycles per step, above %0d", idle_per_step,
+                     ONE_GROUP_IDLE_LIMIT));
     end
   endtask
 
