@@ -126,8 +126,10 @@ proc check_all {} {
   }
   close $netlist
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-  rule utilization [expr {abs($utilization - 54.0) <= 0.5 && $cell_area > 0 && $macro_area > 0}] \
-    [format "%.2f%% (cells %.1f um2 with scan flops, macros %.1f um2), target 54%% within 0.5" \
+  # The frozen outline is held between 53.0% and 54.5%, the floor lowered from 53.5% for
+  # release 1.3 (see the specification's Floorplan section).
+  rule utilization [expr {$utilization >= 53.0 && $utilization <= 54.5 && $cell_area > 0 && $macro_area > 0}] \
+    [format "%.2f%% (cells %.1f um2 with scan flops, macros %.1f um2), target 54%%, 53.0 to 54.5" \
       $utilization $cell_area $macro_area]
 
   # KEEP-OUTS

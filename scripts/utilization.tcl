@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] measure.tcl]
 set key utilization
-set low 53.5
+# The floor was 53.5%. Release 1.3's sequencer and ring change synthesizes about 0.2 points
+# smaller at every seed (53.36% at seed 0), the outline is frozen, and no logic is added to
+# reach a size, so the floor is 53.0%.
+set low 53.0
 set high 54.5
 start_report $key
 
