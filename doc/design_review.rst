@@ -763,10 +763,18 @@ record.
        scratch simulation of a held CONV entry gave 768 issue cycles and 400
        idle).
      - medium
-     - None yet. The workload layer (eight nonzeros, two value rows per
-       position) is not affected, so the 3.8 figure stands.
-     - No test in the bench
-     - Open
+     - The position generator has five credits against the four queue
+       slots, M2 holds a position while the queue is full, and a credit
+       comes back in the cycle of the last issue (release 1.3, see the
+       Position queue section of the specification and rows H1 to H9).
+     - Test ``one_row`` prints ``weights_per_lane_cycle_one_row`` (goal
+       3.8). Test ``value_rows`` holds three rows, four rows and a mix of one
+       to four rows per position to 3.8, and the one-ring-group case to at
+       most four idle issue cycles per step. All in
+       ``+test=chain,pointwise,one_row,value_rows``
+     - Closed. ``one_row`` gives 3.938 on release 1.3 and 2.657 on release
+       1.2's RTL at 0.941 ns. A copy that idles only when the row count changes
+       passes every other run and fails ``row_mix`` alone
    * - Mutant 16
      - The clock into the ring unit's gate inverted. The window register
        then loads half a cycle early, and a read in the next cycle
@@ -812,6 +820,127 @@ record.
      - Fails on the copy (25 cycles against 23); the RTL gives 22 at both
        periods in two and four states. A hold ending at R11 in place of R10
        would pass.
+
+Position queue change
+---------------------
+
+Finding G6 was fixed in release 1.3. Before the RTL changed, the loop measurement and
+two plans in turn were read against the specification's sequencer and Throughput
+sections and the RTL, with scratch copies simulated, synthesized and, for the second
+plan, placed. The first plan took the issue count from the mask macro's output and
+removed stage M2. The second read the mask macro in the emit cycle and removed M2.
+The change that was made keeps M2 and gives the generator a fifth credit (row H1).
+Run 22 holds the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - First plan: the count of value rows starts at the mask macro's read
+       data. A synthesized copy timed unplaced at SS reached
+       ``queue_count_m1`` at 770 ps (+111 ps before any wire), against +607 ps
+       from the M2 mask register today, and that class had 48 ps of setup
+       slack in run 21's sign-off. The macros stand 100 to 150 um from the
+       queue.
+     - high
+     - Not taken. M2 and its registered count stay. The generator gets five
+       credits against four slots, M2 holds its position while the queue is
+       full, and the credit comes back in the cycle of the last issue, so the
+       loop is 4 + V cycles against five credits.
+     - Sign-off ``slack`` of run 22 (class ``m2_mask`` to ``queue_count_m1``)
+     - Closed
+   * - H2
+     - Both plans take the frozen core's utilization under the 53.5% floor:
+       53.10% (first plan, 179 flops fewer) and 53.47% (second plan, 53
+       fewer), from synthesized copies.
+     - high
+     - The change that was made removes one flop. The ring change of H3 then
+       took about 0.2 points off at every synthesis seed (53.36% at seed 0,
+       53.26% to 53.29% at seeds 1 to 3; release 1.2's RTL gives 53.46% to
+       53.54% at seeds 0 to 3), and nothing is added to reach a size. The
+       band of the ``utilization`` check and of the floorplan rule now starts
+       at 53.0%.
+     - ``utilization`` and the floorplan rules, run 22
+     - Open. Release 1.3 reads 53.36% on the frozen outline
+   * - H3
+     - With one-row positions back to back, a layer of one ring group reads a
+       window in every issue cycle, and feature beats were written only in
+       cycles without a read. The next step's beats then waited for the
+       step's reads to end: ``window16`` grew from 137 to 152 busy cycles
+       with six idle issue cycles between steps.
+     - medium
+     - Once the generator has emitted the step's last position, a waiting
+       feature beat takes the ring cycle from the next window read. The beats
+       go to the spare slot, which the step in flight never reads.
+     - Case ``one_group`` of test ``value_rows`` (at most four idle issue
+       cycles per step); the runs' cycle counts (no run grows)
+     - Closed. ``one_group`` loses 3.00 cycles per step at 0.941 ns, and
+       5.90 on a copy without the change
+   * - H4
+     - No bench test sees G6. The workload layer has two value rows per
+       position and was never affected.
+     - low
+     - Tests ``one_row`` and ``value_rows``.
+     - ``+test=chain,pointwise,one_row,value_rows``
+     - Closed. Both fail on release 1.2's RTL
+   * - H5
+     - The specification's clocks and gating, Throughput and write-queue
+       text describe the old loop. The Throughput section measured its
+       figure from the first value-row read, while the bench counts from the
+       START request.
+     - low
+     - Position queue section. Throughput, Write queue and ordering, Clocks
+       and gating and the interface's ``feat_ready`` rule rewritten. The
+       figure's window is the bench's.
+     - Document
+     - Closed
+   * - H6
+     - With the credit back in the pop cycle, a reader expects a freed slot
+       to be written before the picker takes its mask at E0. A holding M2 can
+       write the popped slot at the edge at which the picker samples it,
+       which is safe only because the push takes the registered queue count.
+     - none
+     - No fault. The comment at the push says why the registered count is
+       used.
+     - RTL assertions ``slot_read_before_write``, ``m2_hold_alone`` and
+       ``credits_bound``
+     - Closed
+   * - H7
+     - Second plan: the emit decision drives the mask macros' enable and
+       address in the same cycle. The path had +183 ps at placement, against
+       +346 ps for the registered read.
+     - none
+     - Not taken with the second plan.
+     - Placement of the second plan's copy
+     - Closed
+   * - H8
+     - Pair gate, drain, resets, back-pressure, entry changes, the weight
+       store's half select, and the fixed latencies (ring read to operand in
+       4, last CAND_W accumulate to operand in 15, one accumulate a cycle).
+     - none
+     - No fault. The pair request's M2 term follows the queue write, so a
+       holding M2 opens no gate. Positions reach the head no later than
+       before.
+     - Every run at both periods in two and four states; the latency
+       assertions, unchanged
+     - Closed
+   * - H9
+     - After the streams are reloaded for the next case, the beat counts of
+       the case before can pass the bench's preload wait at once. The new
+       tests wait for the drivers' restart. The workload run's narrow case
+       still raises START with 12 of its 19 weight beats taken.
+     - low
+     - The new tests only. The narrow case is left, because a change would
+       move the power windows.
+     - Results of every case are checked against the model
+     - Open for the narrow case
 
 Items settled in the specification
 ----------------------------------

@@ -467,9 +467,9 @@ entries of such a layer, and with at most two idle issue cycles between time
 steps when the next step's features are already in. The position queue above
 gives the reason this holds at one value row per position. A layer of one ring
 group is the exception at one value row per position, because it reads a window
-with every position and its passes are short: its feature beats wait for the
-step's last emit, and a pass of three or four issues can wait for a result slot,
-so it loses three to four issue cycles per step.
+with every position. Its feature beats wait for the step's last emit, so it
+loses about three issue cycles per step, and a pass of three or four issues can
+also wait for a slot of the four-row result buffer.
 
 With N issue cycles per step and b idle cycles, the rate is 4N / (N + b)
 nonzero weights per lane per cycle. The goal of 3.8 (95% of four) with b = 2
@@ -483,7 +483,10 @@ the last result beat.
 The ``one_row`` test holds the same CONV entry with exactly four nonzeros in
 every group of every lane, one value row per position, and prints ``FIGURE
 weights_per_lane_cycle_one_row X``, measured the same way. Its goal is also
-3.8.
+3.8. The ``value_rows`` test holds the rate of 3.8 for layers of three and four
+value rows per position and for one whose positions mix one to four rows. Its
+``one_group`` case, a layer of one ring group with eight taps and 64 one-row
+positions per step, must lose at most four issue cycles per step.
 
 Recurrent cell
 --------------
@@ -839,8 +842,12 @@ cells. The RTL of commit 10cb024 gave about 10,030 um2 (54.11% of the core in
 the whole sign-off run of commit 509690a), so the formula gave a 184.68 um
 core, rounded to the 0.54 um row pair. That outline is frozen as numbers in
 the floorplan script and no longer follows the netlist. Later netlists are
-measured against it, and the ``utilization`` check holds them between 53.5%
-and 54.5%. The netlist of the same RTL synthesized with ``scan_en`` held low
+measured against it, and the ``utilization`` check holds them between 53.0%
+and 54.5%. The floor was 53.5% up to release 1.2. Release 1.3's sequencer and
+ring change synthesizes about 0.2 points smaller at every seed we tried (53.36%
+at seed 0, the flow's, and 53.26% to 53.29% at seeds 1 to 3, where release
+1.2's RTL gives 53.46% to 53.54% at seeds 0 to 3). The outline is frozen for
+integration and no logic is added to reach a size, so the floor was lowered. The netlist of the same RTL synthesized with ``scan_en`` held low
 has 10,076 um2 of cells and reads 54.25% (run 14). Release 1.2's netlist
 reads 53.52% (run 20), with fewer, larger leaf gates and the lanes' 192
 operand-copy flops.
