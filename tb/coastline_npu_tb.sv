@@ -2835,6 +2835,226 @@ module coastline_npu_tb;
     end
   endtask
 
+  // W1C AFTER A SET
+  // A header with tlast sets stream_error with IRQ_ENABLE.error set, and a W1C
+  // of stream_error raised just before it is performed within
+  // PERFORM_WINDOW_NS after cfg_clk edge n+1. A set before edge n+1 must be
+  // cleared and a set after that window must stay. Inside the window either
+  // is right, and a cleared level ended by the window's end, so a cleared set
+  // less than 6 ns before edge n+1 left a level shorter than 10 ns.
+  localparam int SET_KEPT = 0;
+  localparam int CLEAR_PASSES = 2;
+
+  int clear_outcomes [0:3];
+  int clear_in_window [0:1];                 // sets inside the window that were cleared, kept
+  int clear_phases [0:3];                    // short levels by quarter of the clk period at edge n+1
+
+  // Fraction of the clk period from the last rising clk edge to the given time
+  function automatic real clk_phase(input real time_ns);
+    real cycles;
+    cycles = (time_ns - (period_ns - $floor(period_ns * 500.0) / 1000.0)) / period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // set_offset places the clk edge that sets stream_error after edge n+1, and
+  // lead is the time from a release to the level edge one clk cycle later.
+  task automatic clear_after_set_step(input real set_offset_ns, input real lead_ns, input int step);
+    logic samples [0:SHORT_EDGES-1];
+    real edge_times [0:SHORT_EDGES-1];
+    real sampled_edge;
+    real ack_edge;
+    real set_edge;
+    real level_edge;
+    real from_edge;
+    real shortest;
+    real longest;
+    logic [31:0] status;
+    logic kept;
+    logic previous;
+    int ack_index;
+    int changes;
+    int run;
+    int widest;
+    int outcome;
+    int quarter;
+    string what;
+
+    @(negedge cfg_clk);
+    sampled_edge = $realtime + 5.0 * CFG_HALF_NS;
+    ack_index = -1;
+    deciding_beat = weight_limit;
+    deciding_taken = 1'b0;
+    fork
+      begin : release_side
+        if (sampled_edge + set_offset_ns + period_ns - lead_ns > $realtime) begin
+          #(sampled_edge + set_offset_ns + period_ns - lead_ns - $realtime);
+        end
+        @(negedge clk);
+        weight_limit = weight_limit + 1;
+      end
+      begin : host_side
+        for (int i = 0; i < SHORT_EDGES; i++) begin
+          @(posedge cfg_clk);
+          edge_times[i] = $realtime;
+          #0.1;
+          samples[i] = cfg_irq;
+          if (cfg_ack === 1'b1) begin
+            ack_index = i;
+          end
+          @(negedge cfg_clk);
+          if (i == 1) begin
+            cfg_raise(1'b1, ADDR_STATUS, 32'h1 << STREAM_ERROR);
+          end
+          if (ack_index >= 0 && i == ack_index + 1) begin
+            cfg_drop();
+          end
+        end
+      end
+    join
+
+    set_edge = deciding_time + real'(HEADER_ERROR_CYCLES) * period_ns;
+    level_edge = set_edge + period_ns;
+    from_edge = set_edge - sampled_edge;
+    what = $sformatf("W1C after a set, step %0d, set %0.2f ns from cfg_clk edge n+1", step, from_edge);
+    if (!deciding_taken || ack_index < 0) begin
+      fail($sformatf("%s: beat taken %b, cfg_ack seen %b", what, deciding_taken, ack_index >= 0));
+      return;
+    end
+    ack_edge = edge_times[ack_index];
+    if (edge_times[SHORT_EDGES - 1] < ack_edge + real'(2 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS ||
+        edge_times[SHORT_EDGES - 1] < level_edge + real'(4 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS) begin
+      fail($sformatf("bench: %s ends too early", what));
+    end
+
+    // which of the two the W1C left
+    read_status(status);
+    kept = status[STREAM_ERROR];
+    if (status !== (32'(kept) << STREAM_ERROR)) begin
+      fail($sformatf("%s: STATUS %h, expected stream_error alone or nothing", what, status));
+    end
+    if (from_edge <= 0.0 && kept) begin
+      fail($sformatf("%s: stream_error still set, a W1C performed after edge n+1 must clear it", what));
+    end
+    if (from_edge > PERFORM_WINDOW_NS && !kept) begin
+      fail($sformatf("%s: stream_error cleared by a W1C that was performed before the set", what));
+    end
+
+    // cfg_irq from the step's start, and its final level from two cycles
+    // after the ack and four edges after the set
+    changes = 0;
+    run = 0;
+    widest = 0;
+    previous = samples[0];
+    if (samples[0] !== 1'b0) begin
+      fail($sformatf("%s: cfg_irq %b before the step", what, samples[0]));
+    end
+    for (int i = 1; i < SHORT_EDGES; i++) begin
+      if (samples[i] !== previous) begin
+        changes = changes + 1;
+        previous = samples[i];
+      end
+      run = (samples[i] !== kept) ? run + 1 : 0;
+      widest = (run > widest) ? run : widest;
+      if (edge_times[i] >= ack_edge + 2.0 * CFG_PERIOD_NS - EDGE_TOLERANCE_NS &&
+          edge_times[i] > level_edge + 3.0 * CFG_PERIOD_NS + EDGE_TOLERANCE_NS && samples[i] !== kept) begin
+        fail($sformatf("%s: cfg_irq %b %0.1f ns after the ack, STATUS.stream_error reads %b", what, samples[i],
+                       edge_times[i] - ack_edge, kept));
+        break;
+      end
+    end
+
+    // A cleared level lasted from the set to the W1C, which came after edge
+    // n+1 and by the window's end.
+    if (kept) begin
+      outcome = SET_KEPT;
+      if (changes != 1) begin
+        fail($sformatf("%s: cfg_irq changed %0d times with stream_error kept, expected one rise", what, changes));
+      end
+    end else begin
+      longest = PERFORM_WINDOW_NS - from_edge;
+      shortest = (-from_edge > period_ns) ? -from_edge : period_ns;
+      if (longest < CFG_PERIOD_NS) begin
+        outcome = (widest == 0) ? SHORT_UNSEEN : SHORT_PULSE;
+        quarter = int'($floor(clk_phase(sampled_edge) * 4.0));
+        clear_phases[(quarter > 3) ? 3 : quarter] += 1;
+      end else begin
+        outcome = OTHER_LEVEL;
+      end
+      if (changes > 2 || real'(widest) > $floor(longest / CFG_PERIOD_NS) + 1.0) begin
+        fail($sformatf("%s: cfg_irq changed %0d times and was high for %0d cfg_clk cycles after a level of at most %0.1f ns",
+                       what, changes, widest, longest));
+      end
+      if (shortest >= CFG_PERIOD_NS && widest == 0) begin
+        fail($sformatf("%s: cfg_irq stayed low after a level of at least %0.1f ns", what, shortest));
+      end
+    end
+    if (from_edge > 0.0 && from_edge <= PERFORM_WINDOW_NS) begin
+      clear_in_window[kept] += 1;
+    end
+    clear_outcomes[outcome] += 1;
+
+    if (kept) begin
+      irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C of a set kept after the write");
+    end
+  endtask
+
+  // The set is swept in clk steps from about 13 ns before edge n+1 to 6 ns
+  // after it, twice. The clk phase at edge n+1 moves from step to step, by
+  // little at 0.833 ns, where twelve clk cycles last 9.996 ns.
+  task automatic test_irq_clear();
+    int total;
+    int steps;
+    real lead;
+    total = 0;
+    @(negedge clk);
+    while (total < 128) begin
+      weight_beats[total] = {1'b1, 112'd0, 16'h1f00};
+      total = total + 1;
+    end
+    weight_total = total;
+    weight_limit = 0;
+    feature_total = 0;
+    feature_limit = 0;
+    result_total = 0;
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b0, "IRQ_ENABLE 2 before the W1C sweep");
+    check_rejection(0, 1, "header with tlast before the W1C sweep");
+    lead = deciding_time + real'(HEADER_ERROR_CYCLES + 1) * period_ns - deciding_release;
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after a header with tlast");
+
+    for (int outcome = 0; outcome < 4; outcome++) begin
+      clear_outcomes[outcome] = 0;
+      clear_phases[outcome] = 0;
+    end
+    clear_in_window[0] = 0;
+    clear_in_window[1] = 0;
+    steps = int'($ceil(19.0 / period_ns));
+    for (int pass = 0; pass < CLEAR_PASSES; pass++) begin
+      for (int step = 0; step < steps; step++) begin
+        clear_after_set_step(real'(step) * period_ns - 13.0, lead, pass * steps + step);
+      end
+    end
+
+    $display("W1C after a set: %0d kept, %0d short and unseen, %0d short with a one-cycle pulse, %0d longer or unsure",
+             clear_outcomes[SET_KEPT], clear_outcomes[SHORT_UNSEEN], clear_outcomes[SHORT_PULSE],
+             clear_outcomes[OTHER_LEVEL]);
+    $display("W1C after a set: inside the perform window %0d cleared and %0d kept; short levels by clk phase quarter at edge n+1: %0d %0d %0d %0d",
+             clear_in_window[0], clear_in_window[1], clear_phases[0], clear_phases[1], clear_phases[2], clear_phases[3]);
+    if (clear_outcomes[SHORT_UNSEEN] + clear_outcomes[SHORT_PULSE] == 0) begin
+      fail("bench: the W1C-after-set sweep gave no level certainly shorter than 10 ns");
+    end
+    if (clear_outcomes[SET_KEPT] == 0) begin
+      fail("bench: the W1C-after-set sweep kept no set, so no set came after the write");
+    end
+    if (weight_sent != weight_limit) begin
+      fail($sformatf("irq_clear: %0d of %0d weight beats taken", weight_sent, weight_limit));
+    end
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure(input string name);
     @(negedge clk);
@@ -3267,6 +3487,7 @@ module coastline_npu_tb;
       "errors": test_errors();
       "irq": test_irq();
       "irq_timing": test_irq_timing();
+      "irq_clear": test_irq_clear();
       "backpressure": test_backpressure(override_case("chain"));
       "hidden_timing": test_hidden_timing();
       default: fail($sformatf("unknown test %s", name));
