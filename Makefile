@@ -145,7 +145,7 @@ sim-four-state:
 # COVER POINTS
 # Each labelled cover property of the RTL prints a COVER line whenever it is reached, in four
 # states. These runs of design.json reach them all, and each goes at both grades' periods.
-COVER_RUNS := +test=recurrent,resident +test=reset_compute,reset_issue,reset_reserved +test=errors,irq,irq_timing,irq_clear
+COVER_RUNS := +test=recurrent,resident +test=reset_compute,reset_issue,reset_reserved +test=reset_power_on,errors,irq,irq_timing,irq_clear
 COVER_DIR := $(SIM_DIR)/cover
 
 .PHONY: cover-points

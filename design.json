@@ -49,7 +49,7 @@
       "+test=reset_compute,reset_issue,reset_reserved",
       "+test=reset_config,reset_both",
       "+test=stopped,waiting",
-      "+test=errors,irq,irq_timing,irq_clear",
+      "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
       "+test=backpressure +seed=3",
       "+test=empty,odd,hidden_timing"
     ]

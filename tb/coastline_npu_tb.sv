@@ -454,7 +454,7 @@ module coastline_npu_tb;
       irq_fall_edges <= ($realtime > compute_effect_time) ? 1 : 0;
     end else if (irq_fall_edges < 5) begin
       irq_fall_edges <= irq_fall_edges + 1;
-      if (irq_fall_edges == 4) begin
+      if (irq_fall_edges == 4 && cfg_armed) begin
         assert (cfg_irq === 1'b0)
           else fail($sformatf("cfg_irq %b after the fourth cfg_clk edge after a compute reset took effect at %0.3f ns",
                               cfg_irq, compute_effect_time));
@@ -465,7 +465,8 @@ module coastline_npu_tb;
       assert (cfg_irq === 1'b0) else fail($sformatf("cfg_irq high: %s", irq_quiet_reason));
     end
 
-    if (cfg_rst_n) begin
+    // The port's outputs are undefined at power-on until its reset has acted.
+    if (cfg_rst_n && cfg_armed) begin
       if (cfg_ack === 1'b1) begin
         cfg_ack_count <= cfg_ack_count + 1;
       end
@@ -950,19 +951,22 @@ module coastline_npu_tb;
   // off until the compute reset has taken effect at the third edge, because
   // their reset input is unknown before it in four states.
   // The first test of the reset_config and reset_compute runs gets its own
-  // order of release, because only the first power-on of a run starts from
-  // the port's power-up state.
+  // order of release, and reset_power_on its own order of assertion, because
+  // only the first power-on of a run starts from the port's power-up state.
   task automatic power_on_reset(input string name);
     $assertoff(0, dut);
     #0.1;
     rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    if (name != "reset_power_on") begin
+      cfg_rst_n = 1'b0;
+    end
     shadow_reset();
     clk_cycles(3);
     $asserton(0, dut);
     case (name)
       "reset_config": power_on_compute_early();
       "reset_compute": power_on_port_late();
+      "reset_power_on": power_on_port_after();
       default: begin
         cfg_cycles(3);
         clk_cycles(8);
@@ -1002,6 +1006,56 @@ module coastline_npu_tb;
     rst_n = 1'b1;
     cfg_cycles(6);
     power_on_first_access("power-on with cfg_rst_n released after rst_n");
+  endtask
+
+  // cfg_rst_n falls four cfg_clk cycles after rst_n, and the port stays in its
+  // power-up state until then. rst_n rises just after the third cfg_clk edge
+  // after that, the earliest the power-on rule allows, and cfg_rst_n is
+  // released by test_reset_power_on.
+  task automatic power_on_port_after();
+    if (cfg_armed) begin
+      fail("bench: reset_power_on is not the first test of its run, so the port has left its power-up state");
+    end
+    cfg_cycles(4);
+    #3.3;
+    cfg_rst_n = 1'b0;
+    cfg_cycles(3);
+    #0.1;
+    rst_n = 1'b1;
+  endtask
+
+  // A read raised with the cfg_rst_n release gets one cfg_ack, then every
+  // register holds its reset value. The streams stay idle, since the errors
+  // test that follows in its run expects them as after power-on.
+  task automatic test_reset_power_on();
+    logic [31:0] data;
+    logic [31:0] status;
+    int acks;
+    string what;
+    what = "power-on with cfg_rst_n asserted after rst_n";
+    @(negedge cfg_clk);
+    irq_quiet_reason = what;
+    irq_quiet = 1'b1;
+    acks = cfg_ack_count;
+    cfg_rst_n = 1'b1;
+    cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+    cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+    cfg_cycles(6);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack for the read raised with the cfg_rst_n release, expected one", what,
+                     cfg_ack_count - acks));
+    end
+    if (data !== IRQ_ENABLE_RESET) begin
+      fail($sformatf("%s: read of IRQ_ENABLE raised with the cfg_rst_n release returned %h, expected %h", what, data,
+                     IRQ_ENABLE_RESET));
+    end
+    check_registers(what);
+    wait_clearing_done();
+    read_status(status);
+    if (status !== 32'h0 || cfg_irq !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h and cfg_irq %b, expected 0", what, status, cfg_irq));
+    end
+    quiet_irq(1'b0, "");
   endtask
 
   // A read raised with the cfg_rst_n release, then every register
@@ -3483,6 +3537,7 @@ module coastline_npu_tb;
       "reset_both": test_reset_both();
       "reset_issue": test_reset_issue();
       "reset_reserved": test_reset_reserved();
+      "reset_power_on": test_reset_power_on();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
