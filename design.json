@@ -47,7 +47,7 @@
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute,reset_issue,reset_reserved",
-      "+test=reset_config,reset_both",
+      "+test=reset_config,reset_both,reset_edges",
       "+test=stopped,waiting",
       "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
       "+test=backpressure +seed=3",

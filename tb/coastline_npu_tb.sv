@@ -1752,9 +1752,10 @@ module coastline_npu_tb;
 
   // With cfg_rst_n alone, table_error is set and IRQ_ENABLE is 0x1 on entry,
   // so a write that is performed raises cfg_irq. With both resets the
-  // compute reset clears everything, and the release order turns through
-  // together, port first and compute first.
-  task automatic request_meets_reset(input bit both);
+  // compute reset clears everything, and release_order picks the release:
+  // together, port first or compute first. The outcome is 0 for a request
+  // not taken, 1 for one taken without cfg_ack and 2 for one acknowledged.
+  task automatic meet_reset_step(input bit both, input real offset_ns, input int release_order, output int outcome);
     logic [31:0] data;
     logic [31:0] expected;
     real raise_time;
@@ -1764,104 +1765,115 @@ module coastline_npu_tb;
     bit effect;
     bit taken;
     bit acked;
-    int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
     string pins;
     string what;
+    acks = 0;
+    effect = 1'b0;
+    pins = "cfg_rst_n";
+    if (both) begin
+      pins = "both resets";
+    end
+    @(negedge cfg_clk);
+    fork
+      begin : reset_side
+        #(7.0 * CFG_HALF_NS + offset_ns);
+        fall_time = $realtime;
+        cfg_rst_n = 1'b0;
+        if (both) begin
+          rst_n = 1'b0;
+        end
+        cfg_cycles(3);
+        effect = 1'b1;
+      end
+      begin : host_side
+        repeat (3) @(negedge cfg_clk);
+        raise_time = $realtime;
+        cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+        do begin
+          @(posedge cfg_clk);
+        end while (cfg_ack !== 1'b1 && !effect);
+        @(negedge cfg_clk);
+        cfg_drop();
+      end
+      begin : ack_counter
+        repeat (MEET_WINDOW) begin
+          @(posedge cfg_clk);
+          if (cfg_ack === 1'b1) begin
+            acks = acks + 1;
+          end
+        end
+      end
+    join
+
+    from_edge = fall_time - (raise_time + CFG_HALF_NS);
+    taken = from_edge > -20.0;
+    acked = from_edge > 10.0;
+    outcome = acked ? 2 : (taken ? 1 : 0);
+    what = $sformatf("IRQ_ENABLE write, %s fell %0.2f ns from cfg_clk edge n+1", pins, from_edge);
+    if (acks != (acked ? 1 : 0)) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
+    end
+
+    // release, and a read in the first cycle after it
+    cfg_cycles(2);
+    if (both) begin
+      shadow_reset();
+      case (release_order)
+        0: begin
+          @(negedge cfg_clk);
+          rst_n = 1'b1;
+          cfg_rst_n = 1'b1;
+        end
+        1: begin
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+          cfg_cycles(2);
+          @(negedge clk);
+          rst_n = 1'b1;
+          @(negedge cfg_clk);
+        end
+        default: begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          cfg_cycles(2);
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      endcase
+    end else begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      if (taken) begin
+        shadow_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+      end
+    end
+    cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+    cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+    expected = shadow_irq_enable;
+    if (data !== expected) begin
+      fail($sformatf("%s: IRQ_ENABLE reads %h after the reset, expected %h", what, data, expected));
+    end
+    if (cfg_irq !== 1'(!both && taken)) begin
+      fail($sformatf("%s: cfg_irq %b at the first cfg_ack after the reset, expected %b", what, cfg_irq,
+                     !both && taken));
+    end
+    if (!both && taken) begin
+      irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done in the register reset sweep");
+    end
+  endtask
+
+  task automatic request_meets_reset(input bit both);
+    int outcome;
+    int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
+    string pins;
     outcome_count = '{0, 0, 0};
     pins = "cfg_rst_n";
     if (both) begin
       pins = "both resets";
     end
     for (int step = 0; step < MEET_STEPS; step++) begin
-      acks = 0;
-      effect = 1'b0;
-      @(negedge cfg_clk);
-      fork
-        begin : reset_side
-          #(7.0 * CFG_HALF_NS + meet_offset(step));
-          fall_time = $realtime;
-          cfg_rst_n = 1'b0;
-          if (both) begin
-            rst_n = 1'b0;
-          end
-          cfg_cycles(3);
-          effect = 1'b1;
-        end
-        begin : host_side
-          repeat (3) @(negedge cfg_clk);
-          raise_time = $realtime;
-          cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
-          do begin
-            @(posedge cfg_clk);
-          end while (cfg_ack !== 1'b1 && !effect);
-          @(negedge cfg_clk);
-          cfg_drop();
-        end
-        begin : ack_counter
-          repeat (MEET_WINDOW) begin
-            @(posedge cfg_clk);
-            if (cfg_ack === 1'b1) begin
-              acks = acks + 1;
-            end
-          end
-        end
-      join
-
-      from_edge = fall_time - (raise_time + CFG_HALF_NS);
-      taken = from_edge > -20.0;
-      acked = from_edge > 10.0;
-      outcome_count[acked ? 2 : (taken ? 1 : 0)] += 1;
-      what = $sformatf("IRQ_ENABLE write, %s fell %0.1f ns from cfg_clk edge n+1", pins, from_edge);
-      if (acks != (acked ? 1 : 0)) begin
-        fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
-      end
-
-      // release, and a read in the first cycle after it
-      cfg_cycles(2);
-      if (both) begin
-        shadow_reset();
-        case (step % 3)
-          0: begin
-            @(negedge cfg_clk);
-            rst_n = 1'b1;
-            cfg_rst_n = 1'b1;
-          end
-          1: begin
-            @(negedge cfg_clk);
-            cfg_rst_n = 1'b1;
-            cfg_cycles(2);
-            @(negedge clk);
-            rst_n = 1'b1;
-            @(negedge cfg_clk);
-          end
-          default: begin
-            @(negedge clk);
-            rst_n = 1'b1;
-            cfg_cycles(2);
-            @(negedge cfg_clk);
-            cfg_rst_n = 1'b1;
-          end
-        endcase
-      end else begin
-        @(negedge cfg_clk);
-        cfg_rst_n = 1'b1;
-        if (taken) begin
-          shadow_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
-        end
-      end
-      cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
-      cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
-      expected = shadow_irq_enable;
-      if (data !== expected) begin
-        fail($sformatf("%s: IRQ_ENABLE reads %h after the reset, expected %h", what, data, expected));
-      end
-      if (cfg_irq !== 1'(!both && taken)) begin
-        fail($sformatf("%s: cfg_irq %b at the first cfg_ack after the reset, expected %b", what, cfg_irq,
-                       !both && taken));
-      end
-      if (!both && taken) begin
-        irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done in the register reset sweep");
-      end
+      meet_reset_step(both, meet_offset(step), step % 3, outcome);
+      outcome_count[outcome] += 1;
     end
 
     $display("%s in mid-request: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged", pins,
@@ -1976,6 +1988,268 @@ module coastline_npu_tb;
       fail($sformatf("read of 0x%03h raised with a reset release: expected reset value %h, seen %h", first_address,
                      first_data, data));
     end
+  endtask
+
+  // RESET EDGES NEAR cfg_clk EDGES
+  // Each reset pin changes within 1 ns of a cfg_clk edge, never on it, while a
+  // register request is in flight. Offsets count from the edge named in each
+  // sweep, and edge n+1 samples the request raised half a cycle before it.
+  localparam int EDGE_STEPS = 10;
+
+  int edge_either [0:1];                     // rst_n falls around edge n+1 with the access performed before, after
+  int edge_undone = 0;                       // rst_n falls more than 4 ns after edge n+1
+
+  function automatic real edge_offset(input int step);
+    case (step)
+      0: return -1.0;
+      1: return -0.75;
+      2: return -0.5;
+      3: return -0.25;
+      4: return -0.05;
+      5: return 0.05;
+      6: return 0.25;
+      7: return 0.5;
+      8: return 0.75;
+      default: return 1.0;
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // Waits for the cfg_ack of the raised access and gives the cycle after n
+  // in which cfg_ack was high.
+  task automatic edge_wait_ack(output logic [31:0] data, output int ack_cycle);
+    ack_cycle = 0;
+    do begin
+      @(posedge cfg_clk);
+      ack_cycle = ack_cycle + 1;
+      if (ack_cycle > CFG_TIMEOUT) begin
+        fail($sformatf("no cfg_ack within %0d cfg_clk cycles for the %s of 0x%03h", CFG_TIMEOUT,
+                       access_name(cfg_write), cfg_addr));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    data = cfg_rdata;
+    ack_cycle = ack_cycle - 1;
+    @(negedge cfg_clk);
+    cfg_drop();
+  endtask
+
+  // rst_n falls from_edge ns after edge n+1 while an access to FRAME_STEPS is
+  // in flight. FRAME_STEPS holds a value of the step's own and ack_rdata holds
+  // 0, so a read returns that value if performed before the reset, 1 if
+  // performed after it, and 0 if stale.
+  task automatic compute_fall_step(input bit write, input real from_edge, input int step);
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [31:0] value;
+    int acks;
+    int ack_cycle;
+    int window;
+    string what;
+    stored = 32'h0000_0700 + 32'(step);
+    value = 32'h0000_0a00 + 32'(step);
+    reg_set(ADDR_FRAME_STEPS, stored);
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    fork
+      begin : reset_side
+        #(CFG_HALF_NS + from_edge);
+        rst_n = 1'b0;
+        clk_cycles(12);
+        shadow_reset();
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin : host_side
+        cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+        edge_wait_ack(data, ack_cycle);
+      end
+    join
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS, rst_n fell %0.2f ns from cfg_clk edge n+1", access_name(write), from_edge);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    window = (from_edge > PERFORM_MARGIN_NS) ? UNDONE : EITHER;
+    edge_undone += (window == UNDONE) ? 1 : 0;
+    if (window == UNDONE && ack_cycle != 4) begin
+      fail($sformatf("%s: cfg_ack in cfg_clk cycle n+%0d, expected n+4 as for a request performed before the reset",
+                     what, ack_cycle));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      reg_read(ADDR_FRAME_STEPS, data);
+      if (window == EITHER && data === value) begin
+        edge_either[1] += 1;
+        shadow_write(ADDR_FRAME_STEPS, value);
+      end else if (data === 32'h1) begin
+        edge_either[0] += (window == EITHER) ? 1 : 0;
+      end else if (window == EITHER) begin
+        fail($sformatf("%s: FRAME_STEPS reads %h, expected 1 or %h", what, data, value));
+      end else begin
+        fail($sformatf("%s: FRAME_STEPS reads %h, expected 1 (undone by the reset)", what, data));
+      end
+    end else begin
+      if (data === stored) begin
+        edge_either[0] += (window == EITHER) ? 1 : 0;
+      end else if (window == EITHER && data === 32'h1) begin
+        edge_either[1] += 1;
+      end else if (window == EITHER) begin
+        fail($sformatf("%s: the read returned %h, expected %h (read before the reset) or 1 (read after it)", what, data,
+                       stored));
+      end else begin
+        fail($sformatf("%s: the read returned %h, expected %h (read before the reset)", what, data, stored));
+      end
+      reg_expect(ADDR_FRAME_STEPS, 32'h1, what);
+    end
+  endtask
+
+  // rst_n rises from_edge ns after edge n+1, and the access was raised while
+  // rst_n was low, so it is performed after the reset against the reset values.
+  task automatic compute_rise_step(input bit write, input real from_edge, input int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    int acks;
+    int ack_cycle;
+    string what;
+    value = 32'h0000_0b00 + 32'(step);
+    reg_set(ADDR_FRAME_STEPS, 32'h0000_0700 + 32'(step));
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    cfg_cycles(1);
+    shadow_reset();
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    fork
+      begin : reset_side
+        #(CFG_HALF_NS + from_edge);
+        rst_n = 1'b1;
+      end
+      begin : host_side
+        cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+        edge_wait_ack(data, ack_cycle);
+      end
+    join
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS raised in reset, rst_n rose %0.2f ns from cfg_clk edge n+1",
+                     access_name(write), from_edge);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      shadow_write(ADDR_FRAME_STEPS, value);
+      reg_expect(ADDR_FRAME_STEPS, value, what);
+    end else if (data !== 32'h1) begin
+      fail($sformatf("%s: the read returned %h, expected the reset value 1", what, data));
+    end
+  endtask
+
+  // cfg_rst_n rises offset ns from a rising cfg_clk edge, and an access is
+  // raised at the next falling edge. The interrupt level is high throughout,
+  // so cfg_irq must be high by the cfg_ack. Before a read, ack_rdata is loaded
+  // with the ID, which a stale read would return.
+  task automatic port_rise_step(input bit write, input real offset, input int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic level;
+    int acks;
+    string what;
+    value = 32'h0000_0c00 + 32'(step);
+    if (!write) begin
+      reg_expect(ADDR_ID, ID_VALUE, "ID before a port reset");
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_cycles(4);
+    @(negedge cfg_clk);
+    #(CFG_HALF_NS + offset);
+    cfg_rst_n = 1'b1;
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+    cfg_wait_ack(data);
+    level = cfg_irq;
+    @(negedge cfg_clk);
+    cfg_drop();
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS after cfg_rst_n rose %0.2f ns from a cfg_clk edge", access_name(write),
+                     offset);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    if (level !== 1'b1) begin
+      fail($sformatf("%s: cfg_irq %b in the ack cycle, with the interrupt level high", what, level));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      shadow_write(ADDR_FRAME_STEPS, value);
+      reg_expect(ADDR_FRAME_STEPS, value, what);
+    end else if (data !== shadow_frame_steps) begin
+      fail($sformatf("%s: the read returned %h, expected %h", what, data, shadow_frame_steps));
+    end
+  endtask
+
+  // rst_n falls around edges n+1, n+2 and n+4, and rises around edge n+1.
+  // cfg_rst_n falls around edge n-1, where the port stops taking the request,
+  // and around edge n+2, where it stops giving the cfg_ack, then rises
+  // around an edge with an access right after it.
+  task automatic test_reset_edges();
+    int outcome;
+    int meet_count [0:2];
+    meet_count = '{0, 0, 0};
+    edge_either[0] = 0;
+    edge_either[1] = 0;
+    edge_undone = 0;
+
+    // compute reset
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      compute_fall_step(step % 2 == 0, edge_offset(step), step);
+      compute_fall_step(step % 2 == 1, 2.0 * CFG_HALF_NS + edge_offset(step), step);
+      compute_fall_step(step % 2 == 0, 6.0 * CFG_HALF_NS + edge_offset(step), step);
+    end
+    $display("rst_n falling within 1 ns of edges n+1, n+2 and n+4: around edge n+1 %0d performed before the reset and %0d after, %0d undone",
+             edge_either[0], edge_either[1], edge_undone);
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      compute_rise_step(step % 2 == 0, edge_offset(step), step);
+    end
+    wait_clearing_done();
+
+    // port reset
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b0, "LAYER_COUNT 0 before the port reset edges");
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      meet_reset_step(1'b0, edge_offset(step) - 4.0 * CFG_HALF_NS, 0, outcome);
+      meet_count[outcome] += 1;
+      meet_reset_step(1'b0, edge_offset(step) + 2.0 * CFG_HALF_NS, 0, outcome);
+      meet_count[outcome] += 1;
+    end
+    $display("cfg_rst_n falling within 1 ns of edges n-1 and n+2: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged",
+             meet_count[0], meet_count[1], meet_count[2]);
+    if (meet_count[0] != EDGE_STEPS / 2 || meet_count[1] != EDGE_STEPS || meet_count[2] != EDGE_STEPS / 2) begin
+      fail("bench: the port reset edges did not fall on both sides of edges n-1 and n+2");
+    end
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b1, "IRQ_ENABLE 3 before the port release edges");
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      port_rise_step(step % 2 == 0, edge_offset(step), step);
+    end
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error after the reset edges");
+    check_registers("after the reset edges");
   endtask
 
   // STOPPED ENGINE
@@ -3538,6 +3812,7 @@ module coastline_npu_tb;
       "reset_issue": test_reset_issue();
       "reset_reserved": test_reset_reserved();
       "reset_power_on": test_reset_power_on();
+      "reset_edges": test_reset_edges();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
