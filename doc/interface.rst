@@ -481,6 +481,11 @@ within 10 ns of its set. The host treats ``cfg_irq`` as a level and reads
 ``STATUS`` to find the cause. The level is computed and registered also
 while the engine's clocks are stopped between frames.
 
+A W1C clears a bit only if it is set at the ``clk`` edge at which the write
+is performed, which comes within 4 ns after ``cfg_clk`` edge n+1 of the
+write's handshake. A set at a later edge stays, also one that comes before
+the write's ``cfg_ack``, and ``cfg_irq`` then rises as for any other set.
+
 A write to ``IRQ_ENABLE`` is never dropped, also while ``busy`` is high,
 and sets no error. Bits 31:2 are ignored and read 0. The reset value 0x1
 gives the behaviour of release 1.0, where ``cfg_irq`` followed ``done``
@@ -629,7 +634,9 @@ No port accepts a transfer while the logic behind it is in reset.
   running, the ``cfg_ack`` is due at edge n+4, so it is given if
   ``cfg_rst_n`` falls after edge n+2 and not if it falls before. The host
   may drop ``cfg_req`` once ``cfg_rst_n`` is low, and the ``cfg_ack`` still
-  comes as stated.
+  comes as stated. A fall within the setup and hold window of a ``cfg_clk``
+  edge counts as coming before or after that edge, so near the edge two
+  before n+1 and near edge n+2 either outcome can occur.
 - The compute domain is not affected. The frame, the streams and the
   registers, ``IRQ_ENABLE`` and the interrupt level included, carry on.
 - After release, ``cfg_irq`` follows the interrupt level again from the
@@ -659,8 +666,10 @@ Both resets:
   port reset has taken effect, and the compute domain can take that state
   as a register request with an arbitrary address and data. ``rst_n`` must
   therefore stay low until the third ``cfg_clk`` edge after ``cfg_rst_n``
-  falls. If ``rst_n`` rises earlier, or ``cfg_rst_n`` is asserted only after
-  ``rst_n`` has risen, any register may hold a written value and
+  falls, also when ``cfg_rst_n`` is asserted after ``rst_n``. ``cfg_ack``,
+  ``cfg_rdata`` and ``cfg_irq`` are undefined until the port reset has first
+  taken effect. If ``rst_n`` rises earlier, or ``cfg_rst_n`` is asserted only
+  after ``rst_n`` has risen, any register may hold a written value and
   ``table_error`` may be set. ``START`` and ``CLEAR`` are not taken, because
   such an access comes during the ring clear after the compute reset. The
   host then asserts ``rst_n`` again once the port reset has taken effect,
