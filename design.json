@@ -47,9 +47,9 @@
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute,reset_issue,reset_reserved",
-      "+test=reset_config,reset_both",
+      "+test=reset_config,reset_both,reset_edges",
       "+test=stopped,waiting",
-      "+test=errors,irq,irq_timing",
+      "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
       "+test=backpressure +seed=3",
       "+test=empty,odd,hidden_timing"
     ]

@@ -454,7 +454,7 @@ module coastline_npu_tb;
       irq_fall_edges <= ($realtime > compute_effect_time) ? 1 : 0;
     end else if (irq_fall_edges < 5) begin
       irq_fall_edges <= irq_fall_edges + 1;
-      if (irq_fall_edges == 4) begin
+      if (irq_fall_edges == 4 && cfg_armed) begin
         assert (cfg_irq === 1'b0)
           else fail($sformatf("cfg_irq %b after the fourth cfg_clk edge after a compute reset took effect at %0.3f ns",
                               cfg_irq, compute_effect_time));
@@ -465,7 +465,8 @@ module coastline_npu_tb;
       assert (cfg_irq === 1'b0) else fail($sformatf("cfg_irq high: %s", irq_quiet_reason));
     end
 
-    if (cfg_rst_n) begin
+    // The port's outputs are undefined at power-on until its reset has acted.
+    if (cfg_rst_n && cfg_armed) begin
       if (cfg_ack === 1'b1) begin
         cfg_ack_count <= cfg_ack_count + 1;
       end
@@ -950,19 +951,22 @@ module coastline_npu_tb;
   // off until the compute reset has taken effect at the third edge, because
   // their reset input is unknown before it in four states.
   // The first test of the reset_config and reset_compute runs gets its own
-  // order of release, because only the first power-on of a run starts from
-  // the port's power-up state.
+  // order of release, and reset_power_on its own order of assertion, because
+  // only the first power-on of a run starts from the port's power-up state.
   task automatic power_on_reset(input string name);
     $assertoff(0, dut);
     #0.1;
     rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    if (name != "reset_power_on") begin
+      cfg_rst_n = 1'b0;
+    end
     shadow_reset();
     clk_cycles(3);
     $asserton(0, dut);
     case (name)
       "reset_config": power_on_compute_early();
       "reset_compute": power_on_port_late();
+      "reset_power_on": power_on_port_after();
       default: begin
         cfg_cycles(3);
         clk_cycles(8);
@@ -1002,6 +1006,56 @@ module coastline_npu_tb;
     rst_n = 1'b1;
     cfg_cycles(6);
     power_on_first_access("power-on with cfg_rst_n released after rst_n");
+  endtask
+
+  // cfg_rst_n falls four cfg_clk cycles after rst_n, and the port stays in its
+  // power-up state until then. rst_n rises just after the third cfg_clk edge
+  // after that, the earliest the power-on rule allows, and cfg_rst_n is
+  // released by test_reset_power_on.
+  task automatic power_on_port_after();
+    if (cfg_armed) begin
+      fail("bench: reset_power_on is not the first test of its run, so the port has left its power-up state");
+    end
+    cfg_cycles(4);
+    #3.3;
+    cfg_rst_n = 1'b0;
+    cfg_cycles(3);
+    #0.1;
+    rst_n = 1'b1;
+  endtask
+
+  // A read raised with the cfg_rst_n release gets one cfg_ack, then every
+  // register holds its reset value. The streams stay idle, since the errors
+  // test that follows in its run expects them as after power-on.
+  task automatic test_reset_power_on();
+    logic [31:0] data;
+    logic [31:0] status;
+    int acks;
+    string what;
+    what = "power-on with cfg_rst_n asserted after rst_n";
+    @(negedge cfg_clk);
+    irq_quiet_reason = what;
+    irq_quiet = 1'b1;
+    acks = cfg_ack_count;
+    cfg_rst_n = 1'b1;
+    cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+    cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+    cfg_cycles(6);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack for the read raised with the cfg_rst_n release, expected one", what,
+                     cfg_ack_count - acks));
+    end
+    if (data !== IRQ_ENABLE_RESET) begin
+      fail($sformatf("%s: read of IRQ_ENABLE raised with the cfg_rst_n release returned %h, expected %h", what, data,
+                     IRQ_ENABLE_RESET));
+    end
+    check_registers(what);
+    wait_clearing_done();
+    read_status(status);
+    if (status !== 32'h0 || cfg_irq !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h and cfg_irq %b, expected 0", what, status, cfg_irq));
+    end
+    quiet_irq(1'b0, "");
   endtask
 
   // A read raised with the cfg_rst_n release, then every register
@@ -1782,9 +1836,10 @@ module coastline_npu_tb;
 
   // With cfg_rst_n alone, table_error is set and IRQ_ENABLE is 0x1 on entry,
   // so a write that is performed raises cfg_irq. With both resets the
-  // compute reset clears everything, and the release order turns through
-  // together, port first and compute first.
-  task automatic request_meets_reset(input bit both);
+  // compute reset clears everything, and release_order picks the release:
+  // together, port first or compute first. The outcome is 0 for a request
+  // not taken, 1 for one taken without cfg_ack and 2 for one acknowledged.
+  task automatic meet_reset_step(input bit both, input real offset_ns, input int release_order, output int outcome);
     logic [31:0] data;
     logic [31:0] expected;
     real raise_time;
@@ -1794,104 +1849,115 @@ module coastline_npu_tb;
     bit effect;
     bit taken;
     bit acked;
-    int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
     string pins;
     string what;
+    acks = 0;
+    effect = 1'b0;
+    pins = "cfg_rst_n";
+    if (both) begin
+      pins = "both resets";
+    end
+    @(negedge cfg_clk);
+    fork
+      begin : reset_side
+        #(7.0 * CFG_HALF_NS + offset_ns);
+        fall_time = $realtime;
+        cfg_rst_n = 1'b0;
+        if (both) begin
+          rst_n = 1'b0;
+        end
+        cfg_cycles(3);
+        effect = 1'b1;
+      end
+      begin : host_side
+        repeat (3) @(negedge cfg_clk);
+        raise_time = $realtime;
+        cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+        do begin
+          @(posedge cfg_clk);
+        end while (cfg_ack !== 1'b1 && !effect);
+        @(negedge cfg_clk);
+        cfg_drop();
+      end
+      begin : ack_counter
+        repeat (MEET_WINDOW) begin
+          @(posedge cfg_clk);
+          if (cfg_ack === 1'b1) begin
+            acks = acks + 1;
+          end
+        end
+      end
+    join
+
+    from_edge = fall_time - (raise_time + CFG_HALF_NS);
+    taken = from_edge > -20.0;
+    acked = from_edge > 10.0;
+    outcome = acked ? 2 : (taken ? 1 : 0);
+    what = $sformatf("IRQ_ENABLE write, %s fell %0.2f ns from cfg_clk edge n+1", pins, from_edge);
+    if (acks != (acked ? 1 : 0)) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
+    end
+
+    // release, and a read in the first cycle after it
+    cfg_cycles(2);
+    if (both) begin
+      shadow_reset();
+      case (release_order)
+        0: begin
+          @(negedge cfg_clk);
+          rst_n = 1'b1;
+          cfg_rst_n = 1'b1;
+        end
+        1: begin
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+          cfg_cycles(2);
+          @(negedge clk);
+          rst_n = 1'b1;
+          @(negedge cfg_clk);
+        end
+        default: begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          cfg_cycles(2);
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      endcase
+    end else begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      if (taken) begin
+        shadow_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+      end
+    end
+    cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
+    cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
+    expected = shadow_irq_enable;
+    if (data !== expected) begin
+      fail($sformatf("%s: IRQ_ENABLE reads %h after the reset, expected %h", what, data, expected));
+    end
+    if (cfg_irq !== 1'(!both && taken)) begin
+      fail($sformatf("%s: cfg_irq %b at the first cfg_ack after the reset, expected %b", what, cfg_irq,
+                     !both && taken));
+    end
+    if (!both && taken) begin
+      irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done in the register reset sweep");
+    end
+  endtask
+
+  task automatic request_meets_reset(input bit both);
+    int outcome;
+    int outcome_count [0:2];                 // not taken, taken without cfg_ack, acknowledged
+    string pins;
     outcome_count = '{0, 0, 0};
     pins = "cfg_rst_n";
     if (both) begin
       pins = "both resets";
     end
     for (int step = 0; step < MEET_STEPS; step++) begin
-      acks = 0;
-      effect = 1'b0;
-      @(negedge cfg_clk);
-      fork
-        begin : reset_side
-          #(7.0 * CFG_HALF_NS + meet_offset(step));
-          fall_time = $realtime;
-          cfg_rst_n = 1'b0;
-          if (both) begin
-            rst_n = 1'b0;
-          end
-          cfg_cycles(3);
-          effect = 1'b1;
-        end
-        begin : host_side
-          repeat (3) @(negedge cfg_clk);
-          raise_time = $realtime;
-          cfg_raise(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
-          do begin
-            @(posedge cfg_clk);
-          end while (cfg_ack !== 1'b1 && !effect);
-          @(negedge cfg_clk);
-          cfg_drop();
-        end
-        begin : ack_counter
-          repeat (MEET_WINDOW) begin
-            @(posedge cfg_clk);
-            if (cfg_ack === 1'b1) begin
-              acks = acks + 1;
-            end
-          end
-        end
-      join
-
-      from_edge = fall_time - (raise_time + CFG_HALF_NS);
-      taken = from_edge > -20.0;
-      acked = from_edge > 10.0;
-      outcome_count[acked ? 2 : (taken ? 1 : 0)] += 1;
-      what = $sformatf("IRQ_ENABLE write, %s fell %0.1f ns from cfg_clk edge n+1", pins, from_edge);
-      if (acks != (acked ? 1 : 0)) begin
-        fail($sformatf("%s: %0d cfg_ack seen, expected %0d", what, acks, acked ? 1 : 0));
-      end
-
-      // release, and a read in the first cycle after it
-      cfg_cycles(2);
-      if (both) begin
-        shadow_reset();
-        case (step % 3)
-          0: begin
-            @(negedge cfg_clk);
-            rst_n = 1'b1;
-            cfg_rst_n = 1'b1;
-          end
-          1: begin
-            @(negedge cfg_clk);
-            cfg_rst_n = 1'b1;
-            cfg_cycles(2);
-            @(negedge clk);
-            rst_n = 1'b1;
-            @(negedge cfg_clk);
-          end
-          default: begin
-            @(negedge clk);
-            rst_n = 1'b1;
-            cfg_cycles(2);
-            @(negedge cfg_clk);
-            cfg_rst_n = 1'b1;
-          end
-        endcase
-      end else begin
-        @(negedge cfg_clk);
-        cfg_rst_n = 1'b1;
-        if (taken) begin
-          shadow_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
-        end
-      end
-      cfg_raise(1'b0, ADDR_IRQ_ENABLE, 32'h0);
-      cfg_finish(1'b0, ADDR_IRQ_ENABLE, data);
-      expected = shadow_irq_enable;
-      if (data !== expected) begin
-        fail($sformatf("%s: IRQ_ENABLE reads %h after the reset, expected %h", what, data, expected));
-      end
-      if (cfg_irq !== 1'(!both && taken)) begin
-        fail($sformatf("%s: cfg_irq %b at the first cfg_ack after the reset, expected %b", what, cfg_irq,
-                       !both && taken));
-      end
-      if (!both && taken) begin
-        irq_write(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b0, "IRQ_ENABLE back to done in the register reset sweep");
-      end
+      meet_reset_step(both, meet_offset(step), step % 3, outcome);
+      outcome_count[outcome] += 1;
     end
 
     $display("%s in mid-request: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged", pins,
@@ -2006,6 +2072,268 @@ module coastline_npu_tb;
       fail($sformatf("read of 0x%03h raised with a reset release: expected reset value %h, seen %h", first_address,
                      first_data, data));
     end
+  endtask
+
+  // RESET EDGES NEAR cfg_clk EDGES
+  // Each reset pin changes within 1 ns of a cfg_clk edge, never on it, while a
+  // register request is in flight. Offsets count from the edge named in each
+  // sweep, and edge n+1 samples the request raised half a cycle before it.
+  localparam int EDGE_STEPS = 10;
+
+  int edge_either [0:1];                     // rst_n falls around edge n+1 with the access performed before, after
+  int edge_undone = 0;                       // rst_n falls more than 4 ns after edge n+1
+
+  function automatic real edge_offset(input int step);
+    case (step)
+      0: return -1.0;
+      1: return -0.75;
+      2: return -0.5;
+      3: return -0.25;
+      4: return -0.05;
+      5: return 0.05;
+      6: return 0.25;
+      7: return 0.5;
+      8: return 0.75;
+      default: return 1.0;
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // Waits for the cfg_ack of the raised access and gives the cycle after n
+  // in which cfg_ack was high.
+  task automatic edge_wait_ack(output logic [31:0] data, output int ack_cycle);
+    ack_cycle = 0;
+    do begin
+      @(posedge cfg_clk);
+      ack_cycle = ack_cycle + 1;
+      if (ack_cycle > CFG_TIMEOUT) begin
+        fail($sformatf("no cfg_ack within %0d cfg_clk cycles for the %s of 0x%03h", CFG_TIMEOUT,
+                       access_name(cfg_write), cfg_addr));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    data = cfg_rdata;
+    ack_cycle = ack_cycle - 1;
+    @(negedge cfg_clk);
+    cfg_drop();
+  endtask
+
+  // rst_n falls from_edge ns after edge n+1 while an access to FRAME_STEPS is
+  // in flight. FRAME_STEPS holds a value of the step's own and ack_rdata holds
+  // 0, so a read returns that value if performed before the reset, 1 if
+  // performed after it, and 0 if stale.
+  task automatic compute_fall_step(input bit write, input real from_edge, input int step);
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [31:0] value;
+    int acks;
+    int ack_cycle;
+    int window;
+    string what;
+    stored = 32'h0000_0700 + 32'(step);
+    value = 32'h0000_0a00 + 32'(step);
+    reg_set(ADDR_FRAME_STEPS, stored);
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    fork
+      begin : reset_side
+        #(CFG_HALF_NS + from_edge);
+        rst_n = 1'b0;
+        clk_cycles(12);
+        shadow_reset();
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin : host_side
+        cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+        edge_wait_ack(data, ack_cycle);
+      end
+    join
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS, rst_n fell %0.2f ns from cfg_clk edge n+1", access_name(write), from_edge);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    window = (from_edge > PERFORM_MARGIN_NS) ? UNDONE : EITHER;
+    edge_undone += (window == UNDONE) ? 1 : 0;
+    if (window == UNDONE && ack_cycle != 4) begin
+      fail($sformatf("%s: cfg_ack in cfg_clk cycle n+%0d, expected n+4 as for a request performed before the reset",
+                     what, ack_cycle));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      reg_read(ADDR_FRAME_STEPS, data);
+      if (window == EITHER && data === value) begin
+        edge_either[1] += 1;
+        shadow_write(ADDR_FRAME_STEPS, value);
+      end else if (data === 32'h1) begin
+        edge_either[0] += (window == EITHER) ? 1 : 0;
+      end else if (window == EITHER) begin
+        fail($sformatf("%s: FRAME_STEPS reads %h, expected 1 or %h", what, data, value));
+      end else begin
+        fail($sformatf("%s: FRAME_STEPS reads %h, expected 1 (undone by the reset)", what, data));
+      end
+    end else begin
+      if (data === stored) begin
+        edge_either[0] += (window == EITHER) ? 1 : 0;
+      end else if (window == EITHER && data === 32'h1) begin
+        edge_either[1] += 1;
+      end else if (window == EITHER) begin
+        fail($sformatf("%s: the read returned %h, expected %h (read before the reset) or 1 (read after it)", what, data,
+                       stored));
+      end else begin
+        fail($sformatf("%s: the read returned %h, expected %h (read before the reset)", what, data, stored));
+      end
+      reg_expect(ADDR_FRAME_STEPS, 32'h1, what);
+    end
+  endtask
+
+  // rst_n rises from_edge ns after edge n+1, and the access was raised while
+  // rst_n was low, so it is performed after the reset against the reset values.
+  task automatic compute_rise_step(input bit write, input real from_edge, input int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    int acks;
+    int ack_cycle;
+    string what;
+    value = 32'h0000_0b00 + 32'(step);
+    reg_set(ADDR_FRAME_STEPS, 32'h0000_0700 + 32'(step));
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    cfg_cycles(1);
+    shadow_reset();
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    fork
+      begin : reset_side
+        #(CFG_HALF_NS + from_edge);
+        rst_n = 1'b1;
+      end
+      begin : host_side
+        cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+        edge_wait_ack(data, ack_cycle);
+      end
+    join
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS raised in reset, rst_n rose %0.2f ns from cfg_clk edge n+1",
+                     access_name(write), from_edge);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      shadow_write(ADDR_FRAME_STEPS, value);
+      reg_expect(ADDR_FRAME_STEPS, value, what);
+    end else if (data !== 32'h1) begin
+      fail($sformatf("%s: the read returned %h, expected the reset value 1", what, data));
+    end
+  endtask
+
+  // cfg_rst_n rises offset ns from a rising cfg_clk edge, and an access is
+  // raised at the next falling edge. The interrupt level is high throughout,
+  // so cfg_irq must be high by the cfg_ack. Before a read, ack_rdata is loaded
+  // with the ID, which a stale read would return.
+  task automatic port_rise_step(input bit write, input real offset, input int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic level;
+    int acks;
+    string what;
+    value = 32'h0000_0c00 + 32'(step);
+    if (!write) begin
+      reg_expect(ADDR_ID, ID_VALUE, "ID before a port reset");
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_cycles(4);
+    @(negedge cfg_clk);
+    #(CFG_HALF_NS + offset);
+    cfg_rst_n = 1'b1;
+    @(negedge cfg_clk);
+    acks = cfg_ack_count;
+    cfg_raise(write, ADDR_FRAME_STEPS, write ? value : 32'h0);
+    cfg_wait_ack(data);
+    level = cfg_irq;
+    @(negedge cfg_clk);
+    cfg_drop();
+    repeat (8) @(negedge cfg_clk);
+
+    what = $sformatf("%s of FRAME_STEPS after cfg_rst_n rose %0.2f ns from a cfg_clk edge", access_name(write),
+                     offset);
+    if (cfg_ack_count - acks != 1) begin
+      fail($sformatf("%s: %0d cfg_ack seen, expected exactly one", what, cfg_ack_count - acks));
+    end
+    if (level !== 1'b1) begin
+      fail($sformatf("%s: cfg_irq %b in the ack cycle, with the interrupt level high", what, level));
+    end
+    if (write) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: cfg_rdata %h in the ack cycle, expected 0", what, data));
+      end
+      shadow_write(ADDR_FRAME_STEPS, value);
+      reg_expect(ADDR_FRAME_STEPS, value, what);
+    end else if (data !== shadow_frame_steps) begin
+      fail($sformatf("%s: the read returned %h, expected %h", what, data, shadow_frame_steps));
+    end
+  endtask
+
+  // rst_n falls around edges n+1, n+2 and n+4, and rises around edge n+1.
+  // cfg_rst_n falls around edge n-1, where the port stops taking the request,
+  // and around edge n+2, where it stops giving the cfg_ack, then rises
+  // around an edge with an access right after it.
+  task automatic test_reset_edges();
+    int outcome;
+    int meet_count [0:2];
+    meet_count = '{0, 0, 0};
+    edge_either[0] = 0;
+    edge_either[1] = 0;
+    edge_undone = 0;
+
+    // compute reset
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      compute_fall_step(step % 2 == 0, edge_offset(step), step);
+      compute_fall_step(step % 2 == 1, 2.0 * CFG_HALF_NS + edge_offset(step), step);
+      compute_fall_step(step % 2 == 0, 6.0 * CFG_HALF_NS + edge_offset(step), step);
+    end
+    $display("rst_n falling within 1 ns of edges n+1, n+2 and n+4: around edge n+1 %0d performed before the reset and %0d after, %0d undone",
+             edge_either[0], edge_either[1], edge_undone);
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      compute_rise_step(step % 2 == 0, edge_offset(step), step);
+    end
+    wait_clearing_done();
+
+    // port reset
+    irq_write(ADDR_LAYER_COUNT, 32'd0, 1'b0, "LAYER_COUNT 0 before the port reset edges");
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      meet_reset_step(1'b0, edge_offset(step) - 4.0 * CFG_HALF_NS, 0, outcome);
+      meet_count[outcome] += 1;
+      meet_reset_step(1'b0, edge_offset(step) + 2.0 * CFG_HALF_NS, 0, outcome);
+      meet_count[outcome] += 1;
+    end
+    $display("cfg_rst_n falling within 1 ns of edges n-1 and n+2: %0d requests not taken, %0d taken without cfg_ack, %0d acknowledged",
+             meet_count[0], meet_count[1], meet_count[2]);
+    if (meet_count[0] != EDGE_STEPS / 2 || meet_count[1] != EDGE_STEPS || meet_count[2] != EDGE_STEPS / 2) begin
+      fail("bench: the port reset edges did not fall on both sides of edges n-1 and n+2");
+    end
+    irq_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 1'b1, "IRQ_ENABLE 3 before the port release edges");
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      port_rise_step(step % 2 == 0, edge_offset(step), step);
+    end
+    irq_write(ADDR_STATUS, 32'h1 << TABLE_ERROR, 1'b0, "W1C of table_error after the reset edges");
+    check_registers("after the reset edges");
   endtask
 
   // STOPPED ENGINE
@@ -2919,6 +3247,226 @@ module coastline_npu_tb;
     end
   endtask
 
+  // W1C AFTER A SET
+  // A header with tlast sets stream_error with IRQ_ENABLE.error set, and a W1C
+  // of stream_error raised just before it is performed within
+  // PERFORM_WINDOW_NS after cfg_clk edge n+1. A set before edge n+1 must be
+  // cleared and a set after that window must stay. Inside the window either
+  // is right, and a cleared level ended by the window's end, so a cleared set
+  // less than 6 ns before edge n+1 left a level shorter than 10 ns.
+  localparam int SET_KEPT = 0;
+  localparam int CLEAR_PASSES = 2;
+
+  int clear_outcomes [0:3];
+  int clear_in_window [0:1];                 // sets inside the window that were cleared, kept
+  int clear_phases [0:3];                    // short levels by quarter of the clk period at edge n+1
+
+  // Fraction of the clk period from the last rising clk edge to the given time
+  function automatic real clk_phase(input real time_ns);
+    real cycles;
+    cycles = (time_ns - (period_ns - $floor(period_ns * 500.0) / 1000.0)) / period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // set_offset places the clk edge that sets stream_error after edge n+1, and
+  // lead is the time from a release to the level edge one clk cycle later.
+  task automatic clear_after_set_step(input real set_offset_ns, input real lead_ns, input int step);
+    logic samples [0:SHORT_EDGES-1];
+    real edge_times [0:SHORT_EDGES-1];
+    real sampled_edge;
+    real ack_edge;
+    real set_edge;
+    real level_edge;
+    real from_edge;
+    real shortest;
+    real longest;
+    logic [31:0] status;
+    logic kept;
+    logic previous;
+    int ack_index;
+    int changes;
+    int run;
+    int widest;
+    int outcome;
+    int quarter;
+    string what;
+
+    @(negedge cfg_clk);
+    sampled_edge = $realtime + 5.0 * CFG_HALF_NS;
+    ack_index = -1;
+    deciding_beat = weight_limit;
+    deciding_taken = 1'b0;
+    fork
+      begin : release_side
+        if (sampled_edge + set_offset_ns + period_ns - lead_ns > $realtime) begin
+          #(sampled_edge + set_offset_ns + period_ns - lead_ns - $realtime);
+        end
+        @(negedge clk);
+        weight_limit = weight_limit + 1;
+      end
+      begin : host_side
+        for (int i = 0; i < SHORT_EDGES; i++) begin
+          @(posedge cfg_clk);
+          edge_times[i] = $realtime;
+          #0.1;
+          samples[i] = cfg_irq;
+          if (cfg_ack === 1'b1) begin
+            ack_index = i;
+          end
+          @(negedge cfg_clk);
+          if (i == 1) begin
+            cfg_raise(1'b1, ADDR_STATUS, 32'h1 << STREAM_ERROR);
+          end
+          if (ack_index >= 0 && i == ack_index + 1) begin
+            cfg_drop();
+          end
+        end
+      end
+    join
+
+    set_edge = deciding_time + real'(HEADER_ERROR_CYCLES) * period_ns;
+    level_edge = set_edge + period_ns;
+    from_edge = set_edge - sampled_edge;
+    what = $sformatf("W1C after a set, step %0d, set %0.2f ns from cfg_clk edge n+1", step, from_edge);
+    if (!deciding_taken || ack_index < 0) begin
+      fail($sformatf("%s: beat taken %b, cfg_ack seen %b", what, deciding_taken, ack_index >= 0));
+      return;
+    end
+    ack_edge = edge_times[ack_index];
+    if (edge_times[SHORT_EDGES - 1] < ack_edge + real'(2 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS ||
+        edge_times[SHORT_EDGES - 1] < level_edge + real'(4 + IRQ_HOLD_CYCLES) * CFG_PERIOD_NS) begin
+      fail($sformatf("bench: %s ends too early", what));
+    end
+
+    // which of the two the W1C left
+    read_status(status);
+    kept = status[STREAM_ERROR];
+    if (status !== (32'(kept) << STREAM_ERROR)) begin
+      fail($sformatf("%s: STATUS %h, expected stream_error alone or nothing", what, status));
+    end
+    if (from_edge <= 0.0 && kept) begin
+      fail($sformatf("%s: stream_error still set, a W1C performed after edge n+1 must clear it", what));
+    end
+    if (from_edge > PERFORM_WINDOW_NS && !kept) begin
+      fail($sformatf("%s: stream_error cleared by a W1C that was performed before the set", what));
+    end
+
+    // cfg_irq from the step's start, and its final level from two cycles
+    // after the ack and four edges after the set
+    changes = 0;
+    run = 0;
+    widest = 0;
+    previous = samples[0];
+    if (samples[0] !== 1'b0) begin
+      fail($sformatf("%s: cfg_irq %b before the step", what, samples[0]));
+    end
+    for (int i = 1; i < SHORT_EDGES; i++) begin
+      if (samples[i] !== previous) begin
+        changes = changes + 1;
+        previous = samples[i];
+      end
+      run = (samples[i] !== kept) ? run + 1 : 0;
+      widest = (run > widest) ? run : widest;
+      if (edge_times[i] >= ack_edge + 2.0 * CFG_PERIOD_NS - EDGE_TOLERANCE_NS &&
+          edge_times[i] > level_edge + 3.0 * CFG_PERIOD_NS + EDGE_TOLERANCE_NS && samples[i] !== kept) begin
+        fail($sformatf("%s: cfg_irq %b %0.1f ns after the ack, STATUS.stream_error reads %b", what, samples[i],
+                       edge_times[i] - ack_edge, kept));
+        break;
+      end
+    end
+
+    // A cleared level lasted from the set to the W1C, which came after edge
+    // n+1 and by the window's end.
+    if (kept) begin
+      outcome = SET_KEPT;
+      if (changes != 1) begin
+        fail($sformatf("%s: cfg_irq changed %0d times with stream_error kept, expected one rise", what, changes));
+      end
+    end else begin
+      longest = PERFORM_WINDOW_NS - from_edge;
+      shortest = (-from_edge > period_ns) ? -from_edge : period_ns;
+      if (longest < CFG_PERIOD_NS) begin
+        outcome = (widest == 0) ? SHORT_UNSEEN : SHORT_PULSE;
+        quarter = int'($floor(clk_phase(sampled_edge) * 4.0));
+        clear_phases[(quarter > 3) ? 3 : quarter] += 1;
+      end else begin
+        outcome = OTHER_LEVEL;
+      end
+      if (changes > 2 || real'(widest) > $floor(longest / CFG_PERIOD_NS) + 1.0) begin
+        fail($sformatf("%s: cfg_irq changed %0d times and was high for %0d cfg_clk cycles after a level of at most %0.1f ns",
+                       what, changes, widest, longest));
+      end
+      if (shortest >= CFG_PERIOD_NS && widest == 0) begin
+        fail($sformatf("%s: cfg_irq stayed low after a level of at least %0.1f ns", what, shortest));
+      end
+    end
+    if (from_edge > 0.0 && from_edge <= PERFORM_WINDOW_NS) begin
+      clear_in_window[kept] += 1;
+    end
+    clear_outcomes[outcome] += 1;
+
+    if (kept) begin
+      irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C of a set kept after the write");
+    end
+  endtask
+
+  // The set is swept in clk steps from about 13 ns before edge n+1 to 6 ns
+  // after it, twice. The clk phase at edge n+1 moves from step to step, by
+  // little at 0.833 ns, where twelve clk cycles last 9.996 ns.
+  task automatic test_irq_clear();
+    int total;
+    int steps;
+    real lead;
+    total = 0;
+    @(negedge clk);
+    while (total < 128) begin
+      weight_beats[total] = {1'b1, 112'd0, 16'h1f00};
+      total = total + 1;
+    end
+    weight_total = total;
+    weight_limit = 0;
+    feature_total = 0;
+    feature_limit = 0;
+    result_total = 0;
+    result_stop_at = NEVER;
+    weight_restart_request = weight_restart_request + 1;
+    feature_restart_request = feature_restart_request + 1;
+    result_restart_request = result_restart_request + 1;
+
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ERROR, 1'b0, "IRQ_ENABLE 2 before the W1C sweep");
+    check_rejection(0, 1, "header with tlast before the W1C sweep");
+    lead = deciding_time + real'(HEADER_ERROR_CYCLES + 1) * period_ns - deciding_release;
+    irq_write(ADDR_STATUS, 32'h1 << STREAM_ERROR, 1'b0, "W1C after a header with tlast");
+
+    for (int outcome = 0; outcome < 4; outcome++) begin
+      clear_outcomes[outcome] = 0;
+      clear_phases[outcome] = 0;
+    end
+    clear_in_window[0] = 0;
+    clear_in_window[1] = 0;
+    steps = int'($ceil(19.0 / period_ns));
+    for (int pass = 0; pass < CLEAR_PASSES; pass++) begin
+      for (int step = 0; step < steps; step++) begin
+        clear_after_set_step(real'(step) * period_ns - 13.0, lead, pass * steps + step);
+      end
+    end
+
+    $display("W1C after a set: %0d kept, %0d short and unseen, %0d short with a one-cycle pulse, %0d longer or unsure",
+             clear_outcomes[SET_KEPT], clear_outcomes[SHORT_UNSEEN], clear_outcomes[SHORT_PULSE],
+             clear_outcomes[OTHER_LEVEL]);
+    $display("W1C after a set: inside the perform window %0d cleared and %0d kept; short levels by clk phase quarter at edge n+1: %0d %0d %0d %0d",
+             clear_in_window[0], clear_in_window[1], clear_phases[0], clear_phases[1], clear_phases[2], clear_phases[3]);
+    if (clear_outcomes[SHORT_UNSEEN] + clear_outcomes[SHORT_PULSE] == 0) begin
+      fail("bench: the W1C-after-set sweep gave no level certainly shorter than 10 ns");
+    end
+    if (clear_outcomes[SET_KEPT] == 0) begin
+      fail("bench: the W1C-after-set sweep kept no set, so no set came after the write");
+    end
+    if (weight_sent != weight_limit) begin
+      fail($sformatf("irq_clear: %0d of %0d weight beats taken", weight_sent, weight_limit));
+    end
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure(input string name);
     @(negedge clk);
@@ -3347,10 +3895,13 @@ module coastline_npu_tb;
       "reset_both": test_reset_both();
       "reset_issue": test_reset_issue();
       "reset_reserved": test_reset_reserved();
+      "reset_power_on": test_reset_power_on();
+      "reset_edges": test_reset_edges();
       "stopped": test_stopped(override_case("chain"));
       "errors": test_errors();
       "irq": test_irq();
       "irq_timing": test_irq_timing();
+      "irq_clear": test_irq_clear();
       "backpressure": test_backpressure(override_case("chain"));
       "hidden_timing": test_hidden_timing();
       "one_row": test_one_row();
