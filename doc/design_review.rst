@@ -364,19 +364,27 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
        more is not seen.
    * - B3, C6
      - A level shorter than 10 ns (a mask right after a set, a bit set again
-       right after its W1C) may give no ``cfg_irq`` or a one-cycle pulse.
+       right after its W1C, a W1C right after a set) may give no ``cfg_irq``
+       or a one-cycle pulse. A set that comes after the W1C is performed must
+       stay.
      - medium
-     - The Interrupt section states it. The host takes ``STATUS`` as the
-       record. A header with ``wt_tlast`` sets ``stream_error`` at a stated
-       edge, so the bench can place a set against a write.
-     - ``+test=errors,irq,irq_timing`` sweeps the set in ``clk`` steps across
-       an ``IRQ_ENABLE`` mask (about 20 steps) and across a W1C (about 14),
-       and fails if no level was certainly shorter than 10 ns
-     - Passes at both periods in two and four states. Every short level gave
-       no change or exactly one cycle (at 0.941 ns: mask after a set, 2
-       unseen and 5 one-cycle; set after a W1C, 5 unseen and 1 one-cycle). A
-       W1C within 10 ns after a set is not swept, and the start of the short
-       low after a W1C cannot be moved.
+     - The Interrupt section states both, and that a W1C clears only a bit
+       that is set at the ``clk`` edge at which the write is performed,
+       within 4 ns after ``cfg_clk`` edge n+1. The host takes ``STATUS`` as
+       the record. A header with ``wt_tlast`` sets ``stream_error`` at a
+       stated edge, so the bench can place a set against a write.
+     - ``+test=reset_power_on,errors,irq,irq_timing,irq_clear``.
+       ``irq_timing`` sweeps the set in ``clk`` steps across an
+       ``IRQ_ENABLE`` mask and across a W1C. ``irq_clear`` sweeps the set
+       from 13 ns before to 6 ns after edge n+1 of a W1C of that bit, twice,
+       and fails if no level was certainly shorter than 10 ns or no set was
+       kept.
+     - Passes at both periods in two and four states. ``irq_clear`` at
+       0.941 ns: 10 kept, 6 short and unseen, 12 short with a one-cycle
+       pulse, 14 longer (0.833 ns: 10, 7, 12, 17). A copy whose set lands
+       three ``clk`` cycles late passes every other run and fails
+       ``irq_clear``. A W1C that wins over a set in the same cycle passes
+       every run, since the W1C's edge is known only within 4 ns.
    * - B4
      - The first text let a compute reset win over an ``IRQ_ENABLE`` write in
        flight, against the release 1.0 rule for such writes.
@@ -466,8 +474,12 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
      - high
      - Holds: neither has a reset. The specification says so, and the
        interface states what a read served before the reset returns.
-     - ``+test=reset_compute`` sweep
-     - Passes
+     - ``+test=reset_config,reset_both,reset_edges``: reads performed before
+       a compute reset that falls around edges n+2 and n+4. The
+       ``reset_compute`` sweep writes only.
+     - Passes. A copy whose compute reset clears the held read data passed
+       every run of the release 1.2 bench and fails ``reset_edges`` at both
+       periods
    * - C3
      - Both resets together, and power-on with ``rst_n`` released before the
        port reset takes effect, are not specified. At power-on the request
@@ -484,11 +496,18 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
        (released port first) and between frames (compute first), each with
        an access at the release and a replay; the first power-on of the
        reset_config run releases ``rst_n`` early and asserts it again, that
-       of the reset_compute run releases ``cfg_rst_n`` late
+       of the reset_compute run releases ``cfg_rst_n`` late. Test
+       ``reset_power_on``, first in
+       ``+test=reset_power_on,errors,irq,irq_timing,irq_clear``, asserts
+       ``cfg_rst_n`` four ``cfg_clk`` cycles after ``rst_n`` and releases
+       ``rst_n`` just after the third ``cfg_clk`` edge after that, the
+       earliest the rule allows.
      - Passes in two and four states at both periods. A copy with a
        request planted at power-on fails when ``rst_n`` is not asserted
-       again. ``cfg_rst_n`` asserted only after ``rst_n`` rose is not
-       simulated, since the port's outputs are then undefined.
+       again, and fails ``reset_power_on`` once its port reset takes effect
+       one edge late. ``cfg_rst_n`` asserted only after ``rst_n`` rose is
+       not simulated, since the port's outputs are then undefined until
+       ``rst_n`` is asserted again.
    * - C5
      - A gated clock on the level flop could miss ``done`` while the engine
        is stopped.
@@ -503,10 +522,18 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
        eight offsets from -25.3 to 35.3 ns around edge n+1, checked for the
        number of ``cfg_ack``, the value read after, ``cfg_irq`` and the next
        access.
-     - ``+test=reset_config,reset_both``
-     - Passes in two and four states at both periods (1 request not taken,
-       4 taken without ``cfg_ack``, 3 acknowledged). Offsets within 1 ns of a
-       ``cfg_clk`` edge are not simulated.
+     - ``+test=reset_config,reset_both,reset_edges``. ``reset_edges`` moves
+       each pin's fall and rise to ten offsets from -1 to +1 ns around the
+       deciding ``cfg_clk`` edges with an access in flight. The interface
+       states that a fall within the setup and hold window of an edge counts
+       as coming before or after it.
+     - Passes in two and four states at both periods (the sweep: 1 request
+       not taken, 4 taken without ``cfg_ack``, 3 acknowledged;
+       ``reset_edges`` with ``cfg_rst_n``: 5 not taken, 10 taken without
+       ack, 5 acknowledged). Copies with the port reset one edge early or
+       late, the ack one cycle late, or the release 1.0 acknowledge fail it.
+       Simulation has no metastability, so only the side of the edge is
+       checked.
 
 Release 1.2 review
 ------------------
