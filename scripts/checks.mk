@@ -110,3 +110,19 @@ checks: reset-assertion
 
 reset-assertion:
 	@$(call check_run,CHECK_INPUT=$(CHECK_INPUT),scripts/reset_assertion.tcl,reset_assertion)
+
+# PATH CLASSES
+# The worst setup path classes of clk at SS, on the final layout with its parasitics unless
+# CLASS_LAYOUT names another DEF or netlist. A report, not a check: it fails only when an input
+# is missing or no path of clk is found.
+CLASS_LAYOUT ?= $(FINAL_DIR)/$(TOP).def
+CLASS_SPEF ?= $(wildcard $(basename $(CLASS_LAYOUT)).spef)
+CLASS_SDC ?= $(SDC_FUNC)
+CLASS_REPORT ?= $(CHECK_DIR)/path_classes.txt
+
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(dir $(CLASS_REPORT))
+	CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) CLASS_REPORT=$(CLASS_REPORT) \
+	  $(LAYOUT_RUN) scripts/path_classes.tcl > $(CLASS_REPORT:.txt=.log) 2>&1 || { tail -n 20 $(CLASS_REPORT:.txt=.log); exit 1; }
+	cat $(CLASS_REPORT)
