@@ -94,6 +94,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/trial.mk
 -include flow/handoff.mk
 -include flow/change.mk
 -include scripts/checks.mk

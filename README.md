@@ -161,8 +161,13 @@ line `N passed, M failed`. `make sim` runs every test at both periods in two and
 states. `make signoff` builds release 1.2 from synthesis to
 GDS and runs its whole sign-off, the project's own checks and the power split by class and
 unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
-`build/handoff/`. A change after release is a patch in `eco/` made on the newest release's
-final database by the change flow (`flow/change.mk`); none is pending at this commit.
+`build/handoff/`. `make trial-833` places the netlist in `build/synth` again with
+`clk` at 833 ps, the period of the 1.2 GHz grade, through the same floorplan, power grid and
+placement, and writes its worst setup path classes to `build/trial_833/path_classes.txt`.
+`make path-classes` writes that report for the final layout, or for the DEF given as
+`CLASS_LAYOUT`, to `build/checks/path_classes.txt`. A change after release is a patch in
+`eco/` made on the newest release's final database by the change flow (`flow/change.mk`);
+none is pending at this commit.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`; only
 its SIGNOFF PASS signs the block off), the synthesis, layout, simulation and equivalence
@@ -177,7 +182,7 @@ Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HO
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the scan shift and power harnesses, cell models for gate-level runs |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, and the change of a released layout |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the change of a released layout, and the placement trial at 833 ps |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
