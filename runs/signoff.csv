@@ -7,21 +7,22 @@ coastline_npu,bench_idle_start_ns,10657.3
 coastline_npu,bench_narrow_end_ns,14415.6
 coastline_npu,bench_narrow_start_ns,13203.2
 coastline_npu,bench_weights_per_lane_cycle,3.989
-coastline_npu,cell_area_um2,11104.3
+coastline_npu,bench_weights_per_lane_cycle_one_row,3.938
+coastline_npu,cell_area_um2,11107
 coastline_npu,core_area_um2,34106.7
 coastline_npu,die_area_um2,35721
 coastline_npu,excepted_endpoints,1354
 coastline_npu,exceptions,10
 coastline_npu,full_load_window_ns,8696.56
-coastline_npu,hold_slack_ns,0.012517
+coastline_npu,hold_slack_ns,0.014
 coastline_npu,max_delays_ns,0.941
 coastline_npu,period_ns,0.941
-coastline_npu,power_mw,57.9054
-coastline_npu,setup_slack_ns,0.026216
-coastline_npu,standard_cell_power_mw,17.8392
-coastline_npu,synth_cells,59061
-coastline_npu,timed_endpoints,53990
-coastline_npu,wire_length_um,832129
+coastline_npu,power_mw,58.36
+coastline_npu,setup_slack_ns,0.031995
+coastline_npu,standard_cell_power_mw,18.2979
+coastline_npu,synth_cells,58141
+coastline_npu,timed_endpoints,53986
+coastline_npu,wire_length_um,833176
 coastline_npu_irq_enable,bench_cycles,15880
 coastline_npu_irq_enable,bench_full_load_end_ns,9979.78
 coastline_npu_irq_enable,bench_full_load_start_ns,1283.22
