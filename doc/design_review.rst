@@ -890,7 +890,7 @@ Run 22 holds the record.
      - high
      - The change that was made removes one flop. The ring change of H3 then
        took about 0.2 points off at every synthesis seed (53.36% at seed 0,
-       53.26% to 53.29% at seeds 1 to 3; release 1.2's RTL gives 53.46% to
+       53.26% to 53.29% at seeds 1 to 3; the RTL before it gives 53.46% to
        53.54% at seeds 0 to 3), and nothing is added to reach a size. The
        band of the ``utilization`` check and of the floorplan rule now starts
        at 53.0%.

@@ -11,6 +11,32 @@ whole sign-off run of commit 596d684, which ended in SIGNOFF PASS (run record
 "Release 1.2"). Each of them stands in a table column headed with its run.
 Release 1.2 has the pins, die, grid and constraints of release 1.0.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 keeps the pins, die, grid, constraints and register map of release
+1.2. Host firmware sees these differences.
+
+- The words of the layer table may be written in any order. In release 1.2 a
+  write of ``ENTRY_CFG`` 0 after ``ENTRY_RING`` 0, or a change of entry 0's ring
+  groups between frames, left the next step's features in the row of the old
+  slot width (review finding G2). Firmware for release 1.2 that writes
+  ``ENTRY_RING`` 0 after ``ENTRY_CFG`` 0 runs unchanged.
+- A held layer with exactly four nonzeros in every group, one value row per
+  position, now issues back to back. Such a layer of 64 inputs measured 3.938
+  weights per lane-cycle in the bench of run 22, against 2.657 on release
+  1.2's RTL, so its frames are about a third shorter (4,681 against 6,936
+  ``clk`` cycles for 48 steps). Layers of two or more value rows per position
+  run as before. A layer of one ring group loses about three issue cycles per
+  step (finding G6 and the specification's Throughput section).
+- Once a step's last position has been started, a waiting feature beat goes
+  ahead of the window reads, so ``feat_ready`` can rise a few cycles earlier
+  than in release 1.2. The interface states the rule.
+- The interface now states when a W1C takes effect against a hardware set,
+  that the port's outputs are undefined until the port reset has first taken
+  effect at power-on, and how a reset edge near a ``cfg_clk`` edge counts. The
+  hardware behind these is that of release 1.2.
+
 Pins
 ----
 

@@ -845,9 +845,10 @@ the floorplan script and no longer follows the netlist. Later netlists are
 measured against it, and the ``utilization`` check holds them between 53.0%
 and 54.5%. The floor was 53.5% up to release 1.2. Release 1.3's sequencer and
 ring change synthesizes about 0.2 points smaller at every seed we tried (53.36%
-at seed 0, the flow's, and 53.26% to 53.29% at seeds 1 to 3, where release
-1.2's RTL gives 53.46% to 53.54% at seeds 0 to 3). The outline is frozen for
-integration and no logic is added to reach a size, so the floor was lowered. The netlist of the same RTL synthesized with ``scan_en`` held low
+at seed 0, the flow's, and 53.26% to 53.29% at seeds 1 to 3, where the RTL
+before it gives 53.46% to 53.54% at seeds 0 to 3, run 22). The outline is
+frozen for integration and no logic is added to reach a size, so the floor was
+lowered. The netlist of the same RTL synthesized with ``scan_en`` held low
 has 10,076 um2 of cells and reads 54.25% (run 14). Release 1.2's netlist
 reads 53.52% (run 20), with fewer, larger leaf gates and the lanes' 192
 operand-copy flops.

@@ -202,6 +202,22 @@ router's markers.
      - 
      - 0
      - 19,683
+   * - `22 <22_release_1_3.rst>`__ release 1.3, position queue change, built at 8b568b6, signed off at c4bf0aa
+     - whole sign-off, SIGNOFF PASS with the power and one-row goals, recorded; hand-off views
+     - +24.7 (sign-off +32.0)
+     - 0
+     - +14.9 (sign-off +14.0)
+     - 
+     - 0
+     - 19,686
+   * - `22 <22_release_1_3.rst>`__ placement trial at 833 ps
+     - placement, not routed
+     - -11.6
+     - -82
+     - not timed
+     - 
+     - 
+     - not recorded
 
 Placed timing
 -------------
@@ -275,3 +291,8 @@ hold.
      - same
      - recurrent ``update_r7`` to ``next_state_r8`` (+38.5), ``scale_e6`` to
        ``partial_low_e7`` (+40.6), ``pass_sum_e6`` to ``partial_low_e7`` (+44.0)
+   * - `22 <22_release_1_3.rst>`__, commit 8b568b6
+     - +26.8 / 0
+     - same
+     - lane ``operand_e4`` to ``sum_e5`` (+26.8), ``scale_e6`` to ``partial_high_e7``
+       (+28.5), recurrent ``difference_r7`` to ``next_state_r8`` (+34.0)
