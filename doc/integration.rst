@@ -6,10 +6,11 @@ core of 184.68 um and a margin of 2.16 um on every side. Its signals stay on
 M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
 
-These notes describe release 1.2. The measured figures come from run 20, the
-whole sign-off run of commit 596d684, which ended in SIGNOFF PASS (run record
-"Release 1.2"). Each of them stands in a table column headed with its run.
-Release 1.2 has the pins, die, grid and constraints of release 1.0.
+These notes describe release 1.3. The measured figures come from run 22, the
+whole sign-off of release 1.3's database, which ended in SIGNOFF PASS (run
+record "Release 1.3"). Each of them stands in a table column headed with its
+run. Release 1.3 has the pins, die, grid and constraints of releases 1.0 to
+1.2.
 
 Changes since release 1.2
 -------------------------
@@ -131,13 +132,13 @@ the chip analysis should use the same figures.
 
    * - Static drop
      - Limit
-     - Run 20
+     - Run 22
    * - VSS
      - 2% (12.6 mV)
-     - 0.78% (5.49 mV), at a clock buffer at (86.2, 139.3) um
+     - 0.54% (3.78 mV), at a clock buffer at (48.9, 139.9) um
    * - VDD
      - 2% (12.6 mV)
-     - 0.55% (3.88 mV), at a root clock buffer beside the clock pin
+     - 0.48% (3.35 mV), at a root clock buffer beside the clock pin
 
 Clocks
 ------
@@ -175,19 +176,19 @@ each interface share one balanced branch, and sign-off holds them within
 
    * - Figure at SS
      - Limit
-     - Run 20
+     - Run 22
    * - Insertion delay, latest sink
      - 350 ps
-     - 317.8 ps
+     - 324.8 ps
    * - Skew, latest less earliest sink
      - 80 ps
-     - 41.3 ps
+     - 47.4 ps
    * - Skew of the port registers, by sign-off
      - 47 ps from the mean
-     - 16.5 ps
+     - 23.6 ps
 
 Sign-off also holds the clock slew at every register clock pin to 60 ps at
-TT. Run 20 reads 27.4 ps at worst.
+TT. Run 22 reads 23.8 ps at worst.
 
 Port budgets
 ------------
@@ -298,7 +299,7 @@ netlist with extracted parasitics, at TT (0.70 V, 25 C), in three windows
 that the run marks with FIGURE lines. Standard-cell power is the total less
 the macros' power, and the two ratios are taken against the full-load
 figure. The window times below were printed by the workload run in the
-sign-off of run 20. The power script takes its own from its own run of the
+sign-off of run 22. The power script takes its own from its own run of the
 same workload on the netlist.
 
 .. list-table::
@@ -306,41 +307,43 @@ same workload on the netlist.
    :widths: 26 34 14 26
 
    * - Figure
-     - Window (run 20, ns)
+     - Window (run 22, ns)
      - Limit
-     - Run 20
+     - Run 22
    * - Standard-cell power at full load, by sign-off
      - From the START request of a frame of a held layer (INT4 weights at
        50% density) to its last result, 1,283.22 to 9,979.78
      - 18.70 mW
-     - 18.21 mW
+     - 18.30 mW
    * - Standard-cell power at full load, power script
      - The same
      -
-     - 18.45 mW
+     - 18.52 mW
    * - Standard-cell power between frames
      - 2,000 ``clk`` cycles with the engine stopped, 10,657.3 to 12,539.3
      - 15% of full load
-     - 2.16% (0.40 mW)
+     - 2.10% (0.39 mW)
    * - Standard-cell power with two of eight lanes busy
      - From the START request of a frame of narrow layers to its last
        result, 13,203.2 to 14,415.6
      - 40% of full load
-     - 37.68% (6.95 mW)
+     - 37.20% (6.89 mW)
    * - Block power with the macros (estimate)
      - Full-load window, by sign-off
      -
-     - 58.28 mW
+     - 58.36 mW
 
-Sign-off reads 18.21 mW for the standard cells, of which 1.16 mW is
-leakage, and 40.07 mW for the macros. The power script reads about 0.25 mW
+Sign-off reads 18.30 mW for the standard cells (8.79 mW internal, 9.37 mW
+switching and 0.13 mW leakage, from its table of instances) and 40.06 mW for
+the macros. These notes gave 1.16 mW of leakage for release 1.2, which run
+20's table of instances does not hold (0.13 mW). The power script reads about 0.25 mW
 more for the standard cells than sign-off, from its own simulation of the
 window. No power figure at SS or FF is on record.
 
 Macro power
 ~~~~~~~~~~~
 
-Sign-off's 40.07 mW for the macros has two parts.
+Sign-off's 40.06 mW for the macros has two parts.
 
 - 24.07 mW from the kit's SRAM Liberty views. They charge 1.345 pJ on every
   rising and every falling clock edge, whether the macro is selected or not,
@@ -351,9 +354,9 @@ Sign-off's 40.07 mW for the macros has two parts.
   bank and 2.5 mW for each weight buffer. This is the specification's power
   for each macro, the same figure that the drop analysis above takes.
 
-The block figure of 58.28 mW therefore counts the macros twice. For the
+The block figure of 58.36 mW therefore counts the macros twice. For the
 chip's power budget we recommend the standard cells by sign-off plus the
-specification's 16.0 mW for the macros, 34.2 mW at full load, because the
+specification's 16.0 mW for the macros, 34.3 mW at full load, because the
 kit's SRAM views are placeholders whose power follows the clock and not the
 accesses. The 16.0 mW is an allowance, not a measurement. The Liberty figure
 of 24.07 mW is the model's, and only applies to a macro that draws its
@@ -391,7 +394,7 @@ it is neither read nor written. By the rates above that would take about
 15.6 mW off the model's figure (8.5 mW in the ring banks, 5.7 mW in the
 idle half of the weight buffers, 1.4 mW in the mask buffer in use), and
 nothing off the standard cells. This estimate is the model's, since the
-kit's views charge every edge alike. Release 1.2 does not have these gates.
+kit's views charge every edge alike. Release 1.3 does not have these gates.
 
 The power script read 3.26 mW for the macros at placement in run 9. On a
 placed netlist, without a clock tree, the script reads less for the macros
@@ -403,7 +406,7 @@ Scan
 ----
 
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of equal length
-  within one flop. In the final netlist of run 20 they hold 1,578 or 1,579
+  within one flop. In the final netlist of run 22 they hold 1,578 or 1,579
   flops each, and every bit shifts through in a gate-level simulation.
 - ``scan_en`` high selects shift. Every clock gate takes ``scan_en`` on its
   test input, so all gated clocks run while it is high.
@@ -486,10 +489,10 @@ The check passes only when:
 - the LEF outline equals the die,
 - the FF model is faster than the SS model.
 
-In run 20, the release run of commit 596d684, ``make handoff`` wrote every
-view from the final database, and the check passed with a LEF of 189.0 um
-square, 364 pins and 73,133 instances. The timing models' sessions read
-+26.0 ps setup at SS and +12.3 ps hold at FF. In run 15 a copy of the views
+In run 22, the release run of release 1.3, ``make handoff`` wrote every view
+from the final database, and the check passed with a LEF of 189.0 um square,
+364 pins and 72,231 instances. The timing models' sessions read +28.3 ps
+setup at SS and +11.5 ps hold at FF. In run 15 a copy of the views
 with one pin taken out of the LEF failed the check.
 
 Not checked

@@ -107,7 +107,8 @@ added to reach a size. Synthesis at eight threads, with ``scan_en`` held low
 as in the functional mode, gives 59,930 cells for the RTL of commit 10cb024
 (run 14). The whole sign-off runs up to run 13 synthesized with ``scan_en``
 left free and got 59,244 cells from the same RTL. Release 1.2, with leaf
-clock gates of up to 16 registers, synthesizes to 58,955 cells (run 20).
+clock gates of up to 16 registers, synthesizes to 58,955 cells (run 20), and
+release 1.3 to 58,141 (run 22).
 
 Number formats and arithmetic
 -----------------------------
@@ -1005,9 +1006,8 @@ VSS (run 20).
 Budgets
 -------
 
-The measured figures are those of the whole sign-off run of commit 596d684
-and of the project's own checks on its final database (run 20, release
-1.2).
+The measured figures are those of the whole sign-off of release 1.3's
+database and of the project's own checks on it (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -1020,52 +1020,57 @@ and of the project's own checks on its final database (run 20, release
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
-     - 58,955
+     - 58,141
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
-     - 10.11% of 73,125
+     - 10.85% of 72,223
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
      - 99.56% of 12,629
    * - Standard-cell power at full load, by sign-off
-     - at most 18.70 mW (release 1.2)
+     - at most 18.70 mW (from release 1.2)
      - sign-off ``goals``
-     - 18.21 mW
+     - 18.30 mW
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
-     - 2.16%
+     - 2.10%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
-     - 37.68%
+     - 37.20%
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
      - 3.989
+   * - The same at one value row per position
+     - at least 3.8 (from release 1.3)
+     - ``one_row`` test
+     - 3.938
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
-     - 317.8 ps
+     - 324.8 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
-     - 41.3 ps
+     - 47.4 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
-     - 53.52% of the frozen core
+     - 53.36% of the frozen core
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
 lines. The SRAM Liberty is typical-only, so every figure that includes the
-macros is an estimate. In the full-load window of the whole sign-off run of
-commit 596d684 (run 20) the block draws 58.28 mW, of which 40.07 mW are the
-macros' (estimate, split in the integration notes) and 18.21 mW the standard
-cells'. Leakage is 1.16 mW. Release 1.0 drew 20.78 mW in its standard cells
-(run 14).
+macros is an estimate. In the full-load window of run 22 the block draws
+58.36 mW, of which 40.06 mW are the macros' (estimate, split in the
+integration notes) and 18.30 mW the standard cells', 0.13 mW of it leakage at
+TT. Release 1.2 drew 18.21 mW in its standard cells (run 20) and release 1.0
+20.78 mW (run 14). Release 1.3's tree holds 183 more clock buffers than run
+21's, and they take 0.28 mW of its 0.46 mW over run 21 (run 22).
 
 With two lanes busy, the six idle lanes, their window copies and their
 requantizers are stopped, so the shared units must carry at most about 20%
@@ -1088,7 +1093,7 @@ part (the sequencer and ring trees, the root and the sequencer's flops) does
 not change.
 
 The scripts listed also include ``scan_chains``, ``reset_x_check``,
-``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 20,
+``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 22,
 ``scan_chains`` finds eight chains of 1,578 or 1,579 flops that all shift
 clean, ``reset_x_check`` finds no unknown output after either reset in a
 four-state simulation, and ``reset_assertion`` finds no load of a reset
