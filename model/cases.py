@@ -529,9 +529,25 @@ def one_group():
                 random_features(rng, 48, 16), frame_steps=48)
 
 
+# Four entries of one pass with 1, 3, 5 and 7 outputs, each reading the
+# features. Lane 0, 2, 4 or 6 is then alone in its pair, and that pair is idle
+# in the entry before it (lane 0's at the frame start), so the masks of the
+# entry's first positions load while nothing else of the pair does. Every
+# position of every lane draws its own mask.
+def lone_lanes():
+    rng = random.Random(123)
+    entries = [Entry(kind=CONV, to_results=True, weight_half=index % 2, taps=2, ring_groups=2,
+                     out_channels=2 * index + 1, base=0, depth=3, dilation=1) for index in range(4)]
+    weights = [sparse_tensor(rng, entry.out_channels, entry.taps, entry.in_channels, INT4,
+                             lambda channel, tap, group: rng.randint(3, 12))
+               for entry in entries]
+    return Case("lone_lanes", entries, weights, [None] * 4, [INT4] * 4, ["features"] * 4,
+                random_features(rng, 2, 32), frame_steps=2)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
             gated, odd, resident, window16, hidden_wait, hidden_late, one_row, three_rows, four_rows, row_mix,
-            one_group]
+            one_group, lone_lanes]
 
 
 def build_cases():
