@@ -3564,6 +3564,14 @@ module coastline_npu_tb;
     run_case("empty_narrow");
   endtask
 
+  // Even lanes alone in their pair, at one position per pass in odd and at
+  // four positions with masks of their own in lone_lanes.
+  task automatic test_odd();
+    run_case(override_case("odd"));
+    fresh_engine();
+    run_case("lone_lanes");
+  endtask
+
   // WAITING STEPS
   // Every step's features are complete while the step before it computes, and
   // then no input moves until that step's results are out, so the step has to
@@ -3884,7 +3892,8 @@ module coastline_npu_tb;
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
-      "chain", "reload", "pointwise", "gated", "odd", "resident", "window16": run_case(override_case(name));
+      "chain", "reload", "pointwise", "gated", "resident", "window16": run_case(override_case(name));
+      "odd": test_odd();
       "empty": test_empty();
       "waiting": test_waiting(override_case("chain"));
       "dilated": test_dilated();
