@@ -968,6 +968,30 @@ Run 22 holds the record.
        move the power windows.
      - Results of every case are checked against the model
      - Open for the narrow case
+   * - Mutant 25
+     - One lane's M1 and queue-write terms of the pair clock request
+       inverted (run 22's draw). For an even lane the pair's mask loads are
+       lost when that lane is the pair's only active lane and the pair is
+       otherwise idle. In ``odd`` such a lane has one position per pass, so
+       the lost load left the right mask in place, and every run passed.
+     - low
+     - Case ``lone_lanes`` in test ``odd``: single-pass entries with 1, 3, 5
+       and 7 outputs, four positions each with different masks, each after an
+       entry that leaves the lone lane's pair idle.
+     - ``+test=empty,odd,hidden_timing``
+     - No test over the ports can see the drawn mutant. Copies that invert
+       lanes 0, 2, 4 or 6 fail ``lone_lanes`` at both periods (lane 4 passed
+       every earlier run), copies for lanes 1, 3, 5 and 7 pass every run, and
+       the mutant survived run 22's second sign-off, so the drawn bit is an
+       odd lane's. Active lanes are always lanes 0 to k-1, so an odd lane is
+       active only with its even partner, whose own term opens the same gate,
+       and the inversion only adds pair-clock cycles while the lane is idle
+   * - Mutants 96 and 105
+     - Run 21's survivors 96 and 106 under run 22's numbering.
+     - low
+     - As rows Mutant 96 and Mutant 106 above.
+     - As above
+     - No test over the ports can see them
 
 Items settled in the specification
 ----------------------------------

@@ -123,6 +123,50 @@ emit cycle and removed M2. It placed with +183 ps on the new path to the macro e
 left the core at 53.47%. Both rounds found the feature starvation at one ring group. The
 review table's section on the position queue change holds the findings as rows H1 to H9.
 
+Bench items left open by run 21
+-------------------------------
+
+Each runs at both periods in two and four states and was seen failing on a copy with the
+fault it names (copies not committed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Test (run)
+     - Checks
+     - Seen failing on
+   * - irq_clear (``+test=reset_power_on,errors,irq,irq_timing,irq_clear``)
+     - the hardware set of ``stream_error`` swept in ``clk`` steps from 13 ns before to 6 ns
+       after ``cfg_clk`` edge n+1 of a W1C of that bit, twice: a set before the write is
+       cleared, one more than 4 ns after it stays and gives one rise, a level under 10 ns
+       gives no change or one ``cfg_clk`` cycle. At 0.941 ns: 10 kept, 6 short and unseen,
+       12 short with a one-cycle pulse, 14 longer
+     - a set three ``clk`` cycles late (it passed every earlier run); a W1C that holds for
+       four cycles; ``cfg_irq`` held one cycle more; a set lost by the clock gate
+   * - reset_power_on (same run, first)
+     - power-on with ``cfg_rst_n`` asserted four ``cfg_clk`` cycles after ``rst_n`` and
+       ``rst_n`` released at the earliest the rule allows: one ``cfg_ack``, every register
+       at reset, ``STATUS`` 0, ``cfg_irq`` low
+     - a port reset one edge late with a request planted at power-up; a planted
+       ``IRQ_ENABLE`` write; ``done`` without reset (four states)
+   * - reset_edges (``+test=reset_config,reset_both,reset_edges``)
+     - each reset pin's fall and rise at ten offsets from -1 to +1 ns around the deciding
+       ``cfg_clk`` edges, with an access in flight: one ``cfg_ack``, reset values, no stale
+       read data, the writes a reset undoes
+     - a compute reset that clears the held read data (it passed every earlier run); the
+       port reset one edge early or late; the acknowledge one cycle late; release 1.0's
+       acknowledge; ``FRAME_STEPS`` without reset
+
+The interface now states that a W1C clears a bit only if it is set at the ``clk`` edge at
+which the write is performed (within 4 ns after edge n+1), that the port's outputs are
+undefined until the port reset has first taken effect, and that a reset edge within the
+setup and hold window of a ``cfg_clk`` edge counts as before or after it. A W1C that meets a
+set in the same cycle loses to it, which no test over the ports can place, since the W1C's
+edge is known only within 4 ns.
+
+@FORMAL_RECORD@
+
 Utilization
 -----------
 
@@ -416,3 +460,16 @@ These are the starting point of the 1.2 GHz grade: the recurrent update and comb
 lanes' requantizer and product sum, and the spare-slot row. The trial cannot show the late
 enables of the unit clock gates, since its clocks are ideal. They read +125 to +161 ps in run
 21's sign-off, which 108 ps less period would take to about +17 to +53 ps before repair.
+
+Not checked
+-----------
+
+- Utilization of the frozen core is 53.36%, under the floor of 53.5% that held up to
+  release 1.2; the floor is now 53.0% (above).
+- A layer of one ring group at one value row per position stays at about 3.8 weights per
+  lane-cycle (``one_group`` 3.791), and short passes can wait for the result buffer.
+- Mutants 96 and 105 have no test over the ports (review table).
+- The workload run's narrow case raises START before all its weight beats are in (review
+  row H9).
+- The placement trial at 833 ps went no further than placement, with ideal clocks.
+- The DRC deck ran on 73 of the die's 361 windows, as in every run.

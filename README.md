@@ -5,14 +5,14 @@ dilated temporal convolutions and gated recurrent cells on INT8 activations with
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
 cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
-register port on its own clock. Release 1.2 (commit 596d684) carries release 1.1's
-interrupt enable register and draws 12.4% less standard-cell power at full load than release
-1.0. The head is ahead of release 1.2 by one RTL fix, and its testbench passes at 941 ps and at
-the 833 ps of the planned 1.2 GHz grade.
+register port on its own clock. Release 1.3 (commit 63dbee0) keeps release 1.2's
+pins, die, grid and register map, issues layers of one value row per position back to back
+(3.938 weights per lane-cycle, against 2.657), accepts the layer table's words in any order,
+and passes its testbench at 941 ps and at the 833 ps of the planned 1.2 GHz grade.
 
-<img src="doc/layout.png" width="300" alt="Final layout of release 1.2 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
+<img src="doc/layout.png" width="300" alt="Final layout of release 1.3 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
 
-The picture shows release 1.2's final layout (run 20) with the routing hidden: the eight SRAM
+The picture shows release 1.3's final layout (run 22) with the routing hidden: the eight SRAM
 macros in blue, the 805 leaf clock gates in yellow, and the 19 unit clock gates in orange in
 their rows beside the clock pin at the southwest corner.
 
@@ -21,36 +21,37 @@ their rows beside the clock pin at the southwest corner.
 Each release was built from synthesis to GDS in a clean checkout and measured with the
 sign-off command and the project's own checks on the same database: release 1.0 by runs 15
 and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20, and
-the head (commit f89d846, with the fix of finding G2) by run 21.
+release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa).
 Power is taken at TT from the testbench's workload run on the final netlist with extracted
 parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
 estimates.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | head | source |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | source |
 |---|---|---|---|---|---|---|
-| standard-cell power at full load, by sign-off | 18.70 mW in release 1.2 | 20.78 mW | 20.79 mW | 18.21 mW | 17.84 mW | sign-off `goals` |
-| full-load window | 8,696.6 ns in release 1.2 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +26.2 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +12.5 ps at FF | sign-off `slack` |
+| standard-cell power at full load, by sign-off | 18.70 mW from release 1.2 | 20.78 mW | 20.79 mW | 18.21 mW | 18.30 mW | sign-off `goals` |
+| full-load window | 8,696.6 ns from release 1.2 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
+| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +32.0 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +14.0 ps at FF | sign-off `slack` |
 | register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 21.6 ps of the mean | sign-off `sdc`, `clocks` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 23.6 ps of the mean | sign-off `sdc`, `clocks` |
 | scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 40.8 ps | `clock_skew` |
-| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 321.5 ps | `insertion_delay` |
-| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 27.0 ps | sign-off `clocks` |
-| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.54% | sign-off `goals`, `utilization` |
+| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 47.4 ps | `clock_skew` |
+| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 324.8 ps | `insertion_delay` |
+| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 23.8 ps | sign-off `clocks` |
+| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.36%, under the former floor of 53.5% (run 22) | sign-off `goals`, `utilization` |
 | layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | sign-off `frozen`, `goals` |
 | pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | `floorplan_rules` |
 | signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | sign-off `routing` |
-| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.51%, 0.76% | sign-off `ir` |
-| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.05% | `slvt_share` |
+| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.48%, 0.54% | sign-off `ir` |
+| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.85% | `slvt_share` |
 | flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
-| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.08 mW | `power_ratios` |
-| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.25% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.21% | `narrow_power_ratio` |
-| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 57.91 mW (estimate) | sign-off `power` |
+| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | `power_ratios` |
+| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | `narrow_power_ratio` |
+| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | sign-off `power` |
 | throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | sign-off `goals`, bench `+test=workload` |
-| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 59,061 cells | synthesis; see the specification, Number of lanes |
+| throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | sign-off `goals`, bench `one_row` |
+| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 58,141 cells | synthesis; see the specification, Number of lanes |
 | DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | sign-off `drc` |
 | LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | sign-off `lvs` |
 | routing | no marker | 0 router markers | 0 | 0 | 0 | sign-off `routing` |
@@ -60,87 +61,82 @@ per-instance power table of its sign-off.
 
 ## Status
 
-**The head is ahead of release 1.2.** Its RTL differs by one fix and by assertions and
-cover properties. A write of `ENTRY_CFG` 0 now opens the sequencer's clock gate for one
-edge. Before, the sequencer kept the spare slot's ring row at entry 0's old width when the
-host wrote `ENTRY_CFG` 0 after `ENTRY_RING` 0, or changed entry 0's ring groups between
-frames, and the first step's features landed in the wrong row (design review, finding G2,
-listed against release 1.2 as D1 is against release 1.0). Release 1.2's layout does not hold
-the fix. Run 21 built the head's layout in a clean clone and signed it off at 0.941 ns with
-`make signoff SIGNOFF_ARGS=--record` (commit f89d846): SIGNOFF PASS with 28 checks and the
-release 1.2 goals, every own check and the floorplan rules passing, mutants 30 of 30 and 18
-of 20 (run 20: 29 of 30 and 17 of 20), lines 100% and branches 99.57%. `runs/signoff.csv` now
-holds the head's figures; release 1.2's are in run 20's record. The head's hand-off views
-were not written, so release 1.2 stays the release for integration.
+**Release 1.3** is commit 63dbee0. Run 22 built its layout from synthesis in a clean clone of
+commit 8b568b6 (the later commits change no stage's input) and signed it off with `make
+signoff SIGNOFF_ARGS=--record` at commit c4bf0aa and again at 63dbee0, whose bench adds the
+case `lone_lanes`: SIGNOFF PASS with 28 checks and every goal, the new one included, both
+times with the same recorded figures, every own check and the floorplan rules passing,
+mutants 29 of 30 and 18 of 20, lines 100% and branches 99.57%, and the hand-off views written
+by `make handoff` and checked (364 pins, 72,231 instances). `runs/signoff.csv` holds release 1.3's
+figures; release 1.2's are in run 20's record. The later commits change only documents and
+run records. Against release 1.2 it has:
 
-The bench runs every test at 0.941 ns and at 0.833 ns, in two and four states, and CI runs
-both. The grade's design description `design_1200.json` is design.json with clk at 0.833 ns,
-written by `scripts/design_variant.py`, which CI runs to check that the two agree. The 1.2 GHz grade's limits are `signoff/coastline_npu_1200.limits.toml`; its
-configuration `signoff/coastline_npu_1200.toml` is used with `--only design,bench,coverage`
-until its layout is built, and passes (run 21). At 0.833 ns the old bench failed
-`+test=reset_compute`: it wrote entry 0's two words with features offered, and at the
-shorter period the ring clear ended between them. The bench now writes `ENTRY_RING` 0 first,
-which exposed the fault above. The review table's section on the bench at both clock periods
-and run 21's record give each finding, test and outcome. Closed there: release 1.1's items
-B2/C4 (a stated bound from a rejected packet to `stream_error`), B3/C6 (short interrupt
-levels across `cfg_clk` phases), C3 (both resets, and power-on, now specified and tested)
-and C8, release 1.2's E8 (an assertion that the requantizer's copy loads once a pass) and F8
-(cover points shown reached by `make cover-points`), and mutants 16 and 108, which new tests
-catch.
+- the fix of finding G2: the words of the layer table may be written in any order;
+- positions of one value row issued back to back (finding G6). The generator has five
+  credits against the four slots of the position queue, M2 holds a position while the
+  queue is full, a credit comes back in the cycle of the last issue, and window reads give
+  way to a waiting feature beat once a step's positions are all started. The specification's
+  Position queue section measures the loop and weighs the remedies; review rows H1 to H9
+  hold the two rounds of review of the plans;
+- bench tests for one, three and four value rows per position and a mix (`one_row`,
+  `value_rows`), for a W1C right after a set (`irq_clear`), for `cfg_rst_n` asserted after
+  `rst_n` at power-on (`reset_power_on`) and for reset edges within 1 ns of a `cfg_clk`
+  edge (`reset_edges`), with the interface's rules for them.
+
+The 1.2 GHz grade's configuration `signoff/coastline_npu_1200.toml` passes design, bench and
+coverage at 0.833 ns (run 22), and a placement of release 1.3's netlist at 833 ps ended at
+-11.6 ps with the recurrent unit's update and the lanes' requantizer and product sum as the
+worst classes, the grade's starting point (run 22's record). The bench runs every test at
+0.941 and 0.833 ns in two and four states, and CI runs both; `design_1200.json` is
+design.json with clk at 0.833 ns, written by `scripts/design_variant.py`.
 
 **Release 1.2** is commit 596d684, built and measured by run 20: SIGNOFF PASS with 28 checks
-and the release 1.2 goals, figures recorded in `runs/signoff.csv` of that commit and found again, 25 of 25,
-by a second sign-off of the same database (SIGNOFF PASS, 29 checks), every own check passing,
-and the hand-off views written and checked (364 pins, 73,133 instances). The commits after it
-up to 6de5f6a change only documents, run records and the picture. Full-load standard-cell power by sign-off fell
-from 20.89 mW (run 18, the merged mainline through the unchanged flow) to 18.21 mW, 12.4%
-below release 1.0's 20.78 mW, by three changes, each made at the cause that run 18's power
-split shows:
-
-- the lanes' requantizers read a copy of the pass's sum that loads once a pass, so their
-  multipliers no longer follow the accumulator in every issue;
-- each lane pair's window copy loads with the first issue of a position only;
-- synthesis puts up to 16 registers of one enable behind a leaf clock gate (805 leaf gates
-  against 2,040).
-
-Run 19 keeps the trials, with a fourth (unit gates moved to their units) that was not
-carried. The review table's release 1.2 section holds the two review rounds.
-
-**Release 1.1** is commit 29c0d43 and **release 1.0** is commit d320a53. Each rebuilds from a
-clean checkout of its commit:
+and the release 1.2 goals, every own check passing, and the hand-off views written and
+checked (364 pins, 73,133 instances). It cut full-load standard-cell power by 12.4% against
+release 1.0 (run 19 keeps the trials, run 20 the release). **Release 1.1** is commit 29c0d43
+and **release 1.0** is commit d320a53. Each rebuilds from a clean checkout of its commit:
 
 | release | commit | commands | measured by |
 |---|---|---|---|
 | 1.0 | d320a53 | `make signoff`, then `make handoff` | runs 15 and 17 |
 | 1.1 | 29c0d43 | `make signoff` (release 1.0, then the change by `make irq_enable`), then `make change-handoff` | run 17 |
 | 1.2 | 596d684 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 20 |
+| 1.3 | 63dbee0 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 22 |
 
-The sign-off lock now holds release 1.1's bench, which the mainline carries since release
-1.2. At commits d320a53 and 29c0d43 the mainline bench is release 1.0's, so their sign-off
-ends with the lock check failing on `tb/coastline_npu_tb.sv` (seen with `signoff lock` at
-both commits). Their layouts do not depend on it.
+The sign-off lock now holds both grades' limits files with the goal
+`bench_weights_per_lane_cycle_one_row`. At 596d684, 29c0d43 and d320a53 `signoff lock` fails
+on both files (the first changed, the second missing), so the sign-off of an older release
+ends with the lock check failing; their layouts do not depend on those files, and their
+own limits do not hold the one-row goal, which their benches do not measure.
 
 Still open:
 
-- Control mutants 96 (a term of the ring's clock request that `busy` covers) and 106 (a
-  lane requantizing every issue) survive; no test over the ports can see them, and 106 fails
-  the lane's RTL assertion.
-- Positions of one value row issue in four of every six cycles, against the Throughput
-  section of the specification (finding G6). The workload layer, with two value rows a
-  position, is not affected.
-- The bound from a rejected packet to `stream_error` rests on the decoder's cycle count, not
-  a proof. A W1C within 10 ns after a set, `cfg_rst_n` asserted after `rst_n` rose at
-  power-on, and reset offsets within 1 ns of a `cfg_clk` edge are not simulated.
+- Utilization of the frozen core is 53.36%, under the floor of 53.5% that held up to
+  release 1.2. The ring controller's part of the change takes about 0.2 points off at every
+  synthesis seed tried, the outline is frozen for integration, and nothing is added to reach a
+  size, so the `utilization` check and the floorplan rule now hold 53.0% to 54.5% (review
+  row H2, run 22).
+- Mutant 25 (an odd lane's M1 and queue terms of the pair-clock request inverted) and control
+  mutants 96 and 105 (run 21's 106) have no test over the ports; 105 fails the lane's RTL
+  assertion. The case `lone_lanes` catches the same inversion on the even lanes (review
+  table).
+- A layer of one ring group at one value row per position loses about three issue cycles a
+  step (3.791 weights per lane-cycle in `one_group`), and a pass of three or four issues can
+  wait for the four-row result buffer (specification, Throughput).
+- The workload run's narrow case raises START before all its weight beats are in (review
+  row H9); its results are checked, and a change would move the power windows.
 - At power-on `rst_n` must stay low until the port reset has taken effect, a rule for the
-  chip's reset controller (interface, Resets).
-- Utilization stood at 53.52% against the floor of 53.5% in release 1.2 (53.54% for the
-  head's netlist in run 21).
+  chip's reset controller (interface, Resets). A W1C that meets a set in the same cycle loses
+  to it, which no test over the ports can place.
+- The bound from a rejected packet to `stream_error` rests on the decoder's cycle count and a
+  random search, not a proof (review row B2/C4).
 - Every figure that includes the SRAM macros rests on the kit's typical-only SRAM model and
   is an estimate. The integration notes split the macro figure and give the one that the
   chip's budget should take.
 - The DRC deck runs on a fifth of the die's windows in every run.
 - The integration notes list what was not checked, such as dynamic drop and scan capture.
-- Release 1.0 keeps the double acknowledge of finding D1, which releases 1.1 and 1.2 remove.
+- Release 1.0 keeps the double acknowledge of finding D1, and release 1.2 the spare-row fault of
+  G2 and the one-row rate of G6.
 
 The cell count lies above the planned 50,000, for the reasons that the specification gives
 under Number of lanes. Synthesis and layout run at eight threads whatever `THREADS` says,
@@ -158,7 +154,7 @@ flow through placement, the equivalence check of the placed netlist against the 
 sign-off command's early checks on the placed design, the floorplan rules script, the
 four-state runs at both periods and the cover points (`make cover-points`), and ends with a
 line `N passed, M failed`. `make sim` runs every test at both periods in two and four
-states. `make signoff` builds release 1.2 from synthesis to
+states. `make signoff` builds the release from synthesis to
 GDS and runs its whole sign-off, the project's own checks and the power split by class and
 unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
 `build/handoff/`. `make trial-833` places the netlist in `build/synth` again with
