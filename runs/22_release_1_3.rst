@@ -4,10 +4,10 @@ Release 1.3
 Release 1.3 closes review finding G6, the one case in which the block missed its stated
 rate, and the items that run 21 left unsimulated. Its layout was built from synthesis in a
 fresh clone of commit 8b568b6 with ``make final``. The clone was then brought to commit
-c4bf0aa, whose later commits change only the bench's documents, make targets,
+c4bf0aa, whose later commits change only the bench, documents, make targets,
 scripts and records, so no stage was built again, and ``make signoff
 SIGNOFF_ARGS=--record`` ran the whole sign-off, the project's own checks and the power split
-on that database.
+on that database. It ran once more at 63dbee0, release 1.3, below.
 
 The position loop
 -----------------
@@ -165,7 +165,8 @@ setup and hold window of a ``cfg_clk`` edge counts as before or after it. A W1C 
 set in the same cycle loses to it, which no test over the ports can place, since the W1C's
 edge is known only within 4 ns.
 
-@FORMAL_RECORD@
+The bound from a rejected packet to ``stream_error`` still rests on the decoder's cycle count
+and a random search (review row B2/C4).
 
 Utilization
 -----------
@@ -281,6 +282,16 @@ at full load, 0.39 mW between frames and 6.89 mW with two lanes busy.
 
 Mutant 25 is new with the change. Mutant 105 is run 21's survivor 106 (the lane
 requantizing every issue) under this draw's numbering, and 96 is the same term as before.
+Copies that invert mutant 25's term for lanes 0, 2 and 6 fail the ``odd`` case, and the copy
+for lane 4 passed every run, so the case ``lone_lanes`` (single-pass entries with 1, 3, 5 and
+7 outputs, four positions each, each after an entry that leaves the lone lane's pair idle)
+joined test ``odd`` and fails the lane 0, 2, 4 and 6 copies at both periods. Copies for the
+odd lanes pass every run. A second ``make signoff SIGNOFF_ARGS=--record`` in the same clone
+at 63dbee0 (the bench with ``lone_lanes``, no stage built again) gave SIGNOFF PASS with 28
+checks, the same 24 recorded figures, and the same survivors 25, 96 and 105, so the drawn bit
+of mutant 25 is an odd lane's: an odd lane is active only with its even partner, whose own
+term opens the gate, and the inversion only adds clock cycles while the lane is idle. Every
+own check and the floorplan rules passed again with the same figures.
 
 
 Path classes at 941 ps
