@@ -359,9 +359,19 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
        beat, ``cfg_irq`` low before it and high by the bound. The waits of
        the errors and irq tests follow the bound.
      - Passes in two and four states at 0.941 and 0.833 ns. The bound rests
-       on the decoder's cycle count and a random search, not a proof. The
-       check resolves one ``cfg_clk`` period, so a delay of up to about 10 ns
-       more is not seen.
+       on a count of the decoder's cycles and a random search, not a proof.
+       The count covers the path from the deciding beat through the word
+       buffer and the parser, one lane group a cycle, with the row writes
+       still ahead of it. Its worst case, 31 edges with the buffer full and
+       three row writes ahead, is one of the test's five rejections. It does
+       not cover states that neither the count's reading of the RTL nor the
+       random search reached, and a header with ``wt_tlast`` behind a packet
+       that is still being written is bounded only by that packet's end. A
+       proof with SymbiYosys (k-induction and PDR on the decoder, with an
+       independent monitor of the stream format) was tried in run 22 and
+       did not close, so it is not part of the repository. The check
+       resolves one ``cfg_clk`` period, so a delay of up to about 10 ns more
+       is not seen.
    * - B3, C6
      - A level shorter than 10 ns (a mask right after a set, a bit set again
        right after its W1C, a W1C right after a set) may give no ``cfg_irq``

@@ -166,7 +166,11 @@ set in the same cycle loses to it, which no test over the ports can place, since
 edge is known only within 4 ns.
 
 The bound from a rejected packet to ``stream_error`` still rests on the decoder's cycle count
-and a random search (review row B2/C4).
+and a random search. A proof with SymbiYosys (k-induction and PDR on the weight decoder, with
+an independent monitor of the stream format and the SRAM wrappers abstracted) ran for about
+four hours and did not close: induction failed on unreachable states, and PDR was still
+working at over nine minutes a try. It is not committed. Review row B2/C4 says what the count
+covers and what it does not.
 
 Utilization
 -----------
