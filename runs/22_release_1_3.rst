@@ -168,8 +168,8 @@ edge is known only within 4 ns.
 The bound from a rejected packet to ``stream_error`` still rests on the decoder's cycle count
 and a random search. A proof with SymbiYosys (k-induction and PDR on the weight decoder, with
 an independent monitor of the stream format and the SRAM wrappers abstracted) ran for about
-four hours and did not close: induction failed on unreachable states, and PDR was still
-working at over nine minutes a try. It is not committed. Review row B2/C4 says what the count
+four hours and did not close: invariants for the induction were still being added, and a
+PDR run had not finished after nine minutes. It is not committed. Review row B2/C4 says what the count
 covers and what it does not.
 
 Utilization
