@@ -1,0 +1,197 @@
+// Weight decoder, weight store, register file and clock control as they are joined in the top level.
+module stream_error_formal #(
+  parameter int BOUND = 32,
+  parameter int HEADER_BOUND = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] wt_tdata,
+  input  logic         wt_tvalid,
+  input  logic         wt_tlast,
+  input  logic         release_half_valid,
+  input  logic         release_half,
+  input  logic         decoder_share,
+  input  logic         req_level,
+  input  logic         req_write,
+  input  logic [11:0]  req_addr,
+  input  logic [31:0]  req_wdata,
+  input  logic         busy,
+  input  logic         clearing,
+  input  logic         frame_done,
+  input  logic         start_taken,
+  input  logic         clear_taken
+);
+
+  // The sequencer side and the register port are left free, so a half may be released
+  // at any time and any register access may come, a W1C of STATUS among them. The
+  // sequencer's reads of the weight store only steer the macros, which hold nothing
+  // here, and the other units' clock requests only open other gates, so these are tied off.
+
+  // CLOCKS AND RESET
+  logic reset;
+  logic feat_wake_unused;
+  logic wt_wake_unused;
+  logic [7:0] lane_clk_unused;
+  logic [3:0] pair_clk_unused;
+  logic sequencer_clk_unused;
+  logic ring_clk_unused;
+  logic recurrent_clk_unused;
+  logic ports_clk_unused;
+  logic decoder_clk;
+  logic store_clk;
+  logic regfile_clk;
+  logic cfg_pending;
+  logic regfile_own_request;
+  logic decoder_own_request;
+  logic stream_error;
+  logic store_request;
+
+  assign store_request = decoder_own_request || decoder_share || release_half_valid;
+
+  clock_control u_clock_control (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .feat_valid        (1'b0),
+    .wt_tvalid         (wt_tvalid),
+    .cfg_pending       (cfg_pending),
+    .lane_request      (8'd0),
+    .sequencer_request (1'b0),
+    .ring_request      (1'b0),
+    .pair_request      (4'd0),
+    .decoder_request   (decoder_own_request),
+    .store_request     (store_request),
+    .recurrent_request (1'b0),
+    .regfile_request   (regfile_own_request || stream_error),
+    .ports_request     (1'b0),
+    .reset             (reset),
+    .feat_wake         (feat_wake_unused),
+    .wt_wake           (wt_wake_unused),
+    .lane_clk          (lane_clk_unused),
+    .pair_clk          (pair_clk_unused),
+    .sequencer_clk     (sequencer_clk_unused),
+    .ring_clk          (ring_clk_unused),
+    .decoder_clk       (decoder_clk),
+    .store_clk         (store_clk),
+    .recurrent_clk     (recurrent_clk_unused),
+    .regfile_clk       (regfile_clk),
+    .ports_clk         (ports_clk_unused)
+  );
+
+  // REGISTER FILE
+  logic          ack_level_unused;
+  logic [31:0]   ack_rdata_unused;
+  logic          irq_level_unused;
+  logic [1023:0] layer_table_unused;
+  logic [15:0]   frame_steps_unused;
+  logic [3:0]    layer_count_unused;
+  logic          start_pending_unused;
+  logic          clear_pending_unused;
+  logic [7:0]    ring_word_written_unused;
+  logic          entry0_config_written_unused;
+  logic [1:0]    half_full;
+
+  register_file u_register_file (
+    .clk                   (clk),
+    .regfile_clk           (regfile_clk),
+    .reset                 (reset),
+    .req_level             (req_level),
+    .req_write             (req_write),
+    .req_addr              (req_addr),
+    .req_wdata             (req_wdata),
+    .ack_level             (ack_level_unused),
+    .ack_rdata             (ack_rdata_unused),
+    .irq_level             (irq_level_unused),
+    .cfg_pending           (cfg_pending),
+    .regfile_request       (regfile_own_request),
+    .layer_table           (layer_table_unused),
+    .frame_steps           (frame_steps_unused),
+    .layer_count           (layer_count_unused),
+    .start_pending         (start_pending_unused),
+    .clear_pending         (clear_pending_unused),
+    .start_taken           (start_taken),
+    .clear_taken           (clear_taken),
+    .ring_word_written     (ring_word_written_unused),
+    .entry0_config_written (entry0_config_written_unused),
+    .busy                  (busy),
+    .clearing              (clearing),
+    .frame_done            (frame_done),
+    .step_count            (16'd0),
+    .stream_error          (stream_error),
+    .half_full             (half_full)
+  );
+
+  // WEIGHT DECODER AND STORE
+  logic         wt_tready;
+  logic         write_half;
+  logic         mask_write;
+  logic [7:0]   mask_row;
+  logic [127:0] mask_data;
+  logic         value_write;
+  logic [7:0]   value_row;
+  logic [127:0] value_data;
+  logic         fill_done;
+  logic [127:0] mask_read_data_unused;
+  logic [127:0] value_read_data_unused;
+
+  weight_decoder u_weight_decoder (
+    .clk             (decoder_clk),
+    .reset           (reset),
+    .wt_tdata        (wt_tdata),
+    .wt_tvalid       (wt_tvalid),
+    .wt_tlast        (wt_tlast),
+    .wt_tready       (wt_tready),
+    .half_full       (half_full),
+    .write_half      (write_half),
+    .mask_write      (mask_write),
+    .mask_row        (mask_row),
+    .mask_data       (mask_data),
+    .value_write     (value_write),
+    .value_row       (value_row),
+    .value_data      (value_data),
+    .fill_done       (fill_done),
+    .stream_error    (stream_error),
+    .decoder_request (decoder_own_request)
+  );
+
+  weight_store u_weight_store (
+    .clk                (store_clk),
+    .reset              (reset),
+    .write_half         (write_half),
+    .mask_write         (mask_write),
+    .value_write        (value_write),
+    .mask_row           (mask_row),
+    .value_row          (value_row),
+    .mask_data          (mask_data),
+    .value_data         (value_data),
+    .fill_done          (fill_done),
+    .half_full          (half_full),
+    .mask_read_half     (1'b0),
+    .value_read_half    (1'b0),
+    .mask_read          (1'b0),
+    .mask_read_row      (8'd0),
+    .value_read         (1'b0),
+    .value_read_row     (8'd0),
+    .mask_read_data     (mask_read_data_unused),
+    .value_read_data    (value_read_data_unused),
+    .release_half_valid (release_half_valid),
+    .release_half       (release_half)
+  );
+
+  // PROPERTIES
+  stream_error_properties #(
+    .BOUND        (BOUND),
+    .HEADER_BOUND (HEADER_BOUND)
+  ) u_properties (
+    .clk          (clk),
+    .reset        (reset),
+    .wt_tdata     (wt_tdata),
+    .wt_tvalid    (wt_tvalid),
+    .wt_tlast     (wt_tlast),
+    .wt_tready    (wt_tready),
+    .half_full    (half_full),
+    .stream_error (stream_error),
+    .status_error (u_register_file.stream_error_status)
+  );
+
+endmodule
