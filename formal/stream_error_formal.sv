@@ -194,4 +194,51 @@ module stream_error_formal #(
     .status_error (u_register_file.stream_error_status)
   );
 
+  // LEMMAS
+  stream_error_invariant u_invariant (
+    .clk            (clk),
+    .reset_seen     (u_properties.reset_seen),
+    .wt_tdata       (wt_tdata),
+    .packet_state   (u_properties.packet_state),
+    .position       (u_properties.position),
+    .packet_half    (u_properties.packet_half),
+    .packet_ternary (u_properties.ternary),
+    .packet_rows_m1 (u_properties.rows_m1),
+    .writing        (u_properties.writing),
+    .writing_half   (u_properties.writing_half),
+    .open_count     (u_properties.open_count),
+    .state          (u_weight_decoder.state),
+    .wt_tready      (wt_tready),
+    .append         (u_weight_decoder.append),
+    .beat_valid     (u_weight_decoder.beat_valid),
+    .beat_data      (u_weight_decoder.beat_data),
+    .beat_last      (u_weight_decoder.beat_last),
+    .write_half     (write_half),
+    .ternary        (u_weight_decoder.ternary),
+    .rows_m1        (u_weight_decoder.rows_m1),
+    .row            (u_weight_decoder.row),
+    .lane           (u_weight_decoder.lane),
+    .stage_rows     (u_weight_decoder.stage_rows),
+    .value_base     (u_weight_decoder.value_base),
+    .position_ready (u_weight_decoder.position_ready),
+    .value_write    (value_write),
+    .value_final    (u_weight_decoder.value_final),
+    .value_index    (u_weight_decoder.value_index),
+    .value_count    (u_weight_decoder.value_count),
+    .words          (u_weight_decoder.words),
+    .word_ones      (u_weight_decoder.word_ones),
+    .word_length    (u_weight_decoder.word_length),
+    .byte_ones      (u_weight_decoder.byte_ones),
+    .counting       (u_weight_decoder.counting),
+    .counting_slot  (u_weight_decoder.counting_slot),
+    .read_pointer   (u_weight_decoder.read_pointer),
+    .buffer_count   (u_weight_decoder.buffer_count),
+    .write_slot     (u_weight_decoder.write_slot),
+    .slot_last      (u_weight_decoder.slot_last),
+    .last_appended  (u_weight_decoder.last_appended),
+    .fill_done      (fill_done),
+    .stream_error   (stream_error),
+    .half_full      (half_full)
+  );
+
 endmodule
