@@ -163,11 +163,17 @@ GDS and runs its whole sign-off, the project's own checks and the power split by
 unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
 `build/handoff/`. A change after release is a patch in `eco/` made on the newest release's
 final database by the change flow (`flow/change.mk`); none is pending at this commit.
+`make formal-stream-error` runs the SymbiYosys tasks of `formal/` on the weight decoder and
+fails unless every task passes. Its lemmas, the link from the decoder's error to
+`STATUS.stream_error` and the two-edge bound of a header with `wt_tlast` pass in about five
+minutes, but the task of the 32-edge bound ends at its 20-minute limit without a result, so
+the goal fails after about 20 minutes. It is not part of `make ci`.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`; only
 its SIGNOFF PASS signs the block off), the synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD, KLayout,
-Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and for
+the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC.
 `build/` may be a link to a larger disk; the flow writes every stage's database there.
 
 | folder | contents |
@@ -179,6 +185,7 @@ Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HO
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, and the change of a released layout |
 | `scripts/` | the project's own checks |
+| `formal/` | SymbiYosys tasks for the bound from a rejected weight packet to `STATUS.stream_error`: stream monitor, lemmas on the decoder, models of the kit cells and weight macros |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of layout runs and a record of each run that decided something |
