@@ -366,10 +366,20 @@ the release 1.0 RTL. Run 16 is the sign-off of the release 1.1 database.
        three row writes ahead, is one of the test's five rejections. It does
        not cover states that neither the count's reading of the RTL nor the
        random search reached, and a header with ``wt_tlast`` behind a packet
-       that is still being written is bounded only by that packet's end. A
-       proof with SymbiYosys (k-induction and PDR on the decoder, with an
-       independent monitor of the stream format) was tried in run 22 and
-       did not close, so it is not part of the repository. The check
+       that is still being written is bounded only by that packet's end.
+       ``make formal-stream-error`` (SymbiYosys on the decoder, weight
+       store, register file and clock control, with a monitor of the stream
+       written from the Weight stream rules, the sequencer side and register
+       port free, and the weight macros' read data free) proves that every
+       decoder error pulse sets ``STATUS.stream_error`` at the next edge,
+       that a header with ``wt_tlast`` after a finished packet sets it by
+       the second edge, that the decoder never fills a half for a packet the
+       rules reject, and that every error pulse belongs to a rejected
+       packet. The 32-edge bound of the other rejections is not proven: PDR,
+       k-induction of 34 steps and a 34-step check from every lemma state
+       gave no result in an hour each, and the target fails on that task at
+       its 20-minute limit. A bound of 31 gives the same time-out, so that
+       task has not been seen failing. The check
        resolves one ``cfg_clk`` period, so a delay of up to about 10 ns more
        is not seen.
    * - B3, C6

@@ -165,12 +165,16 @@ setup and hold window of a ``cfg_clk`` edge counts as before or after it. A W1C 
 set in the same cycle loses to it, which no test over the ports can place, since the W1C's
 edge is known only within 4 ns.
 
-The bound from a rejected packet to ``stream_error`` still rests on the decoder's cycle count
-and a random search. A proof with SymbiYosys (k-induction and PDR on the weight decoder, with
-an independent monitor of the stream format and the SRAM wrappers abstracted) ran for about
-four hours and did not close: invariants for the induction were still being added, and a
-PDR run had not finished after nine minutes. It is not committed. Review row B2/C4 says what the count
-covers and what it does not.
+The 32-edge bound from a rejected packet to ``stream_error`` is still not proven. ``make
+formal-stream-error`` (formal/) proves 38 lemmas that tie the decoder to an independent monitor
+of the stream format, the link from a decoder error pulse to the STATUS bit at the next edge,
+and the two-edge bound of a header with ``wt_tlast`` after a finished packet. Its 32-edge task
+ends at its 20-minute limit without a result, so the target exits 1 after about 20 minutes
+and is not part of ``make ci``. PDR, k-induction of 34 steps and a 34-step check from every
+lemma state each ran an hour or more without a result. Copies with the header bound one too
+small, with ``stream_error`` one edge later in the decoder and with STATUS set one edge later
+fail the target; a bound of 31 times out like 32, so the 32-edge task was not seen failing.
+Review row B2/C4 says what the cycle count covers and what it does not.
 
 Utilization
 -----------

@@ -128,8 +128,10 @@ Still open:
 - At power-on `rst_n` must stay low until the port reset has taken effect, a rule for the
   chip's reset controller (interface, Resets). A W1C that meets a set in the same cycle loses
   to it, which no test over the ports can place.
-- The bound from a rejected packet to `stream_error` rests on the decoder's cycle count and a
-  random search, not a proof (review row B2/C4).
+- The 32-edge bound from a rejected packet to `stream_error` is not proven: `make
+  formal-stream-error` proves the decoder's lemmas, the link to the STATUS bit and the
+  two-edge bound of a header with `wt_tlast`, and its 32-edge task ends at its limit without a
+  result, so the target fails (review row B2/C4).
 - Every figure that includes the SRAM macros rests on the kit's typical-only SRAM model and
   is an estimate. The integration notes split the macro figure and give the one that the
   chip's budget should take.
@@ -164,11 +166,17 @@ placement, and writes its worst setup path classes to `build/trial_833/path_clas
 `CLASS_LAYOUT`, to `build/checks/path_classes.txt`. A change after release is a patch in
 `eco/` made on the newest release's final database by the change flow (`flow/change.mk`);
 none is pending at this commit.
+`make formal-stream-error` runs the SymbiYosys tasks of `formal/` on the weight decoder and
+fails unless every task passes. Its lemmas, the link from the decoder's error to
+`STATUS.stream_error` and the two-edge bound of a header with `wt_tlast` pass in about five
+minutes, but the task of the 32-edge bound ends at its 20-minute limit without a result, so
+the goal fails after about 20 minutes. It is not part of `make ci`.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`; only
 its SIGNOFF PASS signs the block off), the synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD, KLayout,
-Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and for
+the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC.
 `build/` may be a link to a larger disk; the flow writes every stage's database there.
 
 | folder | contents |
@@ -180,6 +188,7 @@ Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HO
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the change of a released layout, and the placement trial at 833 ps |
 | `scripts/` | the project's own checks |
+| `formal/` | SymbiYosys tasks for the bound from a rejected weight packet to `STATUS.stream_error`: stream monitor, lemmas on the decoder, models of the kit cells and weight macros |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of layout runs and a record of each run that decided something |
