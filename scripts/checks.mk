@@ -95,7 +95,7 @@ power-ratios:
 # Sign-off's full-load power and the power script's three windows, each cell of the final
 # netlist given a class and the unit whose register or clock gate it serves. A report, not a
 # check: it fails only when a table can't be read or misses a cell.
-SIGNOFF_POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+SIGNOFF_POWER_TABLE ?= $(BUILD)/signoff/$(RELEASE_NAME)/power/instances.tsv
 
 .PHONY: power-breakdown
 power-breakdown:

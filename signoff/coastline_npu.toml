@@ -1,10 +1,12 @@
+# The standard grade, clk at 0.941 ns. Its layout is release 1.3's, built at commit 63dbee0, so
+# at this commit the configuration is run with --only design,bench,coverage.
 include = "signoff/coastline_npu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/coastline_npu.v"
-def = "build/final/coastline_npu.def"
-gds = "build/final/coastline_npu.gds"
+synth = "build/grade_941/synth/coastline_npu.v"
+def = "build/grade_941/final/coastline_npu.def"
+gds = "build/grade_941/final/coastline_npu.gds"
 
 [[mode]]
 name = "func"

@@ -1,15 +1,13 @@
-# The 1.2 GHz speed grade: the same RTL, bench, pins and outline as signoff/coastline_npu.toml,
-# with clk at 0.833 ns (design_1200.json, written from design.json by scripts/design_variant.py).
-# Its layout is not built yet: this configuration is run with --only design,bench,coverage.
+# Release 2.0, the 1.2 GHz speed grade: clk at 0.833 ns (design_1200.json, written from
+# design.json by scripts/design_variant.py), with the pins, outline, register map and bench of
+# release 1.3.
 include = "signoff/coastline_npu_1200.limits.toml"
 design = "design_1200.json"
 
-
-# The grade's own layout goes under build/grade_1200 once it is built.
 [files]
-synth = "build/grade_1200/synth/coastline_npu.v"
-def = "build/grade_1200/final/coastline_npu.def"
-gds = "build/grade_1200/final/coastline_npu.gds"
+synth = "build/synth/coastline_npu.v"
+def = "build/final/coastline_npu.def"
+gds = "build/final/coastline_npu.gds"
 
 [[mode]]
 name = "func"
@@ -79,3 +77,17 @@ reason = "held stable in clk flops from before the acknowledge level rises until
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# RELEASE 2.0 GOALS
+# Standard-cell energy of the full-load window. Release 1.3 used 159,130 pJ (18.30 mW over
+# 8,696.6 ns in run 22), and the faster clock may cost at most about 10% more.
+[[goal]]
+figure = "standard_cell_energy_pj"
+value = "(power_mw - macro_power_mw) * (bench_full_load_end_ns - bench_full_load_start_ns)"
+max = 174000
+
+# The full-load window at 833 ps, which release 1.3's RTL gives as 7,699.5 ns in the bench.
+[[goal]]
+figure = "full_load_window_ns"
+value = "bench_full_load_end_ns - bench_full_load_start_ns"
+max = 7710
