@@ -1003,6 +1003,201 @@ buffer beside the clock pin, 2.9 um from the west edge, where the nearest VDD
 strap lies 6.2 um in. Release 1.2 reads 0.55% on VDD and 0.78% (5.49 mV) on
 VSS (run 20).
 
+1.2 GHz grade
+-------------
+
+Release 2.0 closes the same block at 833 ps, at SS, 0.63 V and 100 C. Pins,
+outline, macro placement, power grid, register map and the behaviour at the
+ports stay as in release 1.3, and so do the port budgets in ps, the
+uncertainties, the clock targets, the SLVT cap and the utilization band of
+53.0% to 54.5%. The ring read still reaches the operand at E4, three edges
+after E1 against a limit of four, and the recurrent path still takes 14 edges
+against 15. The spare edge of each is kept, and no remedy below takes it.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.3's netlist, synthesized for 941 ps and placed with clk at 833 ps,
+missed by 11.6 ps with ideal clocks (run 22). The same RTL synthesized for
+833 ps and taken to a routed layout (run 23) gives the following worst setup
+slack at each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - 941 ps, run 22
+     - 833 ps, run 23
+     - Worst class at 833 ps
+   * - Placement, ideal clocks
+     - +26.8 ps
+     - +15.2 ps
+     - ``update_r7`` to ``next_state_r8``
+   * - Clock tree, repaired
+     - +28.9 ps
+     - +17.2 ps
+     - ``feat_valid`` to ``feat_ready``
+   * - Global route, repaired
+     - +17.7 ps
+     - +16.6 ps
+     - ``next_state_r8``
+   * - Final database
+     - +24.7 ps
+     - +18.2 ps
+     - ``next_state_r8``
+   * - Sign-off
+     - +32.0 ps
+     - see run 23
+     -
+
+From placement to the final database the worst class lost 2.1 ps at 941 ps
+and gained 3.0 ps at 833 ps, so the path to sign-off costs little margin once
+each stage is repaired. Before repair it costs a great deal. After the tree
+the unrepaired design read -210 ps, and at global route -81.7 ps on nets
+whose slew the repair had not yet fixed. We therefore aim for at least +15 ps
+at placement and leave the stage repairs as they are.
+
+The unit gates' enables were measured after the tree. In run 23 they have
++80.2 ps (weight store gate) to +177.8 ps (lane gates) after repair, against
+the +17 to +53 ps that the 941 ps figures less 108 ps would suggest, because
+the repair sizes the enable logic for the shorter period.
+
+Path classes and remedies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The classes are those of the trial at 833 ps (run 22), with the two that the
+shorter period adds at the ports and in the sequencer. Slacks at placement
+are with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 20 22 18 12
+
+   * - Class (unit, depth)
+     - Trial
+     - Cause
+     - Remedy
+     - Cost
+     - Latency
+   * - ``difference_r7`` and ``update_r7`` to ``next_state_r8``
+       (recurrent, 17 and 22)
+     - -11.7, -6.1
+     - Logic depth. A 17 x 14 product and three more terms (-64 z,
+       16384 n + 8192 and 2^20) in one carry-propagate sum.
+     - Synthesis for 833 ps. The -64 z term goes into the R7 difference,
+       since z (h16 + 64 - n - 64) is the same product, so the product is
+       the only term that depends on z.
+     - No flop. 2,007 fewer cells at synthesis with the feature change.
+     - None. The R7 subtract takes a constant.
+   * - ``pass_sum_e6``, ``scale_e6`` to ``partial_low_e7`` and
+       ``partial_high_e7`` (lane, 16 to 18)
+     - -5.9, -3.7, -2.9
+     - Logic depth. A 24 x 8 product with the rounding row.
+     - Synthesis for 833 ps.
+     - None.
+     - None.
+   * - ``operand_e4`` to ``sum_e5`` (lane, 16)
+     - -4.5
+     - Logic depth. Four 8 x 4 products and their sum.
+     - Synthesis for 833 ps.
+     - None.
+     - None.
+   * - ``spare_slot`` to ``spare_row`` (sequencer, 20)
+     - -2.5
+     - Logic depth of the spare slot's row address.
+     - Synthesis for 833 ps.
+     - None.
+     - None.
+   * - tanh ``span_first`` to ``value`` (recurrent, 20)
+     - -2.2
+     - Logic depth. A 14 x 4 product and a 16-bit add.
+     - Synthesis for 833 ps.
+     - None.
+     - None.
+   * - ``feat_valid`` to ``feat_ready`` (ports)
+     - not seen
+     - The input budget is fixed at 375 ps, so the path loses the whole
+       108 ps. The valid reached the ready through the transfer term, the
+       occupancy and the beat count compare.
+     - With the valid high, a beat is taken exactly when the ready is, so
+       the next ready is formed from the ready alone and the valid enters
+       only the last gate.
+     - No flop.
+     - None.
+   * - ``m2_mask`` to ``queue_count_m1`` (sequencer)
+     - not seen
+     - Logic depth of the population count.
+     - Synthesis for 833 ps.
+     - None.
+     - None.
+
+The remedies were judged at placement (run 24), on the release 1.3 RTL with
+clk at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Trial
+     - Worst slack
+     - Recurrent class
+     - Cells
+     - Utilization
+   * - Synthesis for 833 ps alone (run 23)
+     - +15.2 ps
+     - +15.2 ps
+     - 61,024
+     - 54.08%
+   * - R8 in carry-save form, the add moved into the R9 state write
+     - +10.5 ps
+     - +10.5 ps
+     - 61,285
+     - 54.48%
+   * - -64 z in the R7 difference, and the ready change
+     - +25.0 ps
+     - +25.4 ps
+     - 59,017
+     - 53.57%
+
+The last row is taken. In it the worst class is the lane's ``operand_e4`` to
+``sum_e5`` (+25.0 ps), then the recurrent combine (+25.4 ps) and the
+requantizer (+26.8 ps and up). The carry-save R8 kept the product's rows in
+an explicit tree of 3:2 adders, which synthesis mapped slower than its own
+multiplier, and it added 136 flops. It is not carried.
+
+Remedies weighed and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Retiming within the fixed latencies. The recurrent path could move the
+  state write to R10, whose cycle now only delays the copy flag, but no class
+  needed it once the product stood alone.
+- Extra pipeline stages. A fourth requantizer stage would take the recurrent
+  path's spare edge, because the requantizer is R1 to R3, and would add one
+  cycle to every pass's result. A stage between the products and their sum
+  takes no fixed latency, but adds about 400 flops and a cycle to every pass.
+  Neither was needed.
+- Placement regions. The recurrent unit has no region. Its flops stand in
+  one band along the south edge, about 130 um wide (run 23), and the worst
+  class lies inside one lane's cone of logic. A region was not tried.
+- Unit gate enables computed a cycle earlier. The enables have +80 ps or more
+  after the tree (run 23), so the earlier request, which opens every unit a
+  cycle sooner and costs power in every window, is not needed.
+- Upsizing, SLVT and useful skew. The stage repairs size cells and swap Vt
+  within the cap, and the SLVT share is measured at sign-off. Useful skew is
+  not used, because the port budgets count from the tree's mean arrival and
+  a skewed register would move them.
+
+Power and energy at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the same activity per frame, power rises with the clock and energy per
+frame stays. Release 1.3's standard cells used 159,130 pJ in the full-load
+window (18.30 mW over 8,696.6 ns, run 22). Its RTL gives 7,699.5 ns at
+833 ps, and the remedies above add no cycle. The goals of release 2.0 are at
+most 174,000 pJ and at most 7,710 ns, which leave about 9% for the cells that
+synthesis adds for the shorter period and for the SLVT share's leakage.
+
 Budgets
 -------
 
