@@ -7,7 +7,7 @@ LAYOUT_SETUP := flow/setup.tcl $(LEF_FILES) $(LIB_SLOW)
 # for that stage alone.
 layout_stage = mkdir -p $(1) && $(4) $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || { tail -n 20 $(1)/$(3).log; exit 1; }
 
-.PHONY: floorplan pdn place floorplan-rules layout-image
+.PHONY: floorplan pdn place floorplan-rules layout-image unit-image
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
@@ -117,3 +117,19 @@ layout-image: $(FINAL_DIR)/$(TOP).odb
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 	grep '^IMAGE' $(FINAL_DIR)/image.log
 	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout.png
+
+# UNIT PICTURE
+# The final placement coloured by unit, with the main data flows and a legend. The script prints
+# where each unit and pin set lies and writes the arrows and legend from those positions. The
+# rule doubles the picture's levels, which brings the viewer's dim highlights to the legend's
+# colours, and then draws them. The drawing is passed as an argument, because ImageMagick's
+# default policy refuses to read a drawing from a file given as @file.
+IMAGE_DIR := $(BUILD)/image
+
+unit-image: $(FINAL_DIR)/$(TOP).odb
+	mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(IMAGE_DIR))/units.png \
+	  IMAGE_DRAWING=$(IMAGE_DIR)/units.mvg IMAGE_WIDTH=640 \
+	  openroad -threads $(THREADS) -exit -no_init -no_splash flow/unit_image.tcl > $(IMAGE_DIR)/unit_image.log 2>&1 || { tail -n 20 $(IMAGE_DIR)/unit_image.log; exit 1; }
+	grep '^IMAGE' $(IMAGE_DIR)/unit_image.log
+	convert $(IMAGE_DIR)/units.png -level 0%,50% -draw "$$(cat $(IMAGE_DIR)/units.mvg)" -strip +dither -colors 32 PNG8:doc/placement_units.png
