@@ -178,7 +178,8 @@ module recurrent_unit
 
   // h16' = ((16384 - z) * n + z * h16 + 8192) >>> 14 is formed with one product as
   // (z * (h16 - n) + 16384 * n + 8192) >>> 14. The state holds h16 + 64, the rounding term of h8,
-  // so the sum takes away 64 * z and adds 64 * 16384. sig(z) stays below 2^14.
+  // so the difference takes away 64 and the sum adds 64 * 16384, which leaves the product as the
+  // only term that depends on z. sig(z) stays below 2^14.
   logic               valid_r7;
   logic               last_r7;
   logic [2:0]         pass_r7;
@@ -206,7 +207,7 @@ module recurrent_unit
       pass_r7 <= pass_r6;
       last_r7 <= last_r6;
       for (int l = 0; l < 8; l++) begin
-        difference_r7[l] <= 17'(state[pass_r6][l]) - 17'($signed(new_gate[l]));
+        difference_r7[l] <= 17'(state[pass_r6][l]) - 17'($signed(new_gate[l])) - 17'sd64;
         new_gate_r7[l] <= new_gate[l];
         update_r7[l] <= gate[l][13:0];
       end
@@ -215,8 +216,7 @@ module recurrent_unit
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      next_state_sum[l] = 32'(difference_r7[l]) * 32'($signed({1'b0, update_r7[l]})) -
-                          32'($signed({1'b0, update_r7[l], 6'd0})) +
+      next_state_sum[l] = 32'(difference_r7[l]) * 32'($signed({1'b0, update_r7[l]})) +
                           $signed({{2{new_gate_r7[l][15]}}, new_gate_r7[l], 14'h2000}) + 32'sd1048576;
     end
   end
