@@ -46,6 +46,23 @@ module feature_input (
     end
   end
 
+  // With the valid high, a beat is taken exactly when the ready is, so the counts for the next
+  // ready are formed from the ready alone and the valid from the port enters only the last gate.
+  logic [1:0] occupancy_if_valid;
+  logic [4:0] accepted_if_valid;
+  logic       room_if_valid;
+
+  always_comb begin
+    if (spare_taken) begin
+      occupancy_if_valid = {1'b0, feat_ready};
+      accepted_if_valid = {4'd0, feat_ready};
+    end else begin
+      occupancy_if_valid = occupancy + {1'b0, feat_ready} - {1'b0, write_done};
+      accepted_if_valid = accepted_beats + {4'd0, feat_ready};
+    end
+    room_if_valid = accept & (occupancy_if_valid != 2'd2) & (accepted_if_valid < beats_per_step);
+  end
+
   // The ready follows a sampled valid, so it is already low when the port clock stops
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -56,7 +73,7 @@ module feature_input (
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
-      feat_ready <= feat_valid & accept & (occupancy_next != 2'd2) & (accepted_next < beats_per_step);
+      feat_ready <= feat_valid & room_if_valid;
       occupancy <= occupancy_next;
       accepted_beats <= accepted_next;
       write_pointer <= write_pointer ^ transfer;

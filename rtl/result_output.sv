@@ -27,12 +27,33 @@ module result_output (
   // MOVES
   // Rows pass through the buffer only while the output register is occupied
   assign pop = res_valid & res_ready;
-  assign head_free = ~res_valid | pop;
+  assign head_free = ~res_valid | res_ready;
   assign buffer_pop = head_free & (buffer_count != 2'd0);
   assign push_to_head = head_free & (buffer_count == 2'd0) & push;
   assign buffer_push = push & ~push_to_head;
-  assign valid_next = ~head_free | buffer_pop | push_to_head;
-  assign count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+
+  // The ready arrives late in the cycle, so the next count, valid and free slots are formed for a
+  // free and for a held output register, and the ready picks one of them in the last gate.
+  logic       valid_if_free;
+  logic [1:0] count_if_free;
+  logic [1:0] count_if_held;
+  logic [2:0] free_if_free;
+  logic [2:0] free_if_held;
+
+  always_comb begin
+    if (buffer_count == 2'd0) begin
+      count_if_free = 2'd0;
+    end else begin
+      count_if_free = buffer_count + {1'b0, push} - 2'd1;
+    end
+    valid_if_free = (buffer_count != 2'd0) | push;
+    count_if_held = buffer_count + {1'b0, push};
+    free_if_free = 3'd4 - {2'd0, valid_if_free} - {1'b0, count_if_free};
+    free_if_held = 3'd3 - {1'b0, count_if_held};
+  end
+
+  assign valid_next = head_free ? valid_if_free : 1'b1;
+  assign count_next = head_free ? count_if_free : count_if_held;
 
   // The buffer has three rows, so its read pointer never reaches 3
   always_comb begin
@@ -73,7 +94,7 @@ module result_output (
       if (buffer_push) begin
         buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
       end
-      free_slots <= 3'd4 - {2'd0, valid_next} - {1'b0, count_next};
+      free_slots <= head_free ? free_if_free : free_if_held;
     end
   end
 
