@@ -23,17 +23,49 @@ if {$unconstrained ne ""} {
 }
 
 # REPAIR AND LEGALIZE
+# Repair buffers and rebuilt gates join no group, so the legalizer pushes those that repair put
+# inside a region out of it. Once a lane's path lost 450 ps that way. Each cell without a group
+# that stands inside a region joins that region before legalizing.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "REGION $joined cells without a group joined the region that they stand in"
+}
+
 # Setup is repaired here as well, so that the placed slack reflects the design and not the
 # placer's run-to-run spread of several tens of picoseconds.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+join_regions
 detailed_placement
 
 # Legalization moves some cells up to about 100 um from where repair put them, which cost the
 # placed design about 70 ps, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+join_regions
 detailed_placement
 check_placement -verbose
 
