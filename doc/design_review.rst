@@ -1013,6 +1013,81 @@ Run 22 holds the record.
      - As above
      - No test over the ports can see them
 
+1.2 GHz grade
+-------------
+
+Release 2.0 closes the block at 833 ps. Before the RTL changed, the plan in the
+specification's section "1.2 GHz grade" was read against the requirements,
+with the proposed RTL change, the constraints at 833 ps and the first routed
+layout at 833 ps (run 23). The reading checked the recurrent change over every
+reachable input (1.21 x 10^9 cases of gate, tanh and h16 against the old RTL
+and the specification's formula), the ready change over all 131,072 cases of
+its inputs, and the cycle counts of six runs against the base. It found no
+fault there. The rows below are what it did find. Run 25 holds the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - J1
+     - The weight and result ports were not in the plan. At 833 ps the room
+       inside the block is 333 ps behind the weight stream's 470 ps and
+       383 ps behind the results' 420 ps. On run 23's final database
+       ``wt_tvalid`` to ``wt_tready`` had +20.0 ps, 1.8 ps above the worst
+       path, with three hold buffers (about 101 ps at SS) although its hold
+       slack at FF was +37.1 ps. ``res_ready`` to ``buffer_count`` had
+       +23.2 ps, through the count's full adder and two hold buffers.
+     - medium
+     - Both classes are in the plan. The result port forms its next count,
+       valid and free slots for a free and a held output register, and
+       ``res_ready`` picks one in the last gate, as the feature port does.
+       The weight port is left to the stage repairs.
+     - The port classes after the tree and on the final database (runs 24
+       and 25), and sign-off's port budgets
+     - RESULT_J1
+   * - J2
+     - Port paths are not seen at placement, where clocks are ideal, so the
+       aim of +15 ps there does not bound them. The feature class was the
+       worst after the tree in run 23 (+17.2 ps), with its capture clock
+       44.9 ps before the mean arrival.
+     - medium
+     - Remedies are also judged after the tree's repair, where the port
+       budgets count from the tree's mean arrival.
+     - Run 24's trials after the tree
+     - RESULT_J2
+   * - J3
+     - The plan cited a sign-off at 833 ps that had not finished, and runs
+       23 and 24 had no record.
+     - medium
+     - The whole sign-off of run 23 and the records of runs 23 to 25.
+     - Runs 23 to 25
+     - RESULT_J3
+   * - J4
+     - Figures still at 941 ps. The late-enable budget at 833 ps leaves
+       273 ps for the enable logic and wire, not about 380. The port skew
+       window is 41.65 ps (5% of 833), not 47 ps. The Scan section and the
+       integration notes still give clk and the reset bound at 941 ps.
+     - low
+     - The specification and the integration notes give the 833 ps figures.
+     - Documents; the measured enables (+80.2 ps and up) fit the 273 ps
+     - Closed
+   * - J5
+     - The reason given for not using useful skew was wrong. Delaying all
+       128 ``next_state_r8`` flops by 20 ps moves the mean arrival over
+       12,562 sinks by 0.2 ps, and port registers can be left out. The
+       limits are the skew and insertion caps, with about 42 ps of room on
+       each in run 23.
+     - low
+     - The plan states the caps as the reason.
+     - Document
+     - Closed
+
 Items settled in the specification
 ----------------------------------
 

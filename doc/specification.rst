@@ -6,7 +6,8 @@ runs dilated temporal convolutions and gated recurrent cells on INT8
 activations with ternary or INT4 weights. It is one flat ASAP7 block, top
 module and sign-off level ``coastline_npu``, with about 62,000 standard cells
 and eight SRAM macros. The compute clock ``clk`` runs at 941 ps (1.0625 GHz)
-at SS, 0.63 V, 100 C. The engine wakes once per 8 ms audio frame, runs the
+at SS, 0.63 V, 100 C, and at 833 ps (1.2 GHz) in the speed grade of release
+2.0 (section "1.2 GHz grade"). The engine wakes once per 8 ms audio frame, runs the
 enhancement and wake-word models layer by layer, and stops its clocks until
 the next frame.
 
@@ -645,22 +646,29 @@ their enable late. The enable budget at SS is as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Term
-     - ps
-   * - Gate clock edge in the next cycle (941 + about 50 of root delay)
+     - 941 ps
+     - 833 ps
+   * - Gate clock edge in the next cycle (period + about 50 of root delay)
      - 991
+     - 883
    * - Enable launch (leaf arrival up to 350 plus clock-to-output)
+     - -460
      - -460
    * - Setup uncertainty
      - -30
+     - -30
    * - Gate enable setup at SS (kit Liberty, slow slews)
+     - about -100
      - about -100
    * - 5% derate on the launching clock path
      - about -20
+     - about -20
    * - Left for enable logic and the wire to the southwest corner
      - about 380
+     - about 273
 
 The sequencer, which drives most enables, is placed in the south-west for
 this reason.
@@ -675,7 +683,7 @@ counts to about 353 ps at SS in RVT, and one more buffer level to about
 clock wire estimate to M6. The trunk runs on M6 and M7 from the southwest
 corner to the north and east macros and fans out locally there. The port
 registers of each interface share one balanced branch, because sign-off holds
-them within 5% of the period (47 ps) of the mean arrival. The 19 unit gates stand in two rows
+them within 5% of the period (47 ps, and 41.65 ps at 833 ps) of the mean arrival. The 19 unit gates stand in two rows
 beside the clock pin, and each leaf gate that synthesis inferred is placed in
 the middle of its registers. The unit gates are held FIRM in their rows,
 because the tree builder otherwise moves each one to its registers and the
@@ -791,7 +799,8 @@ The wake logic runs on the ungated root clock.
 Scan
 ----
 
-The design has two modes. ``func`` times ``clk`` at 941 ps and ``cfg_clk`` at
+The design has two modes. ``func`` times ``clk`` at 833 ps (941 ps in the
+standard grade) and ``cfg_clk`` at
 10 ns as asynchronous clocks. ``shift`` times both at 10 ns as one tester
 clock with ``scan_en`` held at 1, and every port gets 2.0 ns each way.
 
