@@ -1075,9 +1075,10 @@ the repair sizes the enable logic for the shorter period.
 Path classes and remedies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The classes are those of the trial at 833 ps (run 22), with the two that the
+The classes are those of the trial at 833 ps (run 22), with those that the
 shorter period adds at the ports and in the sequencer. Slacks at placement
-are with ideal clocks.
+are with ideal clocks, so the port classes, whose budgets count from the
+tree's mean arrival, are judged after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -1134,6 +1135,23 @@ are with ideal clocks.
        only the last gate.
      - No flop.
      - None.
+   * - ``res_ready`` to ``buffer_count`` (ports)
+     - not seen
+     - The same loss behind the 420 ps budget. The ready reached the count
+       through its full adder, and two hold buffers sit on the path.
+     - The next count, valid and free slots are formed for a free and for a
+       held output register, and the ready picks one in the last gate.
+     - No flop.
+     - None.
+   * - ``wt_tvalid`` to ``wt_tready`` (ports)
+     - not seen
+     - The same loss behind the 470 ps budget, which leaves 333 ps inside
+       the block. The ready's logic is one gate deep, and three hold buffers
+       (about 101 ps at SS) sit on the path with +37.1 ps of hold slack at
+       FF (run 23).
+     - Left to the stage repairs. Sign-off's port budgets judge it.
+     - None.
+     - None.
    * - ``m2_mask`` to ``queue_count_m1`` (sequencer)
      - not seen
      - Logic depth of the population count.
@@ -1141,39 +1159,60 @@ are with ideal clocks.
      - None.
      - None.
 
-The remedies were judged at placement (run 24), on the release 1.3 RTL with
-clk at 833 ps.
+The remedies were judged at placement and, where ports are concerned, after
+the tree (run 24), each on the release 1.3 RTL with clk at 833 ps and the
+changes named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 40 12 12 12 12 12
 
    * - Trial
-     - Worst slack
-     - Recurrent class
+     - Placement
+     - After the tree
+     - Recurrent class at placement
      - Cells
      - Utilization
    * - Synthesis for 833 ps alone (run 23)
      - +15.2 ps
+     - +17.2 ps
      - +15.2 ps
      - 61,024
      - 54.08%
    * - R8 in carry-save form, the add moved into the R9 state write
      - +10.5 ps
+     - not run
      - +10.5 ps
      - 61,285
      - 54.48%
-   * - -64 z in the R7 difference, and the ready change
+   * - -64 z in the R7 difference, and the feature ready change
      - +25.0 ps
+     - +17.0 ps
      - +25.4 ps
      - 59,017
      - 53.57%
+   * - The same with the result ready change
+     - -129.1 ps
+     - +11.8 ps
+     - above +38 ps
+     - 58,876
+     - 53.57%
+   * - The same with cells joined to the region they stand in
+     - +18.3 ps
+     - run 25
+     - above +38 ps
+     - 58,876
+     - 53.57%
 
-The last row is taken. In it the worst class is the lane's ``operand_e4`` to
-``sum_e5`` (+25.0 ps), then the recurrent combine (+25.4 ps) and the
-requantizer (+26.8 ps and up). The carry-save R8 kept the product's rows in
-an explicit tree of 3:2 adders, which synthesis mapped slower than its own
-multiplier, and it added 136 flops. It is not carried.
+The last row is taken. The carry-save R8 kept the product's rows in an
+explicit tree of 3:2 adders, which synthesis mapped slower than its own
+multiplier, and it added 136 flops, so it is not carried. After the tree the
+third row's worst path was ``res_ready`` to ``buffer_count`` (+17.0 ps),
+which the result ready change removes. With that change the first
+legalization left a lane's ``sum_e5`` at -434 ps, because the repair buffers
+that stood inside a region belonged to none and were pushed out of it, and
+the second repair ended at -129 ps. Joining those cells to their region
+before each legalization left -101 ps there, which the second repair mended.
 
 Remedies weighed and not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1194,8 +1233,8 @@ Remedies weighed and not taken
   cycle sooner and costs power in every window, is not needed.
 - Upsizing, SLVT and useful skew. The stage repairs size cells and swap Vt
   within the cap, and the SLVT share is measured at sign-off. Useful skew is
-  not used, because the port budgets count from the tree's mean arrival and
-  a skewed register would move them.
+  not used. Skew and insertion each had about 42 ps of room in run 23
+  (35.7 ps of 80 and 308.2 ps of 350), and the classes met without it.
 
 Power and energy at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
