@@ -1194,13 +1194,13 @@ changes named.
    * - The same with the result ready change
      - -129.1 ps
      - +11.8 ps
-     - above +38 ps
+     - -100.3 ps
      - 58,876
      - 53.57%
    * - The same with cells joined to the region they stand in
      - +18.3 ps
      - run 25
-     - above +38 ps
+     - +20.5 ps
      - 58,876
      - 53.57%
 
