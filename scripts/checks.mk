@@ -91,6 +91,24 @@ power-ratios:
 	  --models $(GATE_MODELS) --bench $(BENCH_FILES) tests/power/power_harness.sv \
 	  --workload "+test=workload" --period-ns $(CLOCK_PERIOD_NS)
 
+# NARROW WINDOW AFTER THE WEIGHTS
+# The bench raises the narrow case's START before its last weight beat is taken, and part
+# of the weight stream then falls inside the narrow window. This goal measures the ratios again
+# with a patched copy of the bench whose narrow case waits for that beat.
+NARROW_LATE_DIR = $(CHECK_DIR)/narrow_late
+NARROW_LATE_PATCH ?= tests/power/narrow_start_after_weights.patch
+NARROW_LATE_BENCH = $(NARROW_LATE_DIR)/$(BENCH_TOP).sv
+
+.PHONY: power-ratios-narrow-late
+power-ratios-narrow-late:
+	mkdir -p $(NARROW_LATE_DIR)
+	cp tb/$(BENCH_TOP).sv $(NARROW_LATE_BENCH)
+	patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- $(NARROW_LATE_BENCH) $(NARROW_LATE_PATCH)
+	python3 scripts/power_ratios.py --netlist $(CHECK_INPUT) --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" \
+	  --work $(NARROW_LATE_DIR)/power --reports $(NARROW_LATE_DIR) --verilate "$(SIM_VERILATE)" --threads $(POWER_THREADS) \
+	  --models $(GATE_MODELS) --bench $(patsubst tb/$(BENCH_TOP).sv,$(NARROW_LATE_BENCH),$(BENCH_FILES)) \
+	  tests/power/power_harness.sv --workload "+test=workload" --period-ns $(CLOCK_PERIOD_NS)
+
 # POWER BY CLASS AND UNIT
 # Sign-off's full-load power and the power script's three windows, each cell of the final
 # netlist given a class and the unit whose register or clock gate it serves. A report, not a
