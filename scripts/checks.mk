@@ -99,11 +99,13 @@ NARROW_LATE_DIR = $(CHECK_DIR)/narrow_late
 NARROW_LATE_PATCH ?= tests/power/narrow_start_after_weights.patch
 NARROW_LATE_BENCH = $(NARROW_LATE_DIR)/$(BENCH_TOP).sv
 
+$(NARROW_LATE_BENCH): FORCE
+	mkdir -p $(@D)
+	cp tb/$(BENCH_TOP).sv $@
+	patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- $@ $(NARROW_LATE_PATCH)
+
 .PHONY: power-ratios-narrow-late
-power-ratios-narrow-late:
-	mkdir -p $(NARROW_LATE_DIR)
-	cp tb/$(BENCH_TOP).sv $(NARROW_LATE_BENCH)
-	patch --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- $(NARROW_LATE_BENCH) $(NARROW_LATE_PATCH)
+power-ratios-narrow-late: $(NARROW_LATE_BENCH)
 	python3 scripts/power_ratios.py --netlist $(CHECK_INPUT) --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" \
 	  --work $(NARROW_LATE_DIR)/power --reports $(NARROW_LATE_DIR) --verilate "$(SIM_VERILATE)" --threads $(POWER_THREADS) \
 	  --models $(GATE_MODELS) --bench $(patsubst tb/$(BENCH_TOP).sv,$(NARROW_LATE_BENCH),$(BENCH_FILES)) \
