@@ -214,6 +214,7 @@ signoff-release: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory power-ratios-narrow-late || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
