@@ -982,12 +982,16 @@ Run 22 holds the record.
      - After the streams are reloaded for the next case, the beat counts of
        the case before can pass the bench's preload wait at once. The new
        tests wait for the drivers' restart. The workload run's narrow case
-       still raises START with 12 of its 19 weight beats taken.
+       still raises START with 4 of its 19 weight beats taken (12 or 13 by
+       the START acknowledge, the count given here before run 25).
      - low
-     - The new tests only. The narrow case is left, because a change would
-       move the power windows.
-     - Results of every case are checked against the model
-     - Open for the narrow case
+     - The new tests only. The locked bench keeps the narrow case.
+       ``make power-ratios-narrow-late`` measures the ratios again with a
+       patched copy whose narrow case waits for the drivers' restart, so
+       that START follows the 19th beat (90 ns later at 0.833 ns).
+     - Results of every case are checked against the model. Both narrow
+       ratios in run 25
+     - Open for the locked bench; measured both ways
    * - Mutant 25
      - One lane's M1 and queue-write terms of the pair clock request
        inverted (run 22's draw). For an even lane the pair's mask loads are
