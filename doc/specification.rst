@@ -1057,12 +1057,13 @@ slack at each stage.
      - ``next_state_r8``
    * - Sign-off
      - +32.0 ps
-     - see run 23
-     -
+     - +17.4 ps
+     - ``res_ready`` to ``buffer_count``
 
 From placement to the final database the worst class lost 2.1 ps at 941 ps
-and gained 3.0 ps at 833 ps, so the path to sign-off costs little margin once
-each stage is repaired. Before repair it costs a great deal. After the tree
+and gained 3.0 ps at 833 ps, and sign-off read +32.0 and +17.4 ps, so the
+path to sign-off costs little margin once each stage is repaired. At 833 ps
+the worst path at sign-off was a port's, which placement does not time. Before repair it costs a great deal. After the tree
 the unrepaired design read -210 ps, and at global route -81.7 ps on nets
 whose slew the repair had not yet fixed. We therefore aim for at least +15 ps
 at placement and leave the stage repairs as they are.
