@@ -23,6 +23,30 @@ coastline_npu,standard_cell_power_mw,18.2979
 coastline_npu,synth_cells,58141
 coastline_npu,timed_endpoints,53986
 coastline_npu,wire_length_um,833176
+coastline_npu_1200,bench_cycles,16030
+coastline_npu_1200,bench_full_load_end_ns,8872.7
+coastline_npu_1200,bench_full_load_start_ns,1173.22
+coastline_npu_1200,bench_idle_end_ns,11181.8
+coastline_npu_1200,bench_idle_start_ns,9515.78
+coastline_npu_1200,bench_narrow_end_ns,12855.3
+coastline_npu_1200,bench_narrow_start_ns,11783.2
+coastline_npu_1200,bench_weights_per_lane_cycle,3.988
+coastline_npu_1200,bench_weights_per_lane_cycle_one_row,3.936
+coastline_npu_1200,cell_area_um2,11215.8
+coastline_npu_1200,core_area_um2,34106.7
+coastline_npu_1200,die_area_um2,35721
+coastline_npu_1200,excepted_endpoints,1354
+coastline_npu_1200,exceptions,10
+coastline_npu_1200,full_load_window_ns,7699.48
+coastline_npu_1200,hold_slack_ns,0.008522
+coastline_npu_1200,max_delays_ns,0.833
+coastline_npu_1200,period_ns,0.833
+coastline_npu_1200,power_mw,63.4695
+coastline_npu_1200,setup_slack_ns,0.010813
+coastline_npu_1200,standard_cell_energy_pj,157097
+coastline_npu_1200,synth_cells,58876
+coastline_npu_1200,timed_endpoints,53986
+coastline_npu_1200,wire_length_um,799586
 coastline_npu_irq_enable,bench_cycles,15880
 coastline_npu_irq_enable,bench_full_load_end_ns,9979.78
 coastline_npu_irq_enable,bench_full_load_start_ns,1283.22
