@@ -6,11 +6,135 @@ core of 184.68 um and a margin of 2.16 um on every side. Its signals stay on
 M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
 
-These notes describe release 1.3. The measured figures come from run 22, the
-whole sign-off of release 1.3's database, which ended in SIGNOFF PASS (run
-record "Release 1.3"). Each of them stands in a table column headed with its
-run. Release 1.3 has the pins, die, grid and constraints of releases 1.0 to
-1.2.
+These notes describe release 1.3, the standard grade at 941 ps, and release
+2.0, the 1.2 GHz grade at 833 ps, which takes the same slot in the SoC. The
+section below gives what release 2.0 changes. Every other section gives
+release 1.3's figures, from run 22, the whole sign-off of release 1.3's
+database, which ended in SIGNOFF PASS (run record "Release 1.3"). Each figure
+stands in a table column headed with its run. Release 1.3 has the pins, die,
+grid and constraints of releases 1.0 to 1.2.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 (run 25) runs ``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C,
+and was signed off there with SIGNOFF PASS. It drops into release 1.3's slot
+with no change on the chip's side beyond the clock and the figures below.
+
+These stay as in release 1.3:
+
+- the pins, their order and edges, the die of 189.00 um and its core;
+- the macro placement, the power grid, the supply pins on M9 and the signal
+  layers M1 to M7;
+- the register map and the behaviour at the ports, cycle for cycle in
+  ``clk`` cycles;
+- the port budgets in ps (weight stream 470 ps, features 375 ps, results
+  420 ps, register port 4.5 ns), the uncertainties, the resets and their
+  rules, and ``cfg_clk`` at 10 ns;
+- the scan shift at 100 MHz on 8 chains of 1,578 or 1,579 flops;
+- the throughput per ``clk`` cycle (3.988 weights per lane-cycle in the
+  workload run, 3.936 at one value row per position).
+
+These change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 1.3, run 22
+     - Release 2.0, run 25
+   * - ``clk`` period at SS
+     - 
+     - 941 ps
+     - 833 ps
+   * - Bound of the resets and the register-port crossing inside the block
+     - one ``clk`` period
+     - 941 ps
+     - 833 ps
+   * - Setup slack at SS, hold slack at FF, by sign-off
+     - 0 ps
+     - +32.0 ps, +14.0 ps
+     - +10.8 ps, +8.5 ps
+   * - Insertion delay at SS, latest sink
+     - 350 ps
+     - 324.8 ps
+     - 319.3 ps
+   * - Skew at SS
+     - 80 ps
+     - 47.4 ps
+     - 38.1 ps
+   * - Port registers from the mean arrival, by sign-off
+     - 5% of the period
+     - 23.6 ps of 47.05
+     - 14.2 ps of 41.65
+   * - Standard-cell power at full load, by sign-off
+     - 
+     - 18.30 mW
+     - 20.40 mW
+   * - Full-load window of the workload run
+     - 7,710 ns for 2.0
+     - 8,696.6 ns
+     - 7,699.5 ns
+   * - Standard-cell energy in that window
+     - 174,000 pJ for 2.0
+     - 159,130 pJ
+     - 157,100 pJ
+   * - Leakage of the standard cells at TT
+     - 
+     - 0.13 mW
+     - 0.20 mW
+   * - Block power with the macros (estimate)
+     - 
+     - 58.36 mW
+     - 63.47 mW
+   * - SLVT share of cells
+     - 28%
+     - 10.85%
+     - 18.80%
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 0.48%, 0.54%
+     - 0.71%, 0.63%
+
+The chip's tree balances the block with its measured insertion delay, so it
+must take release 2.0's 319.3 ps in place of 324.8 ps. The budgets stay in
+ps, so each interface leaves the block a shorter share of the cycle: 333 ps
+behind the weight stream, 428 ps behind features and 383 ps behind results,
+less the uncertainty of 30 ps. The power is at TT from the bench's workload,
+as for release 1.3. The faster clock does the same switching in a shorter
+window, so power rises by about the clock's ratio and the energy of a frame
+stays, 1.3% lower. Release 2.0 draws these three standard-cell figures from
+the workload's activity on its final netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 1.3, run 22
+     - Release 2.0, run 25
+   * - Full load, power script
+     - 
+     - 18.52 mW
+     - 20.64 mW
+   * - Between frames
+     - 15% of full load
+     - 2.10% (0.39 mW)
+     - 2.44% (0.50 mW)
+   * - Two of eight lanes busy
+     - 40% of full load
+     - 37.20% (6.89 mW)
+     - 37.90% (7.82 mW)
+
+NARROW_LATE_NOTES
+
+``make handoff`` wrote release 2.0's views at 833 ps from its final database,
+and the check passed with 364 pins and 73,164 instances. The timing models'
+sessions read +20.5 ps setup at SS and +14.6 ps hold at FF. The hand-off
+constraints carry ``clk`` at 833 ps.
 
 Changes since release 1.2
 -------------------------
