@@ -1054,7 +1054,9 @@ fault there. The rows below are what it did find. Run 25 holds the record.
        The weight port is left to the stage repairs.
      - The port classes after the tree and on the final database (runs 24
        and 25), and sign-off's port budgets
-     - RESULT_J1
+     - Closed. In run 25 the result and feature port classes are above
+       +42.7 ps and the weight port's +39.8 ps, with its three hold
+       buffers kept
    * - J2
      - Port paths are not seen at placement, where clocks are ideal, so the
        aim of +15 ps there does not bound them. The feature class was the
@@ -1064,14 +1066,16 @@ fault there. The rows below are what it did find. Run 25 holds the record.
      - Remedies are also judged after the tree's repair, where the port
        budgets count from the tree's mean arrival.
      - Run 24's trials after the tree
-     - RESULT_J2
+     - Closed. Trials B and C of run 24 were judged after the tree, and
+       the result port's class was the worst there before its change
    * - J3
      - The plan cited a sign-off at 833 ps that had not finished, and runs
        23 and 24 had no record.
      - medium
      - The whole sign-off of run 23 and the records of runs 23 to 25.
      - Runs 23 to 25
-     - RESULT_J3
+     - Closed. Run 23's whole sign-off passed every check but the record
+       (+17.4 ps), and runs 23 to 25 have records
    * - J4
      - Figures still at 941 ps. The late-enable budget at 833 ps leaves
        273 ps for the enable logic and wire, not about 380. The port skew

@@ -351,7 +351,19 @@ ring's tree is the one unit whose energy grew (+4.8%).
 Hand-off
 --------
 
-HANDOFF
+``make handoff`` wrote the views from the final database at 833 ps, each timing model in a
+session of its own, and the check passed::
+
+  PASS netlist ports against LEF pins (364 pins)
+  PASS SS Liberty pins against LEF pins (364 pins)
+  PASS FF Liberty pins against LEF pins (364 pins)
+  PASS supply pin VDD on ['M9']
+  PASS 73164 netlist instances, 73164 cells in the layout besides taps and fillers
+  PASS LEF size 189.0 x 189.0 um, die 189.0 x 189.0 um
+  PASS mean cell delay of the model 274.92 ps at FF, 518.75 ps at SS
+  HANDOFF CHECK PASS
+
+The models' sessions read +20.5 ps setup at SS and +14.6 ps hold at FF.
 
 Review
 ------

@@ -218,6 +218,46 @@ router's markers.
      - 
      - 
      - not recorded
+   * - `23 <23_first_build_833.rst>`__ release 1.3's RTL at 833 ps, scratch clone
+     - whole sign-off, every check but record passed
+     - +18.2 (sign-off +17.4)
+     - 0
+     - +13.7 (sign-off +13.8)
+     - 
+     - 0
+     - 19,999
+   * - `24 <24_grade_1200_trials.rst>`__ A, carry-save R8
+     - placement
+     - +10.5
+     - 0
+     - not timed
+     - 
+     - 
+     - 19,275
+   * - `24 <24_grade_1200_trials.rst>`__ B, product alone in R8, feature ready
+     - clock tree
+     - +17.0
+     - 0
+     - not timed at placement
+     - 
+     - 
+     - 18,956 placed
+   * - `24 <24_grade_1200_trials.rst>`__ C, B with the result ready
+     - clock tree
+     - +11.8 (placement -129.1)
+     - 0 (placement -21,550)
+     - not timed at placement
+     - 
+     - 
+     - 18,894 placed
+   * - `25 <25_release_2_0.rst>`__ release 2.0, built and signed off at 5b5a0c3
+     - whole sign-off, SIGNOFF PASS at 833 ps with every goal, recorded; hand-off views
+     - +4.3 (sign-off +10.8)
+     - 0
+     - +8.4 (sign-off +8.5)
+     - 
+     - 0
+     - 19,794
 
 Placed timing
 -------------
@@ -296,3 +336,13 @@ hold.
      - same
      - lane ``operand_e4`` to ``sum_e5`` (+26.8), ``scale_e6`` to ``partial_high_e7``
        (+28.5), recurrent ``difference_r7`` to ``next_state_r8`` (+34.0)
+   * - `23 <23_first_build_833.rst>`__, at 833 ps
+     - +15.2 / 0
+     - same
+     - recurrent ``update_r7`` to ``next_state_r8`` (+15.2), ``difference_r7`` to
+       ``next_state_r8`` (+16.6), sequencer ``m2_mask`` to ``queue_count_m1`` (+17.2)
+   * - `25 <25_release_2_0.rst>`__, commit 5b5a0c3, at 833 ps
+     - +18.3 / 0
+     - same
+     - tanh ``offset_first`` to ``value`` (+18.3), lane ``operand_e4`` to ``sum_e5`` (+18.8),
+       recurrent ``update_r7`` to ``next_state_r8`` (+20.5)

@@ -5,63 +5,89 @@ dilated temporal convolutions and gated recurrent cells on INT8 activations with
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
 cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
-register port on its own clock. Release 1.3 (commit 63dbee0) keeps release 1.2's
-pins, die, grid and register map, issues layers of one value row per position back to back
-(3.938 weights per lane-cycle, against 2.657), accepts the layer table's words in any order,
-and passes its testbench at 941 ps and at the 833 ps of the planned 1.2 GHz grade.
+register port on its own clock. Release 2.0 (commit RELEASE_COMMIT) is its 1.2 GHz speed
+grade, closed at 833 ps in the same slot of the SoC: release 1.3's pins, die, macros, grid,
+register map and port behaviour, with synthesis mapped for the shorter period, the recurrent
+combine's product alone in its stage, and the feature and result ports taking their late
+input in the last gate. Release 1.3 (commit 63dbee0) stays the standard grade at 941 ps.
 
-<img src="doc/layout.png" width="300" alt="Final layout of release 1.3 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner">
+<img src="doc/layout.png" width="300" alt="Final layout of release 2.0 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner"> <img src="doc/placement_units.png" width="300" alt="Placement of release 2.0 coloured by unit, registers and macros only: weight decoder and buffers along the north-west, lanes below the weight buffers and in the north-east, ring banks and window buffer in the east, sequencer, register port and clock control in the south-west, the recurrent unit along the south, with arrows for weights, masks, values, features, window, results and the hidden state">
 
-The picture shows release 1.3's final layout (run 22) with the routing hidden: the eight SRAM
-macros in blue, the 805 leaf clock gates in yellow, and the 19 unit clock gates in orange in
-their rows beside the clock pin at the southwest corner.
+The first picture shows release 2.0's final layout (run 25) with the routing hidden: the
+eight SRAM macros in blue, the 805 leaf clock gates in yellow, and the 19 unit clock gates in
+orange in their rows beside the clock pin at the southwest corner. The second shows where
+each unit's registers were placed and how the data flows between them (`make unit-image`).
 
 ## Targets and results
 
 Each release was built from synthesis to GDS in a clean checkout and measured with the
 sign-off command and the project's own checks on the same database: release 1.0 by runs 15
-and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20, and
-release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa).
+and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20,
+release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa), and release
+2.0 by run 25 (built and signed off at commit 5b5a0c3, against the 1.2 GHz grade's limits
+and `signoff/coastline_npu_1200.toml`).
 Power is taken at TT from the testbench's workload run on the final netlist with extracted
 parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
 estimates.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | source |
-|---|---|---|---|---|---|---|
-| standard-cell power at full load, by sign-off | 18.70 mW from release 1.2 | 20.78 mW | 20.79 mW | 18.21 mW | 18.30 mW | sign-off `goals` |
-| full-load window | 8,696.6 ns from release 1.2 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
-| compute clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +32.0 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +14.0 ps at FF | sign-off `slack` |
-| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 23.6 ps of the mean | sign-off `sdc`, `clocks` |
-| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 47.4 ps | `clock_skew` |
-| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 324.8 ps | `insertion_delay` |
-| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 23.8 ps | sign-off `clocks` |
-| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.36%, under the former floor of 53.5% (run 22) | sign-off `goals`, `utilization` |
-| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | sign-off `frozen`, `goals` |
-| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | `floorplan_rules` |
-| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | sign-off `routing` |
-| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.48%, 0.54% | sign-off `ir` |
-| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.85% | `slvt_share` |
-| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
-| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | `power_ratios` |
-| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | `narrow_power_ratio` |
-| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | sign-off `power` |
-| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | sign-off `goals`, bench `+test=workload` |
-| throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | sign-off `goals`, bench `one_row` |
-| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 58,141 cells | synthesis; see the specification, Number of lanes |
-| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | sign-off `drc` |
-| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | sign-off `lvs` |
-| routing | no marker | 0 router markers | 0 | 0 | 0 | sign-off `routing` |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (833 ps) | source |
+|---|---|---|---|---|---|---|---|
+| standard-cell power at full load, by sign-off | 18.70 mW from release 1.2, at 941 ps | 20.78 mW | 20.79 mW | 18.21 mW | 18.30 mW | 20.40 mW (the grade's goal is energy, below) | sign-off `goals` |
+| full-load window | 8,696.6 ns from release 1.2, 7,710 ns for release 2.0 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 7,699.5 ns | sign-off `goals` |
+| standard-cell energy in the full-load window | 174,000 pJ for release 2.0 | 180,715 pJ | 180,802 pJ | 158,365 pJ | 159,130 pJ | 157,097 pJ | sign-off `goals`; before 2.0 the power times the window |
+| compute clock at SS, 0.63 V, 100 C | 941 ps (833 ps for release 2.0), setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +32.0 ps | 833 ps: +10.8 ps (worst class of `clk` +33.4 ps) | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +14.0 ps at FF | +8.5 ps at FF in shift | sign-off `slack` |
+| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | as release 1.1; crossings bounded at 0.833 ns | sign-off `slack`, `crossings` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 23.6 ps of the mean | met; within 14.2 ps of the mean (limit 41.65 ps) | sign-off `sdc`, `clocks` |
+| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
+| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 47.4 ps | 38.1 ps | `clock_skew` |
+| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 324.8 ps | 319.3 ps | `insertion_delay` |
+| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 23.8 ps | 24.4 ps | sign-off `clocks` |
+| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.36%, under the former floor of 53.5% (run 22) | same die; 53.57% | sign-off `goals`, `utilization` |
+| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | new layout | sign-off `frozen`, `goals` |
+| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | all 35 items pass | `floorplan_rules` |
+| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | same | sign-off `routing` |
+| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.48%, 0.54% | 0.71%, 0.63% | sign-off `ir` |
+| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.85% | 18.80% | `slvt_share` |
+| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
+| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | 20.64 mW | `power_ratios` |
+| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | 2.44% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | 37.90%; NARROW_LATE_README with START after the last weight beat | `narrow_power_ratio` |
+| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | 63.47 mW (estimate) | sign-off `power` |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | 3.988 | sign-off `goals`, bench `+test=workload` |
+| throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | 3.936 | sign-off `goals`, bench `one_row` |
+| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 58,141 cells | 58,876 cells | synthesis; see the specification, Number of lanes |
+| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | sign-off `drc` |
+| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | clean | sign-off `lvs` |
+| routing | no marker | 0 router markers | 0 | 0 | 0 | 0 | sign-off `routing` |
 
 Release 1.1's standard-cell figure by sign-off is the sum of the standard cells in run 17's
 per-instance power table of its sign-off.
 
 ## Status
 
-**Release 1.3** is commit 63dbee0. Run 22 built its layout from synthesis in a clean clone of
+**Release 2.0** is commit RELEASE_COMMIT, the 1.2 GHz grade. Run 25 built its layout from
+synthesis in a clean clone of commit 5b5a0c3 (the later commits change no stage's input) and
+signed it off with `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS with 28 checks and every
+goal at 833 ps (both throughput goals, the die, 157,097 pJ of standard-cell energy against
+174,000 and a full-load window of 7,699.5 ns against 7,710), every own check and the floorplan
+rules passing, mutants 29 of 30 and 18 of 20, lines 100% and branches 99.58%, and the hand-off
+views written by `make handoff` and checked (364 pins, 73,164 instances). `runs/signoff.csv`
+holds its figures under `coastline_npu_1200`. Against release 1.3 it has:
+
+- the constraints at 833 ps in both modes, so that synthesis maps for the shorter period;
+- the recurrent combine's -64 z term in the R7 difference, so that the R8 sum has the product
+  as its only term in z;
+- the feature and result ports' next ready, count and free slots formed for both values of
+  their late input;
+- repair buffers that stand in a placement region joined to it before each legalization.
+
+The specification's section "1.2 GHz grade" holds the plan, with each path class's cause,
+remedy, cost and latency, and the review table's section of the same name its review (rows J1
+to J5). Runs 23 (the first build at 833 ps), 24 (the remedy trials) and 25 (the release) hold
+the records. No change takes the spare edge of either fixed latency or adds a cycle.
+
+**Release 1.3** is commit 63dbee0, the standard grade at 941 ps. Run 22 built its layout from synthesis in a clean clone of
 commit 8b568b6 (the later commits change no stage's input) and signed it off with `make
 signoff SIGNOFF_ARGS=--record` at commit c4bf0aa and again at 63dbee0, whose bench adds the
 case `lone_lanes`: SIGNOFF PASS with 28 checks and every goal, the new one included, both
@@ -83,12 +109,9 @@ run records. Against release 1.2 it has:
   `rst_n` at power-on (`reset_power_on`) and for reset edges within 1 ns of a `cfg_clk`
   edge (`reset_edges`), with the interface's rules for them.
 
-The 1.2 GHz grade's configuration `signoff/coastline_npu_1200.toml` passes design, bench and
-coverage at 0.833 ns (run 22), and a placement of release 1.3's netlist at 833 ps ended at
--11.6 ps with the recurrent unit's update and the lanes' requantizer and product sum as the
-worst classes, the grade's starting point (run 22's record). The bench runs every test at
-0.941 and 0.833 ns in two and four states, and CI runs both; `design_1200.json` is
-design.json with clk at 0.833 ns, written by `scripts/design_variant.py`.
+The bench runs every test at 0.941 and 0.833 ns in two and four states, and CI runs both;
+`design_1200.json` is design.json with clk at 0.833 ns, written by
+`scripts/design_variant.py`.
 
 **Release 1.2** is commit 596d684, built and measured by run 20: SIGNOFF PASS with 28 checks
 and the release 1.2 goals, every own check passing, and the hand-off views written and
@@ -102,6 +125,13 @@ and **release 1.0** is commit d320a53. Each rebuilds from a clean checkout of it
 | 1.1 | 29c0d43 | `make signoff` (release 1.0, then the change by `make irq_enable`), then `make change-handoff` | run 17 |
 | 1.2 | 596d684 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 20 |
 | 1.3 | 63dbee0 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 22 |
+| 2.0 | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 25 |
+
+At this commit `make signoff` builds release 2.0, the 1.2 GHz grade, from synthesis to GDS and
+signs it off with `signoff/coastline_npu_1200.toml`. The standard grade's configuration
+`signoff/coastline_npu.toml` keeps its design, bench and coverage checks in CI; its layout is
+release 1.3's, built at 63dbee0. In run 25 a clean clone of 63dbee0 gave LOCK PASS and `make
+final` rebuilt release 1.3's final DEF byte for byte and its GDS with the same layout.
 
 The sign-off lock now holds both grades' limits files with the goal
 `bench_weights_per_lane_cycle_one_row`. At 596d684, 29c0d43 and d320a53 `signoff lock` fails
@@ -111,11 +141,11 @@ own limits do not hold the one-row goal, which their benches do not measure.
 
 Still open:
 
-- Utilization of the frozen core is 53.36%, under the floor of 53.5% that held up to
-  release 1.2. The ring controller's part of the change takes about 0.2 points off at every
-  synthesis seed tried, the outline is frozen for integration, and nothing is added to reach a
-  size, so the `utilization` check and the floorplan rule now hold 53.0% to 54.5% (review
-  row H2, run 22).
+- Release 1.3's utilization of the frozen core is 53.36%, under the floor of 53.5% that held
+  up to release 1.2. The ring controller's part of its change takes about 0.2 points off at
+  every synthesis seed tried, the outline is frozen for integration, and nothing is added to
+  reach a size, so the `utilization` check and the floorplan rule hold 53.0% to 54.5% (review
+  row H2, run 22). Release 2.0 reads 53.57%.
 - Mutant 25 (an odd lane's M1 and queue terms of the pair-clock request inverted) and control
   mutants 96 and 105 (run 21's 106) have no test over the ports; 105 fails the lane's RTL
   assertion. The case `lone_lanes` catches the same inversion on the even lanes (review
@@ -123,8 +153,15 @@ Still open:
 - A layer of one ring group at one value row per position loses about three issue cycles a
   step (3.791 weights per lane-cycle in `one_group`), and a pass of three or four issues can
   wait for the four-row result buffer (specification, Throughput).
-- The workload run's narrow case raises START before all its weight beats are in (review
-  row H9); its results are checked, and a change would move the power windows.
+- The locked bench's workload run raises the narrow case's START with 4 of its 19 weight
+  beats taken (review row H9). The narrow ratio is judged on the locked bench, as the
+  project's check measures it (37.90% in run 25). `make power-ratios-narrow-late` measures it
+  again with a patched copy of the bench whose narrow case starts after its last weight beat
+  (NARROW_LATE_README in run 25, against the same limit of 40%).
+- Release 2.0's weight port keeps three hold buffers on `wt_tvalid` to `wt_tready` (about
+  100 ps at SS), left to the stage repairs; its class has +39.8 ps. Its worst setup path at
+  sign-off (+10.8 ps) and worst hold (+8.5 ps) are both on `scan_in[0]` into the first flop of
+  chain 0, a `cfg_clk` flop, where the shift-mode hold repair put four buffers.
 - At power-on `rst_n` must stay low until the port reset has taken effect, a rule for the
   chip's reset controller (interface, Resets). A W1C that meets a set in the same cycle loses
   to it, which no test over the ports can place.
@@ -150,19 +187,19 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, and the
-1.2 GHz grade's design, bench and coverage checks (`make signoff-function-1200`), beside the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on release
+2.0's configuration, and the standard grade's design, bench and coverage checks (`make
+signoff-function-941`), beside the
 flow through placement, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early checks on the placed design, the floorplan rules script, the
 four-state runs at both periods and the cover points (`make cover-points`), and ends with a
 line `N passed, M failed`. `make sim` runs every test at both periods in two and four
 states. `make signoff` builds the release from synthesis to
-GDS and runs its whole sign-off, the project's own checks and the power split by class and
-unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
-`build/handoff/`. `make trial-833` places the netlist in `build/synth` again with
-`clk` at 833 ps, the period of the 1.2 GHz grade, through the same floorplan, power grid and
-placement, and writes its worst setup path classes to `build/trial_833/path_classes.txt`.
-`make path-classes` writes that report for the final layout, or for the DEF given as
+GDS and runs its whole sign-off, the project's own checks, the narrow ratio with the narrow
+case started after its weights (`make power-ratios-narrow-late`) and the power split by class
+and unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
+`build/handoff/`. `make layout-image` and `make unit-image` draw the two pictures above from
+the final layout. `make path-classes` writes that report for the final layout, or for the DEF given as
 `CLASS_LAYOUT`, to `build/checks/path_classes.txt`. A change after release is a patch in
 `eco/` made on the newest release's final database by the change flow (`flow/change.mk`);
 none is pending at this commit.
@@ -186,7 +223,7 @@ the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the scan shift and power harnesses, cell models for gate-level runs |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the change of a released layout, and the placement trial at 833 ps |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the change of a released layout, and the two pictures |
 | `scripts/` | the project's own checks |
 | `formal/` | SymbiYosys tasks for the bound from a rejected weight packet to `STATUS.stream_error`: stream monitor, lemmas on the decoder, models of the kit cells and weight macros |
 | `signoff/` | sign-off configurations, locked limits and open items |
