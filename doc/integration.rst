@@ -129,7 +129,10 @@ the workload's activity on its final netlist:
      - 37.20% (6.89 mW)
      - 37.90% (7.82 mW)
 
-NARROW_LATE_NOTES
+The bench's narrow case raises START before its last weight beat is taken, so
+its window holds 90 ns of weight loading. Started after that beat, the same
+window reads 8.17 mW, 39.56% of full load (run 25, ``make
+power-ratios-narrow-late``), which is the figure to take for two lanes busy.
 
 ``make handoff`` wrote release 2.0's views at 833 ps from its final database,
 and the check passed with 364 pins and 73,164 instances. The timing models'

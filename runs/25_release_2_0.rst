@@ -206,7 +206,37 @@ Own checks
 The SLVT share rose from 10.85% (run 22) to 18.80%: synthesis gave 12.8% for 833 ps, and
 the stage repairs swapped more cells to SLVT.
 
-NARROW_LATE
+Narrow ratio, both ways
+-----------------------
+
+The locked bench raises the narrow case's START with 4 of its 19 weight beats taken (review
+row H9), so the narrow window opens 90 ns before the last weight beat at 0.833 ns. ``make
+power-ratios-narrow-late`` ran the power script again with a copy of the bench patched by
+``tests/power/narrow_start_after_weights.patch``, whose narrow case waits for the stream
+drivers' restart before its preload wait, so that START follows the 19th beat. The full-load
+and idle windows are the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Bench
+     - Narrow window, ns
+     - Narrow, mW
+     - Ratio
+   * - Locked, ``make power-ratios``
+     - 11,783.2 to 12,855.3
+     - 7.823
+     - 37.90%
+   * - Patched, ``make power-ratios-narrow-late``
+     - 11,873.2 to 12,855.3
+     - 8.166
+     - 39.56%
+
+Both pass the limit of 40%. The target is judged on the locked bench, which is the bench of
+the project's check and of sign-off. The patched figure is the truer one for two lanes busy,
+because the 90 ns that it leaves out ran at about 4.5 mW while the weights loaded, and it
+leaves 0.44 points of margin. Run 23's layout gave 37.63% and 39.21% the same two ways.
 
 Power and energy against release 1.3
 ------------------------------------

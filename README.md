@@ -52,7 +52,7 @@ estimates.
 | flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
 | standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | 20.64 mW | `power_ratios` |
 | standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | 2.44% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | 37.90%; NARROW_LATE_README with START after the last weight beat | `narrow_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | 37.90%; 39.56% with START after the last weight beat | `narrow_power_ratio` |
 | block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | 63.47 mW (estimate) | sign-off `power` |
 | throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | 3.988 | sign-off `goals`, bench `+test=workload` |
 | throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | 3.936 | sign-off `goals`, bench `one_row` |
@@ -157,7 +157,7 @@ Still open:
   beats taken (review row H9). The narrow ratio is judged on the locked bench, as the
   project's check measures it (37.90% in run 25). `make power-ratios-narrow-late` measures it
   again with a patched copy of the bench whose narrow case starts after its last weight beat
-  (NARROW_LATE_README in run 25, against the same limit of 40%).
+  (39.56% in run 25, against the same limit of 40%).
 - Release 2.0's weight port keeps three hold buffers on `wt_tvalid` to `wt_tready` (about
   100 ps at SS), left to the stage repairs; its class has +39.8 ps. Its worst setup path at
   sign-off (+10.8 ps) and worst hold (+8.5 ps) are both on `scan_in[0]` into the first flop of
