@@ -1200,7 +1200,7 @@ changes named.
      - 53.57%
    * - The same with cells joined to the region they stand in
      - +18.3 ps
-     - run 25
+     - +24.7 ps
      - +20.5 ps
      - 58,876
      - 53.57%
@@ -1237,6 +1237,18 @@ Remedies weighed and not taken
   not used. Skew and insertion each had about 42 ps of room in run 23
   (35.7 ps of 80 and 308.2 ps of 350), and the classes met without it.
 
+Result
+~~~~~~
+
+Release 2.0 was built from the last row (run 25). Its worst class of ``clk``
+at sign-off is the recurrent combine at +33.4 ps, against the result port's
++15.8 ps in run 23, and the port classes have +39.8 ps and more. The shift
+mode's hold repair put four buffers on ``scan_in[0]``, whose first flop is a
+``cfg_clk`` flop. That path is sign-off's worst setup path (+10.8 ps, under
+the crossing's bound of 833 ps in ``func``) and worst hold path (+8.5 ps at FF
+in ``shift``). The unit gates' enables have +81.1 ps and more on the final
+database.
+
 Power and energy at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1246,65 +1258,79 @@ window (18.30 mW over 8,696.6 ns, run 22). Its RTL gives 7,699.5 ns at
 833 ps, and the remedies above add no cycle. The goals of release 2.0 are at
 most 174,000 pJ and at most 7,710 ns, which leave about 9% for the cells that
 synthesis adds for the shorter period and for the SLVT share's leakage.
+Release 2.0 uses 157,097 pJ (20.40 mW over 7,699.5 ns, run 25).
 
 Budgets
 -------
 
-The measured figures are those of the whole sign-off of release 1.3's
-database and of the project's own checks on it (run 22).
+The measured figures are those of the whole sign-offs of release 1.3's
+database at 941 ps (run 22) and release 2.0's at 833 ps (run 25), and of the
+project's own checks on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 18 26
+   :widths: 28 20 16 18 18
 
    * - Budget
      - Target
      - Checked by
-     - Measured
+     - Release 1.3, run 22
+     - Release 2.0, run 25
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
      - 58,141
+     - 58,876
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
      - 10.85% of 72,223
+     - 18.80% of 73,156
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
+     - 99.56% of 12,629
      - 99.56% of 12,629
    * - Standard-cell power at full load, by sign-off
      - at most 18.70 mW (from release 1.2)
      - sign-off ``goals``
      - 18.30 mW
+     - 20.40 mW, 157,097 pJ (at most 174,000 pJ)
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
      - 2.10%
+     - 2.44%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
      - 37.20%
+     - 37.90% (39.56% with START after the weights)
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
      - 3.989
+     - 3.988
    * - The same at one value row per position
      - at least 3.8 (from release 1.3)
      - ``one_row`` test
      - 3.938
+     - 3.936
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
      - 324.8 ps
+     - 319.3 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
      - 47.4 ps
+     - 38.1 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
      - 53.36% of the frozen core
+     - 53.57%
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
