@@ -1062,11 +1062,12 @@ slack at each stage.
 
 From placement to the final database the worst class lost 2.1 ps at 941 ps
 and gained 3.0 ps at 833 ps, and sign-off read +32.0 and +17.4 ps, so the
-path to sign-off costs little margin once each stage is repaired. At 833 ps
-the worst path at sign-off was a port's, which placement does not time. Before repair it costs a great deal. After the tree
-the unrepaired design read -210 ps, and at global route -81.7 ps on nets
-whose slew the repair had not yet fixed. We therefore aim for at least +15 ps
-at placement and leave the stage repairs as they are.
+path to sign-off costs little margin once each stage is repaired. Before
+repair it costs a great deal. After the tree the unrepaired design read
+-210 ps, and at global route -81.7 ps on nets whose slew the repair had not
+yet fixed. We therefore aim for at least +15 ps at placement and leave the
+stage repairs as they are. At 833 ps the worst path at sign-off was a port's,
+which placement does not time, so port classes are judged after the tree.
 
 The unit gates' enables were measured after the tree. In run 23 they have
 +80.2 ps (weight store gate) to +177.8 ps (lane gates) after repair, against
@@ -1099,32 +1100,33 @@ tree's mean arrival, are judged after the tree.
      - Synthesis for 833 ps. The -64 z term goes into the R7 difference,
        since z (h16 + 64 - n - 64) is the same product, so the product is
        the only term that depends on z.
-     - No flop. 2,007 fewer cells at synthesis with the feature change.
+     - Synthesis shared, below. The move: no flop, 2,007 fewer cells at
+       synthesis with the feature change.
      - None. The R7 subtract takes a constant.
    * - ``pass_sum_e6``, ``scale_e6`` to ``partial_low_e7`` and
        ``partial_high_e7`` (lane, 16 to 18)
      - -5.9, -3.7, -2.9
      - Logic depth. A 24 x 8 product with the rounding row.
      - Synthesis for 833 ps.
-     - None.
+     - Shared, below.
      - None.
    * - ``operand_e4`` to ``sum_e5`` (lane, 16)
      - -4.5
      - Logic depth. Four 8 x 4 products and their sum.
      - Synthesis for 833 ps.
-     - None.
+     - Shared, below.
      - None.
    * - ``spare_slot`` to ``spare_row`` (sequencer, 20)
      - -2.5
      - Logic depth of the spare slot's row address.
      - Synthesis for 833 ps.
-     - None.
+     - Shared, below.
      - None.
    * - tanh ``span_first`` to ``value`` (recurrent, 20)
      - -2.2
      - Logic depth. A 14 x 4 product and a 16-bit add.
      - Synthesis for 833 ps.
-     - None.
+     - Shared, below.
      - None.
    * - ``feat_valid`` to ``feat_ready`` (ports)
      - not seen
@@ -1157,8 +1159,15 @@ tree's mean arrival, are judged after the tree.
      - not seen
      - Logic depth of the population count.
      - Synthesis for 833 ps.
+     - Shared, below.
      - None.
-     - None.
+
+Synthesis for 833 ps is the remedy of every class but the ports'. On release
+1.3's RTL it cost 2,883 cells (58,141 to 61,024), 0.72 points of
+utilization (54.08%) and SLVT from 9.0% to 15.3% of cells at synthesis, and
+no flop (run 23). Its standard cells drew 21.79 mW at full load by sign-off,
+167,733 pJ in the window against release 1.3's 159,130 pJ. The port changes
+cost no flop and no measurable cells or power.
 
 The remedies were judged at placement and, where ports are concerned, after
 the tree (run 24), each on the release 1.3 RTL with clk at 833 ps and the
