@@ -7,8 +7,10 @@ was built from synthesis in a fresh clone of commit 5b5a0c3 with ``make signoff
 SIGNOFF_ARGS=--record``, which also ran the whole sign-off with
 ``signoff/coastline_npu_1200.toml``, the project's own checks and the power split. The clone
 was then brought to commit b1a83f4, whose later commits change no stage's input, and ``make
-power-ratios-narrow-late``, ``make handoff``, ``make floorplan-rules`` and the path-class
-reports ran on the same database.
+power-ratios-narrow-late``, ``make handoff``, ``make floorplan-rules``, the path-class
+reports and the pictures ran on the same database. The figures below come from these runs.
+Once the documents were complete, the clone was brought to the release commit, again with no
+stage built anew, for one more whole sign-off.
 
 Changes
 -------
@@ -31,9 +33,9 @@ measurements. Four changes were made, each with its own commit:
 
 The carry-save R8 of run 24 was not carried (+10.5 ps, 136 flops). No change takes the
 spare edge of the ring read (3 of 4) or of the recurrent path (14 of 15), and none adds a
-cycle. The workload run takes 16,030 cycles at 0.833 ns on both RTLs, and so do six other
-runs that the plan's reading compared (``recurrent``, ``resident``, ``hidden_timing``,
-``backpressure``, ``stopped`` and ``waiting``).
+cycle. The workload run takes 16,030 cycles at 0.833 ns on both RTLs, and the runs
+``recurrent,resident``, ``backpressure`` and ``stopped,waiting`` and the test
+``hidden_timing``, which the plan's reading compared, take the same cycles on both.
 
 Stages
 ------
