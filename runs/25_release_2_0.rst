@@ -9,8 +9,8 @@ SIGNOFF_ARGS=--record``, which also ran the whole sign-off with
 was then brought to commit b1a83f4, whose later commits change no stage's input, and ``make
 power-ratios-narrow-late``, ``make handoff``, ``make floorplan-rules``, the path-class
 reports and the pictures ran on the same database. The figures below come from these runs.
-Once the documents were complete, the clone was brought to the release commit, again with no
-stage built anew, for one more whole sign-off.
+Once the documents were complete, the clone was brought to the release commit a020f24,
+again with no stage built anew, for one more whole sign-off (last section).
 
 Changes
 -------
@@ -426,3 +426,17 @@ Not checked
 - The recurrent change's equivalence to release 1.3's RTL was shown by enumeration of the
   reachable inputs and by the bench, not by a formal proof.
 - No power figure at SS or FF, and no dynamic drop.
+
+Sign-off at the release commit
+------------------------------
+
+At a020f24 the eight stages' input hashes were those of the first sign-off, so no stage ran,
+and ``make signoff SIGNOFF_ARGS=--record`` took 95 minutes::
+
+  SIGNOFF PASS coastline_npu_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... setup_slack_ns=0.010813 hold_slack_ns=0.008522 ... standard_cell_energy_pj=1.571e+05 full_load_window_ns=7699.5
+  PASS narrow_power_ratio: 37.90% of full-load standard-cell power, limit 40%
+  PASS narrow_power_ratio: 39.56% of full-load standard-cell power, limit 40%   (narrow-late)
+
+It wrote the same 24 figures to ``runs/signoff.csv``, and every own check gave the figures
+above.

@@ -5,7 +5,7 @@ dilated temporal convolutions and gated recurrent cells on INT8 activations with
 or INT4 weights, in eight lockstep lanes that each multiply up to four nonzero weights per
 cycle. It is one flat ASAP7 block, `coastline_npu`, with about 59,000 standard cells and
 eight SRAM macros, closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 100 MHz
-register port on its own clock. Release 2.0 is its 1.2 GHz speed
+register port on its own clock. Release 2.0 (commit a020f24) is its 1.2 GHz speed
 grade, closed at 833 ps in the same slot of the SoC: release 1.3's pins, die, macros, grid,
 register map and port behaviour, with synthesis mapped for the shorter period, the recurrent
 combine's product alone in its stage, and the feature and result ports taking their late
@@ -66,9 +66,10 @@ per-instance power table of its sign-off.
 
 ## Status
 
-**Release 2.0** is the 1.2 GHz grade. Run 25 built its layout from
+**Release 2.0** is commit a020f24, the 1.2 GHz grade. Run 25 built its layout from
 synthesis in a clean clone of commit 5b5a0c3 (the later commits change no stage's input) and
-signed it off with `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS with 28 checks and every
+signed it off with `make signoff SIGNOFF_ARGS=--record` there and again at a020f24, with the
+same figures: SIGNOFF PASS with 28 checks and every
 goal at 833 ps (both throughput goals, the die, 157,097 pJ of standard-cell energy against
 174,000 and a full-load window of 7,699.5 ns against 7,710), every own check and the floorplan
 rules passing, mutants 29 of 30 and 18 of 20, lines 100% and branches 99.58%, and the hand-off
@@ -125,7 +126,7 @@ and **release 1.0** is commit d320a53. Each rebuilds from a clean checkout of it
 | 1.1 | 29c0d43 | `make signoff` (release 1.0, then the change by `make irq_enable`), then `make change-handoff` | run 17 |
 | 1.2 | 596d684 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 20 |
 | 1.3 | 63dbee0 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 22 |
-| 2.0 | this commit's line of main, from 5b5a0c3 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 25 |
+| 2.0 | a020f24 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 25 |
 
 At this commit `make signoff` builds release 2.0, the 1.2 GHz grade, from synthesis to GDS and
 signs it off with `signoff/coastline_npu_1200.toml`. The standard grade's configuration
