@@ -18,9 +18,9 @@ DESIGN_QUERY := $(JSON_QUERY) $(DESIGN_JSON)
 RTL_FILES ?= $(shell $(DESIGN_QUERY) files 2>/dev/null)
 BENCH_TOP := $(shell $(DESIGN_QUERY) bench top 2>/dev/null)
 BENCH_FILES := $(shell $(DESIGN_QUERY) bench files 2>/dev/null)
-# The release is the 1.2 GHz grade. The standard grade at 941 ps is release 1.3, built from its
-# own commit, and only its source checks run here.
-CLOCK_PERIOD_NS := 0.833
+# The release is the compact derivative at 941 ps. The 1.2 GHz grade is release 2.0, built from
+# its own commit, and only its source checks run here.
+CLOCK_PERIOD_NS := 0.941
 export RTL_FILES
 
 # KIT
@@ -190,18 +190,19 @@ cases:
 
 # SIGN-OFF
 # Each run has its own output folder, since a run empties its folder first.
-RELEASE_NAME := $(TOP)_1200
+RELEASE_NAME := $(TOP)_compact
 SIGNOFF_CONFIG := signoff/$(RELEASE_NAME).toml
 SIGNOFF_ARGS ?=
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-# The standard grade keeps the same RTL and bench with clk at 0.941 ns. Its layout is release
-# 1.3's, so only its source checks run at this commit. The release's design description is
-# design.json with clk at 0.833 ns, written by scripts/design_variant.py.
-STANDARD_CONFIG := signoff/$(TOP).toml
-STANDARD_CHECKS := design,bench,coverage
+# The 1.2 GHz grade keeps the same RTL and bench with clk at 0.833 ns. Its layout is release
+# 2.0's, so only its source checks run at this commit. Its design description is design.json
+# with clk at 0.833 ns, written by scripts/design_variant.py. The standard grade's configuration
+# names release 1.3's layout, and its design description and bench are the release's own files.
+GRADE_1200_CONFIG := signoff/$(TOP)_1200.toml
+GRADE_1200_CHECKS := design,bench,coverage
 
-.PHONY: signoff signoff-release signoff-function signoff-function-941 design-1200 signoff-early $(addprefix signoff-,$(CHANGES))
+.PHONY: signoff signoff-release signoff-function signoff-function-1200 design-1200 signoff-early $(addprefix signoff-,$(CHANGES))
 # The release first, then each change on the release's database. The project's own checks
 # run after the command, whatever its verdict.
 signoff:
@@ -224,11 +225,11 @@ $(addprefix signoff-,$(CHANGES)): signoff-%: %
 	$(MAKE) --no-print-directory -k change-checks CHANGE=$* || status=1; \
 	exit $$status
 
-signoff-function: design-1200
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
 
-signoff-function-941:
-	signoff run $(STANDARD_CONFIG) --only $(STANDARD_CHECKS) --out $(BUILD)/signoff/function_941 -j $(THREADS)
+signoff-function-1200: design-1200
+	signoff run $(GRADE_1200_CONFIG) --only $(GRADE_1200_CHECKS) --out $(BUILD)/signoff/function_1200 -j $(THREADS)
 
 design-1200:
 	python3 scripts/design_variant.py design.json clk 0.833 design_1200.json --check
@@ -251,7 +252,7 @@ ci:
 	  then echo pass > $(CI_DIR)/$$1.result; echo "PASS $$1"; \
 	  else echo fail > $(CI_DIR)/$$1.result; echo "FAIL $$1 ($(CI_DIR)/$$1.log)"; tail -n 15 $(CI_DIR)/$$1.log; fi; }; \
 	step signoff-function & \
-	step signoff-function-941 & \
+	step signoff-function-1200 & \
 	for name in $(CI_FLOW_STEPS); do step $$name; done; \
 	wait; \
 	passed=$$(cat $(CI_DIR)/*.result | grep -c pass || true); \

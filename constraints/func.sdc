@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 941 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -69,16 +69,16 @@ set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
 # RESETS
 # Both resets are asynchronous and enter only through their reset synchronizers.
 # The bound keeps the assertion within one compute cycle of every synchronizer flop.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Release is synchronized, so the asynchronous inputs have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # CLOCK CROSSINGS
 # clk and cfg_clk are asynchronous. Every path between them ends in a synchronizer or is
 # held data that a synchronized level qualifies, so it needs only a bound on its skew.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The same bound holds the acknowledge, read data and done level on their way back.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The compute side samples the request only after its synchronizer, so hold does not apply.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Likewise the register port samples the acknowledge only after its synchronizer.

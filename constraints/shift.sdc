@@ -36,6 +36,6 @@ set_output_delay {*}$test_arrival -min 0 [all_outputs]
 # RESETS
 # Both resets are asynchronous and enter only through their reset synchronizers.
 # The bound keeps the assertion within one compute cycle of every synchronizer flop.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Release is synchronized, so the asynchronous inputs have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

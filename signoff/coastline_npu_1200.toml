@@ -1,13 +1,14 @@
 # Release 2.0, the 1.2 GHz speed grade: clk at 0.833 ns (design_1200.json, written from
 # design.json by scripts/design_variant.py), with the pins, outline, register map and bench of
-# release 1.3.
+# release 1.3. Its layout is built at commit a020f24, so at this commit the configuration is run
+# with --only design,bench,coverage.
 include = "signoff/coastline_npu_1200.limits.toml"
 design = "design_1200.json"
 
 [files]
-synth = "build/synth/coastline_npu.v"
-def = "build/final/coastline_npu.def"
-gds = "build/final/coastline_npu.gds"
+synth = "build/grade_1200/synth/coastline_npu.v"
+def = "build/grade_1200/final/coastline_npu.def"
+gds = "build/grade_1200/final/coastline_npu.gds"
 
 [[mode]]
 name = "func"
