@@ -48,6 +48,12 @@ export LEF_FILES := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 # The weak cells are barred as in the kit's own flow, and scan flops come only from scan insertion.
 export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
+# OUTLINE
+# Die, core, macro places, regions, pins, straps and spare-cell pitch of the layout. The head
+# builds release 3.0's compact outline, and the standard outline is releases 1.0 to 2.0's.
+OUTLINE ?= compact
+export OUTLINE_FILE ?= flow/outline_$(OUTLINE).tcl
+
 # CONSTRAINTS
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc

@@ -13,17 +13,17 @@ layout_stage = mkdir -p $(1) && $(4) $(LAYOUT_RUN) $(2) > $(1)/$(3).log 2>&1 || 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
+	@$(call update_hash,$@,$(NETLIST) $(SDC) $(LAYOUT_SETUP) $(OUTLINE_FILE) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call layout_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,floorplan)
-	grep -E '^(FLOORPLAN|REGION|SCAN)' $(FLOORPLAN_DIR)/floorplan.log
+	grep -E '^(FLOORPLAN|REGION|SCAN|SPARE)' $(FLOORPLAN_DIR)/floorplan.log
 
 # POWER GRID
 pdn: $(PDN_DIR)/$(TOP).odb
 
 $(PDN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_SETUP) flow/power_grid.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS))
+	@$(call update_hash,$@,$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_SETUP) $(OUTLINE_FILE) flow/power_grid.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS))
 
 $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha
 	$(call layout_stage,$(PDN_DIR),flow/power_grid.tcl,power_grid)
@@ -39,6 +39,18 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	grep -E '^(SCAN|DENSITY|CLASS|worst slack|tns)' $(PLACE_DIR)/place.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb
+
+# CONGESTION
+# A global route of the placed design, outside the flow, with overflow by layer, the congested
+# edges and the slack on the routes. Floorplans are compared with it before the clock tree.
+CONGESTION_DIR := $(BUILD)/congestion
+export CONGESTION_DIR
+
+.PHONY: congestion
+congestion: $(PLACE_DIR)/$(TOP).odb
+	$(call layout_stage,$(CONGESTION_DIR),flow/congestion.tcl,congestion)
+	grep -E -A 14 'Final congestion report' $(CONGESTION_DIR)/congestion.log
+	grep -E '^(worst slack|tns)|Total wirelength' $(CONGESTION_DIR)/congestion.log
 
 # FLOORPLAN RULES
 # The placed design and the flow's settings against the floorplan and scan targets
@@ -116,20 +128,23 @@ layout-image: $(FINAL_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(FINAL_DIR))/layout.png IMAGE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 	grep '^IMAGE' $(FINAL_DIR)/image.log
-	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout.png
+	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout_release_3_0.png
 
 # UNIT PICTURE
 # The final placement coloured by unit, with the main data flows and a legend. The script prints
 # where each unit and pin set lies and writes the arrows and legend from those positions. The
 # rule doubles the picture's levels, which brings the viewer's dim highlights to the legend's
 # colours, and then draws them. The drawing is passed as an argument, because ImageMagick's
-# default policy refuses to read a drawing from a file given as @file.
+# default policy refuses to read a drawing from a file given as @file. Another DEF, such as a
+# placed one, can be drawn by naming it and the picture.
 IMAGE_DIR := $(BUILD)/image
+UNIT_IMAGE_DEF ?= $(FINAL_DIR)/$(TOP).def
+UNIT_IMAGE_PNG ?= doc/placement_units_release_3_0.png
 
-unit-image: $(FINAL_DIR)/$(TOP).odb
+unit-image: $(UNIT_IMAGE_DEF)
 	mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(IMAGE_DIR))/units.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_IMAGE_DEF) IMAGE_PNG=$(abspath $(IMAGE_DIR))/units.png \
 	  IMAGE_DRAWING=$(IMAGE_DIR)/units.mvg IMAGE_WIDTH=640 \
 	  openroad -threads $(THREADS) -exit -no_init -no_splash flow/unit_image.tcl > $(IMAGE_DIR)/unit_image.log 2>&1 || { tail -n 20 $(IMAGE_DIR)/unit_image.log; exit 1; }
 	grep '^IMAGE' $(IMAGE_DIR)/unit_image.log
-	convert $(IMAGE_DIR)/units.png -level 0%,50% -draw "$$(cat $(IMAGE_DIR)/units.mvg)" -strip +dither -colors 32 PNG8:doc/placement_units.png
+	convert $(IMAGE_DIR)/units.png -level 0%,50% -draw "$$(cat $(IMAGE_DIR)/units.mvg)" -strip +dither -colors 32 PNG8:$(UNIT_IMAGE_PNG)

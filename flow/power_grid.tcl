@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35 -extend_to_core_ring
+source $::env(OUTLINE_FILE)
+add_pdn_stripe -grid core -layer M9 -width [dict get $strap_plan width] -spacing [dict get $strap_plan spacing] \
+  -pitch [dict get $strap_plan pitch] -offset [dict get $strap_plan offset] -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
