@@ -21,16 +21,11 @@ set macro_places {
 # REGIONS
 # Name, members (a macro's interface cells or cells by name), boxes in um
 set region_plan {
-  control cells {u_clock_control.* u_register_port.* u_register_file.*} {{2.16 2.16 22.0 22.0}}
-  decoder cells {u_weight_decoder.*} {{2.16 44.0 24.0 77.5}}
-  window_buffer cells {u_window_buffer.*} {{75.6 78.576 89.64 118.0}}
-  sequencer cells {u_sequencer.* u_mask_picker.*} {{124.0 44.0 163.08 72.0}}
-  lanes_low cells {*lane*?[0-3]?.u_lane.*} {{34.0 44.0 76.0 59.5}}
-  lanes_high cells {*lane*?[4-7]?.u_lane.*} {{76.0 44.0 118.0 59.5}}
+  control cells {u_clock_control.* u_register_port.*} {{2.16 2.16 22.0 22.0}}
   feature_input cells {u_feature_input.*} {{34.0 2.16 50.0 8.0}}
   result_output cells {u_result_output.*} {{88.0 2.16 112.0 8.0}}
-  recurrent cells {u_recurrent_unit.*} {{34.0 14.0 163.08 30.5}}
 }
+
 
 
 # PINS
