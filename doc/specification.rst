@@ -7,7 +7,8 @@ activations with ternary or INT4 weights. It is one flat ASAP7 block, top
 module and sign-off level ``coastline_npu``, with about 62,000 standard cells
 and eight SRAM macros. The compute clock ``clk`` runs at 941 ps (1.0625 GHz)
 at SS, 0.63 V, 100 C, and at 833 ps (1.2 GHz) in the speed grade of release
-2.0 (section "1.2 GHz grade"). The engine wakes once per 8 ms audio frame, runs the
+2.0 (section "1.2 GHz grade"). Release 3.0 is the same block at 941 ps in a
+smaller outline with spare cells (section "Compact outline"). The engine wakes once per 8 ms audio frame, runs the
 enhancement and wake-word models layer by layer, and stops its clocks until
 the next frame.
 
@@ -1268,6 +1269,402 @@ window (18.30 mW over 8,696.6 ns, run 22). Its RTL gives 7,699.5 ns at
 most 174,000 pJ and at most 7,710 ns, which leave about 9% for the cells that
 synthesis adds for the shorter period and for the SLVT share's leakage.
 Release 2.0 uses 157,097 pJ (20.40 mW over 7,699.5 ns, run 25).
+
+Compact outline
+---------------
+
+Release 3.0 is the same block for a cost-reduced SoC, laid out anew in a
+smaller square at 70% starting utilization and closed at 941 ps. The RTL, the
+register map, the behaviour at the ports, the pins with their order and edges,
+the clocks, the port budgets, the uncertainties and every limit of the
+requirements stay as in release 2.0. Only the outline, the places of the macros,
+units and pins along their edges, and the spare cells are new. The floorplan
+numbers of each outline stand in one file, ``flow/outline_compact.tcl`` for
+release 3.0 and ``flow/outline_standard.tcl`` for releases 1.0 to 2.0, and the
+flow's scripts are shared.
+
+Outline
+~~~~~~~
+
+The core side follows from the formula of section Floorplan with 0.70 in
+place of 0.54. The head's netlist, synthesized for 941 ps, has 58,298 cells
+and 9,751.8 um2 of them with scan flops (run 26), so
+
+  side = sqrt((9,751.8 + 8,426.9 um2) / 0.70) = 161.15 um
+
+which rounds to 298 row pairs, a 160.92 um core. With release 1.3's margin
+of 2.16 um on every side, the die is 165.24 um square. The outline is frozen as
+these numbers and no longer follows the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Compact outline
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 165.24 x 165.24
+     - 27,304
+   * - Core, inset 2.16 um on every side
+     - 160.92 x 160.92
+     - 25,895
+   * - Starting utilization
+     - 70.20% of the core
+     - 18,178.7 of cells and macros
+
+The die is 23.6% smaller than the 189.00 um die of releases 1.0 to 2.0. The
+``utilization`` check and the floorplan rules hold later netlists between
+69.0% and 71.0% of the core. The spare cells are not part of the cell area
+(see Spare cells).
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The four weight buffers form two pairs and the four ring banks a 2 x 2 block,
+as before. Each of the three groups is 49.64 um wide (two 16.72 um macros and
+a 16.2 um pin channel) and 84.0 or 84.48 um tall, which is more than half of
+the 160.92 um core. No group can therefore stand above another, and each
+column of the core holds one group at most. Release 2.0's row of both weight
+pairs (99.28 um) beside the ring block (49.64 um) needs a 16.2 um channel
+between them and a decoder strip of at least 15.12 um, 180.24 um in all, so
+it does not fit.
+
+We place the three groups side by side along the north edge, flush with it:
+the value pair at the west edge, the ring block in the middle and the mask
+pair at the east edge. The choice follows the data flow.
+
+- The ring channel opens to the south at the middle of the core. The window
+  buffer stands at its mouth, and from there its four pair windows of 128 bits
+  reach the lanes in the south band, which lie around it. The recurrent unit's
+  512-bit hidden state also enters the window buffer there.
+- The value pair is next to the weight pins and the decoder, which writes
+  both pairs and sends the value data later than the masks. The value read
+  data go down the value channel to the lanes' weight registers.
+- The mask pair feeds only the mask picker, which stands in and under the
+  mask channel, and the picks go west to the lanes.
+- Every channel opens to the south band, which holds all the logic, so no
+  read path crosses a macro, and the lanes send their results straight south
+  to the result port.
+
+::
+
+     north +----------------------------------------------------------------+
+           | Wv0 |    | Wv1 |  | B0 |    | B1 |  | Wm0 |    | Wm1 |
+           | MY  | ch | R0  |  | MY | ch | R0 |  | MY  | ch | R0  |
+     west  |     |    |     |  |----|    |----|  |     |    |     |
+           |     |    |     |  | B2 |    | B3 |  |     |    |     |
+           |     |    |     |  | MY |    | R0 |  |     |    |     |
+     wt_*  +-----+----+-----+--+----+----+----+--+-----+----+-----+   east
+           |      lanes        window buffer       recurrent unit |
+     cfg_* |      sequencer and register file                     |
+           | control          feature in          result out      |
+     south +----------------------------------------------------------------+
+            clk  scan_*        feat_*               res_*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+     - Pin edge faces
+   * - ``u_value0``
+     - MY
+     - 2.160
+     - 79.056
+     - value channel
+   * - ``u_value1``
+     - R0
+     - 35.080
+     - 79.056
+     - value channel
+   * - ``g_bank[0]``, ``g_bank[2]``
+     - MY
+     - 57.800
+     - 121.056, 78.576
+     - ring channel
+   * - ``g_bank[1]``, ``g_bank[3]``
+     - R0
+     - 90.720
+     - 121.056, 78.576
+     - ring channel
+   * - ``u_mask0``
+     - MY
+     - 113.440
+     - 79.056
+     - mask channel
+   * - ``u_mask1``
+     - R0
+     - 146.360
+     - 79.056
+     - mask channel
+
+The places are lower-left corners on the die. The weight buffers end 0.024 um
+below the core's north edge, on the M4 pitch, and the upper ring banks end
+there too. The lower banks stand 0.48 um below the upper ones, as in release
+2.0, because the router's wire to a bank's lowest pin broke M4 spacing
+against an abutting bank.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Every macro has a 1.08 um halo. The three pin channels are 16.2 um wide, with
+14.04 um of rows between two halos, the narrowest row that still gets a tap
+cell. Between the groups the 6.0 um gaps leave rows of 3.84 um, which get no
+tap, so the flow removes every row piece under 10 um. The south band under
+the macros is 75.3 um tall (y from 2.16 to 77.50 um, the lower ring banks'
+halo) and holds all logic but what the channels take.
+
+Unit regions
+~~~~~~~~~~~~
+
+The placer keeps every cell that is not a member out of a region, and in a
+flat netlist only the registers and clock gates keep their module's name, so
+a region holds a unit's registers and pushes its logic outside. In the first
+trials of this outline (run 26) the regions of release 2.0, redrawn for the
+south band and sized for their registers, gave 981 mm of wire and overflow at
+the regions' edges, where each unit's logic crowded. The same macros without
+unit regions gave 538 mm and almost no overflow. Release 3.0 therefore keeps
+only three small regions:
+
+- ``control``, 19.84 um square at the southwest corner, for the clock control
+  (unit gates, reset synchronizers and wake flops) and the register port,
+  beside the clock pin and the register-port pins.
+- ``feature_input`` and ``result_output``, 5.84 um tall on the south edge,
+  beside their pins, so that the port registers of each interface stay
+  together for the port skew.
+
+The placer puts the other units by their connections (run 26, trial A4):
+
+- The decoder stands mostly in the value channel, between the weight pins
+  and both pairs.
+- The mask picker stands in and under the mask channel, at the masks it
+  reads, and the sequencer spreads over the middle of the south band between
+  the picker, the lanes and the ring controller. In release 2.0 both stood at
+  the southwest corner by the clock pin, about 120 um from lanes 4 to 7.
+- All eight lanes take the west and middle of the south band (x from 15 to
+  84 um), between the value channel and the window buffer's mouth.
+- The recurrent unit takes the east half of the south band, between the lanes
+  whose sums it takes and the window buffer that it feeds. In release 2.0 its
+  registers spread over the whole south half.
+- The register file stands by the register port at the southwest corner.
+
+Pins
+~~~~
+
+The value pair covers the west edge from y 78 um to the north corner, so both
+west interfaces move into the band below it. Spans are along the edge from
+the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Pins
+     - Edge
+     - Release 3.0 (um)
+     - Release 2.0 (um)
+   * - ``wt_*``
+     - west, M4
+     - 44.0 to 77.0
+     - 96.5 to 185.0
+   * - ``cfg_*``
+     - west, M4
+     - 6.0 to 40.0
+     - 4.0 to 92.5
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - 2.16 to 4.16
+     - 2.16 to 4.16
+   * - ``scan_*``
+     - south, M5
+     - 5.16 to 14.16
+     - 5.16 to 14.16
+   * - ``feat_*``
+     - south, M5
+     - 30.0 to 56.0
+     - 16.16 to 93.5
+   * - ``res_*``
+     - south, M5
+     - 86.0 to 118.0
+     - 95.5 to 175.0
+
+The weight stream keeps its input budget of 470 ps. Its 131 pins at the
+minimum pin spacing of 0.192 um take 25.2 um of the 33 um span.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.0's: M9 straps 1.6 um wide, VDD and VSS in turn every
+2.7 um (a 5.4 um pitch per net), stacks to every M2 rail crossing, and the
+macros' M4 stripes reached by stacks. The pitch keeps every rail within
+5.4 um of a stack of its net, which the drop was most sensitive to (section
+Power grid). We estimate the drop from release 2.0's 0.71% on VDD (run 25):
+release 3.0's standard cells draw about 18 mW at 941 ps against 20.4 mW at
+833 ps, over 76% of the area, so the current density rises by about 16%, and
+the drop is estimated at about 0.8%, against the 2% limit.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner, and the 19 unit gates stand in two
+rows beside the pin, as in release 2.0, so that each unit's tree stops whole
+when the unit is idle. The farthest sinks are the macros' clock pins at the
+top of their pin edges, on the north edge: ``u_mask1`` at (146.4, 162.6) um
+is about 304 um from the pin (x plus y), against about 311 um to the upper
+outer ring bank of release 2.0. The insertion at SS should therefore be about release 2.0's
+319.3 ps or a little less, against the cap of 350 ps. The trial of run 26
+measured 275 to 300 ps at the flops after the tree and 297 ps after routing,
+with 31 ps of skew.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The demand is highest where the window buffer meets the lanes. The banks
+send 256 bits into the ring channel, the window buffer sends four pair
+windows of 128 bits to the lanes, and the recurrent unit sends its 512-bit
+hidden state into the window buffer, so about 1,024 signals cross the ring
+channel's mouth. The vertical layers give 28 (M3), 21 (M5) and 16 (M7)
+tracks per um, 48 per um after the global router's 25% reserve. The 14 um
+channel alone holds about 670 tracks, but M5 to M7 also run over the ring
+banks, which block only M1 to M4, so the 49.64 um ring block gives about
+1,350 tracks on M5 and M7 and its channel about 290 more on M3. Each lane's operand inputs take
+a 128-bit pair window, 16 pick-index and 16 weight bits, which the lanes
+around the mouth take within a few tens of um. The global route of trial A4
+has its tightest gcell in the ring channel, at 105% of what detailed routing
+can fill, and 0.0% of the die above 100% (run 26).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 3.0 is the first layout that a later change can mend in metal alone,
+so spare cells are placed before the clock tree and stay FIRM. A group is one
+row of 17 cells, one site apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - inversion, buffering, a delay for hold
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small gate function
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or functions
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one of the group's inverters, because the
+       kit has no MUX2 cell
+   * - ``DFFHQNx1``
+     - 2
+     - a register or a retimed bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's inputs are tied low by the TIELO, and the TIEHI is there to
+       tie a reused input high
+
+A group takes 1.94 um2 and is about 8 um wide. The groups stand on a
+15 um grid over the core, starting half a pitch in, at the nearest free span
+of a row at or beside each grid point. Grid points under a macro or its halo,
+and those in the gaps between the groups of macros, get none, which leaves
+73 groups, 1,241 cells and 141.6 um2, 1.45% of the synthesized cell area
+(run 26). Every spare input is on its group's tie net and every output is
+open, so the cells draw only leakage. The positions are written to
+``spare_cells.txt`` in the floorplan's build folder and handed over with the
+views.
+
+The project's checks count the spare cells as follows.
+
+- Scan chains: the spare flops are plain flops with their clock tied low, so
+  they are left out of the chains, and ``scan_chains`` fails if one is on a
+  chain.
+- Flops behind clock gates: the spare flops have no clock to gate and are
+  left out of the ratio, on a line of their own. Any other flop with a tied
+  clock counts as ungated.
+- SLVT share: the spare cells are RVT and are left out of both counts,
+  because counting them would lower the share.
+- Utilization: the figure is the synthesized netlist's, so the spare cells
+  are not in it. The check reports them on a line of their own.
+- Power: every spare cell is in the layout and in the power figures. With
+  static inputs they draw only leakage.
+- Floorplan rules: every spare cell FIRM, every input on its group's tie net
+  driven by the group's TIELO, no other output connected, and the spare area
+  between 1% and 2% of the synthesized cells.
+
+Trials
+~~~~~~
+
+Each trial was placed with the flow's settings and global-routed by ``make
+congestion`` with the routing stage's layers and 25% reserve, ideal clocks,
+at SS with scan flops, clock gates, the 5% derate and the setup uncertainty
+(run 26). Overflow is the global router's count of gcell edges over capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Trial
+     - Placed slack (ps)
+     - Routed slack (ps)
+     - Wire (mm)
+     - Overflow
+     - Die over 100%
+   * - A: groups on the north edge, release 2.0's regions redrawn for their registers
+     - +18.8
+     - -7.4
+     - 981
+     - 4,569
+     - 1.0%
+   * - B: weight row north-west, ring block south-east, same regions
+     - +30.0
+     - -877.6
+     - 1,208
+     - 47,229
+     - 17.1%
+   * - A2: A with the picker and sequencer regions moved off the mask channel
+     - +19.6
+     - -23.1
+     - 1,009
+     - 7,272
+     - 2.3%
+   * - A3: A without unit regions
+     - +10.4
+     - +7.0
+     - 556
+     - 435
+     - 0.2%
+   * - A4: A3 with the register file out of the control region
+     - +12.5
+     - +7.9
+     - 538
+     - 1
+     - 0.0%
+   * - B4: B with A4's regions
+     - +13.5
+     - +12.1
+     - 547
+     - 146
+     - 0.0%
+
+B sends every lane-bound signal past one corner, where the weight row meets
+the ring block, and that gcell was at 147%. A's overflow stood at the edges
+of the sequencer region, and moving the region (A2) moved the overflow with
+it. The cause was the regions themselves, which A3 showed. The control
+region's register file made the last hot spot at the southwest corner, and
+A4 took it out. Without regions B's arrangement routes as well, with 4 ps
+more slack and 146 overflowing edges on M6, against A4's one edge and 9 mm
+less wire. We take A4 because it routes without overflow. Trial A4 went
+through the whole flow (run 26): +23.9 ps of setup and +14.6 ps of hold on
+the final database, and 297 ps of insertion at the flops.
 
 Budgets
 -------

@@ -159,10 +159,12 @@ foreach {site_x site_y} $spare_sites {
   }
   dict lappend occupied $y [list [expr {$group_x0 - $site_width}] $x]
 
-  # Inputs to the group's TIELO output, outputs open
+  # Inputs to the group's TIELO output, outputs open. The flops' clock pins are tied as well.
+  # Repair would give each tied input a tie cell of its own, so the cells and the tie net are
+  # marked untouchable.
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       if {[string match TIELO* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
@@ -171,7 +173,9 @@ foreach {site_x site_y} $spare_sites {
         $iterm connect $tie_net
       }
     }
+    $inst setDoNotTouch 1
   }
+  $tie_net setDoNotTouch 1
   incr spare_groups
 }
 close $spare_file
