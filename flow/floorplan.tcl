@@ -206,6 +206,16 @@ foreach {name kind patterns boxes} $region_plan {
   make_region $name $members $boxes
 }
 
+# PARTIAL BLOCKAGES
+# Where many macro pins meet, the outline caps the share of the rows that cells may take, so that
+# the pins keep their routing tracks.
+if {[info exists partial_blockages]} {
+  foreach {bx0 by0 bx1 by1 density} $partial_blockages {
+    create_blockage -region [list $bx0 $by0 $bx1 $by1] -max_density $density
+    puts [format "BLOCKAGE %.2f %.2f %.2f %.2f um at most %d%% cells" $bx0 $by0 $bx1 $by1 $density]
+  }
+}
+
 # SPARE CELLS
 source [file join [file dirname [info script]] spare_cells.tcl]
 
@@ -222,8 +232,18 @@ proc ports {prefixes} {
   return $names
 }
 
+# An outline that keeps another layout's pin order places each interface's pins as one group in
+# that order, from the southwest corner along the edge.
 foreach {prefixes edge low high} $pin_plan {
-  set_io_pin_constraint -pin_names [ports $prefixes] -region $edge:$low-$high
+  if {[info exists pin_order]} {
+    set names [dict get $pin_order $prefixes]
+    if {[lsort $names] ne [lsort [ports $prefixes]]} {
+      error "the pin order of $prefixes does not name exactly the design's pins"
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high -group -order
+  } else {
+    set_io_pin_constraint -pin_names [ports $prefixes] -region $edge:$low-$high
+  }
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 0.192
 

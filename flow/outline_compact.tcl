@@ -28,8 +28,16 @@ set region_plan {
 
 
 
+# PARTIAL BLOCKAGES
+# Box in um and the largest share of it that cells may take, in percent: the ring channel, where
+# the four banks' pins and the window buffer's wiring meet
+set partial_blockages {
+  75.6 78.576 89.64 163.08 50
+}
+
 # PINS
-# Port prefixes, edge, and the span along it in um
+# Port prefixes, edge, and the span along it in um. Each interface keeps release 2.0's order.
+source [file join [file dirname [info script]] pin_order_release_2_0.tcl]
 set pin_plan {
   wt_ left 44.0 77.0
   cfg_ left 6.0 40.0
