@@ -69,6 +69,39 @@ join_regions
 detailed_placement
 check_placement -verbose
 
+# SPARE FLOP CLOCKS
+# A spare flop with a tied clock is an unclocked register, which timing sign-off refuses. Each
+# takes the gated clock of the nearest leaf gate instead and becomes a sink of that gate's tree,
+# clocked only while the gate's unit runs, with its D still tied low.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [string match ICG* [[$inst getMaster] getName]] && [string match clockgate* [$inst getName]]} {
+    lappend leaf_gates $inst
+  }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach gate $leaf_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $gate
+      set nearest_distance $distance
+    }
+  }
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] connect [[$nearest findITerm GCLK] getNet]
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "SPARE $spare_flops spare flops clocked by their nearest leaf gate"
+
 # SUPPLIES
 global_connect
 check_supplies

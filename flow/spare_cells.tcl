@@ -159,9 +159,9 @@ foreach {site_x site_y} $spare_sites {
   }
   dict lappend occupied $y [list [expr {$group_x0 - $site_width}] $x]
 
-  # Inputs to the group's TIELO output, outputs open. The flops' clock pins are tied as well.
-  # Repair would give each tied input a tie cell of its own, so the cells and the tie net are
-  # marked untouchable.
+  # Inputs to the group's TIELO output, outputs open. The flops' clock pins join a leaf gate's
+  # clock after placement. Repair would give each tied input a tie cell of its own, so the
+  # cells and the tie net are marked untouchable.
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
@@ -169,7 +169,7 @@ foreach {site_x site_y} $spare_sites {
       }
       if {[string match TIELO* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
         $iterm connect $tie_net
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
         $iterm connect $tie_net
       }
     }
