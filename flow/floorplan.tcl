@@ -206,16 +206,6 @@ foreach {name kind patterns boxes} $region_plan {
   make_region $name $members $boxes
 }
 
-# PARTIAL BLOCKAGES
-# Where many macro pins meet, the outline caps the share of the rows that cells may take, so that
-# the pins keep their routing tracks.
-if {[info exists partial_blockages]} {
-  foreach {bx0 by0 bx1 by1 density} $partial_blockages {
-    create_blockage -region [list $bx0 $by0 $bx1 $by1] -max_density $density
-    puts [format "BLOCKAGE %.2f %.2f %.2f %.2f um at most %d%% cells" $bx0 $by0 $bx1 $by1 $density]
-  }
-}
-
 # SPARE CELLS
 source [file join [file dirname [info script]] spare_cells.tcl]
 

@@ -17,7 +17,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call layout_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,floorplan)
-	grep -E '^(FLOORPLAN|REGION|BLOCKAGE|SCAN|SPARE)' $(FLOORPLAN_DIR)/floorplan.log
+	grep -E '^(FLOORPLAN|REGION|SCAN|SPARE)' $(FLOORPLAN_DIR)/floorplan.log
 
 # POWER GRID
 pdn: $(PDN_DIR)/$(TOP).odb
@@ -32,11 +32,11 @@ $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha
 place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha: $(PDN_DIR)/$(TOP).odb FORCE
-	@$(call update_hash,$@,$(PDN_DIR)/$(TOP).odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
+	@$(call update_hash,$@,$(PDN_DIR)/$(TOP).odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl $(OUTLINE_FILE) flow/scan_stitch.tcl,$(LAYOUT_TOOL_VERSION) $(LAYOUT_THREADS) $(DONT_USE))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	$(call layout_stage,$(PLACE_DIR),flow/place.tcl,place)
-	grep -E '^(SCAN|SPARE|DENSITY|CLASS|worst slack|tns)' $(PLACE_DIR)/place.log
+	grep -E '^(SCAN|SPARE|BLOCKAGE|DENSITY|CLASS|worst slack|tns)' $(PLACE_DIR)/place.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_DIR)/$(TOP).odb
 

@@ -7,9 +7,25 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
+# Where many macro pins meet, the outline can cap the share of the rows that cells take, so
+# that the pins keep their routing tracks. The legalizer treats such a partial blockage as a full
+# one, so it stands for global placement only.
+source $::env(OUTLINE_FILE)
+set blockages_before [$block getBlockages]
+if {[info exists partial_blockages]} {
+  foreach {bx0 by0 bx1 by1 density} $partial_blockages {
+    create_blockage -region [list $bx0 $by0 $bx1 $by1] -max_density $density
+    puts [format "BLOCKAGE %.2f %.2f %.2f %.2f um at most %d%% cells in global placement" $bx0 $by0 $bx1 $by1 $density]
+  }
+}
 # A target under the cells' own density, which the placer raises where it must, left 30 to 60 ps
 # more slack than 0.6 or 0.7 in most tries, but the result varies by tens of picoseconds with it.
 global_placement -timing_driven -density 0.45
+foreach blockage [$block getBlockages] {
+  if {[lsearch -exact $blockages_before $blockage] < 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
