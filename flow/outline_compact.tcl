@@ -30,9 +30,11 @@ set region_plan {
 
 # PARTIAL BLOCKAGES
 # Box in um and the largest share of it that cells may take, in percent: the ring channel, where
-# the four banks' pins and the window buffer's wiring meet
+# the four banks' pins and the window buffer's wiring meet, and the band under the ring block,
+# where the window buffer's operand selects meet the lanes
 set partial_blockages {
   75.6 78.576 89.64 163.08 50
+  57.8 55.0 107.36 77.5 60
 }
 
 # PINS

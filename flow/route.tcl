@@ -44,7 +44,9 @@ puts "PORT BUFFERS $port_buffers"
 detailed_placement
 
 # GLOBAL ROUTE
-# The stage stops on overflow, before any detailed routing.
+# The router goes on past gcell edges over the capacity left after the 25% reserve. It lists
+# them in the congestion report, with the share of the die above what detailed routing can fill
+# in its log.
 global_route -guide_file $::env(ROUTE_DIR)/route.guide \
   -congestion_report_file $::env(ROUTE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
