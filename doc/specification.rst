@@ -1325,10 +1325,13 @@ The four weight buffers form two pairs and the four ring banks a 2 x 2 block,
 as before. Each of the three groups is 49.64 um wide (two 16.72 um macros and
 a 16.2 um pin channel) and 84.0 or 84.48 um tall, which is more than half of
 the 160.92 um core. No group can therefore stand above another, and each
-column of the core holds one group at most. Release 2.0's row of both weight
-pairs (99.28 um) beside the ring block (49.64 um) needs a 16.2 um channel
-between them and a decoder strip of at least 15.12 um, 180.24 um in all, so
-it does not fit.
+column of the core holds one group at most. Release 2.0's layout, both
+weight pairs abutting in one row (99.28 um) with a decoder strip of 15.12 um
+west of them and a 16.2 um channel to the ring block (49.64 um), takes
+180.24 um and does not fit. Its order from west to east (value pair, mask
+pair, ring block) does fit with 6.0 um gaps between the groups, since
+3 x 49.64 + 2 x 6.0 um is exactly 160.92 um, and trial C placed it (see
+Trials).
 
 We place the three groups side by side along the north edge, flush with it:
 the value pair at the west edge, the ring block in the middle and the mask
@@ -1346,6 +1349,10 @@ pair at the east edge. The choice follows the data flow.
 - Every channel opens to the south band, which holds all the logic, so no
   read path crosses a macro, and the lanes send their results straight south
   to the result port.
+
+With the ring block at the east edge instead (trial C), the window buffer
+stands in the southeast corner and its operand selects run west to all eight
+lanes. That placement had less slack on the global routes and overflow on M6.
 
 ::
 
