@@ -1096,6 +1096,107 @@ fault there. The rows below are what it did find. Run 25 holds the record.
      - Document
      - Closed
 
+Compact outline
+---------------
+
+Release 3.0 lays the same block out in a square outline at 70% starting
+utilization. Before the full build, the specification's section "Compact
+outline" was read against the requirements with placement trial A4 and its
+whole-flow build (run 26), and the flow's and checks' scripts were read
+against the plan. The rows below are what the reading found. Runs 26 and 27
+hold the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The spare flops had their clock pins tied low, which makes 146
+       unclocked registers. Timing sign-off refuses a register without a
+       clock, and the ``structure`` check of the trial's sign-off failed on
+       their undriven clock pins.
+     - high
+     - After placement each spare flop takes the gated clock of its nearest
+       leaf gate, with D still tied low. A floorplan rule checks that each
+       spare flop's clock is a leaf gate's output.
+     - Sign-off of release 3.0 (``structure`` and ``timing``); floorplan
+       rules in CI
+     - Closed
+   * - K2
+     - The pins' order was not kept. The plan placed each interface's pins
+       anywhere along its span, so the order along each edge differed from
+       release 2.0's, which the requirement of release 3.0 keeps.
+     - high
+     - Release 2.0's order of each interface is written from its final DEF
+       (``flow/pin_order_release_2_0.tcl``, 366 pins), and the floorplan
+       places each interface as one ordered group. A floorplan rule compares
+       the order along each edge.
+     - Floorplan rules in CI
+     - Closed
+   * - K3
+     - The floorplan rules and the ``utilization`` check still held the
+       189.00 um die, release 2.0's macro places and pin spans, and 53.0% to
+       54.5%, so they fail on every compact layout.
+     - high
+     - Both read the outline file that the flow reads, with the compact
+       outline's 69.0% to 71.0%.
+     - Floorplan rules in CI; ``utilization`` in the release run
+     - Closed
+   * - K4
+     - The plan did not say how every check counts the spare cells. Tied
+       spare flops would count as ungated flops, spare RVT cells would lower
+       the SLVT share, and nothing kept a spare flop off the scan chains.
+     - medium
+     - The specification gives a rule for each check, and the checks follow
+       it.
+     - The project's checks in the release run
+     - Closed
+   * - K5
+     - The plan said trial A4 routes without overflow. Its global route had
+       one edge over the reserved capacity, its route stage two, in the ring
+       channel where the lower banks' pins meet the window buffer's inputs,
+       and the demand estimate put the peak at the channel's mouth.
+     - medium
+     - Trials A5 to A8 capped the cells there in global placement. A7, with
+       both the channel and the band under the ring block capped, left no
+       edge over at placement, and is the release arrangement.
+     - Run 26 (trials A5 to A8); run 27 (route stage)
+     - Closed, with one M4 edge a track over in the route stage's global
+       route, which detailed routing cleared
+   * - K6
+     - The plan said release 2.0's arrangement does not fit. Its order of
+       groups, value pair, mask pair and ring block, fits the 160.92 um core
+       exactly with 6.0 um gaps.
+     - low
+     - The order was placed as trial C and judged, and the text is
+       corrected.
+     - Run 26 (trial C)
+     - Closed
+   * - K7
+     - The late-enable budget was not recomputed, and the plan still said the
+       sequencer stands at the southwest for its enables, while the compact
+       layout puts it in the middle. On trial A4's final database the gate of
+       pair 3 had +131 ps from ``u_sequencer.issue_e2``, 128 um away.
+     - low
+     - The budget is stated for release 3.0 and the unit gates' enables are
+       measured on its final database.
+     - Run 27 (unit gate enables)
+     - Closed
+   * - K8
+     - The plan gave release 2.0's farthest sink as an outer ring bank at
+       311 um. It was a register of lane 5 at (156.0, 186.7) um, 338.6 um
+       from the clock pin.
+     - low
+     - The text is corrected.
+     - Release 2.0's final database, rebuilt from commit a020f24
+     - Closed
+
 Items settled in the specification
 ----------------------------------
 

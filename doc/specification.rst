@@ -671,8 +671,9 @@ their enable late. The enable budget at SS is as follows.
      - about 380
      - about 273
 
-The sequencer, which drives most enables, is placed in the south-west for
-this reason.
+In releases 1.0 to 2.0 the sequencer, which drives most enables, is placed
+in the south-west for this reason. Release 3.0 leaves it to the placer, and
+its enables still fit (section Compact outline, Clock tree).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -1459,6 +1460,14 @@ The placer puts the other units by their connections (run 26, trial A4):
   registers spread over the whole south half.
 - The register file stands by the register port at the southwest corner.
 
+Two partial blockages keep room for the wires where the demand is highest
+(see Routing demand). In global placement, cells may take at most 50% of the
+ring channel (x from 75.6 to 89.64 um, y from 78.576 um to the north edge)
+and at most 60% of the band under the ring block (x from 57.8 to 107.36 um,
+y from 55.0 to 77.5 um). The legalizer treats a partial blockage as a full
+one and refuses the tap and spare cells under it, so placement removes both
+once global placement is done, and repair and legalization work without them.
+
 Pins
 ~~~~
 
@@ -1519,13 +1528,21 @@ Clock tree
 
 ``clk`` enters at the southwest corner, and the 19 unit gates stand in two
 rows beside the pin, as in release 2.0, so that each unit's tree stops whole
-when the unit is idle. The farthest sinks are the macros' clock pins at the
-top of their pin edges, on the north edge: ``u_mask1`` at (146.4, 162.6) um
-is about 304 um from the pin (x plus y), against about 311 um to the upper
-outer ring bank of release 2.0. The insertion at SS should therefore be about release 2.0's
-319.3 ps or a little less, against the cap of 350 ps. The trial of run 26
-measured 275 to 300 ps at the flops after the tree and 297 ps after routing,
-with 31 ps of skew.
+when the unit is idle. The farthest sinks are on the north edge at the east:
+the clock pin of ``u_mask1`` at (146.4, 162.6) um, 304.9 um from the pin
+along x and y, and the mask picker's registers in the mask channel just
+below it, about 302 um. In release 2.0 the farthest sink was a register of
+lane 5 at (156.0, 186.7) um, 338.6 um from the pin (its final database, as
+rebuilt from commit a020f24). The insertion at SS should therefore stay at
+or under release 2.0's 319.3 ps, against the cap of 350 ps.
+
+The late-enable budget of section Late-enable budget holds at 941 ps, about
+380 ps for the enable logic and the wire to the unit gates. In release 2.0
+the sequencer, which drives most enables, stood beside the unit gates. Here
+it spreads over the middle of the south band, so its enables travel about
+100 um further (``issue_e2`` to the gate of pair 3 is about 128 um). The
+worst unit gate enable is still far inside the budget (see run 27 for the
+release figures).
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -1540,9 +1557,13 @@ channel alone holds about 670 tracks, but M5 to M7 also run over the ring
 banks, which block only M1 to M4, so the 49.64 um ring block gives about
 1,350 tracks on M5 and M7 and its channel about 290 more on M3. Each lane's operand inputs take
 a 128-bit pair window, 16 pick-index and 16 weight bits, which the lanes
-around the mouth take within a few tens of um. The global route of trial A4
-has its tightest gcell in the ring channel, at 105% of what detailed routing
-can fill, and 0.0% of the die above 100% (run 26).
+around the mouth take within a few tens of um. The trials bore this out
+(run 26). With no cap on the cells, the global route of trial A4 had its
+tightest gcell in the ring channel, where the lower banks' pins meet the
+window buffer's inputs, at 105% of what detailed routing can fill. With the
+channel capped, the crowding moved to the band under the ring block, where
+the operand selects leave the window buffer. With both capped, no gcell edge
+was over the reserved capacity.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1584,28 +1605,36 @@ A group takes 1.94 um2 and is about 8 um wide. The groups stand on a
 of a row at or beside each grid point. Grid points under a macro or its halo,
 and those in the gaps between the groups of macros, get none, which leaves
 73 groups, 1,241 cells and 141.6 um2, 1.45% of the synthesized cell area
-(run 26). Every spare input is on its group's tie net and every output is
-open, so the cells draw only leakage. The positions are written to
-``spare_cells.txt`` in the floorplan's build folder and handed over with the
-views.
+(run 26). Every spare input but the flops' clock pins is on its group's tie
+net, and every output is open. A flop with a tied clock is an unclocked
+register, which timing sign-off refuses, so after placement each spare flop
+takes the gated clock of the nearest leaf gate and becomes a sink of its
+tree. Its D stays tied low, so it holds 0 and only its clock pin switches,
+while that gate's unit runs. The other spare cells draw only leakage. A
+metal change that uses a spare flop moves its clock pin to the clock it
+needs. The positions are written to ``spare_cells.txt`` in the floorplan's
+build folder and handed over with the views.
 
 The project's checks count the spare cells as follows.
 
-- Scan chains: the spare flops are plain flops with their clock tied low, so
-  they are left out of the chains, and ``scan_chains`` fails if one is on a
-  chain.
-- Flops behind clock gates: the spare flops have no clock to gate and are
-  left out of the ratio, on a line of their own. Any other flop with a tied
-  clock counts as ungated.
+- Scan chains: the spare flops are plain flops and stay out of the chains,
+  which hold only the function's flops. ``scan_chains`` reports them and
+  fails if one is on a chain.
+- Flops behind clock gates: the spare flops serve no function until a metal
+  change uses them, so they are left out of the ratio and reported on a line
+  of their own. They are behind gates, so leaving them out can only lower
+  the ratio. The check fails if a spare flop's clock is not a leaf gate's
+  output.
 - SLVT share: the spare cells are RVT and are left out of both counts,
   because counting them would lower the share.
 - Utilization: the figure is the synthesized netlist's, so the spare cells
   are not in it. The check reports them on a line of their own.
-- Power: every spare cell is in the layout and in the power figures. With
-  static inputs they draw only leakage.
-- Floorplan rules: every spare cell FIRM, every input on its group's tie net
-  driven by the group's TIELO, no other output connected, and the spare area
-  between 1% and 2% of the synthesized cells.
+- Power: every spare cell is in the layout and in every power figure, as a
+  unit of its own in the breakdown by unit.
+- Floorplan rules: every spare cell FIRM, every input but the flops' clock
+  on its group's tie net driven by the group's TIELO, each flop's clock on a
+  leaf gate's output, no output connected, and the spare area between 1% and
+  2% of the synthesized cells.
 
 Trials
 ~~~~~~
@@ -1661,6 +1690,42 @@ at SS with scan flops, clock gates, the 5% derate and the setup uncertainty
      - 547
      - 146
      - 0.0%
+   * - C: value pair, mask pair and ring block from west to east, A4's regions, release 2.0's pin order
+     - +10.0
+     - +6.7
+     - 541
+     - 7 (M6)
+     - not kept
+   * - A4P: A4 with release 2.0's pin order
+     - +12.5
+     - +11.8
+     - 537
+     - 3 (M5 1, M6 2)
+     - not kept
+   * - A5: A4P with cells capped at 50% of the ring channel in global placement
+     - +12.9
+     - +5.6
+     - 538
+     - 2 (M6)
+     - 0.0%
+   * - A6: A5 with routability-driven global placement
+     - +12.9
+     - +5.6
+     - 538
+     - 2 (M6)
+     - 0.0%
+   * - A7: A5 with cells capped at 60% of the band under the ring block as well
+     - +10.0
+     - +0.3
+     - 538
+     - 0
+     - 0.0%
+   * - A8: A7 with one site of padding right of each cell in global placement
+     - +12.4
+     - +9.7
+     - 536
+     - 2
+     - 0.0%
 
 B sends every lane-bound signal past one corner, where the weight row meets
 the ring block, and that gcell was at 147%. A's overflow stood at the edges
@@ -1669,9 +1734,25 @@ it. The cause was the regions themselves, which A3 showed. The control
 region's register file made the last hot spot at the southwest corner, and
 A4 took it out. Without regions B's arrangement routes as well, with 4 ps
 more slack and 146 overflowing edges on M6, against A4's one edge and 9 mm
-less wire. We take A4 because it routes without overflow. Trial A4 went
-through the whole flow (run 26): +23.9 ps of setup and +14.6 ps of hold on
-the final database, and 297 ps of insertion at the flops.
+less wire. Trial A4 went through the whole flow: +23.9 ps of setup and
++14.6 ps of hold on the final database, and 297 ps of insertion at the flops.
+Its one edge over the reserved capacity stood in the ring channel, where the
+lower banks' pins meet the window buffer's inputs.
+
+Release 2.0's order of groups (C) routed worse than A4 with the same regions
+and pins, with 7 edges over on M6 and 5 ps less slack on the global routes,
+because the window buffer then sends its operand selects from the east edge.
+Keeping release 2.0's pin order (A4P) left the edges near the ring channel.
+Capping cells at half of the channel (A5) moved the crowding south, into the
+band under the ring block where the operand selects leave for the lanes.
+Routability-driven placement (A6) changed nothing, because the placer's own
+estimate put the worst 1% of the die at 0.895 of its target. Capping the band
+at 60% as well (A7) left no edge over the reserved capacity and 538 mm of
+wire, for 5 ps less slack on the global routes than A5. Padding every cell by
+one site (A8) brought the slack back but again left two edges over. We take
+A7. After the clock tree, the route stage's global route of A7 still left one
+M4 edge one track over the reserved capacity, in the sequencer's area, with
+nothing above what detailed routing can fill, and the router cleared it.
 
 Budgets
 -------
