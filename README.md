@@ -11,7 +11,7 @@ register map and port behaviour, with synthesis mapped for the shorter period, t
 combine's product alone in its stage, and the feature and result ports taking their late
 input in the last gate. Release 1.3 (commit 63dbee0) stays the standard grade at 941 ps.
 
-<img src="doc/layout.png" width="300" alt="Final layout of release 2.0 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner"> <img src="doc/placement_units.png" width="300" alt="Placement of release 2.0 coloured by unit, registers and macros only: weight decoder and buffers along the north-west, lanes below the weight buffers and in the north-east, ring banks and window buffer in the east, sequencer, register port and clock control in the south-west, the recurrent unit along the south, with arrows for weights, masks, values, features, window, results and the hidden state">
+<img src="doc/layout_release_2_0.png" width="300" alt="Final layout of release 2.0 with the routing hidden: the eight SRAM macros in blue (weight buffers on the north edge, ring banks on the east edge) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner"> <img src="doc/placement_units_release_2_0.png" width="300" alt="Placement of release 2.0 coloured by unit, registers and macros only: weight decoder and buffers along the north-west, lanes below the weight buffers and in the north-east, ring banks and window buffer in the east, sequencer, register port and clock control in the south-west, the recurrent unit along the south, with arrows for weights, masks, values, features, window, results and the hidden state">
 
 The first picture shows release 2.0's final layout (run 25) with the routing hidden: the
 eight SRAM macros in blue, the 805 leaf clock gates in yellow, and the 19 unit clock gates in
