@@ -13,6 +13,10 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
@@ -59,9 +63,38 @@ proc sinks {net {inversions 0}} {
   return $found
 }
 
+# Driver of a clock net, followed back through the buffers and inverters of the clock tree
+proc clock_driver {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc check_all {} {
   set block [ord::get_db_block]
   set tolerance 0.27
+
+  # OUTLINE
+  # Die, core, utilization range, macro places, pins and spare-cell pitch of the outline that make
+  # names. Sourced here, its numbers are local to this procedure.
+  source $::env(OUTLINE_FILE)
+  set outline [regsub {^outline_} [file rootname [file tail $::env(OUTLINE_FILE)]] {}]
+  set die_side [expr {$core_side + 2 * $margin}]
 
   # CORE
   set rows_x0 1e12
@@ -81,27 +114,27 @@ proc check_all {} {
     [format "core %.3f x %.3f um" $core_width $core_height]
 
   # FROZEN OUTLINE
-  # The specification freezes the outline: a 189.00 um square die with a 184.68 um square core
-  # inset 2.16 um on every side.
+  # A square die with a square core inset by the margin on every side
   set die [$block getDieArea]
   set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
-  set frozen_die {0.0 0.0 189.0 189.0}
-  set frozen_core {2.16 2.16 186.84 186.84}
+  set frozen_die [list 0.0 0.0 $die_side $die_side]
+  set frozen_core [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
   set outline_ok 1
   foreach value $die_box expected $frozen_die {
     if {abs($value - $expected) > 0.0005} {
       set outline_ok 0
     }
   }
-  rule frozen_die $outline_ok [format "die %.3f %.3f %.3f %.3f um, frozen 0 0 189.000 189.000" {*}$die_box]
+  rule frozen_die $outline_ok [format "die %.3f %.3f %.3f %.3f um, %s outline 0 0 %.3f %.3f" {*}$die_box \
+    $outline $die_side $die_side]
   set core_ok 1
   foreach value [list $rows_x0 $rows_y0 $rows_x1 $rows_y1] expected $frozen_core {
     if {abs($value - $expected) > 0.0005} {
       set core_ok 0
     }
   }
-  rule frozen_core $core_ok [format "rows span %.3f %.3f %.3f %.3f um, frozen 2.160 2.160 186.840 186.840" \
-    $rows_x0 $rows_y0 $rows_x1 $rows_y1]
+  rule frozen_core $core_ok [format "rows span %.3f %.3f %.3f %.3f um, %s outline %.3f %.3f %.3f %.3f" \
+    $rows_x0 $rows_y0 $rows_x1 $rows_y1 $outline {*}$frozen_core]
 
   # UTILIZATION
   # Cells of the synthesized netlist, each flop at the area of the scan flop that replaces it
@@ -126,31 +159,60 @@ proc check_all {} {
   }
   close $netlist
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-  # The frozen outline is held between 53.0% and 54.5%, the floor lowered from 53.5% for
-  # release 1.3 (see the specification's Floorplan section).
-  rule utilization [expr {$utilization >= 53.0 && $utilization <= 54.5 && $cell_area > 0 && $macro_area > 0}] \
-    [format "%.2f%% (cells %.1f um2 with scan flops, macros %.1f um2), target 54%%, 53.0 to 54.5" \
-      $utilization $cell_area $macro_area]
+  # The standard outline's floor was lowered from 53.5% to 53.0% for release 1.3, whose netlist
+  # came out about 0.2 points smaller on the frozen outline, since no logic is added to reach a
+  # size. The compact outline is held within a point of its 70%.
+  lassign $utilization_range low high
+  rule utilization [expr {$utilization >= $low && $utilization <= $high && $cell_area > 0 && $macro_area > 0}] \
+    [format "%.2f%% (cells %.1f um2 with scan flops, macros %.1f um2), %s outline %.1f to %.1f" \
+      $utilization $cell_area $macro_area $outline $low $high]
 
-  # KEEP-OUTS
+  # MACROS
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros $inst
     }
   }
-  rule macro_count [expr {[llength $macros] == 8}] "[llength $macros] macros"
+  rule macro_count [expr {[llength $macros] == [llength $macro_places] / 5}] \
+    "[llength $macros] macros, [expr {[llength $macro_places] / 5}] in the $outline outline"
+
+  # MACRO PLACES
+  # Master, orientation and lower-left corner of each macro as the outline lists them. The
+  # outline is frozen, and chip integration's abstract depends on these places.
+  foreach {master_name pattern orientation x y} $macro_places {
+    set matches {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [plain_name $inst]]} {
+        lappend matches $inst
+      }
+    }
+    if {[llength $matches] != 1} {
+      rule macro_place 0 "[llength $matches] $master_name instances match $pattern"
+      continue
+    }
+    set inst [lindex $matches 0]
+    lassign [$inst getLocation] placed_x placed_y
+    set placed_x [microns $placed_x]
+    set placed_y [microns $placed_y]
+    rule macro_place [expr {[$inst getOrient] eq $orientation && abs($placed_x - $x) <= 0.0005 && abs($placed_y - $y) <= 0.0005}] \
+      [format "%s %s %s at %.3f %.3f um, %s outline %s at %.3f %.3f" [plain_name $inst] $master_name [$inst getOrient] \
+        $placed_x $placed_y $outline $orientation $x $y]
+  }
+
+  # KEEP-OUTS
+  # The outline's halo on every side, free of rows, keeps cells off the macro pins.
   foreach inst $macros {
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
+    set inst_halo [$inst getHalo]
+    if {$inst_halo eq "NULL"} {
       rule keep_out 0 "[plain_name $inst] has no halo"
       continue
     }
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - [$halo xMin]}]
-    set y0 [expr {[$box yMin] - [$halo yMin]}]
-    set x1 [expr {[$box xMax] + [$halo xMax]}]
-    set y1 [expr {[$box yMax] + [$halo yMax]}]
+    set x0 [expr {[$box xMin] - [$inst_halo xMin]}]
+    set y0 [expr {[$box yMin] - [$inst_halo yMin]}]
+    set x1 [expr {[$box xMax] + [$inst_halo xMax]}]
+    set y1 [expr {[$box yMax] + [$inst_halo yMax]}]
     set intruding 0
     foreach row [$block getRows] {
       set row_box [$row getBBox]
@@ -158,9 +220,16 @@ proc check_all {} {
         incr intruding
       }
     }
-    rule keep_out [expr {[$halo xMin] > 0 && [$halo yMin] > 0 && [$halo xMax] > 0 && [$halo yMax] > 0 && $intruding == 0}] \
-      [format "%s halo %.2f %.2f %.2f %.2f um, %d rows inside it" [plain_name $inst] \
-        [microns [$halo xMin]] [microns [$halo yMin]] [microns [$halo xMax]] [microns [$halo yMax]] $intruding]
+    set sides [list [microns [$inst_halo xMin]] [microns [$inst_halo yMin]] [microns [$inst_halo xMax]] [microns [$inst_halo yMax]]]
+    set halo_ok 1
+    foreach side $sides {
+      if {abs($side - $halo) > 0.0005} {
+        set halo_ok 0
+      }
+    }
+    rule keep_out [expr {$halo_ok && $intruding == 0}] \
+      [format "%s halo %.2f %.2f %.2f %.2f um (%s outline %.2f), %d rows inside it" [plain_name $inst] {*}$sides \
+        $outline $halo $intruding]
   }
 
   # WEIGHT BUFFERS
@@ -181,7 +250,7 @@ proc check_all {} {
   }
 
   # RING BANKS
-  # A 2 x 2 block against the east edge, a little north of the middle, inner column mirrored
+  # A 2 x 2 block with the inner column mirrored. Its place is the outline's, held above.
   set banks {}
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -209,46 +278,42 @@ proc check_all {} {
     }
   }
   set channel [microns [expr {[[[lindex $outer 0] getBBox] xMin] - [[[lindex $inner 0] getBBox] xMax]}]]
-  set east_gap [expr {$rows_x1 - [microns [[[lindex $outer 0] getBBox] xMax]]}]
-  set block_middle [expr {([microns [[[lindex $inner 0] getBBox] yMin]] + [microns [[[lindex $inner 1] getBBox] yMax]]) / 2}]
-  set core_middle [expr {($rows_y0 + $rows_y1) / 2}]
   rule ring_block [expr {$columns_aligned && $stacked && $orientations eq {MY MY R0 R0} && $channel >= 12.0}] \
     [format "columns aligned %d, stacked %d, orientations inner %s outer %s, pin channel %.2f um" \
       $columns_aligned $stacked [lrange $orientations 0 1] [lrange $orientations 2 3] $channel]
-  rule ring_east [expr {abs($east_gap) <= $tolerance}] [format "outer column %.3f um from the east edge" $east_gap]
-  rule ring_height [expr {$block_middle >= $core_middle && $block_middle <= $core_middle + 0.15 * $core_height}] \
-    [format "block middle %.2f um, core middle %.2f um" $block_middle $core_middle]
 
   # PINS
+  # Each interface on its edge within the outline's span, measured at the pin's middle from the
+  # die's southwest corner, on M7 or below. The SoC routes to these spans, and a port that no
+  # span names would be placed anywhere.
   set die [$block getDieArea]
   set die_x0 [$die xMin]
   set die_y0 [$die yMin]
   set die_x1 [$die xMax]
   set die_y1 [$die yMax]
-  set middle_x [expr {($die_x0 + $die_x1) / 2}]
-  set middle_y [expr {($die_y0 + $die_y1) / 2}]
-  set corner [expr {round(0.1 * ($die_x1 - $die_x0))}]
-  set interfaces {
-    wt_ {$side eq "west" && $y >= $middle_y}
-    cfg_ {$side eq "west" && $y < $middle_y}
-    feat_ {$side eq "south" && $x < $middle_x}
-    res_ {$side eq "south" && $x > $middle_x}
-    scan_ {$side eq "south" && $x - $die_x0 <= $corner}
-    clk {($side eq "south" || $side eq "west") && $x - $die_x0 <= $corner && $y - $die_y0 <= $corner}
-    rst_n {($side eq "south" || $side eq "west") && $x - $die_x0 <= $corner && $y - $die_y0 <= $corner}
-  }
+  set edge_sides {left west bottom south right east top north}
   set max_level [[[$block getTech] findLayer M7] getRoutingLevel]
-  foreach {prefix condition} $interfaces {
-    set count 0
+  set planned [dict create]
+  foreach {prefixes edge low high} $pin_plan {
+    set wanted [dict get $edge_sides $edge]
+    set positions {}
     set misplaced {}
     foreach bterm [$block getBTerms] {
-      if {[$bterm getSigType] in {POWER GROUND} || ![string match $prefix* [$bterm getName]]} {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || [dict exists $planned $name]} {
         continue
       }
-      incr count
+      set member 0
+      foreach prefix $prefixes {
+        if {[string match $prefix* $name]} {
+          set member 1
+        }
+      }
+      if {!$member} {
+        continue
+      }
+      dict set planned $name 1
       set box [$bterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set side none
       if {[$box xMin] == $die_x0} {
         set side west
@@ -259,6 +324,12 @@ proc check_all {} {
       } elseif {[$box yMax] == $die_y1} {
         set side north
       }
+      if {$side in {west east}} {
+        set along [microns [expr {([$box yMin] + [$box yMax]) / 2 - $die_y0}]]
+      } else {
+        set along [microns [expr {([$box xMin] + [$box xMax]) / 2 - $die_x0}]]
+      }
+      lappend positions [list $name $along]
       set too_high 0
       foreach pin [$bterm getBPins] {
         foreach pin_box [$pin getBoxes] {
@@ -267,13 +338,43 @@ proc check_all {} {
           }
         }
       }
-      if {![expr $condition] || $too_high} {
-        lappend misplaced [$bterm getName]
+      if {$side ne $wanted || $along < $low || $along > $high || $too_high} {
+        lappend misplaced $name
       }
     }
-    rule pins_[string trimright $prefix _] [expr {$count > 0 && [llength $misplaced] == 0}] \
-      "$count pins, [llength $misplaced] off their edge or above M7 [lrange $misplaced 0 4]"
+    set label [join [lmap prefix $prefixes {string trimright $prefix _}] _]
+    rule pins_$label [expr {[llength $positions] > 0 && [llength $misplaced] == 0}] \
+      "[llength $positions] pins, $outline outline $wanted edge $low to $high um, [llength $misplaced] off it or above M7 [lrange $misplaced 0 4]"
+
+    # An outline that keeps another layout's pin order lists each interface's pins from the
+    # southwest corner along the edge. The SoC's bus routes keep their bit order only if the
+    # pins do.
+    if {[info exists pin_order] && [dict exists $pin_order $prefixes]} {
+      set placed_order [lmap item [lsort -real -index 1 $positions] {lindex $item 0}]
+      set listed_order [dict get $pin_order $prefixes]
+      set first -1
+      for {set index 0} {$index < max([llength $placed_order], [llength $listed_order])} {incr index} {
+        if {[lindex $placed_order $index] ne [lindex $listed_order $index]} {
+          set first $index
+          break
+        }
+      }
+      if {$first < 0} {
+        set detail "[llength $placed_order] pins in the listed order"
+      } else {
+        set detail "[llength $placed_order] pins, position $first holds '[lindex $placed_order $first]', listed '[lindex $listed_order $first]'"
+      }
+      rule pin_order_$label [expr {$first < 0}] $detail
+    }
   }
+  set unplanned {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $planned [$bterm getName]]} {
+      lappend unplanned [$bterm getName]
+    }
+  }
+  rule pins_planned [expr {[llength $unplanned] == 0}] \
+    "[dict size $planned] pins in the $outline pin plan, [llength $unplanned] in none [lrange $unplanned 0 4]"
 
   # ROUTING LAYERS
   # Signals on M1 to M7 in the flow's settings and in any routing so far, supply straps on
@@ -470,9 +571,192 @@ proc check_all {} {
   }
   rule reset_synchronizers [expr {$synchronizer_flops == 4}] \
     "$synchronizer_flops asynchronous-reset flops, all outside the chains"
+
+  # SPARE CELLS
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [plain_name $inst] -> group cell]} {
+      dict lappend groups $group [list $cell $inst]
+    }
+  }
+  set spares {}
+  foreach group [dict keys $groups] {
+    foreach member [dict get $groups $group] {
+      lappend spares [list $group {*}$member]
+    }
+  }
+  # An outline without a spare pitch has no groups.
+  if {$spare_pitch <= 0} {
+    rule spare_cells [expr {[llength $spares] == 0}] \
+      "no spare groups in the $outline outline, [llength $spares] spare cells found"
+    return
+  }
+
+  # Every group holds the cells of the lowest-numbered one, so that a metal change finds the
+  # same cells wherever it looks.
+  set first_group [lindex [lsort -integer [dict keys $groups]] 0]
+  set group_cells {}
+  foreach member [dict get $groups $first_group] {
+    lassign $member cell inst
+    lappend group_cells "$cell [[$inst getMaster] getName]"
+  }
+  set group_cells [lsort $group_cells]
+  set odd_groups {}
+  dict for {group members} $groups {
+    set cells {}
+    foreach member $members {
+      lassign $member cell inst
+      lappend cells "$cell [[$inst getMaster] getName]"
+    }
+    if {[lsort $cells] ne $group_cells} {
+      lappend odd_groups $group
+    }
+  }
+  rule spare_groups [expr {[dict size $groups] > 0 && [llength $odd_groups] == 0 && "tie_low TIELOx1_ASAP7_75t_R" in $group_cells}] \
+    "[dict size $groups] groups of [llength $group_cells] cells, [llength $odd_groups] unlike group $first_group [lrange $odd_groups 0 4]"
+
+  # FIRM keeps the placer and the clock tree from moving a group away from its listed place. DEF
+  # has no FIRM status, so a FIRM cell is read back from a DEF as FIXED.
+  set loose {}
+  foreach spare $spares {
+    lassign $spare group cell inst
+    if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+      lappend loose "[plain_name $inst] [$inst getPlacementStatus]"
+    }
+  }
+  rule spare_firm [expr {[llength $loose] == 0}] "[llength $spares] spare cells, [llength $loose] movable [lrange $loose 0 3]"
+
+  # Every input but a flop's clock on the group's tie net, which the group's TIELO alone drives
+  # and only the group's own cells load. A floating input would draw crowbar current, and a
+  # shared tie net would tie one group's change to another.
+  set tie_faults {}
+  foreach spare $spares {
+    lassign $spare group cell inst
+    set flop [string match DFF* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$flop && $pin eq "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie"} {
+        lappend tie_faults "[plain_name $inst]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+  foreach group [dict keys $groups] {
+    set net [$block findNet spare_${group}_tie]
+    if {$net eq "NULL"} {
+      lappend tie_faults "no net spare_${group}_tie"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![regexp "^spare_${group}_" [plain_name $load]]} {
+        lappend tie_faults "[plain_name $load] on spare_${group}_tie"
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $load
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend tie_faults "a port on spare_${group}_tie"
+    }
+    if {[llength $drivers] != 1 || [plain_name [lindex $drivers 0]] ne "spare_${group}_tie_low" || \
+        ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+      lappend tie_faults "spare_${group}_tie driven by [lmap driver $drivers {plain_name $driver}]"
+    }
+  }
+  rule spare_ties [expr {[llength $tie_faults] == 0}] "[llength $tie_faults] faults [lrange $tie_faults 0 3]"
+
+  # An open output draws only leakage and drives no net of the design.
+  set driving {}
+  foreach spare $spares {
+    lassign $spare group cell inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {$cell ne "tie_low" || [[$iterm getNet] getName] ne "spare_${group}_tie"} {
+        lappend driving "[plain_name $inst]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+  rule spare_outputs [expr {[llength $driving] == 0}] "[llength $driving] spare outputs connected [lrange $driving 0 3]"
+
+  # A spare flop is a gated sink of the clock tree, on the output of a leaf gate. Timing sign-off
+  # refuses an unclocked register, and a gated one toggles only while its unit runs.
+  set spare_flops 0
+  set unclocked {}
+  foreach spare $spares {
+    lassign $spare group cell inst
+    if {![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr spare_flops
+    set clock_pin [$inst findITerm CLK]
+    set gate ""
+    if {[$clock_pin getNet] ne "NULL"} {
+      set gate [clock_driver [$clock_pin getNet]]
+    }
+    if {$gate eq ""} {
+      lappend unclocked "[plain_name $inst] driven by no cell"
+    } elseif {![string match ICG* [[$gate getMaster] getName]] || ![string match clockgate* [plain_name $gate]]} {
+      lappend unclocked "[plain_name $inst] from [plain_name $gate]"
+    }
+  }
+  rule spare_flop_clocks [expr {$spare_flops > 0 && [llength $unclocked] == 0}] \
+    "$spare_flops spare flops, [llength $unclocked] not behind a clockgate cell [lrange $unclocked 0 3]"
+
+  # Enough cells for a few metal changes without crowding the rows
+  set spare_area 0.0
+  foreach spare $spares {
+    set spare_area [expr {$spare_area + [master_area [[lindex $spare 2] getMaster]]}]
+  }
+  set spare_share [expr {100.0 * $spare_area / $cell_area}]
+  rule spare_area [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+    [format "%.1f um2, %.2f%% of the synthesized cells (%.1f um2), 1 to 2" $spare_area $spare_share $cell_area]
+
+  # The list that the floorplan writes and the hand-off carries, one line per cell, must name the
+  # cells where they stand, since a metal change is planned from it.
+  set list_file [file join $::env(FLOORPLAN_DIR) spare_cells.txt]
+  if {![file readable $list_file]} {
+    puts "SKIP spare_list: no $list_file to compare"
+    return
+  }
+  set listed 0
+  set listed_groups [dict create]
+  set list_faults {}
+  set file [open $list_file]
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line group cell master_name x y orientation
+    incr listed
+    dict set listed_groups $group 1
+    set inst [$block findInst spare_${group}_$cell]
+    if {$inst eq "NULL"} {
+      lappend list_faults "no spare_${group}_$cell"
+      continue
+    }
+    lassign [$inst getLocation] placed_x placed_y
+    if {[[$inst getMaster] getName] ne $master_name || [$inst getOrient] ne $orientation || \
+        abs([microns $placed_x] - $x) > 0.0005 || abs([microns $placed_y] - $y) > 0.0005} {
+      lappend list_faults [format "spare_%s_%s %s %s at %.3f %.3f" $group $cell [[$inst getMaster] getName] \
+        [$inst getOrient] [microns $placed_x] [microns $placed_y]]
+    }
+  }
+  close $file
+  rule spare_list [expr {$listed == [llength $spares] && [dict size $listed_groups] == [dict size $groups] && [llength $list_faults] == 0}] \
+    "[dict size $listed_groups] groups and $listed cells listed, [dict size $groups] and [llength $spares] placed, [llength $list_faults] elsewhere [lrange $list_faults 0 3]"
 }
 
-# The placed DEF, the synthesized netlist and the flow's scripts; anything unreadable fails.
+# The placed DEF, the synthesized netlist, the outline and the flow's scripts; anything unreadable fails.
 if {[catch {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
