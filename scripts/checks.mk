@@ -5,9 +5,10 @@ FINAL_DIR ?= $(BUILD)/final
 CHECK_INPUT ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).v) $(PLACED_NETLIST))
 export CHECK_DIR
 
-# Runs one check script in openroad, with its log beside the reports.
+# Runs one check script in openroad, with its log beside the reports. Spare cells that a check
+# leaves out of its figure are shown on a SPARE line of their own.
 check_run = mkdir -p $(CHECK_DIR) && $(1) openroad -exit -no_init -no_splash $(2) > $(CHECK_DIR)/$(3).log 2>&1 \
-  || { tail -n 5 $(CHECK_DIR)/$(3).log; exit 1; }; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/$(3).log
+  || { tail -n 5 $(CHECK_DIR)/$(3).log; exit 1; }; grep -E '^(PASS|FAIL|SPARE)' $(CHECK_DIR)/$(3).log
 
 .PHONY: checks slvt-share clock-gated-flops utilization
 

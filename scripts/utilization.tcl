@@ -1,20 +1,26 @@
 source [file join [file dirname [info script]] measure.tcl]
 set key utilization
-# The floor was 53.5%. Release 1.3's sequencer and ring change synthesizes about 0.2 points
-# smaller at every seed (53.36% at seed 0), the outline is frozen, and no logic is added to
-# reach a size, so the floor is 53.0%.
-set low 53.0
-set high 54.5
 start_report $key
 
 set netlist [input_file $key CHECK_NETLIST]
 set floorplan [input_file $key CHECK_DEF]
+set outline_file [input_file $key OUTLINE_FILE]
 report_line $key "netlist $netlist"
 report_line $key "floorplan $floorplan"
+report_line $key "outline $outline_file"
+
+# OUTLINE
+# The standard outline's floor was 53.5%. Release 1.3's sequencer and ring change synthesizes
+# about 0.2 points smaller at every seed (53.36% at seed 0), the outline is frozen, and no logic
+# is added to reach a size, so its floor is 53.0%. The compact outline is held within a point of
+# its 70%.
+source $outline_file
+set outline [regsub {^outline_} [file rootname [file tail $outline_file]] {}]
+lassign $utilization_range low high
 
 # CORE AREA
-# The floorplan's rows span the core. They are read from the DEF's text, because the session
-# holds the synthesized netlist.
+# The floorplan's rows span the core. They and the spare cells are read from the DEF's text,
+# because the session holds the synthesized netlist.
 set def [open $floorplan]
 set units 0
 set rows 0
@@ -23,8 +29,17 @@ set y0 1e18
 set x1 -1e18
 set y1 -1e18
 set row_pattern {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)}
+set section ""
+set spare_masters {}
 while {[gets $def line] >= 0} {
   if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
+    continue
+  }
+  if {[regexp {^\s*(COMPONENTS|END)\s} $line -> keyword]} {
+    set section $keyword
+  }
+  if {$section eq "COMPONENTS" && [regexp {^\s*-\s+spare_\d+_\w+\s+(\S+)} $line -> master_name]} {
+    lappend spare_masters $master_name
     continue
   }
   if {![regexp {^\s*ROW\s} $line]} {
@@ -73,9 +88,9 @@ foreach row_end $row_ends {
 }
 set core_width [expr {double($x1 - $x0) / $units}]
 set core_height [expr {double($y1 - $y0) / $units}]
-# The starting utilization is read against the frozen core of the specification, 184.68 um
-# square; a floorplan whose rows span anything else fails.
-set frozen_side 184.68
+# The starting utilization is read against the outline's frozen core, and a floorplan whose rows
+# span anything else fails.
+set frozen_side $core_side
 set core_area [expr {$frozen_side * $frozen_side}]
 
 # CELL AND MACRO AREA
@@ -107,13 +122,33 @@ if {$cells == 0 || $macros == 0} {
   give_up $key "$netlist has $cells cells and $macros macros"
 }
 
+# SPARE CELLS
+# The floorplan adds them after synthesis for later metal changes, so they stand outside the
+# figure and are reported against the synthesized cells.
+set spare_area 0.0
+foreach master_name $spare_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    give_up $key "no spare cell master $master_name in the LEF files"
+  }
+  set spare_area [expr {$spare_area + [master_area $master]}]
+}
+if {[llength $spare_masters] > 0} {
+  set spare_line [format "SPARE %s: %d spare cells, %.1f um2, %.2f%% of the synthesized cells, outside the figure" \
+    $key [llength $spare_masters] $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+} else {
+  set spare_line "SPARE $key: no spare cells in the floorplan"
+}
+puts $spare_line
+report_line $key $spare_line
+
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report_line $key [format "rows span %.3f x %.3f um (%d rows); frozen core %.1f um2" $core_width $core_height $rows $core_area]
 report_line $key [format "cells %d, %.1f um2, %d flops counted as scan flops" $cells $cell_area $swapped]
 report_line $key [format "macros %d, %.1f um2" $macros $macro_area]
 verdict $key [format "rows span %.3f x %.3f um" $core_width $core_height] \
-  [format "the frozen core, %.2f um square" $frozen_side] \
+  [format "the %s outline's frozen core, %.2f um square" $outline $frozen_side] \
   [expr {abs($core_width - $frozen_side) < 0.0005 && abs($core_height - $frozen_side) < 0.0005}]
-verdict $key [format "%.2f%% of the frozen core" $utilization] "$low% to $high%" \
+verdict $key [format "%.2f%% of the frozen core" $utilization] "$low% to $high% in the $outline outline" \
   [expr {$utilization >= $low && $utilization <= $high}]
 finish_check
