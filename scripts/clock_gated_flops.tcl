@@ -50,9 +50,15 @@ proc clock_source {net} {
 }
 
 # FLOPS
+# Spare flops serve no function until a metal change uses them, so they stay out of the ratio.
+# Each is a gated sink of a leaf gate, so leaving them out can only lower the ratio, but one
+# whose clock is not behind a gate (a tied clock, say) fails.
 set flops 0
 set gated 0
 set ungated {}
+set spare_flops 0
+set spare_gated 0
+set spare_ungated {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF)} $master_name]} {
@@ -62,8 +68,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     give_up $key "flop [plain_name $inst] ($master_name) has no clock net"
   }
-  incr flops
   set source [clock_source [$clock_pin getNet]]
+  if {[string match spare_* [plain_name $inst]]} {
+    incr spare_flops
+    if {$source eq "gate"} {
+      incr spare_gated
+    } else {
+      lappend spare_ungated "[plain_name $inst] $master_name: $source"
+    }
+    continue
+  }
+  incr flops
   if {$source eq "gate"} {
     incr gated
   } else {
@@ -75,9 +90,17 @@ if {$flops == 0} {
 }
 
 report_line $key "flops $flops, behind a clock gate $gated, ungated [llength $ungated]"
+report_line $key "spare flops $spare_flops, behind a clock gate $spare_gated, left out of the ratio"
 report_line $key "UNGATED FLOPS"
-foreach line $ungated {
+foreach line [concat $ungated $spare_ungated] {
   report_line $key "  $line"
+}
+if {$spare_flops > 0} {
+  verdict $key "$spare_gated of $spare_flops spare flops behind a clock gate, left out of the ratio" \
+    "every spare flop" [expr {$spare_gated == $spare_flops}]
+} else {
+  puts "SPARE $key: no spare flops"
+  report_line $key "SPARE $key: no spare flops"
 }
 set share [expr {100.0 * $gated / $flops}]
 verdict $key [format "%.2f%% of %d flops behind a clock gate" $share $flops] "at least $limit%" [expr {$share >= $limit}]
