@@ -1,4 +1,4 @@
-// Behavioural models of the kit's scan flops, clock gates and lockup latches for two-state gate-level simulation.
+// Behavioural models of the kit's scan flops, plain flops, clock gates and lockup latches for two-state gate-level simulation.
 
 // SCAN FLOPS
 // The kit's scan flop has only an inverted output, so every flop of a chain inverts.
@@ -74,6 +74,23 @@ module SDFHx4_ASAP7_75t_R (
 
   always @(posedge CLK) begin
     QN <= ~(SE ? SI : D);
+  end
+
+endmodule
+
+// PLAIN FLOPS
+// Only the spare flops stay plain flops after scan insertion.
+module DFFHQNx1_ASAP7_75t_R (
+  QN,
+  D,
+  CLK
+);
+  output reg QN;
+  input      D;
+  input      CLK;
+
+  always @(posedge CLK) begin
+    QN <= ~D;
   end
 
 endmodule
