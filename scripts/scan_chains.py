@@ -160,11 +160,25 @@ def main():
                 raise CheckError(f"{path} is missing or empty")
 
         # CHAINS IN THE NETLIST
-        chains = trace(*read_netlist(args.netlist))
+        netlist = read_netlist(args.netlist)
+        chains = trace(*netlist)
         lengths = [len(flops) for flops, _ in chains]
         for chain, (flops, inverted) in enumerate(chains):
             lines.append(f"chain {chain}: {len(flops)} flops, inverted {inverted}, from {flops[0]} to {flops[-1]}")
         balanced = max(lengths) - min(lengths) <= 1
+
+        # SPARE FLOPS
+        # The spare flops are plain flops for later metal changes. One on a chain would change the
+        # chain lengths that the tester expects as soon as a change takes it into use.
+        chained = {name for flops, _ in chains for name in flops}
+        spare_flops = [name for name, (master, _) in netlist[0].items()
+                       if name.startswith("spare_") and master.startswith(("DFF", "SDF"))]
+        spare_chained = [name for name in spare_flops if name in chained]
+        spare_line = f"spare flops {len(spare_flops)}, on a chain {len(spare_chained)}"
+        lines.append(spare_line)
+        print(f"SPARE {KEY}: {spare_line}")
+        if spare_chained:
+            raise CheckError(f"{len(spare_chained)} spare flops on a chain, such as {spare_chained[0]}")
 
         # SHIFT SIMULATION
         netlist_copy = work / "netlist.v"
