@@ -132,12 +132,16 @@ def classify(instances):
                 owner[driver] = owner[name]
                 queue.append(driver)
 
+    # Spare cells keep their class under a unit of their own, since they feed no register of the
+    # design until a metal change uses them.
     placed = {}
     words = {}
     for name, (cell, _) in instances.items():
         if cell.startswith(PHYSICAL) or "fakeram" in cell:
             continue
-        if name in kinds:
+        if name.startswith("spare_"):
+            placed[name] = ("flops" if cell.startswith(SEQUENTIAL) else "logic", "spare")
+        elif name in kinds:
             placed[name] = (kinds[name], "clock: " + tree_of[name])
         elif cell.startswith(SEQUENTIAL):
             placed[name] = ("flops", unit_of_name(name))
