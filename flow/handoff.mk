@@ -6,6 +6,10 @@ HANDOFF_FINAL_DIR ?= $(FINAL_DIR)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
+# An outline with spare cells hands over their list as well.
+HANDOFF_SPARES := $(if $(shell grep -l '^set spare_pitch' $(OUTLINE_FILE)),$(HANDOFF_DIR)/$(TOP)_spare_cells.txt)
+HANDOFF_VIEWS += $(HANDOFF_SPARES)
+
 # The final stage extracts with the kit's one set of rules and writes one file, which serves
 # SS. A corner with no file of its own is extracted again in its model's session.
 HANDOFF_SPEF_ss ?= $(firstword $(wildcard $(HANDOFF_FINAL_DIR)/$(TOP)_ss.spef) $(HANDOFF_FINAL_DIR)/$(TOP).spef)
@@ -21,6 +25,7 @@ handoff_session = FINAL_DIR=$(HANDOFF_FINAL_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIB
 
 handoff: $(HANDOFF_VIEWS)
 	python3 scripts/check_handoff.py --folder $(HANDOFF_DIR) --top $(TOP) --def $(HANDOFF_FINAL_DIR)/$(TOP).def \
+	  $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) \
 	  | tee $(HANDOFF_WORK)/check.log
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_FINAL_DIR)/$(TOP).odb $(HANDOFF_FINAL_DIR)/$(TOP).gds FORCE
@@ -61,3 +66,8 @@ $(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_WORK)/inputs.sha
 
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_WORK)/inputs.sha
 	$(call handoff_sdc_session,shift,$(SDC_SHIFT))
+
+# SPARE CELLS
+# Spare cells are FIRM from the floorplan on, so its list holds their final places.
+$(HANDOFF_DIR)/$(TOP)_spare_cells.txt: $(HANDOFF_WORK)/inputs.sha
+	cp $(FLOORPLAN_DIR)/spare_cells.txt $@

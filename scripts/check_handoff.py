@@ -92,6 +92,37 @@ def layout_view(path):
     return die, cells
 
 
+ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+
+def spare_list(path):
+    cells = {}
+    with path.open() as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6 or words[5] not in ORIENTATIONS:
+                raise ValueError(f"{path}: can't read the line {line.strip()!r}")
+            group, cell, master, x, y, orientation = words
+            cells[f"spare_{group}_{cell}"] = (master, round(float(x), 3), round(float(y), 3), ORIENTATIONS[orientation])
+    return cells
+
+
+def spare_components(path):
+    units = None
+    cells = {}
+    with path.open() as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            placed = re.match(r"\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
+            if placed:
+                name, master, x, y, orientation = placed.groups()
+                cells[name] = (master, round(int(x) / units, 3), round(int(y) / units, 3), orientation)
+    return cells
+
+
 def compare(failures, name, reference, other):
     missing = sorted(set(reference) - set(other))
     extra = sorted(set(other) - set(reference))
@@ -105,6 +136,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--folder", type=Path, required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--def", dest="def_file", type=Path, required=True)
+parser.add_argument("--spares", type=Path, help="the spare-cell list, where the layout has spare cells")
 args = parser.parse_args()
 top = args.top
 views = {key: args.folder / f"{top}{suffix}" for key, suffix in [
@@ -167,6 +199,20 @@ faster = views["ss"].read_bytes() != views["ff"].read_bytes() and ff_delay < ss_
 print(f"{'PASS' if faster else 'FAIL'} mean cell delay of the model {ff_delay:.2f} ps at FF, {ss_delay:.2f} ps at SS")
 if not faster:
     failures.append("the FF model is not faster than the SS model")
+
+# SPARE CELLS
+# Each listed spare cell stands in the final layout with its master, place and orientation, and
+# the layout has no spare cell that the list lacks.
+if args.spares:
+    listed = spare_list(args.spares)
+    placed = spare_components(args.def_file)
+    wrong = sorted(name for name in listed if placed.get(name) != listed[name])
+    unlisted = sorted(set(placed) - set(listed))
+    spares_ok = listed and not wrong and not unlisted
+    print(f"{'PASS' if spares_ok else 'FAIL'} {len(listed)} spare cells listed, {len(placed)} in the layout, "
+          f"{len(wrong)} listed differently from the layout {wrong[:3]}, {len(unlisted)} not listed {unlisted[:3]}")
+    if not spares_ok:
+        failures.append("the spare-cell list differs from the layout")
 
 if failures:
     print("\n".join(failures))
