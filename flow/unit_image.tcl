@@ -24,14 +24,14 @@ set groups {
 }
 
 # PLACES
-# Beside the groups, the arrows join the two lane regions, the window buffer, the macros of two
-# groups and three sets of pins.
+# Beside the groups, the arrows join the two lane regions, the window buffer, the value and mask
+# buffers, the ring banks and three sets of pins.
 set places {
   lanes_low  {g_lane?[0-3]?.*}
   lanes_high {g_lane?[4-7]?.*}
   window     {u_window_buffer.*}
 }
-set macro_places {decoder weight_buffers ring ring_banks}
+set macro_places {value_buffers {*u_value?.*} mask_buffers {*u_mask?.*} ring_banks {*g_bank*}}
 set pin_places {weight_pins wt_ feature_pins feat_ result_pins res_}
 
 proc matches {name patterns} {
@@ -56,7 +56,7 @@ foreach {key highlight colour label patterns} $groups {
   set members($key) {}
   set macro_count($key) 0
 }
-set keys [concat $group_keys [dict keys $places] [dict values $macro_places] [dict keys $pin_places]]
+set keys [concat $group_keys [dict keys $places] [dict keys $macro_places] [dict keys $pin_places]]
 foreach key $keys {
   set count($key) 0
   set sum_x($key) 0.0
@@ -75,10 +75,12 @@ foreach inst [$block getInsts] {
       } else {
         incr macro_count($key)
       }
-      if {$is_macro && [dict exists $macro_places $key]} {
-        add_centre [dict get $macro_places $key] [$inst getBBox]
-      }
       break
+    }
+  }
+  foreach {key patterns} $macro_places {
+    if {$is_macro && [matches $name $patterns]} {
+      add_centre $key [$inst getBBox]
     }
   }
   foreach {key patterns} $places {
@@ -134,7 +136,7 @@ foreach key $keys {
   set n $count($key)
   if {$key in $group_keys && $macro_count($key) > 0} {
     set found "$n cells, $macro_count($key) macros"
-  } elseif {$key in [dict values $macro_places]} {
+  } elseif {[dict exists $macro_places $key]} {
     set found "$n macros"
   } elseif {[dict exists $pin_places $key]} {
     set found "$n pins"
@@ -223,10 +225,11 @@ proc arrow {from to {label ""} {along 0.5} {anchor middle}} {
 
 # DATA FLOWS
 arrow weight_pins decoder "weights" 0.0 start
-arrow decoder weight_buffers
-arrow weight_buffers sequencer "masks"
-arrow weight_buffers lanes_low "values"
-arrow weight_buffers lanes_high
+arrow decoder value_buffers
+arrow decoder mask_buffers
+arrow mask_buffers sequencer "masks"
+arrow value_buffers lanes_low "values"
+arrow value_buffers lanes_high
 arrow feature_pins ring_banks "features" 0.0 end
 arrow ring_banks window
 arrow window lanes_low
