@@ -6,9 +6,10 @@ core of 184.68 um and a margin of 2.16 um on every side. Its signals stay on
 M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
 
-These notes describe release 1.3, the standard grade at 941 ps, and release
-2.0, the 1.2 GHz grade at 833 ps, which takes the same slot in the SoC. The
-section below gives what release 2.0 changes. Every other section gives
+These notes describe release 1.3, the standard grade at 941 ps, release 2.0,
+the 1.2 GHz grade at 833 ps, which takes the same slot in the SoC, and release
+3.0, the standard grade in a smaller slot. The two sections below give what
+releases 2.0 and 3.0 change. Every other section gives
 release 1.3's figures, from run 22, the whole sign-off of release 1.3's
 database, which ended in SIGNOFF PASS (run record "Release 1.3"). Each figure
 stands in a table column headed with its run. Release 1.3 has the pins, die,
@@ -138,6 +139,186 @@ power-ratios-narrow-late``), which is the figure to take for two lanes busy.
 and the check passed with 364 pins and 73,164 instances. The timing models'
 sessions read +20.5 ps setup at SS and +14.6 ps hold at FF. The hand-off
 constraints carry ``clk`` at 833 ps.
+
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 (run 27) is the standard grade at 941 ps in a square outline at
+70% starting utilization, for a cost-reduced SoC, signed off with SIGNOFF
+PASS. It is a new layout of the same netlist's function, with spare cells for
+metal-only changes.
+
+These stay as in release 1.3:
+
+- the register map and the behaviour at the ports, cycle for cycle in
+  ``clk`` cycles, and the throughput (3.989 weights per lane-cycle in the
+  workload run, 3.938 at one value row per position);
+- the pins, their names, their order along each edge and their edges
+  (weight stream and register port on the west, feature and result streams
+  on the south, ``clk`` at the southwest corner), on the same layers (M4 on
+  the west edge, M5 on the south edge);
+- ``clk`` at 941 ps and ``cfg_clk`` at 10 ns, asynchronous, the port budgets
+  in ps, the uncertainties, the resets and their rules;
+- the supply pins on M9 straps of the same width, pitch and order, and the
+  signal layers M1 to M7;
+- the scan shift at 100 MHz on 8 chains of 1,578 or 1,579 flops.
+
+The outline is 165.24 um square (27,304 um2, 23.6% less than 189.00 um), with
+a core of 160.92 um and the same margin of 2.16 um on every side. The
+``clk`` and ``rst_n`` pins and the scan pins keep their spans. The other pins
+move along their edges with the shorter edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 8 20 20
+
+   * - Pins
+     - Edge
+     - Layer
+     - Release 3.0 (um)
+     - Release 1.3 (um)
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2.16 to 4.16
+     - 2.16 to 4.16
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - 5.16 to 14.16
+     - 5.16 to 14.16
+   * - ``feat_data``, ``feat_valid``, ``feat_ready``
+     - south
+     - M5
+     - 30.0 to 56.0
+     - 16.16 to 93.5
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - south
+     - M5
+     - 86.0 to 118.0
+     - 95.5 to 175.0
+   * - ``cfg_*``, with ``cfg_clk`` and ``cfg_rst_n``
+     - west
+     - M4
+     - 6.0 to 40.0
+     - 4.0 to 92.5
+   * - ``wt_tdata``, ``wt_tvalid``, ``wt_tlast``, ``wt_tready``
+     - west
+     - M4
+     - 44.0 to 77.0
+     - 96.5 to 185.0
+
+The M9 straps start where release 1.3's do, the first VSS strap centred
+3.51 um and the first VDD strap 6.21 um from the die's west edge, and there
+are 30 straps of each net. The block's LEF gives the exact shapes.
+
+These figures change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 1.3, run 22
+     - Release 3.0, run 27
+   * - Setup slack at SS, hold slack at FF, by sign-off
+     - 0 ps
+     - +32.0 ps, +14.0 ps
+     - +22.0 ps, +13.3 ps
+   * - Insertion delay at SS, latest sink
+     - 350 ps
+     - 324.8 ps
+     - 305.5 ps
+   * - Skew at SS
+     - 80 ps
+     - 47.4 ps
+     - 34.4 ps
+   * - Port registers from the mean arrival, by sign-off
+     - 5% of the period
+     - 23.6 ps of 47.05
+     - 15.8 ps of 47.05
+   * - Clock slew at register pins, TT
+     - 60 ps
+     - 23.8 ps
+     - 24.0 ps
+   * - Standard-cell power at full load, by sign-off
+     - 
+     - 18.30 mW
+     - 15.02 mW
+   * - Standard-cell energy in the full-load window of 8,696.6 ns
+     - 160,000 pJ for 3.0
+     - 159,130 pJ
+     - 130,660 pJ
+   * - Leakage of the standard cells at TT
+     - 
+     - 0.13 mW
+     - 0.11 mW
+   * - Block power with the macros (estimate)
+     - 
+     - 58.36 mW
+     - 55.06 mW
+   * - SLVT share of cells
+     - 28%
+     - 10.85%
+     - 7.79%
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 0.48%, 0.54%
+     - 0.85%, 0.76%
+
+The chip's tree balances the block with its measured insertion delay, so it
+must take release 3.0's 305.5 ps in place of 324.8 ps. The static drop rises
+with the current density of the smaller core, and stays the block's own share
+as before. The standard-cell power falls by 18%, mostly in the wires: the
+routed wire is 429 mm against 833 mm in release 1.3. Release 3.0 has no unit
+regions, which in the trials of run 26 cut the wire on the global routes from
+981 to 556 mm. Release 3.0 draws these
+three standard-cell figures from the workload's activity on its final
+netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 1.3, run 22
+     - Release 3.0, run 27
+   * - Full load, power script
+     - 
+     - 18.52 mW
+     - 15.15 mW
+   * - Between frames
+     - 15% of full load
+     - 2.10% (0.39 mW)
+     - 2.33% (0.35 mW)
+   * - Two of eight lanes busy
+     - 40% of full load
+     - 37.20% (6.89 mW)
+     - 41.58% (6.30 mW), over the limit
+
+With the narrow case's START after its last weight beat (``make
+power-ratios-narrow-late``), two lanes busy read 43.18% (6.54 mW), also over the limit.
+The ratio misses because full load fell by 3.4 mW with the shorter wires of the lanes, while
+the narrow window fell by only 0.59 mW, to 6.30 mW against release 1.3's 6.89 mW (both
+measured the first way). The chip's budget for narrow layers should take 6.54 mW of standard
+cells, the larger of the two figures.
+
+Release 3.0 holds 73 groups of spare cells, 1,241 cells in all (specification,
+Spare cells): in each group two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` and
+``AO22x1``, two ``DFFHQNx1``, a ``TIELOx1`` and a ``TIEHIx1``, on a 15 um
+grid over the open rows. Their inputs are tied low through the group's
+``TIELOx1`` and their outputs are open. Each spare flop is clocked by its
+nearest leaf clock gate, with D tied low. ``make handoff`` writes their names,
+masters, places and orientations to ``coastline_npu_spare_cells.txt`` beside
+the other views. A metal-only change can use them without touching the base
+layers. The spare cells are in the layout, the netlist and every power figure
+above.
+
+``make handoff`` wrote release 3.0's views at 941 ps from its final database,
+and the check passed with 364 pins and 71,213 instances, the 1,241 spare cells among them, each listed where the layout has it. The timing models' sessions read +14.2 ps setup at SS and +8.9 ps hold at FF. The hand-off constraints carry ``clk`` at 941 ps.
 
 Changes since release 1.2
 -------------------------

@@ -258,6 +258,23 @@ router's markers.
      - 
      - 0
      - 19,794
+   * - `26 <26_compact_trials.rst>`__ compact outline, trials A to A8
+     - global route of the placement; A4, A5 and A7 to the final database
+     - A7: +10.0 placed, +0.3 on global routes, +14.2 final
+     - 0
+     - A7: +14.1 final
+     - A7: 0 at placement, 1 in the route stage
+     - 0
+     - A7: 19,471
+   * - `27 <27_release_3_0.rst>`__ release 3.0, built and signed off at e285960
+     - whole sign-off, SIGNOFF PASS at 941 ps with every goal, recorded; hand-off views; narrow
+       ratio 41.58% over its 40%
+     - +14.2 (sign-off +22.0)
+     - 0
+     - +14.1 (sign-off +13.3)
+     - 1
+     - 0
+     - 19,471
 
 Placed timing
 -------------
@@ -346,3 +363,8 @@ hold.
      - same
      - tanh ``offset_first`` to ``value`` (+18.3), lane ``operand_e4`` to ``sum_e5`` (+18.8),
        recurrent ``update_r7`` to ``next_state_r8`` (+20.5)
+   * - `27 <27_release_3_0.rst>`__, commit e285960, compact outline
+     - +10.0 / 0
+     - same
+     - recurrent ``update_r7`` to ``next_state_r8`` (+10.0), lane ``weight_e4`` to ``sum_e5``
+       (+10.0), ``pass_sum_e6`` to ``partial_low_e7`` (+11.1)
