@@ -1445,7 +1445,8 @@ only three small regions:
   beside their pins, so that the port registers of each interface stay
   together for the port skew.
 
-The placer puts the other units by their connections (run 26, trial A4):
+The placer puts the other units by their connections (runs 26 and 27, and
+release 3.0's unit picture):
 
 - The decoder stands mostly in the value channel, between the weight pins
   and both pairs.
@@ -1453,8 +1454,9 @@ The placer puts the other units by their connections (run 26, trial A4):
   reads, and the sequencer spreads over the middle of the south band between
   the picker, the lanes and the ring controller. In release 2.0 both stood at
   the southwest corner by the clock pin, about 120 um from lanes 4 to 7.
-- All eight lanes take the west and middle of the south band (x from 15 to
-  84 um), between the value channel and the window buffer's mouth.
+- All eight lanes take the west and middle of the south band (their
+  registers centred at (46, 52) um), between the value channel and the window
+  buffer's mouth.
 - The recurrent unit takes the east half of the south band, between the lanes
   whose sums it takes and the window buffer that it feeds. In release 2.0 its
   registers spread over the whole south half.
@@ -1521,7 +1523,9 @@ macros' M4 stripes reached by stacks. The pitch keeps every rail within
 Power grid). We estimate the drop from release 2.0's 0.71% on VDD (run 25):
 release 3.0's standard cells draw about 18 mW at 941 ps against 20.4 mW at
 833 ps, over 76% of the area, so the current density rises by about 16%, and
-the drop is estimated at about 0.8%, against the 2% limit.
+the drop is estimated at about 0.8%, against the 2% limit. Sign-off of
+release 3.0 measured 0.85% on VDD and 0.76% on VSS, worst in the ring channel
+(run 27).
 
 Clock tree
 ~~~~~~~~~~
@@ -1758,31 +1762,36 @@ Budgets
 -------
 
 The measured figures are those of the whole sign-offs of release 1.3's
-database at 941 ps (run 22) and release 2.0's at 833 ps (run 25), and of the
-project's own checks on them.
+database at 941 ps (run 22), release 2.0's at 833 ps (run 25) and release
+3.0's in the compact outline at 941 ps (run 27), and of the project's own
+checks on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 16 18 18
+   :widths: 24 18 14 15 15 14
 
    * - Budget
      - Target
      - Checked by
      - Release 1.3, run 22
      - Release 2.0, run 25
+     - Release 3.0, run 27
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
      - 58,141
      - 58,876
+     - 58,298
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
      - 10.85% of 72,223
      - 18.80% of 73,156
+     - 7.79% of 69,964
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
+     - 99.56% of 12,629
      - 99.56% of 12,629
      - 99.56% of 12,629
    * - Standard-cell power at full load, by sign-off
@@ -1790,41 +1799,49 @@ project's own checks on them.
      - sign-off ``goals``
      - 18.30 mW
      - 20.40 mW, 157,097 pJ (at most 174,000 pJ)
+     - 15.02 mW, 130,660 pJ (at most 160,000 pJ)
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
      - 2.10%
      - 2.44%
+     - 2.33%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
      - 37.20%
      - 37.90% (39.56% with START after the weights)
+     - 41.58% (43.18% with START after the weights), over the target
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
      - 3.989
      - 3.988
+     - 3.989
    * - The same at one value row per position
      - at least 3.8 (from release 1.3)
      - ``one_row`` test
      - 3.938
      - 3.936
+     - 3.938
    * - Insertion delay at SS
      - at most 350 ps
      - ``insertion_delay``
      - 324.8 ps
      - 319.3 ps
+     - 305.5 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
      - 47.4 ps
      - 38.1 ps
+     - 34.4 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
      - 53.36% of the frozen core
      - 53.57%
+     - 70.20% of the compact core (69.0% to 71.0%)
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
@@ -1855,6 +1872,12 @@ accumulator, each pair copy loads once a position, and leaf gates hold up to
 6.95 mW (run 20). The narrow window falls less, because its shared
 part (the sequencer and ring trees, the root and the sequencer's flops) does
 not change.
+
+Release 3.0's compact layout carries this further. Its shorter wires take
+full load down to 15.15 mW in the power script, 3.4 mW under release 1.3, most
+of it in the lanes, while the narrow window's shared part falls by only
+0.59 mW, to 6.30 mW. The ratio is therefore 41.58%, over the target, and
+changes of the clock tree alone did not bring it back under 40% (run 27).
 
 The scripts listed also include ``scan_chains``, ``reset_x_check``,
 ``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 22,
