@@ -821,3 +821,8 @@ Not checked
   ``shift`` mode tolerates is not on record.
 - The design's own assertions are off in the testbench for the first two
   ``clk`` edges after the power-on reset, so nothing checks them there.
+- No metal-only change has been made with release 3.0's spare cells, so
+  their reach (a group within about 15 um of any point of the open rows) is
+  the plan's figure, not a measured one.
+- Release 3.0's narrow figure is over the specification's limit of 40% (see
+  Release 3.0 above).
