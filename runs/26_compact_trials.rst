@@ -142,12 +142,12 @@ order (A4P, review row K2) left the tightest gcell in the ring channel, where th
 pins meet the window buffer's inputs, at 101% of what detailed routing can fill.
 
 A partial blockage of 50% over the ring channel (A5) was refused by the legalizer at first:
-``check_placement`` reported 728 fixed cells under a placement blockage (DPL-0033), the tap
+``check_placement`` reported 728 fixed cells under a placement blockage, the tap
 and spare cells in the channel, with or without ``-soft``. Placement now creates the
 blockages before global placement and removes them after it. A5 moved the crowding south,
 to x 76 um, y 64 to 75 um, just under the lower banks. Routability-driven placement (A6)
 changed nothing: the placer's estimate put the worst 1% of the die at 0.895 of its target
-(GPL-0047), and the result was the same to the last figure. The cells in a 16 x 8 um box
+(its log), and the result was the same to the last figure. The cells in a 16 x 8 um box
 there filled 78% of it after the route stage's repair, mostly the window buffer's selects and
 101 of its registers. A7 caps that band at 60% as well, and its global route had no edge over
 the reserve, 538 mm of wire and +0.3 ps. Padding each cell by one site (A8) gave +9.7 ps but

@@ -344,7 +344,7 @@ database:
    * - Attempt and reason
      - Result
      - Judged by
-   * - Skew target of the tree builder 70 ps instead of 50 ps: its CTS-0911 said that the 50
+   * - Skew target of the tree builder 70 ps instead of 50 ps: its log said that the 50
        ps limit was taken up by the reserve and that about 63 ps leaves room, so balancing
        might need fewer buffers
      - the same tree, 785 buffers, latency 284.7 to 314.4 ps
