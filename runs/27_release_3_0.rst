@@ -9,8 +9,9 @@ which also ran the whole sign-off with ``signoff/coastline_npu_compact.toml``, t
 own checks, the narrow ratio with the narrow case started after its weights and the power
 split. ``make handoff``, ``make floorplan-rules``, the path-class report and the pictures ran
 on the same database. The figures below come from these runs. An earlier clean clone of
-commit 2a7574c, with the same layout stages, built the same database to the last figure and
-passed every sign-off check but ``record``, which had no row yet.
+commit 2a7574c, whose layout stages are the same, built a final DEF with the same SHA-256
+sum. Brought to commit ea047dd with no stage built anew, it passed every sign-off check but
+``record``, which had no row yet, with the same figures.
 
 The arrangement is trial A7 of run 26: the value pair, the ring block and the mask pair
 along the north edge, no unit regions but the control corner and the two stream ports, and
