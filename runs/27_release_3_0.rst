@@ -415,8 +415,12 @@ Release 2.0
 A fresh clone of a020f24 rebuilt release 2.0 with ``make final``. On the machine of run 25,
 its final DEF was byte for byte run 25's. On the present machine run 25's database no longer
 exists, and the rebuild gave the same final timing as run 25's record (+4.34 ps setup and
-+8.43 ps hold on the final database, against +4.3 and +8.4). Its final DEF has the SHA-256
-sum 3fa7143dd1dea7fe82300433b0d61b50dd3a31b2fcc481d3aa8a8c828bc6e57e, for comparison by later
++8.43 ps hold on the final database, against +4.3 and +8.4). Sign-off's size and routing
+checks on the rebuild (``signoff run signoff/coastline_npu_1200.toml --only routing,size`` at
+a020f24) measured 58,876 synthesized cells and 799,585.8 um of routed wire, the figures that
+``runs/signoff.csv`` holds for run 25 (58,876 and 799,586), with no router violation. The
+rebuilt final DEF has the SHA-256 sum
+3fa7143dd1dea7fe82300433b0d61b50dd3a31b2fcc481d3aa8a8c828bc6e57e, for comparison by later
 rebuilds.
 
 Review
