@@ -192,3 +192,6 @@ Not checked
 
 - Trials A to B4 were judged on figures that their logs gave. Their databases are gone.
 - Only A4, A5 and A7 were built past placement.
+- The trials' placement pictures and congestion grids were drawn from their databases and
+  read at the time of each trial. They are not kept, and only release 3.0's pictures are in
+  ``doc/``.
