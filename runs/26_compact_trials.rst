@@ -192,6 +192,7 @@ Not checked
 
 - Trials A to B4 were judged on figures that their logs gave. Their databases are gone.
 - Only A4, A5 and A7 were built past placement.
-- The trials' placement pictures and congestion grids were drawn from their databases and
-  read at the time of each trial. They are not kept, and only release 3.0's pictures are in
-  ``doc/``.
+- The placement pictures and congestion grids of trials A to C were drawn and read at the
+  time and are not kept. Trials A4P to A8 were judged on the congestion report's list of
+  edges and the cells in the boxes around them, with no picture. A7's pictures are release
+  3.0's, in ``doc/``.
