@@ -28,7 +28,7 @@ Release 2.0's two pictures are `doc/layout_release_2_0.png` and
 Each release was built from synthesis to GDS in a clean checkout and measured with the
 sign-off command and the project's own checks on the same database: release 1.0 by runs 15
 and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20,
-release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa), and release
+release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa), release
 2.0 by run 25 (built and signed off at commit 5b5a0c3, against the 1.2 GHz grade's limits
 and `signoff/coastline_npu_1200.toml`), and release 3.0 by run 27 (built and signed off at
 commit e285960, against the compact derivative's limits and
