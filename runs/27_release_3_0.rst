@@ -11,7 +11,12 @@ split. ``make handoff``, ``make floorplan-rules``, the path-class report and the
 on the same database. The figures below come from these runs. An earlier clean clone of
 commit 2a7574c, whose layout stages are the same, built a final DEF with the same SHA-256
 sum. Brought to commit ea047dd with no stage built anew, it passed every sign-off check but
-``record``, which had no row yet, with the same figures.
+``record``, which had no row yet, with the same figures. Once the records were written, a third clean clone, of
+commit ba8e03b, whose later commits change only documents, built the release again from
+synthesis with ``make signoff SIGNOFF_ARGS=--record``: the same final DEF (SHA-256 sum
+a5bafe8fbd2bdb7adb5dd8730b0973635d8fd322b17ae79600102d743efa0929), SIGNOFF PASS with 28 checks, the same 24 recorded figures (no change to
+``runs/signoff.csv``), the same own checks with the same narrow miss, and ``make handoff``
+and ``make floorplan-rules`` passing.
 
 The arrangement is trial A7 of run 26: the value pair, the ring block and the mask pair
 along the north edge, no unit regions but the control corner and the two stream ports, and

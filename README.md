@@ -81,7 +81,8 @@ throughput goals, the die of 27,304 um2, 130,660 pJ of standard-cell energy agai
 and a full-load window of 8,696.6 ns against 8,700), mutants 29 of 30 and 18 of 20, lines
 100% and branches 99.58%, the floorplan rules passing (54 items), and the hand-off views
 written by `make handoff` and checked (364 pins, 71,213 instances, the spare-cell list).
-`runs/signoff.csv` holds its figures under `coastline_npu_compact`. Every own check passed
+A clean clone of ba8e03b built it again with the same final DEF and signed it off with the
+same figures. `runs/signoff.csv` holds its figures under `coastline_npu_compact`. Every own check passed
 but one: with two of eight lanes busy the standard cells draw 41.58% of full load (43.18%
 with the narrow case started after its weights), against 40%. Three attempts on the clock
 tree did not bring it under the limit, and it stands in `signoff/pending` (run 27, section
