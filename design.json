@@ -51,7 +51,8 @@
       "+test=stopped,waiting",
       "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
       "+test=backpressure +seed=3",
-      "+test=empty,odd,hidden_timing"
+      "+test=empty,odd,hidden_timing",
+      "+test=busy_done"
     ]
   },
   "spec": "doc/specification.rst",

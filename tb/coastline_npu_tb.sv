@@ -3886,6 +3886,62 @@ module coastline_npu_tb;
     replay_after_reset(1'b0);
   endtask
 
+  // STATUS AT THE FRAME END
+  // The frame's last result row is held, then let go at a swept offset from the cfg_clk edge that
+  // samples a STATUS read, so that the read meets the frame end. Busy falls as done is set, so
+  // every read shows one of the two.
+  localparam int BUSY_DONE_TRIALS = 24;
+
+  task automatic test_busy_done(input string name);
+    logic [31:0] status;
+    real sample_time;
+    real offset_ns;
+    int waited;
+    int gaps;
+    gaps = 0;
+    for (int trial = 0; trial < BUSY_DONE_TRIALS; trial++) begin
+      if (trial > 0) begin
+        reset_between_cases();
+      end
+      load_case(name);
+      apply_setup();
+      streams_load(NEVER);
+      wait_preload();
+      wait_leading_halves();
+      @(negedge clk);
+      result_stop_at = results_per_frame - 1;
+      start_frame();
+      waited = 0;
+      while (!(result_got == result_stop_at && res_valid === 1'b1)) begin
+        @(posedge clk);
+        waited = waited + 1;
+        if (waited > FRAME_TIMEOUT) begin
+          fail($sformatf("busy_done: the last result row of case %s never waited", name));
+          finish_run();
+        end
+      end
+      clk_cycles(100);
+
+      // the read's request is sampled at the end of its cycle n
+      offset_ns = -2.5 * period_ns + 0.3 * trial;
+      @(negedge cfg_clk);
+      cfg_raise(1'b0, ADDR_STATUS, 32'h0);
+      sample_time = $realtime + CFG_HALF_NS;
+      #(sample_time + offset_ns - $realtime);
+      result_stop_at = NEVER;
+      cfg_finish(1'b0, ADDR_STATUS, status);
+      if (status[BUSY] !== 1'b1 && status[DONE] !== 1'b1) begin
+        gaps = gaps + 1;
+        fail($sformatf("busy_done: STATUS %h with the last row let go %0.2f ns from the read's sampling edge, expected busy or done",
+                       status, offset_ns));
+      end
+      wait_frame_irq(0);
+      complete_frame(0, 32'h0);
+      check_case_end();
+    end
+    $display("busy_done: %0d of %0d STATUS reads at the frame end showed neither busy nor done", gaps, BUSY_DONE_TRIALS);
+  endtask
+
   // MAIN
   // A run may name several tests, separated by commas. Each one starts from a
   // power-on reset of both domains.
@@ -3915,6 +3971,7 @@ module coastline_npu_tb;
       "hidden_timing": test_hidden_timing();
       "one_row": test_one_row();
       "value_rows": test_value_rows();
+      "busy_done": test_busy_done(override_case("pointwise"));
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
