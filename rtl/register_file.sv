@@ -104,7 +104,9 @@ module register_file (
 
   // WRITE CHECKS
   // A pending start counts as busy, so the table cannot change between START and the frame.
-  assign busy_status = busy | start_pending;
+  // The frame end's pulse counts too: busy falls at the edge that sends it and done is set at
+  // the next, so STATUS shows one of the two in every cycle.
+  assign busy_status = busy | start_pending | frame_done;
   assign clearing_status = clearing | clear_pending;
   assign layer_count_valid = (req_wdata[3:0] != 4'd0) & (req_wdata[3:0] <= 4'd8);
   assign kind_valid = req_wdata[2:0] <= KIND_CAND_W;

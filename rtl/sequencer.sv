@@ -145,7 +145,7 @@ module sequencer
       entry_dilation[e] = layer_table[128*e + 48 +: 8];
       entry_scale[e] = layer_table[128*e + 64 +: 16];
       entry_shift[e] = layer_table[128*e + 80 +: 5];
-      entry_width[e] = (entry_groups[e] + 4'd1) >> 1;
+      entry_width[e] = 4'((5'(entry_groups[e]) + 5'd1) >> 1);   // 15 groups take 8 rows
     end
   end
 
