@@ -48,10 +48,3 @@ $(SIM_BIN): $(SIM_DIR)/inputs.sha
 # One four-state run with the plusargs of the first argument, the clk period among them.
 SIM_FOUR_STATE = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
   $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(1)
-
-# SYNTHESIS OF A CHANGE
-# The release's script and settings on a change's patched RTL, in the change's own folder.
-$(CHANGE_NETLIST): $(CHANGE_SYNTH_DIR)/inputs.sha
-	RTL_FILES="$(CHANGE_RTL_FILES)" SYNTH_DIR=$(CHANGE_SYNTH_DIR) NETLIST=$@ gatesyn tools/synthesis.tcl \
-	  > $(CHANGE_SYNTH_DIR)/synthesis.log 2>&1 || { tail -20 $(CHANGE_SYNTH_DIR)/synthesis.log; exit 1; }
-	head -n 10 $(CHANGE_SYNTH_DIR)/cell_count.txt
