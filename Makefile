@@ -72,25 +72,6 @@ export PLACE_DIR := $(BUILD)/place
 export PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 export PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 
-# CHANGES AFTER RELEASE
-# Each change after the release is a patch in eco/ and a goal of its own name, made on the
-# newest release's final database. None is pending at this commit: release 1.1's change is
-# part of the mainline RTL.
-CHANGES :=
-
-CHANGE = $(firstword $(CHANGES))
-CHANGE_DIR = $(BUILD)/$(CHANGE)
-CHANGE_SOURCE = $(CHANGE_DIR)/source
-CHANGE_SYNTH_DIR = $(CHANGE_DIR)/synth
-CHANGE_NETLIST = $(CHANGE_SYNTH_DIR)/$(TOP).v
-CHANGE_LAYOUT_DIR = $(CHANGE_DIR)/layout
-CHANGE_REPAIR_DIR = $(CHANGE_DIR)/repair
-CHANGE_FINAL_DIR = $(CHANGE_DIR)/final
-CHANGE_RELEASE_FILES := $(sort $(shell git ls-files rtl model tb tests doc design.json 2>/dev/null))
-CHANGE_QUERY = $(JSON_QUERY) $(CHANGE_SOURCE)/design.json
-CHANGE_RTL_FILES = $(addprefix $(CHANGE_SOURCE)/,$(shell $(CHANGE_QUERY) files 2>/dev/null))
-CHANGE_BENCH_FILES = $(addprefix $(CHANGE_SOURCE)/,$(shell $(CHANGE_QUERY) bench files 2>/dev/null))
-
 # CONTENT HASHES
 # A stage's inputs.sha is rewritten only when the content of its inputs or its settings
 # change, so a stage is redone on a change of content, never of dates alone.
@@ -103,7 +84,6 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
--include flow/change.mk
 -include scripts/checks.mk
 
 # SYNTHESIS
@@ -208,14 +188,9 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 GRADE_1200_CONFIG := signoff/$(TOP)_1200.toml
 GRADE_1200_CHECKS := design,bench,coverage
 
-.PHONY: signoff signoff-release signoff-function signoff-function-1200 design-1200 signoff-early $(addprefix signoff-,$(CHANGES))
-# The release first, then each change on the release's database. The project's own checks
-# run after the command, whatever its verdict.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	for change in $(CHANGES); do $(MAKE) --no-print-directory signoff-$$change || status=1; done; \
-	exit $$status
+.PHONY: signoff signoff-release signoff-function signoff-function-1200 design-1200 signoff-early
+# The project's own checks run after the command, whatever its verdict.
+signoff: signoff-release
 
 signoff-release: final
 	@status=0; \
@@ -223,12 +198,6 @@ signoff-release: final
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory power-ratios-narrow-late || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	exit $$status
-
-$(addprefix signoff-,$(CHANGES)): signoff-%: %
-	@status=0; \
-	signoff run signoff/$(TOP)_$*.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k change-checks CHANGE=$* || status=1; \
 	exit $$status
 
 signoff-function:

@@ -1,3 +1,4 @@
+# Outside the build: release 1.1's change runs with this file at commit 29c0d43 (make irq_enable).
 # FUNCTIONAL CHANGES AFTER RELEASE
 # A change to the released design is a patch in eco/ on a copy of the release source, and a
 # scripted change of the release's final database. The release's own stages stay as they are.

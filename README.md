@@ -253,9 +253,9 @@ case started after its weights (`make power-ratios-narrow-late`) and the power s
 and unit (`make power-breakdown`). `make handoff` writes the views for chip integration to
 `build/handoff/`. `make layout-image` and `make unit-image` draw the two pictures above from
 the final layout. `make path-classes` writes that report for the final layout, or for the DEF given as
-`CLASS_LAYOUT`, to `build/checks/path_classes.txt`. A change after release is a patch in
-`eco/` made on the newest release's final database by the change flow (`flow/change.mk`);
-none is pending at this commit.
+`CLASS_LAYOUT`, to `build/checks/path_classes.txt`. Release 1.1's change of the released
+layout (`flow/change.mk` and the scripts that it names) stays in the tree outside the build,
+and runs at commit 29c0d43 (`make irq_enable`).
 `make formal-stream-error` runs the SymbiYosys tasks of `formal/` on the weight decoder and
 fails unless every task passes. Its lemmas, the link from the decoder's error to
 `STATUS.stream_error` and the two-edge bound of a header with `wt_tlast` pass in about five
@@ -276,7 +276,7 @@ the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the scan shift and power harnesses, cell models for gate-level runs |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the change of a released layout, and the two pictures |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the two pictures, and release 1.1's change flow (outside the build) |
 | `scripts/` | the project's own checks |
 | `formal/` | SymbiYosys tasks for the bound from a rejected weight packet to `STATUS.stream_error`: stream monitor, lemmas on the decoder, models of the kit cells and weight macros |
 | `signoff/` | sign-off configurations, locked limits and open items |
