@@ -52,7 +52,9 @@
       "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
       "+test=backpressure +seed=3",
       "+test=empty,odd,hidden_timing",
-      "+test=busy_done"
+      "+test=busy_done",
+      "+test=chain +case=ring_groups_15",
+      "+test=chain +case=ring_groups_15_pointwise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -545,9 +545,37 @@ def lone_lanes():
                 random_features(rng, 2, 32), frame_steps=2)
 
 
+# Fifteen ring groups take eight rows per slot. The feature entry has three
+# taps at the minimum depth, so the spare slot is the one its oldest tap read
+# in the step before. The entry after it reads those 16 outputs from a region
+# of the same width, whose other groups nothing writes, so they stay zero.
+def ring_groups_15():
+    rng = random.Random(124)
+    first = Entry(kind=CONV, relu=True, to_results=True, to_ring=True, dest=1, weight_half=0, keep_weights=True,
+                  taps=3, ring_groups=15, out_channels=16, base=8, depth=6, dilation=2)
+    second = Entry(kind=CONV, to_results=True, weight_half=1, keep_weights=True, taps=2, ring_groups=15,
+                   out_channels=8, base=64, depth=3, dilation=1)
+    first_weights = sparse_tensor(rng, 16, 3, 240, INT4, lambda channel, tap, group: rng.randint(1, 6))
+    second_weights = sparse_tensor(rng, 8, 2, 240, INT4, lambda channel, tap, group: rng.randint(2, 8))
+    return Case("ring_groups_15", [first, second], [first_weights, second_weights], [None, None], [INT4, INT4],
+                ["features", 0], random_features(rng, 10, 240), frame_steps=5, frames=2)
+
+
+# One tap over fifteen ring groups in a region of four slots, so the next
+# step's beats land while the step reads its own slot. Each of the four
+# passes reads every window again.
+def ring_groups_15_pointwise():
+    rng = random.Random(125)
+    entry = Entry(kind=CONV, to_results=True, keep_weights=True, taps=1, ring_groups=15, out_channels=32,
+                  base=200, depth=4, dilation=1)
+    weights = sparse_tensor(rng, 32, 1, 240, INT4, lambda channel, tap, group: rng.randint(2, 10))
+    return Case("ring_groups_15_pointwise", [entry], [weights], [None], [INT4], ["features"],
+                random_features(rng, 8, 240), frame_steps=8)
+
+
 BUILDERS = [sustained, narrow, dilated, chain, cin16, recurrent, reload, queue, long, empty, empty_narrow, pointwise,
             gated, odd, resident, window16, hidden_wait, hidden_late, one_row, three_rows, four_rows, row_mix,
-            one_group, lone_lanes]
+            one_group, lone_lanes, ring_groups_15, ring_groups_15_pointwise]
 
 
 def build_cases():
