@@ -41,18 +41,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=dilated",
       "+test=chain,pointwise,one_row,value_rows",
       "+test=cin16,window16",
       "+test=recurrent,resident",
       "+test=reload,gated",
       "+test=reset_compute,reset_issue,reset_reserved",
       "+test=reset_config,reset_both,reset_edges",
-      "+test=stopped,waiting",
+      "+test=dilated,stopped,waiting,backpressure,busy_done +seed=3",
       "+test=reset_power_on,errors,irq,irq_timing,irq_clear",
-      "+test=backpressure +seed=3",
       "+test=empty,odd,hidden_timing",
-      "+test=busy_done",
       "+test=chain +case=ring_groups_15",
       "+test=chain +case=ring_groups_15_pointwise"
     ]
