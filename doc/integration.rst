@@ -144,9 +144,11 @@ Release 3.0, the compact derivative
 -----------------------------------
 
 Release 3.0 (run 27) is the standard grade at 941 ps in a square outline at
-70% starting utilization, for a cost-reduced SoC, signed off with SIGNOFF
-PASS. It is a new layout of the same netlist's function, with spare cells for
-metal-only changes.
+70% starting utilization, for a cost-reduced SoC. It is not signed off. Its
+whole sign-off run gave SIGNOFF PASS from the sign-off command with one of the
+project's own checks failing: with two of eight lanes busy the standard cells
+draw 41.58% of full load, against 40%. It is a new layout of the same
+netlist's function, with spare cells for metal-only changes.
 
 These stay as in release 1.3:
 

@@ -266,7 +266,7 @@ router's markers.
      - A7: 0 at placement, 1 in the route stage
      - 0
      - A7: 19,471
-   * - `27 <27_release_3_0.rst>`__ release 3.0, built and signed off at e285960
+   * - `27 <27_release_3_0.rst>`__ release 3.0, built at e285960, not signed off
      - whole sign-off, SIGNOFF PASS at 941 ps with every goal, recorded; hand-off views; narrow
        ratio 41.58% over its 40%
      - +14.2 (sign-off +22.0)

@@ -30,9 +30,10 @@ sign-off command and the project's own checks on the same database: release 1.0 
 and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20,
 release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa), release
 2.0 by run 25 (built and signed off at commit 5b5a0c3, against the 1.2 GHz grade's limits
-and `signoff/coastline_npu_1200.toml`), and release 3.0 by run 27 (built and signed off at
-commit e285960, against the compact derivative's limits and
-`signoff/coastline_npu_compact.toml`).
+and `signoff/coastline_npu_1200.toml`), and release 3.0 by run 27 (built at commit e285960
+and measured against the compact derivative's limits and
+`signoff/coastline_npu_compact.toml`). Release 3.0 is not signed off, because its
+`narrow_power_ratio` of 41.58% is over the limit of 40%.
 Power is taken at TT from the testbench's workload run on the final netlist with extracted
 parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
 estimates.
@@ -74,19 +75,20 @@ per-instance power table of its sign-off.
 
 ## Status
 
-**Release 3.0** is the compact derivative, built at commit e285960. Run 27 built its layout
-from synthesis in a clean clone of e285960 and signed it off with `make signoff
-SIGNOFF_ARGS=--record` there: SIGNOFF PASS with 28 checks and every goal at 941 ps (both
-throughput goals, the die of 27,304 um2, 130,660 pJ of standard-cell energy against 160,000
-and a full-load window of 8,696.6 ns against 8,700), mutants 29 of 30 and 18 of 20, lines
-100% and branches 99.58%, the floorplan rules passing (54 items), and the hand-off views
-written by `make handoff` and checked (364 pins, 71,213 instances, the spare-cell list).
-A clean clone of ba8e03b built it again with the same final DEF and signed it off with the
-same figures. `runs/signoff.csv` holds its figures under `coastline_npu_compact`. Every own check passed
-but one: with two of eight lanes busy the standard cells draw 41.58% of full load (43.18%
-with the narrow case started after its weights), against 40%. Three attempts on the clock
-tree did not bring it under the limit, and it stands in `signoff/pending` (run 27, section
-Narrow ratio). The later commits change only documents and run records. Against release 2.0
+**Release 3.0** is the compact derivative, built at commit e285960. It is not signed off.
+Run 27 built its layout from synthesis in a clean clone of e285960 and ran the whole
+sign-off there with `make signoff SIGNOFF_ARGS=--record`, which gave SIGNOFF PASS from the
+sign-off command with one own check failing. The command passed 28 checks and every goal at
+941 ps (both throughput goals, the die of 27,304 um2, 130,660 pJ of standard-cell energy
+against 160,000 and a full-load window of 8,696.6 ns against 8,700), with mutants 29 of 30
+and 18 of 20, lines 100% and branches 99.58%. The floorplan rules passed (54 items), and the
+hand-off views were written by `make handoff` and checked (364 pins, 71,213 instances, the
+spare-cell list). A clean clone of ba8e03b built it again with the same final DEF, and its
+whole sign-off gave the same figures. `runs/signoff.csv` holds its figures under
+`coastline_npu_compact`. The failing check is the narrow ratio: with two of eight lanes busy
+the standard cells draw 41.58% of full load (43.18% with the narrow case started after its
+weights), against 40%. Three attempts on the clock tree did not bring it under the limit,
+and it stands in `signoff/pending` (run 27, section Narrow ratio). The later commits change only documents and run records. Against release 2.0
 it has:
 
 - clk at 941 ps again, with release 2.0's RTL and bench;
@@ -168,7 +170,7 @@ and **release 1.0** is commit d320a53. Each rebuilds from a clean checkout of it
 | 3.0 | e285960 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 27 |
 
 At this commit `make signoff` builds release 3.0, the compact derivative, from synthesis to
-GDS and signs it off with `signoff/coastline_npu_compact.toml`. The numbers of the 189.00 um
+GDS and runs its whole sign-off with `signoff/coastline_npu_compact.toml`. The numbers of the 189.00 um
 outline of releases 1.0 to 2.0 stand in `flow/outline_standard.tcl` (`OUTLINE=standard`), and
 the checks read either outline, but those releases are built from their own commits. The 1.2 GHz grade's configuration
 `signoff/coastline_npu_1200.toml` keeps its design, bench and coverage checks in CI; its
