@@ -801,8 +801,7 @@ The wake logic runs on the ungated root clock.
 Scan
 ----
 
-The design has two modes. ``func`` times ``clk`` at 833 ps (941 ps in the
-standard grade) and ``cfg_clk`` at
+The design has two modes. ``func`` times ``clk`` at 941 ps and ``cfg_clk`` at
 10 ns as asynchronous clocks. ``shift`` times both at 10 ns as one tester
 clock with ``scan_en`` held at 1, and every port gets 2.0 ns each way.
 
