@@ -178,9 +178,10 @@ takes depth x W rows. Window j of slot s is at row base + sW + j.
 - The feature input writes the next step's inputs into the slot after the
   current one of entry 0 (the spare slot).
 - Result rows of an entry for the current step go to the current slot of
-  entry ``dest``. Pass p's row carries channels 8p to 8p+7 and goes to window
-  p/4, bank p mod 4. A CAND_W entry writes the eight rows of the INT8 hidden
-  state instead, row m to window m/4, bank m mod 4.
+  entry ``dest``. Pass p's row carries channels 8p to 8p+7, with 0 in the
+  bytes of lanes idle in the pass, and goes to window p/4, bank p mod 4. A
+  CAND_W entry writes the eight rows of the INT8 hidden state instead, row m
+  to window m/4, bank m mod 4.
 
 The depth must be at least (K-1)d + 2. The oldest tap of the current step
 reads slot cur - (K-1)d, and the spare slot is one further on, so the next
@@ -189,8 +190,9 @@ a region needs 10 slots, and at Cin = 64 (W = 2) it takes 20 rows.
 
 Ring capacity is 256 rows, so the sum of depth x W over all regions must not
 exceed 256, and every region must end at or below row 255. Entries can share
-a region by giving the same ``base`` and ``depth``, and their counters then
-agree.
+a region by giving the same ``base`` and ``depth``. The host writes the
+``ENTRY_RING`` words of all entries that share a region between the same two
+frames, so that their counters agree.
 
 A new step starts when a frame is running, every entry of the previous step
 has issued its last pass, and the spare slot is complete (2 x
@@ -535,9 +537,10 @@ is the same value with one product instead of two.
 
 After the step's last combine, the INT8 copy h8 = sat8((h16 + 64) >>> 7) is
 loaded from all 64 entries in one cycle. It is constant at every other time,
-because every pass of step t must read h(t). A hidden-group window read waits
-while an h8 load is pending. h16 and h8 are zero after reset and after
-``CTRL.CLEAR``, and persist across frames.
+because every pass of step t up to CAND_W must read h(t). An entry after
+CAND_W in the same step reads the h8 loaded in that step. A hidden-group
+window read waits while an h8 load is pending. h16 and h8 are zero after
+reset and after ``CTRL.CLEAR``, and persist across frames.
 
 Piecewise-linear functions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
