@@ -269,7 +269,8 @@ Beat m of a time step (m = 0 to 2 x ``ring_groups`` - 1 of entry 0) carries
 input channels 8m to 8m+7, with byte i (``feat_data[8i+7:8i]``) holding
 channel 8m+i as INT8. Beats run on from one step to the next and from one
 frame to the next, with no marker. ``CTRL.CLEAR`` and a write to
-``ENTRY_RING`` 0 discard a partly received step, so the host writes the
+``ENTRY_RING`` 0 discard the beats received for the next step, complete or
+not, and a write of ``ENTRY_CFG`` 0 keeps them. The host therefore writes the
 table before it sends features.
 
 ``feat_ready`` is low:
@@ -287,7 +288,7 @@ table before it sends features.
 Result stream
 -------------
 
-Each pass of an entry with ``to_results`` set gives one 64-bit row. Byte i
+Each pass of a CONV entry with ``to_results`` set gives one 64-bit row. Byte i
 (``res_data[8i+7:8i]``) holds output channel 8p+i of pass p as INT8, and the
 bytes of lanes that were idle in that pass are 0. A CAND_W entry with
 ``to_results`` set gives, after the step's hidden state is updated, eight rows
@@ -408,7 +409,7 @@ listed read 0 and ignore writes.
      - reserved
      - RO
      - 0
-     -
+     - Ignores writes, also while ``busy``, and sets no error
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -449,13 +450,14 @@ listed read 0 and ignore writes.
 
 ``CTRL.START`` starts a frame of ``FRAME_STEPS`` steps over entries 0 to
 ``LAYER_COUNT`` - 1. ``busy`` reads 1 from the acknowledge of the START write.
+START leaves ``done`` as it is.
 ``CTRL.CLEAR`` zeroes the ring (256 cycles, with ``clearing`` high and
-``feat_ready`` low), the hidden state and every slot counter, and discards a
-partly received feature step. Both are ignored while ``busy`` or ``clearing``
-is high, and neither sets an error. A write with both bits set runs only the
-clear. A write of ``LAYER_COUNT`` with 0 or a value above 8 is dropped and
-sets ``table_error``. ``FRAME_STEPS`` reads back as written, and 0 runs one
-step.
+``feat_ready`` low), the hidden state and every slot counter, and discards the
+beats received for the next feature step, complete or not. Both are ignored
+while ``busy`` or ``clearing`` is high, and neither sets an error. A write with
+both bits set runs only the clear. A write of ``LAYER_COUNT`` whose bits 3:0
+are 0 or above 8 is dropped and sets ``table_error``. ``FRAME_STEPS`` reads
+back bits 15:0 as written, and 0 runs one step.
 
 Interrupt
 ~~~~~~~~~
@@ -513,10 +515,12 @@ Layer table
      - Negative results become 0 (CONV only)
    * - 4
      - to_results
-     - Result rows go to the result stream (CONV, CAND_W)
+     - Result rows go to the result stream (CONV and CAND_W, ignored for the
+       other kinds)
    * - 5
      - to_ring
-     - Result rows go to the ring region of entry ``dest`` (CONV, CAND_W)
+     - Result rows go to the ring region of entry ``dest`` (CONV and CAND_W,
+       ignored for the other kinds)
    * - 6
      - weight_half
      - Buffer half holding this entry's weights
@@ -558,7 +562,9 @@ Layer table
      - dilation
      - d, 1 to 255
 
-A write to ``ENTRY_RING`` also resets the entry's slot counter.
+A write to ``ENTRY_RING`` also resets the slot counter of that entry alone,
+so the host writes the ``ENTRY_RING`` words of all entries that share a ring
+region between the same two frames.
 
 .. list-table:: ENTRY_QUANT
    :header-rows: 1
@@ -707,8 +713,8 @@ Requests that meet
      - The set wins and the bit stays 1.
    * - ``START`` or ``CLEAR`` while ``busy`` or ``clearing``
      - Ignored, no error.
-   * - A write to the table, ``FRAME_STEPS`` or ``LAYER_COUNT`` while
-       ``busy``
+   * - A write to ``ENTRY_CFG``, ``ENTRY_RING``, ``ENTRY_QUANT``,
+       ``FRAME_STEPS`` or ``LAYER_COUNT`` while ``busy``
      - Dropped, ``table_error`` set.
    * - A register request while ``rst_n`` is asserted
      - Completes after the compute domain leaves reset.
@@ -723,6 +729,12 @@ Requests that meet
        the next compute reset.
    * - ``START`` and ``CLEAR`` in one write
      - Only the clear runs.
+   * - A feature beat taken in the cycles right after a ``CLEAR`` write is
+       performed
+     - The outcome is free. The beat is either discarded or kept as the first
+       beat of the next step, and the host cannot tell which. The host
+       therefore offers no feature beat from the ``CLEAR`` request until
+       ``STATUS.clearing`` has fallen.
    * - ``cfg_irq`` against the write that clears ``done``
      - ``cfg_irq`` falls within two ``cfg_clk`` cycles after that write's
        ``cfg_ack``, unless another enabled source holds the level high, or
