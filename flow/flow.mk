@@ -128,7 +128,7 @@ layout-image: $(FINAL_DIR)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/$(TOP).def IMAGE_PNG=$(abspath $(FINAL_DIR))/layout.png IMAGE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 	grep '^IMAGE' $(FINAL_DIR)/image.log
-	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout_release_3_0.png
+	convert $(FINAL_DIR)/layout.png -strip -colors 16 PNG8:doc/layout_release_3_1.png
 
 # UNIT PICTURE
 # The final placement coloured by unit, with the main data flows and a legend. The script prints
@@ -139,7 +139,7 @@ layout-image: $(FINAL_DIR)/$(TOP).odb
 # placed one, can be drawn by naming it and the picture.
 IMAGE_DIR := $(BUILD)/image
 UNIT_IMAGE_DEF ?= $(FINAL_DIR)/$(TOP).def
-UNIT_IMAGE_PNG ?= doc/placement_units_release_3_0.png
+UNIT_IMAGE_PNG ?= doc/placement_units_release_3_1.png
 
 unit-image: $(UNIT_IMAGE_DEF)
 	mkdir -p $(IMAGE_DIR)

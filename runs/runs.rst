@@ -275,6 +275,15 @@ router's markers.
      - 1
      - 0
      - 19,471
+   * - `28 <28_release_3_1.rst>`__ release 3.1, built at 8373bae, not signed off
+     - whole sign-off, SIGNOFF PASS at 941 ps with every goal, recorded; hand-off views; narrow
+       ratio 41.34% over its 40%
+     - +15.5 (sign-off +23.4)
+     - 0
+     - +14.6 (sign-off +14.25)
+     - 1
+     - 0
+     - 19,498
 
 Placed timing
 -------------
@@ -368,3 +377,8 @@ hold.
      - same
      - recurrent ``update_r7`` to ``next_state_r8`` (+10.0), lane ``weight_e4`` to ``sum_e5``
        (+10.0), ``pass_sum_e6`` to ``partial_low_e7`` (+11.1)
+   * - `28 <28_release_3_1.rst>`__, commit 8373bae, compact outline
+     - +11.9 / 0
+     - same
+     - lane ``pass_sum_e6`` to ``partial_low_e7`` (+11.9), ``operand_e4`` to ``sum_e5``
+       (+12.2), sigmoid ``offset_first`` to ``value`` (+14.3)

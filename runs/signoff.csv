@@ -56,21 +56,21 @@ coastline_npu_compact,bench_narrow_end_ns,14415.6
 coastline_npu_compact,bench_narrow_start_ns,13203.2
 coastline_npu_compact,bench_weights_per_lane_cycle,3.989
 coastline_npu_compact,bench_weights_per_lane_cycle_one_row,3.938
-coastline_npu_compact,cell_area_um2,11066.6
+coastline_npu_compact,cell_area_um2,10974.5
 coastline_npu_compact,core_area_um2,25895.2
 coastline_npu_compact,die_area_um2,27304.3
 coastline_npu_compact,excepted_endpoints,1354
 coastline_npu_compact,exceptions,10
 coastline_npu_compact,full_load_window_ns,8696.56
-coastline_npu_compact,hold_slack_ns,0.013317
+coastline_npu_compact,hold_slack_ns,0.01425
 coastline_npu_compact,max_delays_ns,0.941
 coastline_npu_compact,period_ns,0.941
-coastline_npu_compact,power_mw,55.0597
-coastline_npu_compact,setup_slack_ns,0.022043
-coastline_npu_compact,standard_cell_energy_pj,130660
-coastline_npu_compact,synth_cells,58298
+coastline_npu_compact,power_mw,54.9382
+coastline_npu_compact,setup_slack_ns,0.023447
+coastline_npu_compact,standard_cell_energy_pj,129640
+coastline_npu_compact,synth_cells,58333
 coastline_npu_compact,timed_endpoints,53986
-coastline_npu_compact,wire_length_um,429117
+coastline_npu_compact,wire_length_um,423540
 coastline_npu_irq_enable,bench_cycles,15880
 coastline_npu_irq_enable,bench_full_load_end_ns,9979.78
 coastline_npu_irq_enable,bench_full_load_start_ns,1283.22
