@@ -7,9 +7,9 @@ M1 to M7, and its supply pins are straps on M9. The ports and the register map
 are specified in the Coastline-NPU interface document.
 
 These notes describe release 1.3, the standard grade at 941 ps, release 2.0,
-the 1.2 GHz grade at 833 ps, which takes the same slot in the SoC, and release
-3.0, the standard grade in a smaller slot. The two sections below give what
-releases 2.0 and 3.0 change. Every other section gives
+the 1.2 GHz grade at 833 ps, which takes the same slot in the SoC, and
+releases 3.0 and 3.1, the standard grade in a smaller slot. The three sections
+below give what releases 2.0, 3.0 and 3.1 change. Every other section gives
 release 1.3's figures, from run 22, the whole sign-off of release 1.3's
 database, which ended in SIGNOFF PASS (run record "Release 1.3"). Each figure
 stands in a table column headed with its run. Release 1.3 has the pins, die,
@@ -321,6 +321,76 @@ above.
 
 ``make handoff`` wrote release 3.0's views at 941 ps from its final database,
 and the check passed with 364 pins and 71,213 instances, the 1,241 spare cells among them, each listed where the layout has it. The timing models' sessions read +14.2 ps setup at SS and +8.9 ps hold at FF. The hand-off constraints carry ``clk`` at 941 ps.
+
+Release 3.1
+-----------
+
+Release 3.1 (run 28) is release 3.0's outline laid out anew from the current
+RTL. It is not signed off. Its whole sign-off run gave SIGNOFF PASS from the
+sign-off command with one of the project's own checks failing: with two of
+eight lanes busy the standard cells draw 41.34% of full load, against 40%.
+The pins, their order and layers, the outline, the supply straps, the spare
+cell groups, the constraints and the register map are those of release 3.0.
+
+Host firmware sees two differences, both mends of faults that releases 1.0
+to 3.0 carry:
+
+- An entry of 15 ring groups (240 input channels) takes slots of 8 rows. In
+  the earlier releases its slots all lie at the region's base and its taps
+  read wrong operands, so firmware for those releases keeps every entry at
+  14 ring groups or fewer.
+- STATUS shows ``busy`` until ``done`` is set. In the earlier releases a read
+  at a frame end can show neither for one ``clk`` cycle, so firmware for
+  those releases that polls until ``busy`` falls reads STATUS again before
+  it tests ``done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 3.0, run 27
+     - Release 3.1, run 28
+   * - Setup slack at SS, hold slack at FF, by sign-off
+     - 0 ps
+     - +22.0 ps, +13.3 ps
+     - +23.4 ps, +14.25 ps
+   * - Insertion delay at SS, latest sink
+     - 350 ps
+     - 305.5 ps
+     - 294.6 ps
+   * - Skew at SS
+     - 80 ps
+     - 34.4 ps
+     - 32.9 ps
+   * - Port registers from the mean arrival, by sign-off
+     - 5% of the period
+     - 15.8 ps of 47.05
+     - 13.1 ps of 47.05
+   * - Standard-cell energy in the full-load window of 8,696.6 ns
+     - 160,000 pJ
+     - 130,660 pJ
+     - 129,640 pJ
+   * - Block power with the macros (estimate)
+     - 
+     - 55.06 mW
+     - 54.94 mW
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 0.85%, 0.76%
+     - 0.97%, 0.66%
+   * - Standard cells, two of eight lanes busy (START after the weights)
+     - 40% of full load
+     - 41.58% (43.18%)
+     - 41.34% (43.04%)
+
+The chip's tree takes release 3.1's insertion delay of 294.6 ps, and the
+chip's budget for narrow layers 6.47 mW of standard cells. ``make handoff``
+wrote release 3.1's views at 941 ps from its final database, and the check
+passed with 364 pins and 70,500 instances, the 1,241 spare cells among them.
+The timing models' sessions read +15.5 ps setup at SS and +13.9 ps hold at
+FF.
 
 Changes since release 1.2
 -------------------------

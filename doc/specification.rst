@@ -7,8 +7,9 @@ activations with ternary or INT4 weights. It is one flat ASAP7 block, top
 module and sign-off level ``coastline_npu``, with about 62,000 standard cells
 and eight SRAM macros. The compute clock ``clk`` runs at 941 ps (1.0625 GHz)
 at SS, 0.63 V, 100 C, and at 833 ps (1.2 GHz) in the speed grade of release
-2.0 (section "1.2 GHz grade"). Release 3.0 is the same block at 941 ps in a
-smaller outline with spare cells (section "Compact outline"). The engine wakes once per 8 ms audio frame, runs the
+2.0 (section "1.2 GHz grade"). Releases 3.0 and 3.1 are the same block at 941 ps in
+a smaller outline with spare cells (section "Compact outline"), and release 3.1
+is built from the RTL that this document describes. The engine wakes once per 8 ms audio frame, runs the
 enhancement and wake-word models layer by layer, and stops its clocks until
 the next frame.
 
@@ -1765,7 +1766,7 @@ Budgets
 
 The measured figures are those of the whole sign-offs of release 1.3's
 database at 941 ps (run 22), release 2.0's at 833 ps (run 25) and release
-3.0's in the compact outline at 941 ps (run 27), and of the project's own
+3.1's in the compact outline at 941 ps (run 28), and of the project's own
 checks on them.
 
 .. list-table::
@@ -1777,19 +1778,19 @@ checks on them.
      - Checked by
      - Release 1.3, run 22
      - Release 2.0, run 25
-     - Release 3.0, run 27
+     - Release 3.1, run 28
    * - Standard cells at ``LANES`` = 8
      - about 50,000, corrected to about 62,000 (see Number of lanes)
      - synthesis report
      - 58,141
      - 58,876
-     - 58,298
+     - 58,333
    * - SLVT share of cells
      - at most 28%
      - ``slvt_share``
      - 10.85% of 72,223
      - 18.80% of 73,156
-     - 7.79% of 69,964
+     - 7.38% of 69,251
    * - Flops behind clock gates
      - at least 90%
      - ``clock_gated_flops``
@@ -1801,19 +1802,19 @@ checks on them.
      - sign-off ``goals``
      - 18.30 mW
      - 20.40 mW, 157,097 pJ (at most 174,000 pJ)
-     - 15.02 mW, 130,660 pJ (at most 160,000 pJ)
+     - 14.91 mW, 129,640 pJ (at most 160,000 pJ)
    * - Standard-cell power between frames
      - at most 15% of full load
      - ``idle_power_ratio``
      - 2.10%
      - 2.44%
-     - 2.33%
+     - 2.43%
    * - Standard-cell power with two of eight lanes busy
      - at most 40% of full load
      - ``narrow_power_ratio``
      - 37.20%
      - 37.90% (39.56% with START after the weights)
-     - 41.58% (43.18% with START after the weights), over the target
+     - 41.34% (43.04% with START after the weights), over the target
    * - Nonzero weights per lane and cycle
      - at least 3.8
      - workload run
@@ -1831,19 +1832,19 @@ checks on them.
      - ``insertion_delay``
      - 324.8 ps
      - 319.3 ps
-     - 305.5 ps
+     - 294.6 ps
    * - Skew at SS
      - at most 80 ps
      - ``clock_skew``
      - 47.4 ps
      - 38.1 ps
-     - 34.4 ps
+     - 32.9 ps
    * - Utilization
      - 54% at the start
      - ``utilization``
      - 53.36% of the frozen core
      - 53.57%
-     - 70.20% of the compact core (69.0% to 71.0%)
+     - 70.23% of the compact core (69.0% to 71.0%)
 
 The three power figures come from the activity of the workload run on the
 gate-level netlist at TT, in three windows that the run marks with FIGURE
@@ -1875,11 +1876,12 @@ accumulator, each pair copy loads once a position, and leaf gates hold up to
 part (the sequencer and ring trees, the root and the sequencer's flops) does
 not change.
 
-Release 3.0's compact layout carries this further. Its shorter wires take
-full load down to 15.15 mW in the power script, 3.4 mW under release 1.3, most
-of it in the lanes, while the narrow window's shared part falls by only
-0.59 mW, to 6.30 mW. The ratio is therefore 41.58%, over the target, and
-changes of the clock tree alone did not bring it back under 40% (run 27).
+The compact layout carries this further. Its shorter wires take full load
+down to 15.03 mW in the power script (release 3.1, run 28), 3.5 mW under
+release 1.3, most of it in the lanes, while the narrow window's shared part
+falls by only 0.68 mW, to 6.21 mW. The ratio is therefore 41.34%, over the
+target, and changes of the clock tree alone did not bring it back under 40%
+(run 27, on release 3.0's layout).
 
 The scripts listed also include ``scan_chains``, ``reset_x_check``,
 ``reset_assertion`` and ``floorplan_rules``. On the final netlist of run 22,

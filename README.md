@@ -12,15 +12,18 @@ combine's product alone in its stage, and the feature and result ports taking th
 input in the last gate. Release 1.3 (commit 63dbee0) stays the standard grade at 941 ps.
 Release 3.0 is the compact derivative for a cost-reduced SoC: release 2.0's RTL, register
 map, pins and pin order at 941 ps, laid out anew in a 165.24 um square die (23.6% less area)
-at 70% starting utilization, with spare cells for metal-only changes.
+at 70% starting utilization, with spare cells for metal-only changes. Release 3.1 is the
+same outline laid out anew from the current RTL, which sizes a slot of 15 ring groups
+correctly and keeps STATUS busy until done is set.
 
-<img src="doc/layout_release_3_0.png" width="300" alt="Final layout of release 3.0 with the routing hidden: the eight SRAM macros in blue along the north edge (value pair west, ring banks in the middle, mask pair east) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner"> <img src="doc/placement_units_release_3_0.png" width="300" alt="Placement of release 3.0 coloured by unit, registers and macros only: weight decoder in the value channel, lanes in the west and middle of the south band, ring controller and window buffer at the mouth of the ring channel, mask picker in the mask channel, recurrent unit in the east half of the south band, register port and file at the southwest corner, with arrows for weights, masks, values, features, window, results and the hidden state">
+<img src="doc/layout_release_3_1.png" width="300" alt="Final layout of release 3.1 with the routing hidden: the eight SRAM macros in blue along the north edge (value pair west, ring banks in the middle, mask pair east) with their halos, die and core outlines in grey, leaf clock gates in yellow, and the 19 unit clock gates in orange in their rows beside the clock pin at the southwest corner"> <img src="doc/placement_units_release_3_1.png" width="300" alt="Placement of release 3.1 coloured by unit, registers and macros only: weight decoder in the value channel, lanes in the west and middle of the south band, ring controller and window buffer at the mouth of the ring channel, mask picker in the mask channel, recurrent unit in the east half of the south band, register port and file at the southwest corner, with arrows for weights, masks, values, features, window, results and the hidden state">
 
-The first picture shows release 3.0's final layout (run 27) with the routing hidden: the
+The first picture shows release 3.1's final layout (run 28) with the routing hidden: the
 eight SRAM macros in blue, the 805 leaf clock gates in yellow, and the 19 unit clock gates in
 orange in their rows beside the clock pin at the southwest corner. The second shows where
 each unit's registers were placed and how the data flows between them (`make unit-image`).
-Release 2.0's two pictures are `doc/layout_release_2_0.png` and
+Release 3.0's two pictures are `doc/layout_release_3_0.png` and
+`doc/placement_units_release_3_0.png`, release 2.0's `doc/layout_release_2_0.png` and
 `doc/placement_units_release_2_0.png`.
 
 ## Targets and results
@@ -30,50 +33,76 @@ sign-off command and the project's own checks on the same database: release 1.0 
 and 17, release 1.1 (a change of release 1.0's layout) by run 17, release 1.2 by run 20,
 release 1.3 by run 22 (layout built at commit 8b568b6, signed off at c4bf0aa), release
 2.0 by run 25 (built and signed off at commit 5b5a0c3, against the 1.2 GHz grade's limits
-and `signoff/coastline_npu_1200.toml`), and release 3.0 by run 27 (built at commit e285960
+and `signoff/coastline_npu_1200.toml`), release 3.0 by run 27 (built at commit e285960
 and measured against the compact derivative's limits and
-`signoff/coastline_npu_compact.toml`). Release 3.0 is not signed off, because its
-`narrow_power_ratio` of 41.58% is over the limit of 40%.
+`signoff/coastline_npu_compact.toml`), and release 3.1 by run 28 (built at commit 8373bae,
+against the same limits). Releases 3.0 and 3.1 are not signed off, because their
+`narrow_power_ratio` of 41.58% and 41.34% is over the limit of 40%.
 Power is taken at TT from the testbench's workload run on the final netlist with extracted
 parasitics. Figures that include the SRAMs rest on the kit's typical-only SRAM model and are
 estimates.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (833 ps) | release 3.0 (compact) | source |
-|---|---|---|---|---|---|---|---|---|
-| standard-cell power at full load, by sign-off | 18.70 mW from release 1.2, at 941 ps | 20.78 mW | 20.79 mW | 18.21 mW | 18.30 mW | 20.40 mW (the grade's goal is energy, below) | 15.02 mW | sign-off `goals` |
-| full-load window | 8,696.6 ns from release 1.2, 7,710 ns for release 2.0 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 7,699.5 ns | 8,696.6 ns | sign-off `goals` |
-| standard-cell energy in the full-load window | 174,000 pJ for release 2.0 | 180,715 pJ | 180,802 pJ | 158,365 pJ | 159,130 pJ | 157,097 pJ | 130,660 pJ (goal 160,000) | sign-off `goals`; before 2.0 the power times the window |
-| compute clock at SS, 0.63 V, 100 C | 941 ps (833 ps for release 2.0), setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +32.0 ps | 833 ps: +10.8 ps (worst class of `clk` +33.4 ps) | +22.0 ps | sign-off `slack` |
-| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +14.0 ps at FF | +8.5 ps at FF in shift | +13.3 ps at FF in shift | sign-off `slack` |
-| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | as release 1.1; crossings bounded at 0.833 ns | as release 1.1; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
-| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 23.6 ps of the mean | met; within 14.2 ps of the mean (limit 41.65 ps) | met; within 15.8 ps of the mean | sign-off `sdc`, `clocks` |
-| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
-| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 47.4 ps | 38.1 ps | 34.4 ps | `clock_skew` |
-| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 324.8 ps | 319.3 ps | 305.5 ps | `insertion_delay` |
-| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 23.8 ps | 24.4 ps | 24.0 ps | sign-off `clocks` |
-| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.36%, under the former floor of 53.5% (run 22) | same die; 53.57% | die 165.24 um square (27,304 um2; goal 26,700 to 27,700); 70.20% (limit 69.0% to 71.0%) | sign-off `goals`, `utilization` |
-| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | new layout | new layout | sign-off `frozen`, `goals` |
-| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | all 35 items pass | all 54 items pass | `floorplan_rules` |
-| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | same | same | sign-off `routing` |
-| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.48%, 0.54% | 0.71%, 0.63% | 0.85%, 0.76% | sign-off `ir` |
-| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.85% | 18.80% | 7.79% | `slvt_share` |
-| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
-| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | 20.64 mW | 15.15 mW | `power_ratios` |
-| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | 2.44% | 2.33% | `idle_power_ratio` |
-| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | 37.90%; 39.56% with START after the last weight beat | 41.58%, over the limit; 43.18% with START after the last weight beat | `narrow_power_ratio` |
-| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | 63.47 mW (estimate) | 55.06 mW (estimate) | sign-off `power` |
-| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | 3.988 | 3.989 | sign-off `goals`, bench `+test=workload` |
-| throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | 3.936 | 3.938 | sign-off `goals`, bench `one_row` |
-| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 58,141 cells | 58,876 cells | 58,298 cells | synthesis; see the specification, Number of lanes |
-| spare cells for metal-only changes | 1% to 2% of the cell area, from release 3.0 | none | none | none | none | none | 73 groups, 1,241 cells, 1.45% | `floorplan_rules`, `utilization` |
-| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | 0 in the 58 of the die's 289 windows that the check draws | sign-off `drc` |
-| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | clean | clean | sign-off `lvs` |
-| routing | no marker | 0 router markers | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (833 ps) | release 3.0 (compact) | release 3.1 (compact) | source |
+|---|---|---|---|---|---|---|---|---|---|
+| standard-cell power at full load, by sign-off | 18.70 mW from release 1.2, at 941 ps | 20.78 mW | 20.79 mW | 18.21 mW | 18.30 mW | 20.40 mW (the grade's goal is energy, below) | 15.02 mW | 14.91 mW | sign-off `goals` |
+| full-load window | 8,696.6 ns from release 1.2, 7,710 ns for release 2.0 | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 8,696.6 ns | 7,699.5 ns | 8,696.6 ns | 8,696.6 ns | sign-off `goals` |
+| standard-cell energy in the full-load window | 174,000 pJ for release 2.0 | 180,715 pJ | 180,802 pJ | 158,365 pJ | 159,130 pJ | 157,097 pJ | 130,660 pJ (goal 160,000) | 129,640 pJ (goal 160,000) | sign-off `goals`; before 2.0 the power times the window |
+| compute clock at SS, 0.63 V, 100 C | 941 ps (833 ps for release 2.0), setup uncertainty 30 ps | setup slack +36.0 ps | +36.0 ps | +37.9 ps | +32.0 ps | 833 ps: +10.8 ps (worst class of `clk` +33.4 ps) | +22.0 ps | +23.4 ps | sign-off `slack` |
+| hold at FF and SS, both modes | uncertainty 8 ps | +13.4 ps at FF | +13.4 ps at FF | +13.7 ps at FF | +14.0 ps at FF | +8.5 ps at FF in shift | +13.3 ps at FF in shift | +14.25 ps at FF in both modes | sign-off `slack` |
+| register-port clock | 10 ns, asynchronous | met; crossings bounded at 0.941 ns | met; the interrupt level crosses from its own flop | as release 1.1 | as release 1.1 | as release 1.1; crossings bounded at 0.833 ns | as release 1.1; crossings bounded at 0.941 ns | as release 1.1; crossings bounded at 0.941 ns | sign-off `slack`, `crossings` |
+| port budgets (wt 470, feat 375, res 420 ps, cfg 4.5 ns) | from the mean clock arrival | met | met | met; port registers within 16.5 ps of the mean | met; within 23.6 ps of the mean | met; within 14.2 ps of the mean (limit 41.65 ps) | met; within 15.8 ps of the mean | met; within 13.1 ps of the mean | sign-off `sdc`, `clocks` |
+| scan shift mode | 100 MHz, 8 balanced chains | 8 chains of 1,553 to 1,554 flops, all shift clean | 8 chains of 1,554 to 1,555, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | 8 chains of 1,578 to 1,579, all shift clean | `scan_chains`, sign-off `slack` |
+| skew | 80 ps | 43.6 ps | 43.5 ps | 41.3 ps | 47.4 ps | 38.1 ps | 34.4 ps | 32.9 ps | `clock_skew` |
+| insertion delay | 350 ps | 321.6 ps | 321.6 ps | 317.8 ps | 324.8 ps | 319.3 ps | 305.5 ps | 294.6 ps | `insertion_delay` |
+| clock slew at register pins, TT | 60 ps | not on record | not on record | 27.4 ps | 23.8 ps | 24.4 ps | 24.0 ps | 24.4 ps | sign-off `clocks` |
+| frozen outline | die 35,700 to 35,750 um2; 54% starting utilization | die 189.00 um square (35,721 um2); 54.25% | same die; 54.34% for the patched RTL's netlist | same die; 53.52% | same die; 53.36%, under the former floor of 53.5% (run 22) | same die; 53.57% | die 165.24 um square (27,304 um2; goal 26,700 to 27,700); 70.20% (limit 69.0% to 71.0%) | same die; 70.23% | sign-off `goals`, `utilization` |
+| layout kept by the change | pins, pin order, outline, placement, clock tree | | 0 changes beyond the 37 removed gates and 3 new clock sinks; 124 cells added, 0 moved, 338 nets routed again | new layout | new layout | new layout | new layout | new layout | sign-off `frozen`, `goals` |
+| pin edges, macro placement, layers | plan | all rules pass | all rules pass | all 35 items pass on run 20's database | all 35 items pass | all 35 items pass | all 54 items pass | all 54 items pass | `floorplan_rules` |
+| signal and power layers | M1-M7, M8-M9 | signals on M2-M7, straps on M9 with stacks through M8 | same | same | same | same | same | same | sign-off `routing` |
+| static IR drop per rail | 2% | 1.13% on VDD, 0.51% on VSS | 1.13%, 0.51% | 0.55%, 0.78% | 0.48%, 0.54% | 0.71%, 0.63% | 0.85%, 0.76% | 0.97%, 0.66% | sign-off `ir` |
+| SLVT share | 28% of cells | 9.23% | 9.23% | 10.11% | 10.85% | 18.80% | 7.79% | 7.38% | `slvt_share` |
+| flops behind clock gates | 90% | 99.57% | 99.56% | 99.56% | 99.56% | 99.56% | 99.56% | 99.56% | `clock_gated_flops` |
+| standard-cell power at full load, power script | none | 21.04 mW | 21.05 mW | 18.45 mW | 18.52 mW | 20.64 mW | 15.15 mW | 15.03 mW | `power_ratios` |
+| standard-cell power between frames | 15% of full load | 1.68% | 1.70% | 2.16% | 2.10% | 2.44% | 2.33% | 2.43% | `idle_power_ratio` |
+| standard-cell power, two of eight lanes busy | 40% of full load | 36.48% | 36.49% | 37.68% | 37.20% | 37.90%; 39.56% with START after the last weight beat | 41.58%, over the limit; 43.18% with START after the last weight beat | 41.34%, over the limit; 43.04% with START after the last weight beat | `narrow_power_ratio` |
+| block power with the macros | none | 60.86 mW (estimate) | 60.87 mW (estimate) | 58.28 mW (estimate) | 58.36 mW (estimate) | 63.47 mW (estimate) | 55.06 mW (estimate) | 54.94 mW (estimate) | sign-off `power` |
+| throughput, held layer at 50% density | 3.8 weights per lane-cycle | 3.989 | 3.989 | 3.989 | 3.989 | 3.988 | 3.989 | 3.989 | sign-off `goals`, bench `+test=workload` |
+| throughput, held layer at one value row per position | 3.8 weights per lane-cycle from release 1.3 | not measured | not measured | 2.657 on its RTL (run 22) | 3.938 | 3.936 | 3.938 | 3.938 | sign-off `goals`, bench `one_row` |
+| size | about 50,000 cells | 59,930 cells at 8 lanes | 87 more in the layout | 58,955 cells | 58,141 cells | 58,876 cells | 58,298 cells | 58,333 cells | synthesis; see the specification, Number of lanes |
+| spare cells for metal-only changes | 1% to 2% of the cell area, from release 3.0 | none | none | none | none | none | 73 groups, 1,241 cells, 1.45% | 73 groups, 1,241 cells, 1.45% | `floorplan_rules`, `utilization` |
+| DRC | kit deck, no rule beyond a stock block's | 0 violations beyond stock markers, in the 73 of the die's 361 windows of 10 um that the check draws (listed in the run 17 record) | 0 in the same 73 windows, which hold 81 of the 124 added cells; 0 with seed 8, whose windows hold 100 | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | 0 in the 73 windows that the check draws | 0 in the 58 of the die's 289 windows that the check draws | 0 in the 58 of the die's 289 windows that the check draws | sign-off `drc` |
+| LVS | connectivity (the kit has no LVS deck) | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs` |
+| routing | no marker | 0 router markers | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
 
 Release 1.1's standard-cell figure by sign-off is the sum of the standard cells in run 17's
 per-instance power table of its sign-off.
 
 ## Status
+
+**Release 3.1** is the compact derivative at the current RTL, built at commit 8373bae. It
+is not signed off. Run 28 built its layout from synthesis in a clean clone of 8373bae and ran
+the whole sign-off there with `make signoff SIGNOFF_ARGS=--record`, which gave SIGNOFF PASS
+from the sign-off command with one own check failing. The command passed 28 checks and every
+goal at 941 ps (both throughput goals, the die of 27,304 um2, 129,640 pJ of standard-cell
+energy against 160,000 and a full-load window of 8,696.6 ns against 8,700), with setup
++23.4 ps at SS, hold +14.25 ps at FF, mutants 29 of 30 and 18 of 20, lines 100% and
+branches 99.58%. The floorplan rules passed (54 items), equivalence of the placed netlist
+with the RTL passed, and the hand-off views were written by `make handoff` and checked (364
+pins, 70,500 instances, the spare-cell list). `runs/signoff.csv` holds its figures under
+`coastline_npu_compact`. The failing check is the narrow ratio: with two of eight lanes busy
+the standard cells draw 41.34% of full load (43.04% with the narrow case started after its
+weights), against 40%, and it stands in `signoff/pending`. Against release 3.0 it has:
+
+- the slot width of an entry summed in 5 bits, so that an entry of 15 ring groups takes
+  slots of 8 rows (in release 3.0 its slots all lay at the region's base, and its taps read
+  wrong operands);
+- the frame end's pulse counted in STATUS.busy, so that a read shows busy or done in every
+  cycle (in release 3.0 one `clk` cycle read neither);
+- bench runs for both: `+test=chain +case=ring_groups_15`, `+test=chain
+  +case=ring_groups_15_pointwise` and the test `busy_done`, which fail on release 3.0's RTL;
+- the same outline, pins, pin order, spare cells, constraints and limits, laid out anew.
+
+Run 28 holds the record.
 
 **Release 3.0** is the compact derivative, built at commit e285960. It is not signed off.
 Run 27 built its layout from synthesis in a clean clone of e285960 and ran the whole
@@ -84,12 +113,10 @@ against 160,000 and a full-load window of 8,696.6 ns against 8,700), with mutant
 and 18 of 20, lines 100% and branches 99.58%. The floorplan rules passed (54 items), and the
 hand-off views were written by `make handoff` and checked (364 pins, 71,213 instances, the
 spare-cell list). A clean clone of ba8e03b built it again with the same final DEF, and its
-whole sign-off gave the same figures. `runs/signoff.csv` holds its figures under
-`coastline_npu_compact`. The failing check is the narrow ratio: with two of eight lanes busy
-the standard cells draw 41.58% of full load (43.18% with the narrow case started after its
-weights), against 40%. Three attempts on the clock tree did not bring it under the limit,
-and it stands in `signoff/pending` (run 27, section Narrow ratio). The later commits change only documents and run records. Against release 2.0
-it has:
+whole sign-off gave the same figures, which run 27 records. The failing check is the narrow
+ratio: with two of eight lanes busy the standard cells draw 41.58% of full load (43.18% with
+the narrow case started after its weights), against 40%. Three attempts on the clock tree
+did not bring it under the limit (run 27, section Narrow ratio). Against release 2.0 it has:
 
 - clk at 941 ps again, with release 2.0's RTL and bench;
 - the outline of `flow/outline_compact.tcl`: a 165.24 um die, the value pair, ring block and
@@ -168,8 +195,9 @@ and **release 1.0** is commit d320a53. Each rebuilds from a clean checkout of it
 | 1.3 | 63dbee0 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 22 |
 | 2.0 | a020f24 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 25 |
 | 3.0 | e285960 | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 27 |
+| 3.1 | 8373bae | `make signoff SIGNOFF_ARGS=--record`, then `make handoff` | run 28 |
 
-At this commit `make signoff` builds release 3.0, the compact derivative, from synthesis to
+At this commit `make signoff` builds release 3.1, the compact derivative, from synthesis to
 GDS and runs its whole sign-off with `signoff/coastline_npu_compact.toml`. The numbers of the 189.00 um
 outline of releases 1.0 to 2.0 stand in `flow/outline_standard.tcl` (`OUTLINE=standard`), and
 the checks read either outline, but those releases are built from their own commits. The 1.2 GHz grade's configuration
@@ -188,15 +216,18 @@ own limits do not hold the one-row goal, which their benches do not measure.
 
 Still open:
 
-- Release 3.0's standard cells draw 41.58% of full load with two of eight lanes busy (43.18%
-  with the narrow case started after its weights), against 40%. The compact layout cut
-  full-load power by 18%, mostly in the lanes' wires, while the narrow window is mostly the
-  clock trees and registers of the units that run through the frame (sequencer, ring,
-  window buffer, mask picker), which the layout changes little. A relaxed skew target, larger
-  sink clusters and double spacing on every clock net did not bring it under the limit (run
-  27).
-- The route stage's global route of release 3.0 left one M4 edge one track over the reserved
-  capacity, which detailed routing cleared (run 26).
+- Release 3.1's standard cells draw 41.34% of full load with two of eight lanes busy (43.04%
+  with the narrow case started after its weights), against 40% (run 28), so it is not signed
+  off. The compact layout cut full-load power by 19% against release 1.3, mostly in the
+  lanes' wires, while the narrow window is mostly the clock trees and registers of the units
+  that run through the frame (sequencer, ring, window buffer, mask picker), which the layout
+  changes little. On release 3.0's layout a relaxed skew target, larger sink clusters and
+  double spacing on every clock net did not bring it under the limit (run 27).
+- The route stage's global route of releases 3.0 and 3.1 left one edge one track over the
+  reserved capacity, which detailed routing cleared (runs 27 and 28).
+- Releases 1.0 to 3.0 carry the two faults that release 3.1 mends: an entry of 15 ring
+  groups reads wrong operands, and STATUS can read neither busy nor done for one `clk` cycle
+  at a frame end (integration notes, Release 3.1).
 - Release 1.3's utilization of the frozen core is 53.36%, under the floor of 53.5% that held
   up to release 1.2. The ring controller's part of its change takes about 0.2 points off at
   every synthesis seed tried, the outline is frozen for integration, and nothing is added to
@@ -264,11 +295,11 @@ fails unless every task passes. Its lemmas, the link from the decoder's error to
 minutes, but the task of the 32-edge bound ends at its 20-minute limit without a result, so
 the goal fails after about 20 minutes. It is not part of `make ci`.
 
-The project needs the installed sign-off command `signoff` (configured in `signoff/`; only
-its SIGNOFF PASS signs the block off), the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD, KLayout,
+The project needs the installed sign-off command `signoff` (configured in `signoff/`), the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD, KLayout,
 Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and for
-the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC.
+the formal tasks SymbiYosys with Yosys's `read_slang`, Yices and ABC. The block is signed
+off only when the sign-off command gives SIGNOFF PASS and every own check passes.
 `build/` may be a link to a larger disk; the flow writes every stage's database there.
 
 | folder | contents |
