@@ -11,7 +11,7 @@ floorplan-rules``, ``make equiv`` and the two pictures ran on the same database.
 below come from these runs. An earlier build of the same RTL and flow in the working tree
 gave a final DEF with the same SHA-256 sum
 (767504b29cc353d934332363e4b29c8ba4f587b84b39875bd66a3da0d5ee8342), and so did ``make
-final`` in a clean clone of commit 50322ef, whose later commits change only documents, run
+final`` in a clean clone of commit 50322ef, whose commits after 8373bae change only documents, run
 records and the pictures' file names.
 
 The faults
