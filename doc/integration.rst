@@ -627,15 +627,18 @@ Resets
 ------
 
 Both resets are active low and can be asserted at any time, with or without
-clocks. Each is released synchronously inside the block, so its domain's
-clock must run for the reset to take effect and to end. Each domain can be
-reset alone, and the two can be released in either order. At power-on,
-however, ``rst_n`` must stay low until the third ``cfg_clk`` edge after
-``cfg_rst_n`` falls, so ``cfg_clk`` must run before the compute reset ends. The
-port's request flop has no asynchronous reset, and the compute domain would
-otherwise take its power-up state as a register access. The chip's reset
-controller should therefore release ``rst_n`` last, or assert it again once the
-port reset has taken effect. The full outcome is specified in the Coastline-NPU
+clocks. Each is released synchronously inside the block, so its domain's clock
+must run for the reset to take effect and to end. Each domain can be reset
+alone, and the two can be released in either order. At power-on, however,
+``rst_n`` must stay low until the third ``cfg_clk`` edge after ``cfg_rst_n``
+falls, so ``cfg_clk`` must run before the compute reset ends. The port's
+request flop has no asynchronous reset, and the compute domain would otherwise
+take its power-up state as a register access. The chip's reset controller
+should therefore release ``rst_n`` last, or assert it again once the port reset
+has taken effect. ``clk`` must also run three edges with ``rst_n`` low before
+the first register request, because until then the compute domain holds its
+power-up state and can perform a waiting request, which the reset then undoes
+after its ``cfg_ack``. The full outcome is specified in the Coastline-NPU
 interface document, section Resets.
 
 .. list-table::

@@ -669,17 +669,20 @@ Both resets:
   (``wt_tready`` can rise and the ring clear runs) while ``cfg_req`` is still
   ignored. A request made in the first cycle after ``cfg_rst_n`` rises is
   served normally.
-- At power-on the port's request flop holds its power-up state until the
-  port reset has taken effect, and the compute domain can take that state
-  as a register request with an arbitrary address and data. ``rst_n`` must
+- At power-on the port's request flop holds its power-up state until the port
+  reset has taken effect, and the compute domain can take that state as a
+  register request with an arbitrary address and data. ``rst_n`` must
   therefore stay low until the third ``cfg_clk`` edge after ``cfg_rst_n``
-  falls, also when ``cfg_rst_n`` is asserted after ``rst_n``. ``cfg_ack``,
-  ``cfg_rdata`` and ``cfg_irq`` are undefined until the port reset has first
-  taken effect. If ``rst_n`` rises earlier, or ``cfg_rst_n`` is asserted only
-  after ``rst_n`` has risen, any register may hold a written value and
-  ``table_error`` may be set. ``START`` and ``CLEAR`` are not taken, because
-  such an access comes during the ring clear after the compute reset. The
-  host then asserts ``rst_n`` again once the port reset has taken effect,
+  falls, also when ``cfg_rst_n`` is asserted after ``rst_n``. ``clk`` must run
+  three edges with ``rst_n`` low before the first register request, because
+  until then the compute domain holds its power-up state and can perform a
+  waiting request, which the reset then undoes after its ``cfg_ack``.
+  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` are undefined until the port
+  reset has first taken effect. If ``rst_n`` rises earlier, or ``cfg_rst_n``
+  is asserted only after ``rst_n`` has risen, any register may hold a written
+  value and ``table_error`` may be set. ``START`` and ``CLEAR`` are not taken,
+  because such an access comes during the ring clear after the compute reset.
+  The host then asserts ``rst_n`` again once the port reset has taken effect,
   which leaves the engine as after a normal power-on.
 
 Stopping and waking
